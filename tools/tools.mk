@@ -1,0 +1,13 @@
+# SYNTHESIS
+# gatesyn runs the Tcl script with the settings in the environment.
+SYNTHESIS = gatesyn tools/synth.tcl
+SYNTHESIS_VERSION := $(shell gatesyn --version 2>/dev/null)
+
+# LAYOUT
+# laypnr takes OpenROAD's command line and Tcl, and the flow's scripts as they are.
+LAYOUT = laypnr -exit -no_splash -threads $(THREADS)
+LAYOUT_VERSION := $(shell laypnr -version 2>/dev/null)
+
+# PICTURES
+# laypnr draws no pictures, and its database is not OpenROAD's: OpenROAD reads the DEF.
+PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit -threads $(THREADS)
