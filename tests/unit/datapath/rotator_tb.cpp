@@ -1,0 +1,38 @@
+#include <memory>
+#include "Vrotator.h"
+#include "harness.h"
+#include "verilated.h"
+
+int main(int argc, char **argv) {
+  long failures = 0;
+  for (int n = 1; n < argc; ++n) {
+    FILE *file = std::fopen(argv[n], "r");
+    if (!file) return 2;
+    auto top = std::make_unique<Vrotator>();
+    top->rst_n = 0;
+    top->clk = 0;
+    top->eval();
+    top->rst_n = 1;
+    top->eval();
+    Tally tally;
+    std::vector<uint64_t> v;
+    while (next_vector(file, v)) {
+      top->sample = v[0];
+      top->sample_enable = v[1];
+      top->sin = v[2];
+      top->cos = v[3];
+      top->clk = 1;
+      top->eval();
+      top->clk = 0;
+      top->eval();
+      tally.check(argv[n], "transport_i", top->transport_i, v[4]);
+      tally.check(argv[n], "transport_q", top->transport_q, v[5]);
+      tally.check(argv[n], "transport_enable", top->transport_enable, v[6]);
+      ++tally.edges;
+    }
+    std::printf("%s: %ld edges, %ld mismatches\n", argv[n], tally.edges, tally.misses);
+    failures += tally.misses;
+  }
+  std::printf(failures ? "UNIT FAIL\n" : "UNIT PASS\n");
+  return failures ? 1 : 0;
+}
