@@ -266,7 +266,7 @@ def to_fixed(bits, scale_log2):
 # MODEL
 
 class FilterModel:
-    def __init__(self, antennas=12):
+    def __init__(self, antennas=10):
         assert antennas % 2 == 0 and 6 <= antennas <= 12
         self.antennas = antennas
         self.states = antennas + 2
@@ -512,7 +512,7 @@ class FilterEngine:
     state and covariance reads wait while update_busy or init_busy is high.
     """
 
-    def __init__(self, antennas=12):
+    def __init__(self, antennas=10):
         self.model = FilterModel(antennas)
         self.antennas = antennas
         self.timer_last = -1
@@ -572,7 +572,7 @@ class FilterEngine:
 
 # WORST CASE
 
-def worst_case(antennas=12):
+def worst_case(antennas=10):
     model = FilterModel(antennas)
     schedule = model.schedule((1 << antennas) - 1, True)
     check_hazards(schedule)
