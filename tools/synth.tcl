@@ -24,7 +24,8 @@ read_rtl -top $::env(DESIGN_TOP) {*}$::env(RTL_FILES)
 link_design $::env(DESIGN_TOP)
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 
-synthesize
+# The inner stages guide the equivalence checker and leave the netlist as it is.
+synthesize -stages [file join [file dirname $::env(NETLIST)] stages]
 report_results
 report_cell_usage -flat
 
