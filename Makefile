@@ -1,0 +1,132 @@
+include tools/tools.mk
+include flow/config.mk
+
+THREADS ?= 8
+export THREADS
+comma = ,
+
+SYNTH_DIR = build/synth
+FLOW_DIR = build/flow
+REPORTS_DIR = $(FLOW_DIR)/reports
+RTL_FILES = $(sort $(wildcard $(RTL_DIR)/*.sv))
+NETLIST = $(SYNTH_DIR)/$(DESIGN_NAME).v
+PLACED_DB = $(FLOW_DIR)/6_detail.odb
+PLACED_DEF = $(FLOW_DIR)/6_detail.def
+PLACED_NETLIST = $(FLOW_DIR)/6_detail.v
+
+.PHONY: all synth floorplan pins scan grid global detail picture check-floorplan check-layout ci clean-flow FORCE
+all: detail
+
+synth: $(NETLIST)
+floorplan: $(FLOW_DIR)/1_floorplan.odb
+pins: $(FLOW_DIR)/2_pins.odb
+scan: $(FLOW_DIR)/3_scan.odb
+grid: $(FLOW_DIR)/4_grid.odb
+global: $(FLOW_DIR)/5_global.odb
+detail: $(FLOW_DIR)/6_detail.odb
+
+# STAGE INPUTS
+# A stage is redone when the content of its inputs or the values of its
+# settings change, not their dates: each stamp holds their hashes and is
+# rewritten only when they differ.
+define stamp
+$(1): $(2) FORCE
+	@mkdir -p $$(@D)
+	@{ sha256sum $(2); echo '$(foreach name,$(3),$(name)=$($(name)))'; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+LAYOUT_SCRIPTS = flow/load.tcl $(SDC_FILE)
+LAYOUT_SETTINGS = LAYOUT_VERSION TECH_LEF SC_LEF ADDITIONAL_LEFS LIB_FILES SETRC_FILE DONT_USE_CELLS
+
+$(eval $(call stamp,$(SYNTH_DIR)/synth.sum,$(RTL_FILES) tools/synth.tcl $(SDC_FILE),\
+  SYNTHESIS_VERSION DESIGN_TOP LIB_FILES TECH_LEF))
+$(eval $(call stamp,$(FLOW_DIR)/1_floorplan.sum,$(NETLIST) $(LAYOUT_SCRIPTS) flow/floorplan.tcl flow/scan_cells.tcl,\
+  $(LAYOUT_SETTINGS) SITE CORE_UTILIZATION CORE_WIDTH_OVER_HEIGHT CORE_MARGIN MACRO_HALO MACRO_PIN_HALO \
+  DELAY_CHANNEL DELAY_SRAM COVARIANCE_SRAM))
+$(eval $(call stamp,$(FLOW_DIR)/2_pins.sum,$(FLOW_DIR)/1_floorplan.odb $(LAYOUT_SCRIPTS) flow/pins.py flow/pins.tcl,\
+  $(LAYOUT_SETTINGS) PIN_LAYER_WEST PIN_LAYER_EAST PIN_LAYER_NORTH PIN_PITCH_WEST PIN_PITCH_EAST PIN_PITCH_NORTH MACRO_PIN_HALO DELAY_SRAM DELAY_CHANNEL))
+$(eval $(call stamp,$(FLOW_DIR)/3_scan.sum,$(FLOW_DIR)/2_pins.odb $(LAYOUT_SCRIPTS) flow/scan_swap.tcl flow/scan_cells.tcl,\
+  $(LAYOUT_SETTINGS)))
+$(eval $(call stamp,$(FLOW_DIR)/4_grid.sum,$(FLOW_DIR)/3_scan.odb $(LAYOUT_SCRIPTS) flow/grid.tcl,\
+  $(LAYOUT_SETTINGS) SRAM_CELLS GRID_STRAP_WIDTH GRID_STRAP_PITCH GRID_METAL5_WIDTH GRID_METAL5_PITCH_ROWS \
+  GRID_SRAM_STRAP_WIDTH GRID_SRAM_STRAP_PITCH))
+$(eval $(call stamp,$(FLOW_DIR)/5_global.sum,$(FLOW_DIR)/4_grid.odb $(LAYOUT_SCRIPTS) flow/place_global.tcl,\
+  $(LAYOUT_SETTINGS) MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY))
+$(eval $(call stamp,$(FLOW_DIR)/6_detail.sum,$(FLOW_DIR)/5_global.odb $(LAYOUT_SCRIPTS) flow/place_detail.tcl \
+  flow/report_timing.tcl,$(LAYOUT_SETTINGS) MIN_ROUTING_LAYER MAX_ROUTING_LAYER))
+
+# SYNTHESIS
+$(NETLIST): $(SYNTH_DIR)/synth.sum
+	RTL_FILES="$(RTL_FILES)" NETLIST=$@ CELL_COUNTS=$(SYNTH_DIR)/cell_counts.txt \
+	  $(SYNTHESIS) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	@grep -m1 -E ' cells$$' $(SYNTH_DIR)/cell_counts.txt
+
+# LAYOUT
+$(FLOW_DIR)/1_floorplan.odb: $(FLOW_DIR)/1_floorplan.sum
+	NETLIST=$(NETLIST) DB_OUT=$@ DEF_OUT=$(@:.odb=.def) \
+	  $(LAYOUT) flow/floorplan.tcl > $(@:.odb=.log) 2>&1 || { tail -20 $(@:.odb=.log); exit 1; }
+
+$(FLOW_DIR)/2_pins.odb: $(FLOW_DIR)/2_pins.sum
+	python3 flow/pins.py $(FLOW_DIR)/1_floorplan.def $(FLOW_DIR)/pin_places.tcl
+	DB_IN=$(FLOW_DIR)/1_floorplan.odb PIN_PLACES=$(FLOW_DIR)/pin_places.tcl DB_OUT=$@ \
+	  $(LAYOUT) flow/pins.tcl > $(@:.odb=.log) 2>&1 || { tail -20 $(@:.odb=.log); exit 1; }
+
+$(FLOW_DIR)/3_scan.odb: $(FLOW_DIR)/3_scan.sum
+	DB_IN=$(FLOW_DIR)/2_pins.odb DB_OUT=$@ \
+	  $(LAYOUT) flow/scan_swap.tcl > $(@:.odb=.log) 2>&1 || { tail -20 $(@:.odb=.log); exit 1; }
+
+$(FLOW_DIR)/4_grid.odb: $(FLOW_DIR)/4_grid.sum
+	DB_IN=$(FLOW_DIR)/3_scan.odb DB_OUT=$@ \
+	  $(LAYOUT) flow/grid.tcl > $(@:.odb=.log) 2>&1 || { tail -20 $(@:.odb=.log); exit 1; }
+
+$(FLOW_DIR)/5_global.odb: $(FLOW_DIR)/5_global.sum
+	DB_IN=$(FLOW_DIR)/4_grid.odb DB_OUT=$@ REPORTS_DIR=$(REPORTS_DIR) \
+	  $(LAYOUT) flow/place_global.tcl > $(@:.odb=.log) 2>&1 || { tail -20 $(@:.odb=.log); exit 1; }
+
+$(FLOW_DIR)/6_detail.odb: $(FLOW_DIR)/6_detail.sum
+	DB_IN=$(FLOW_DIR)/5_global.odb DB_OUT=$@ DEF_OUT=$(PLACED_DEF) NETLIST_OUT=$(PLACED_NETLIST) \
+	  REPORTS_DIR=$(REPORTS_DIR) $(LAYOUT) flow/place_detail.tcl > $(@:.odb=.log) 2>&1 || { tail -20 $(@:.odb=.log); exit 1; }
+	@cat $(REPORTS_DIR)/placed_summary.txt
+
+$(PLACED_DEF) $(PLACED_NETLIST): $(FLOW_DIR)/6_detail.odb ;
+
+# VIEWS AND CHECKS
+picture: runs/placed.png
+runs/placed.png: $(PLACED_DEF) flow/picture.tcl
+	DEF_IN=$(PLACED_DEF) IMAGE=$@ $(PICTURE) flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1
+
+check-floorplan: $(PLACED_DEF)
+	python3 flow/check_floorplan.py $(PLACED_DEF)
+
+check-layout: $(PLACED_DB)
+	@rm -f $(REPORTS_DIR)/layout_checks.txt
+	DB_IN=$(PLACED_DB) REPORTS_DIR=$(REPORTS_DIR) $(LAYOUT) flow/check_layout.tcl > $(FLOW_DIR)/check_layout.log 2>&1; \
+	  status=$$?; grep '^FAIL' $(FLOW_DIR)/check_layout.log | head -20; \
+	  cat $(REPORTS_DIR)/layout_checks.txt 2>/dev/null || tail -20 $(FLOW_DIR)/check_layout.log; exit $$status
+
+clean-flow:
+	rm -rf $(FLOW_DIR)
+
+include tools/equiv.mk
+
+# CONTINUOUS INTEGRATION
+# A sign-off run that leaves checks out ends with SIGNOFF PARTIAL and exit 0,
+# and nothing else passes here.
+SIGNOFF_CONFIG = signoff/combining_core.toml
+SIGNOFF_DIR = build/signoff
+
+define signoff_partial
+	@mkdir -p $(SIGNOFF_DIR)
+	signoff run $(SIGNOFF_CONFIG) $(1) --out $(SIGNOFF_DIR)/$(2) > $(SIGNOFF_DIR)/$(2).log 2>&1; \
+	  status=$$?; cat $(SIGNOFF_DIR)/$(2).log; \
+	  [ $$status -eq 0 ] && grep '^SIGNOFF ' $(SIGNOFF_DIR)/$(2).log | tail -1 | grep -q '^SIGNOFF PARTIAL'
+endef
+
+ci:
+	$(call signoff_partial,--only lock$(comma)design$(comma)bench,ci_function)
+	$(MAKE) detail
+	$(MAKE) check-floorplan
+	$(MAKE) check-layout
+	$(call signoff_partial,--early $(PLACED_DEF),ci_early)
+	$(MAKE) equiv

@@ -1,0 +1,75 @@
+# CLOCKS
+# The tester drives both clocks at 25 MHz while the chains shift.
+create_clock -name clk -period 40.0 [get_ports clk]
+create_clock -name hclk -period 40.0 [get_ports hclk]
+
+set_clock_uncertainty -setup 1.2 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# MODE
+# Shift holds every scan flop on its scan input, opens the clock gates and
+# takes the flops' resets straight from rst_n. test_mode also holds the SRAMs
+# idle, so no macro is written while the chains shift.
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports test_mode]
+
+# ON-CHIP VARIATION
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -late -net_delay 1.05
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.010 [all_outputs]
+set_load 0.030 [get_ports {dm_sample[*] dm_valid}]
+
+# TESTER BUDGETS
+source /opt/signoff/sdc.tcl
+set clk_outside [at_mean_arrival clk]
+set hclk_outside [at_mean_arrival hclk]
+
+# Chains 0 to 14 run on clk and chain 15 on hclk.
+set clk_scan_in {}
+set clk_scan_out {}
+for {set chain 0} {$chain < 15} {incr chain} {
+  lappend clk_scan_in "scan_in\[$chain\]"
+  lappend clk_scan_out "scan_out\[$chain\]"
+}
+
+# clk ports, 40% of the period each way
+set clk_inputs [get_ports [concat {ch_sample[*] ch_valid ch_epoch} $clk_scan_in]]
+set clk_outputs [get_ports [concat {dm_sample[*] dm_valid bist_done bist_fail} $clk_scan_out]]
+set_input_delay {*}$clk_outside -max 16.0 $clk_inputs
+set_input_delay {*}$clk_outside -min 0.0 $clk_inputs
+set_output_delay {*}$clk_outside -max 16.0 $clk_outputs
+set_output_delay {*}$clk_outside -min 0.0 $clk_outputs
+
+# hclk ports, 40% of the period each way
+set hclk_inputs [get_ports {hresetn hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready scan_in[15]}]
+set hclk_outputs [get_ports {hrdata[*] hreadyout hresp scan_out[15]}]
+set_input_delay {*}$hclk_outside -max 16.0 $hclk_inputs
+set_input_delay {*}$hclk_outside -min 0.0 $hclk_inputs
+set_output_delay {*}$hclk_outside -max 16.0 $hclk_outputs
+set_output_delay {*}$hclk_outside -min 0.0 $hclk_outputs
+
+# ASYNCHRONOUS INPUTS
+# rst_n reaches every clk flop's reset through the test bypass and is held
+# inactive while the chains shift. It is bounded to one compute period like in
+# functional mode, and has no hold check because it has no clock.
+set_max_delay 6.45 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+
+# bist_start is a level from outside, taken by a two-flop synchronizer on clk.
+# Bounded to one compute period, and no hold check because it has no clock.
+set_max_delay 6.45 -ignore_clock_latency -from [get_ports bist_start]
+set_false_path -hold -from [get_ports bist_start]
+
+# CLOCK CROSSINGS
+# No chain crosses between clk and hclk, and the tester gives the two clocks no
+# fixed phase. The bridge paths keep the functional bound of one compute
+# period and no hold check.
+set_max_delay 6.45 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
+set_max_delay 6.45 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]

@@ -1,0 +1,55 @@
+# DESIGN
+export DESIGN_NAME = combining_core
+export DESIGN_TOP = combining_core
+export KIT_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+export PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+
+# LIBRARIES
+# The standard cells' views are the OpenROAD platform's, as sign-off reads them.
+export TECH_LEF = $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+export SC_LEF = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+export SRAM_CELLS = RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+export ADDITIONAL_LEFS = $(foreach cell,$(SRAM_CELLS),$(KIT_DIR)/sg13g2_sram/lef/$(cell).lef)
+export LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                   $(foreach cell,$(SRAM_CELLS),$(KIT_DIR)/sg13g2_sram/lib/$(cell)_slow_1p08V_125C.lib)
+export SETRC_FILE = $(PLATFORM_DIR)/setRC.tcl
+export SITE = CoreSite
+
+# SYNTHESIS
+export SDC_FILE = constraints/func.sdc
+export RTL_DIR = rtl
+
+# FLOORPLAN
+# The core is a 3:2 rectangle, long side east-west, sized so that the cells
+# after the scan swap and the seven SRAMs fill CORE_UTILIZATION percent of it.
+export CORE_UTILIZATION = 56
+export CORE_WIDTH_OVER_HEIGHT = 1.5
+export CORE_MARGIN = 10.08
+export MACRO_HALO = 40
+export MACRO_PIN_HALO = 15
+export DELAY_CHANNEL = 170
+export DELAY_SRAM = RM_IHPSG13_2P_256x32_c2_bm_bist
+export COVARIANCE_SRAM = RM_IHPSG13_1P_256x32_c2_bm_bist
+
+# PINS
+export PIN_LAYER_WEST = Metal3
+export PIN_LAYER_EAST = Metal3
+export PIN_LAYER_NORTH = Metal4
+export PIN_PITCH_WEST = 1.68
+export PIN_PITCH_EAST = 3.36
+export PIN_PITCH_NORTH = 3.84
+
+# POWER GRID
+export GRID_STRAP_WIDTH = 4.0
+export GRID_STRAP_PITCH = 75.6
+export GRID_METAL5_WIDTH = 1.4
+# An even number of rows, a VDD and a VSS strap in each.
+export GRID_METAL5_PITCH_ROWS = 60
+export GRID_SRAM_STRAP_WIDTH = 2.0
+export GRID_SRAM_STRAP_PITCH = 20.0
+
+# PLACEMENT
+export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export PLACE_DENSITY = 0.62

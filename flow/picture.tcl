@@ -1,0 +1,12 @@
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+foreach lef $::env(ADDITIONAL_LEFS) {
+  read_lef $lef
+}
+read_def $::env(DEF_IN)
+
+# Cells and macros only, without the grid over them.
+save_image -width 1600 \
+  -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  -display_option {Misc/Instances/Names false} \
+  $::env(IMAGE)

@@ -1,0 +1,8 @@
+run,stage,cells,core_area_um2,utilization_pct,wns_ns,tns_ns,hold_ns,overflow,drc,record
+01,synthesis,122030,,,,,,,,01_first_synthesis.rst
+02,detailed placement,134580,4754896,57.8,-0.103,-1.2,-0.513,0.0985,,02_scan_enable.rst
+03,detailed placement,137328,4794826,57.9,-2.679,-1823.2,-0.543,,,02_scan_enable.rst
+04,detailed placement,135096,4794826,57.6,-0.056,-0.3,-0.528,,,02_scan_enable.rst
+05,power grid,,4794826,,,,,,,03_power_grid.rst
+06,detailed placement,135540,4794826,57.6,-0.099,-0.4,-0.519,0.0993,,04_placed.rst
+07,detailed placement,116375,4130761,57.4,-0.038,-0.1,-0.511,0.0987,,05_ten_antennas.rst

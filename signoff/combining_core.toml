@@ -1,0 +1,72 @@
+include = "signoff/combining_core.limits.toml"
+design = "design.json"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# MACROS
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+# FILES
+[files]
+synth = "build/synth/combining_core.v"
+def = "build/flow/final.def"
+gds = "build/flow/final.gds"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flops become scan flops after the floorplan and are stitched into 16 chains after global placement"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["bist_start"]
+to = ["start_sync.meta"]
+reason = "outside level, two flops on clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["slave.xfer_req"]
+to = ["bridge.request_sync.meta"]
+reason = "bridge request, four-phase level from hclk into two flops on clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["bridge.xfer_ack", "bridge.clk_ready"]
+to = ["slave.ack_sync.meta", "slave.ready_sync.meta"]
+reason = "bridge acknowledge and ready level from clk into two flops each on hclk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["slave.xfer_addr", "slave.xfer_write", "slave.xfer_wdata"]
+reason = "held by the AHB side from request to acknowledge, taken on clk only when the synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["bridge.xfer_rdata"]
+reason = "held by the clk side until the request falls, copied on hclk when the synchronized acknowledge is seen"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "asserts at any time, released through reset_sync's two flops on clk"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "test_mode passes rst_n straight to every clk flop, and the tester holds it inactive while the chains shift"
