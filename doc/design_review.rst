@@ -1,0 +1,271 @@
+=============
+Design review
+=============
+
+The plan was reviewed before any design work from the requirements and the
+plan alone. Every finding below comes with a failing case that was worked
+through step by step, and the plan was fixed for each before the RTL was
+written. A second reading of the plan gave six more cases (S1 to S6). Each
+held for the plan and is settled in the specification. The result column names
+what the covering test or run showed, and says "not run yet" until it has run.
+
+The plan had twelve lanes, and the cases below were worked at that size. The
+design now has ten (``ANTENNAS`` = 10). The cases do not depend on the lane
+count, and their fixes apply from 6 to 12 lanes. The testbench results are
+from runs at twelve lanes, on RTL in which every commit still reloaded the NCO
+of every running lane. They have not yet been reported at ten lanes on the
+current RTL. Layout results are from run 07, the placement at ten lanes (run
+record "Antenna count from trial synthesis").
+
+Findings of the first review
+============================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 20 10
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - result
+   * - R1
+     - Registers at edges 0 to 11 + D made twelve stages, so a sample driven
+       before edge 0 reached ``dm_sample`` after edge 11 and the port-to-port
+       latency was 12 + D.
+     - high
+     - Eleven stages. The separate sum register is gone, and the final adder
+       shares the last stage with the route to the east output register.
+       Latency is defined port to port.
+     - bench run ``workload`` (every lane at delays from 0 to 255), figures
+       ``latency_max_cycles`` and ``latency_spread_cycles``
+     - passed, latency 11 beyond the delay on every lane, spread 0
+   * - R2
+     - With both lanes of a pair packing even-aligned words, lane B's word
+       was written at n+3 and readable only from n+4, so lane B took 12 + D
+       or covered only delays 1 to 256.
+     - high
+     - Lane B packs words that start on an odd sample, written on odd edges
+       and read on even ones. Both lanes then read in the window n+3 to
+       n+257 and leave at n+5+D.
+     - bench run ``epochs`` (delays 0, 1, 254 and 255 on both lanes of a
+       pair), compared with the model
+     - passed
+   * - R3
+     - With every delay at 100 and one invalid input, the run counter checks
+       the window from the largest delay up to the newest input, which is not
+       the window that the lanes use.
+     - medium
+     - The rule is kept and specified as what it is. It is conservative:
+       ``dm_valid`` stays low for the smallest delay's extra outputs after a
+       gap and is never high over a zeroed sample.
+     - bench run ``gaps`` (gaps of 1 to 200 samples, smallest delay 20)
+     - passed
+   * - R4
+     - A block read of 105 covariance words takes about 2,600 compute cycles
+       (78 words and about 1,900 cycles at ten lanes). Started 1,000 cycles
+       before a dump, it returns words of two different matrices.
+     - medium
+     - ``UPDATE_COUNT``, read before and after a block read, which is
+       repeated when the count changed. The interface specification states
+       the outcome.
+     - bench run ``ahb`` (a block read of the covariance that spans an
+       update, with ``UPDATE_COUNT`` read around it)
+     - passed
+   * - R5
+     - The outline used the estimated SRAM area. At twelve lanes the LEF
+       sizes give 0.627 mm2, not 0.53, so the planned core started at 58.9%,
+       not 56%.
+     - medium
+     - The outline comes from the LEF areas and the synthesized cell area,
+       fixed from trial synthesis.
+     - utilization figure of the floorplan check in CI
+     - passed in run 07, 57.4% after placement
+   * - R6
+     - (a) A lane disabled at an epoch stopped its clock with 107 samples in
+       flight, and its frozen transport register, still marked enabled, was
+       added to every later output. (b) After reset or a pair restart, reads
+       of unwritten words return old data in silicon and unknowns in
+       simulation. (c) A delay switched from 255 to 0 at the epoch sample
+       needs one output slot for two samples.
+     - high
+     - Delays and enables switch at the read side for every output from one
+       edge on. A fill counter per pair turns reads of unwritten words into
+       zero. A lane's clock gate closes only after its first disabled sample
+       has reached the transport register. The correlators take only valid
+       samples.
+     - bench runs ``epochs`` (enables at epochs, delays 255 to 0 and 0 to
+       255, reset with every delay at 255 and an epoch right after) and
+       ``mbist`` (traffic over unwritten delay lines). Gate-level simulation
+       from random start states.
+     - bench runs passed, also from random flop and SRAM contents in RTL.
+       Gate-level simulation not run yet.
+   * - R7
+     - (a) ``rst_n`` after the acknowledge was seen cleared the read data while
+       the AHB side captured it, giving OKAY with wrong data. (b) ``hresetn``
+       cleared the held address and data while the compute side executed the
+       write. (c) With a short reset the compute side saw the old request
+       still high and executed a transfer that the master had been told had
+       failed.
+     - high
+     - The held fields have no reset. The AHB side copies the read data when
+       it sees the acknowledge. The compute side's request synchronizer
+       resets high, so it needs to see a real low. An acknowledged transfer
+       completes with OKAY. The ready flag stays low until the compute side
+       has seen the request low. Each reset lasts at least 8 ``hclk``
+       cycles.
+     - bench run ``resets`` (each reset alone and both together at the
+       minimum length, in mid-traffic, at 32 points over the handshake of a
+       transfer, from random start states)
+     - passed with seeds 1, 2, 3 and 17
+   * - R8
+     - AHB releases ``hresetn`` synchronously. A two-flop synchronizer kept
+       the slave in reset for two more cycles, and a transfer in that time
+       completed with OKAY without being taken.
+     - high
+     - ``hresetn`` is used directly in the ``hclk`` domain and timed as an
+       AHB input (9 ns).
+     - bench run ``resets`` (a write and a read in the first cycle after
+       ``hresetn`` rises)
+     - passed
+   * - R9
+     - ``bist_start`` during traffic broke the macro's rule of no access in
+       the cycle around a ``BIST_EN`` change, sent March data into the sum
+       with ``dm_valid`` high, and left NaN patterns in the covariance
+       memory. In scan shift the macros took random accesses through
+       ``BIST_EN`` and ``BIST_MEN``.
+     - medium
+     - The test starts only while ``RUN`` and ``FILTER_EN`` are low. Enables
+       are low around every ``BIST_EN`` change. ``dm_valid`` is held low while
+       the test is active. The counts restart and the filter must be
+       initialised again afterwards. ``test_mode`` forces ``MEN``,
+       ``BIST_EN`` and ``BIST_MEN`` low.
+     - bench run ``mbist`` (requests refused with ``RUN`` and with
+       ``FILTER_EN`` set, a test while idle, traffic resumed). The scan-shift
+       simulation checks that no macro is accessed.
+     - bench run passed. Scan-shift simulation not run yet.
+   * - R10
+     - A lane disabled after one update and enabled again before the next
+       kept its staged correction, which the next load added a second time.
+     - medium
+     - The lane mask is latched at each dump for both the measurements and
+       the load. Staged corrections are cleared after they load and when the
+       lane's clock starts again.
+     - bench run ``reenable`` (every lane disabled after an update's staging
+       and enabled again before its load), compared with the model
+     - passed
+   * - R11
+     - A macro with two 40 um halos is 783 um wide, over the planned 760 um.
+       A 150 um channel with 40 um halos kept 70 um of rows, which two delay
+       units and their hold cells fill to about 70%.
+     - medium
+     - A west column of about 790 um, channels of about 170 um, and a 10 to
+       20 um halo on the pin side.
+     - channel utilization of the placement run and the global-route
+       overflow map
+     - channels 56, 60 and 55% used in run 07. Global route not run yet.
+   * - R12
+     - DIN and ADDR need 0.76 to 0.98 ns of hold at the slow corner against
+       about 0.28 ns of flop clock-to-output, a deficit of about 0.7 ns on
+       about 700 pins at twelve lanes (about 580 at ten).
+     - medium
+     - Delay cells are budgeted in the channels and in the cell count. The
+       early macro clock is kept.
+     - hold slack at both corners after clock tree synthesis and at sign-off
+     - -0.51 ns with ideal clocks in run 07. Clock tree not run yet.
+   * - R13
+     - The standard cells' fast view is at -40 C and the SRAMs' only fast view
+       at -55 C, so the fast corner mixes temperatures.
+     - low
+     - None in the design. The kit has no other view, so the specification
+       states it and the fast corner uses the -55 C view.
+     - sign-off corner check, and the note in the specification (SRAM
+       timing)
+     - not run yet
+
+Cases of the second reading
+===========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 20 10
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - result
+   * - S1
+     - Twelve aligned lanes carry the same uncorrected Doppler. Each
+       reference has the same phase as its own sample, so every product is
+       real and every lane phase reads zero at 0 Hz and at 1 kHz alike. The
+       filter has no measurement of the common Doppler and never estimates
+       it.
+     - high
+     - A sum accumulator integrates the combined output over each interval.
+       The change of its phase between two dumps is one more scalar
+       measurement, of the common Doppler.
+     - bench run ``doppler`` (a common Doppler offset on every lane over
+       three updates, compared with the model, with the NCO rate checked
+       against the offset)
+     - passed
+   * - S2
+     - Software writes twelve new delays, and an epoch arrives after six of
+       them. Lanes 0 to 5 take the new delays and lanes 6 to 11 keep the old
+       ones, and misaligned sums leave with ``dm_valid`` high until the next
+       epoch.
+     - high
+     - A ``COMMIT`` bit, written last. The first epoch after it applies every
+       shadow together and clears it. An epoch without it changes nothing.
+     - bench run ``epochs`` (an epoch in the middle of a series of delay
+       writes changes nothing, the commit written last applies all)
+     - passed
+   * - S3
+     - An epoch disables lane 3 after 8,000 samples of an interval, and its
+       stopped clock keeps the partial sum. Re-enabled 1,000 cycles before a
+       dump, the lane is in that dump's mask and delivers 8,000 old samples
+       at an unrelated phase as a new measurement.
+     - high
+     - A lane's accumulators clear when its clock starts again, and the lane
+       joins the measurement mask only after one whole interval enabled.
+     - bench run ``reenable`` (a lane enabled again 1,000 cycles before a
+       dump, ``MEAS_MASK`` checked at that dump and the next)
+     - passed
+   * - S4
+     - Lane A changes from D = 0 to D = 100 at epoch sample 101. Output edge
+       105 still needs the word read at 103, and output edge 106 needs a
+       different word read at 103 as well. One port B slot cannot serve
+       both, so one output is wrong with ``dm_valid`` high.
+     - high
+     - When any delay changes at an epoch, or the commit restarts a pair,
+       ``dm_valid`` and the correlators' valid bit are low for the first two
+       outputs after the switch. From the third output on, every read belongs
+       to the new schedule.
+     - bench run ``epochs`` (eight delay changes, the two invalid outputs and
+       the outputs after them checked)
+     - passed
+   * - S5
+     - One lane is 0.1 turn off. Dump 1 measures 0.1 and the load 8,192
+       cycles later removes it. Dump 2 then averages 8,192 samples at 0.1
+       and 8,192 at zero and reads 0.05, which the filter takes as a new
+       residual and corrects a second time.
+     - high
+     - The predicted measurement is the average over the interval: the
+       residual plus alpha times the correction loaded at the previous load,
+       with alpha the part of the interval before that load.
+     - bench run ``doppler`` (one lane starts 0.1 turn off, its dump phase is
+       checked a whole interval after its correction), compared with the
+       model
+     - passed
+   * - S6
+     - An update changes state words during a block read of the state.
+       Both reads of the update counter fall inside the same update and
+       match, so software accepts a state vector that never existed.
+     - medium
+     - AHB reads of ``STATE`` wait while an update runs, as ``COV`` reads do.
+       The counter check then covers block reads of the state too.
+     - bench run ``ahb`` (``STATE`` and ``COV`` reads issued during an
+       update complete only after it)
+     - passed

@@ -1,0 +1,1549 @@
+==============================
+Combining core specification
+==============================
+
+The combining core aligns, derotates and sums the antenna streams of a
+deep-space arraying receiver, and tracks the carrier phase of every antenna
+with a Kalman filter. It lies in the chip's data path between the channelizer
+on the west edge and the telemetry demodulator on the east edge. The block is
+one flat level, ``combining_core``, in IHP SG13G2.
+
+The number of antennas is the parameter ``ANTENNAS``, which may be any even
+value from 6 to 12. The design uses 10, the parameter's default, which the
+sizing rule gives (see `Size`_). We write N for ``ANTENNAS``, P = N/2 for the
+number of antenna pairs and S = N + 2 for the number of filter states. Figures
+for N = 10 are given where a single number is clearer, and figures for N = 12
+only where they show the range of the parameter.
+
+Two clocks run the block. The compute clock ``clk`` (6.45 ns, 155 MHz) runs
+everything except the AHB slave, which runs on the fabric clock ``hclk``
+(20 ns, 50 MHz). The two are asynchronous. The ports, the registers and the
+outcome of every collision between requests are given in the interface
+specification (Combining core interface).
+
+Time is counted in ``clk`` cycles. Edge t is rising edge number t of ``clk``,
+and cycle t is the clock period that ends with edge t. A signal in cycle t is
+sampled by edge t, and a register loaded at edge t shows its new value in cycle
+t+1.
+
+.. contents::
+   :local:
+   :depth: 1
+
+
+Data flow
+=========
+
+Every lane carries one complex sample per cycle (8-bit I and Q). The input
+register takes all lanes, ``ch_valid`` and ``ch_epoch`` at the west edge. Each
+antenna pair shares one two-port SRAM, which delays each of its two lanes by a
+programmable 0 to 255 samples. Each lane then has its own NCO, which drives a
+sin/cos table and a rotator that derotates the sample to 10-bit I and Q. The
+combiner at the center adds the enabled lanes exactly, and the sum leaves on
+the east edge as ``dm_sample``.
+
+The sum also fans back to a correlator in every lane. Each correlator forms its
+reference from the sum minus its own sample, and accumulates its own sample
+against the conjugate reference over a dump interval. A sum accumulator
+integrates the combined output itself over the same interval. At each dump the
+filter engine turns these accumulations into phases, runs one Kalman update on
+the FP32 FMA, and writes phase and rate corrections into the NCOs exactly
+8,192 cycles after the dump.
+
+The register file, the time base and all readback live in the ``clk`` domain.
+The AHB slave passes each access to it through one request/acknowledge bridge.
+
+.. list-table:: Units
+   :header-rows: 1
+   :widths: 18 34 10 38
+
+   * - unit
+     - modules
+     - count
+     - function
+   * - delay alignment
+     - ``delay_align``
+     - P
+     - pair packing, one 2P 256x32 SRAM, read pointers from each lane's delay
+   * - NCO
+     - ``nco``
+     - N
+     - 32-bit phase and rate, staged correction loaded at an exact cycle
+   * - sin/cos
+     - ``sincos_rom``
+     - N
+     - 10-bit sin and cos from a 256-entry quarter-wave table
+   * - rotator
+     - ``rotator``
+     - N
+     - complex multiply, rounded half to even to 10-bit I and Q
+   * - combiner
+     - ``combiner``
+     - 1
+     - masked exact sum of the lanes, broadcast back to the correlators
+   * - correlator
+     - ``correlator``
+     - N
+     - reference, 40-bit complex accumulation, dump register
+   * - filter engine
+     - ``filter_engine``, ``filter_sequencer``, ``fma_fp32``, ``cordic_phase``
+     - 1
+     - Kalman update after every accepted dump, covariance in the 1P SRAM
+   * - control
+     - ``ahb_slave`` (``hclk``), ``ahb_bridge``, ``control_regs``
+     - 1
+     - registers, shadows, time base, stamps, readback
+   * - memory test
+     - ``mbist``
+     - 1
+     - March test of all SRAMs through their test ports
+   * - wrappers
+     - ``sram_2p_256x32``, ``sram_1p_256x32``, ``clock_gate``, ``sync_2ff``,
+       ``reset_sync``
+     -
+     - every SRAM macro, clock gate and synchronizer sits behind one
+
+
+Fixed pipeline and latency
+==========================
+
+Sample n is the sample on the ``ch_*`` pins in cycle n, and the input register
+takes it at edge n. With D the delay of its lane, it passes these registers.
+
+.. list-table:: Register stages from the west pins to ``dm_sample``
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - edge
+     - register
+     - placed
+   * - n
+     - input register (every ``ch_*`` bit, before any logic)
+     - west edge, in its pair's channel
+   * - n+1
+     - pack register (older sample of the word)
+     - SRAM channel
+   * - n+2
+     - SRAM write of the word {n+1, n}
+     - SRAM
+   * - n+3+D (D even), n+2+D (D odd)
+     - SRAM read
+     - SRAM
+   * - read + 1
+     - capture register at the DOUT pins
+     - SRAM channel
+   * - read + 2
+     - hold register of the lane
+     - SRAM channel
+   * - n+5+D
+     - ``delay_align`` output register, and the lane's sin/cos register
+     - SRAM channel, rotator band
+   * - n+6+D
+     - rotator products
+     - rotator band
+   * - n+7+D
+     - sums of products, rounded half to even
+     - rotator band
+   * - n+8+D
+     - transport register at the combiner input, enable mask applied
+     - center
+   * - n+9+D
+     - carry-save register, N to 2
+     - center
+   * - n+10+D
+     - final add into ``dm_sample``, ``dm_valid`` and the center sum register
+     - east edge, center
+
+At D = 0 the sample passes eleven register stages, at edges n to n+10, with the
+SRAM's write and read as two of them. A delay D keeps the word D edges longer
+in the SRAM. Sample n on the pins in cycle n is therefore on ``dm_sample`` in
+cycle n+11+D, and the latency measured port to port is 11 + D cycles for every
+lane. This meets the bound of 11 cycles beyond the programmed delay with no
+stage to spare. The transport register carries the long wire from the lane to
+the center. The final adder (about 1.5 ns) and the route to the east edge
+(about 1.3 mm, 0.8 ns) share the last stage. If placed timing shows a stage
+that cannot close, logic moves between stages and the count stays at eleven.
+
+``dm_sample`` and ``dm_valid`` leave directly from flops at the east edge. After
+reset every lane is disabled, every lane and pair clock is stopped, and
+``dm_sample`` and ``dm_valid`` are 0. Every datapath register has an
+asynchronous reset, data registers included.
+
+
+Delay alignment
+===============
+
+Pair memory schedule
+--------------------
+
+Lanes 2p (lane A) and 2p+1 (lane B) share the 256x32 two-port SRAM of pair p.
+Port A writes one word every cycle and port B reads one word every cycle. A
+word holds two consecutive samples of one lane, the newer in bits 31:16. A
+sample taken with ``ch_valid`` low is written as zero.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * -
+     - lane A
+     - lane B
+   * - first sample f of a word
+     - even
+     - odd
+   * - addresses
+     - 0 to 127
+     - 128 to 255
+   * - address of the word of f
+     - f/2 mod 128
+     - 128 + ((f+1)/2 mod 128)
+   * - written by port A
+     - even edges, edge f+2
+     - odd edges, edge f+2
+   * - read by port B
+     - odd edges
+     - even edges
+
+Both ports are therefore busy in every cycle, and a read never meets a write to
+the same half of the memory at the same edge.
+
+Delay window
+------------
+
+Sample f is in the input register at edge f and in the pack register at edge
+f+1, when sample f+1 is in the input register. The word {f+1, f} is written at
+edge f+2, which is even for lane A and odd for lane B as the write schedule
+requires. The same address is written again with the word {f+257, f+256} at
+edge f+258. A read therefore returns the word if the macro takes it at an edge
+from f+3 to f+257. A read at f+258 would meet the rewrite, and the macro gives
+no defined result for a read and a write of one address at the same edge.
+
+For a delay D the lane reads the word at
+
+* edge f+3+D when D is even,
+* edge f+2+D when D is odd.
+
+For lane A (f even) both edges are odd, and for lane B (f odd) both are even,
+as the read schedule requires. D = 0 reads at f+3, the first edge of the
+window, and D = 255 reads at f+257, the last. Every D from 0 to 255 falls
+inside the window on the lane's own read parity, for both lanes, and 256
+cannot be set (the delay field is 8 bits). The vector generator of the
+testbench checks this for every D and both lanes.
+
+The capture register takes the word one edge after the read, and the lane's
+hold register one edge after that. When D is even, sample f leaves from the
+capture register at edge f+5+D and sample f+1 from the hold register at
+f+6+D. When D is odd, both leave from the hold register, which is loaded at
+f+4+D and not again before f+6+D. The select of ``delay_align`` output edge o
+uses the parity of the delay in force in cycle o-3.
+
+Unwritten words
+---------------
+
+Each pair has a fill counter (8 bits, saturating at 255) and a two-step prime
+counter. A fill restart in cycle r sets the fill count to 0 and the prime
+counter to 1 at edge r. The prime counter reaches 2 at the following edges, and
+the fill count steps at every edge at which the prime counter already was 2.
+The writes at edges r and r+1 are not counted, because they still hold samples
+taken before the restart, and the first counted write is at edge r+2.
+
+A read at edge e returns zero unless the fill count in cycle e is at least
+2 floor(D/2) + 1, the age of the word in edges. So after a fill restart in
+cycle r a sample reads as zero unless the first sample of its word is r or
+later. An old word never reaches a lane, and in simulation no unknown value
+reaches the sum.
+
+A pair restart (the first edge of a pair clock after it was stopped) and the
+memory test give a fill restart.
+
+
+Output valid
+============
+
+``dm_valid`` is high for an output when every input sample from the largest
+enabled delay up to the newest input was valid. The decision for sample m is
+registered at edge m+4 and reaches ``dm_valid`` at edge m+10, the output that
+holds sample m-D of every lane with delay D:
+
+   decision(m) = (some lane enabled) and run(m) > Dmax and not spoiled
+
+* run(m) is the number of consecutive samples up to m taken with ``ch_valid``
+  high, counted from the last restart of the count and saturating at 256.
+  After a fill restart in cycle r it counts from sample r+1, so run(r) = 0.
+  A restart of any pair restarts the count for every lane.
+* Dmax is the largest active delay of the enabled lanes, with the enables and
+  delays of cycle m+2, which is the set in force for the ``delay_align`` output
+  at edge m+5.
+* spoiled holds for samples n and n+1 of a commit with epoch sample n when any
+  active delay changed or the commit restarts a pair (see
+  `Configuration epochs`_), and for every decision from the cycle after the
+  memory test became active until it ends.
+
+The rule has these consequences, which the testbench checks:
+
+* ``dm_valid`` is high only if every sample from m-Dmax to m was valid. This
+  window is wider than the samples that the lanes use when the smallest
+  enabled delay is above zero, so after a gap in ``ch_valid`` the output stays
+  invalid for that many extra cycles.
+* ``dm_valid`` is never high over a sample that the memory returned as zero,
+  and never high while no lane is enabled.
+* A pair restart makes ``dm_valid`` fall for Dmax+1 outputs plus the two
+  spoiled ones, for every lane.
+
+``dm_sample`` is deterministic also while ``dm_valid`` is low, and the model
+reproduces it. The correlators and the sum accumulator take only outputs with
+``dm_valid`` high.
+
+
+Configuration epochs
+====================
+
+Shadow and active registers
+---------------------------
+
+Delays, lane enables and the NCO initial values are written over AHB into
+shadow registers. The registers in force (active) change only at an epoch, and
+only when a commit is pending. Software writes the complete new set, then
+writes 1 to ``CONTROL.COMMIT``. The first epoch after that applies every shadow
+together and clears ``COMMIT``. The NCO initial values apply only to the lanes
+that the commit enables (see `NCO initial values`_). An epoch without a pending
+commit changes nothing, so a series of writes can never be applied in part.
+Software must not write a shadow while ``COMMIT`` reads 1. The interface
+specification gives the outcome if it does.
+
+The epoch is ``ch_epoch``, taken in the input register together with the sample
+of the same cycle, whatever ``ch_valid`` is. Let the epoch sample be sample n.
+
+* At edge n+1 the active delays and enables take the shadows and ``COMMIT``
+  clears. The new set is in force from cycle n+2, and ``cfg_apply`` is high in
+  cycle n+2.
+* Read addresses for edge e are formed from the delays of cycle e-1, so reads
+  up to edge n+2 use the old delays and reads from edge n+3 on the new ones.
+* The output select and the enable that travels with each sample use the
+  values of cycle o-3 for ``delay_align`` output edge o. Every
+  ``delay_align`` output from edge n+5 on therefore uses the new delays and
+  enables together, which is ``dm_sample`` from edge n+10 on.
+
+This is the read side of the delay line, so each output slot still carries
+exactly one sample. Switching at the write side cannot work, because a delay
+that falls from 255 to 0 at the epoch sample would need one output slot for
+two samples.
+
+Delay change
+------------
+
+The read side cannot serve the old and the new schedule in every slot. An
+output at edge o with delay D uses a read at o-2 or o-3 when D is even, and at
+o-3 or o-4 when D is odd. The first two outputs under the new delays, at edges
+n+5 and n+6, may need reads at edges n+1 to n+4. The reads at n+1 and n+2 are
+still issued from the old delays, for the old outputs up to edge n+4. From
+output n+7 on, every read lies at edge n+3 or later, which no output under the
+old delays uses, and every address comes from the new delays.
+
+When any active delay changes at a commit, or the commit restarts a pair, the
+``delay_align`` outputs at edges n+5 and n+6 are therefore spoiled. Their
+``dm_valid`` is low (``dm_sample`` loaded at edges n+10 and n+11), and neither
+the correlators nor the sum accumulator take them. A commit that changes only
+enables of running pairs or NCO values loses no output.
+
+Lane enables and clock gates
+----------------------------
+
+Each lane's enable travels down the pipeline with its samples. The transport
+register takes the rotated value, or zero when the sample's enable is low, so
+the combiner never looks at the current enable register.
+
+.. list-table:: Clock gates
+   :header-rows: 1
+   :widths: 45 55
+
+   * - gate
+     - open in cycle t when
+   * - lane k (NCO, sin/cos, rotator, transport register, correlator except
+       its qualification flop)
+     - the lane is enabled in cycle t, or its linger count is not 0
+   * - pair p (input register, pack, SRAM, capture, hold, output register)
+     - the gate of lane 2p or 2p+1 is open, or the memory test is active
+
+The linger count loads 7 at every edge at which the lane is enabled and
+otherwise counts down to 0. A lane disabled at a commit with epoch sample n
+gets its last clock edge at n+8. That edge loads the transport register with
+the first sample marked disabled, so a stopped lane holds zero in its transport
+register and adds nothing to the sum. A lane enabled at a commit gets its first
+clock edge at n+2. ``scan_en`` drives the test enable of every gate.
+
+A restart is the first edge of a lane or pair clock after it was stopped. A
+lane restart clears the lane's correlator accumulators and in-flight flags and
+its NCO staging registers, and the lane joins the measurements only after it
+has been enabled for one whole dump interval (see `Measurement mask`_). A pair
+restart is a fill restart of that pair.
+
+NCO initial values
+------------------
+
+A commit loads the shadows ``NCO_PHASE[k]`` and ``NCO_RATE[k]`` only into the
+lanes that it enables, which are the lanes disabled before the commit and
+enabled by it. The active enables are registered once more on the
+free-running clock, and lane k is newly enabled in the ``cfg_apply`` cycle when
+its active enable is 1 and the registered copy is still 0. At edge n+2, the end
+of the ``cfg_apply`` cycle, such a lane's NCO takes phase
+NCO_PHASE - 2 NCO_RATE and rate NCO_RATE, so that its phase in cycle n+5, which
+rotates the ``delay_align`` output at edge n+5, is exactly ``NCO_PHASE[k]``.
+The shadows are read in cycle n+2, in which no bus write can have landed since
+the copy. The initial load takes precedence over a filter load at the same
+edge, and the lane's restart at that edge clears its staging.
+
+Lanes that stay enabled across a commit keep their phase, their rate and the
+filter's staged corrections. A change of delays or of other lanes' enables
+during tracking therefore leaves the filter's corrections in place. A write to
+``NCO_RATE[k]`` or ``NCO_PHASE[k]`` of a running lane has no effect until the
+lane is disabled and then enabled again by a later commit.
+
+
+NCO and sin/cos table
+=====================
+
+Each lane's NCO holds a 32-bit phase p and a 32-bit rate r, in units of
+2\ :sup:`-32` turn and 2\ :sup:`-32` turn per cycle. At every edge of the lane
+clock p := p + r (mod 2\ :sup:`32`), whatever ``ch_valid`` is. The phase in
+cycle t rotates the ``delay_align`` output loaded at edge t.
+
+The top ten bits select the phasor, the quadrant q from bits 31:30 and the
+index i from bits 29:22. The quarter-wave table has 256 entries of 9 bits:
+
+   T[i] = round(511 sin(2 pi (i + 0.5) / 1024)),  i = 0 .. 255
+
+No entry lies on a half. The half-step offset centres each entry in its phase
+step, so the entries run from T[0] = 2 to T[255] = 511 and none is zero. Sin
+and cos are 10-bit two's complement (-511 to 511):
+
+.. list-table:: Quadrant mapping
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - q
+     - sin
+     - cos
+   * - 0
+     - T[i]
+     - T[255-i]
+   * - 1
+     - T[255-i]
+     - -T[i]
+   * - 2
+     - -T[i]
+     - -T[255-i]
+   * - 3
+     - -T[255-i]
+     - T[i]
+
+The filter's corrections reach the NCO through staging registers:
+
+* A staging write in cycle t writes (overwrites) the staged phase and rate
+  deltas of one lane at edge t.
+* A load strobe in cycle L adds them at edge L for the lanes of the load mask:
+  p := p + r + dphase, r := r + drate.
+* At every load the staging of every running lane is cleared. A staging write
+  in the load cycle is kept for the next load, and the load uses the values
+  from before it.
+* A lane restart also clears the staging.
+
+A correction loaded at edge L first rotates the ``delay_align`` output at edge
+L+1. That output reaches the center sum register at edge L+6 and the
+accumulators at edge L+11.
+
+
+Rotator
+=======
+
+The rotator multiplies the sample (I + jQ) by (cos + j sin):
+
+   I' = rne(I cos - Q sin, 8),   Q' = rne(I sin + Q cos, 8)
+
+The four 8x10 products are registered at n+6+D, and the sums are formed,
+rounded and registered at n+7+D. rne(x, 8) is floor(x / 256), plus one when the
+remainder x mod 256 is above 128, or equal to 128 with an odd quotient.
+
+No saturation is needed. The largest value of T[i] + T[255-i] is 723, so the
+magnitude of I cos - Q sin is at most 128 x 723 = 92,544 and the rounded
+result at most 362, well inside 10 bits. An exhaustive check over all 65,536
+samples and all 1,024 phasors gives exactly 362.
+
+
+Combiner
+========
+
+The combiner adds the transport registers of all lanes, in which a disabled
+lane's sample is zero. Ten lanes of at most 362 give at most 3,620 in
+magnitude, and twelve, the top of the parameter's range, at most 4,344, so the
+sum is exact in 14 bits and is sign-extended to 16 bits on
+``dm_sample`` (I in bits 31:16, Q in bits 15:0). A carry-save register (five
+levels of full adders, N to 2) at edge n+9+D is followed by one 16-bit
+parallel-prefix adder. That adder feeds the east output register and a center
+copy of the sum, with its valid bit, for the correlators and the sum
+accumulator.
+
+
+Correlators and dumps
+=====================
+
+Reference and accumulation
+--------------------------
+
+For the output loaded at edge t (``dm_sample`` and the center sum register),
+each correlator takes its own lane's transport value of that output, delayed to
+match, and works through these stages.
+
+.. list-table:: Correlator stages
+   :header-rows: 1
+   :widths: 12 18 70
+
+   * - edge
+     - stage
+     - content
+   * - t+1
+     - difference
+     - d = sum - own (16 bits), q = d >>> REF_SHIFT with its round and sticky
+       bits, using ``REF_SHIFT`` of cycle t+1
+   * - t+2
+     - reference
+     - q rounded half to even and saturated to -128 .. 127, for I and Q
+   * - t+3
+     - products
+     - own_I ref_I, own_Q ref_Q, own_Q ref_I, own_I ref_Q (10x8 bits)
+   * - t+4
+     - pair sums
+     - (own_I ref_I + own_Q ref_Q, own_Q ref_I - own_I ref_Q), 19 bits, or
+       zero if not taken
+   * - t+5
+     - accumulator
+     - 40-bit I and Q
+
+So the reference is ref = sat8(rne(sum - own, REF_SHIFT)), and the correlator
+accumulates the sample times the conjugate reference. A product is taken when
+``dm_valid`` of output t is high and the lane's enable travelled with that
+output. One pair sum is at most 2 x 362 x 128 = 92,672 in magnitude, so an
+interval of at most 2\ :sup:`21` outputs stays below 2\ :sup:`38` and the
+accumulator never wraps.
+
+Dump timing
+-----------
+
+Dumps are counted by a timer in ``control_regs``. While ``RUN`` is 1, the first
+epoch (sample n) gives the first dump strobe in cycle n+2, the ``cfg_apply``
+cycle of a commit at the same epoch. Further strobes follow every
+2\ :sup:`DUMP_LOG2` cycles while ``RUN`` stays 1. Clearing ``RUN`` stops the
+strobes, and setting it again waits for the next epoch. A new ``DUMP_LOG2``
+takes effect at the next dump. ``DUMP_LOG2`` is 14 to 21, so the interval is
+16,384 to 2,097,152 cycles.
+
+For a dump strobe in cycle c, the dump registers take the accumulators at edge
+c, and the accumulators restart with the pair sum that enters at edge c, from
+the output of edge c-5. The interval closed by dump c therefore holds the
+outputs loaded at edges c'-5 to c-6, where c' is the previous dump, which is
+2\ :sup:`DUMP_LOG2` outputs between regular dumps. The first interval of a run
+starts with the output of edge n-3. The dump is a cut in time, not a marker
+that travels with a sample. The sum accumulator is dumped at the same edge over
+the same outputs.
+
+The dump registers hold from cycle c+1 until the next dump edge, at least
+16,384 cycles later. The filter reads them during that time, and AHB reads
+them as ``CORR_*`` and ``SUM_*``. A lane whose clock is stopped at a dump keeps
+its old dump register, and it is not qualified.
+
+A correction loaded at edge c+8192 reaches the accumulators at edge c+8203
+(see `NCO and sin/cos table`_). An interval that starts with dump c therefore
+holds the 8,203 products that enter at edges c to c+8202 from before the
+correction, and the rest after it.
+
+Measurement mask
+----------------
+
+At each dump every lane's qualified bit is latched on the free-running clock.
+Lane k is qualified when, in every cycle from the previous dump c' to c-1, its
+clock gate was open, ``RUN`` was 1, and the pair sum entering its accumulator
+came from an output with the lane enabled. Otherwise it is 0, also at the
+first dump after reset and at the first dump of every run. A lane enabled or
+restarted inside an interval (its accumulator cleared at the restart) is left
+out of that dump and joins after one whole interval. When ``RUN`` and the lane
+enables take effect at the same epoch, the first two dumps are unqualified,
+because the first interval also holds outputs from before the commit.
+
+The filter takes the qualified bits as the mask of its update, and the same
+mask selects the lanes whose NCOs load the corrections, so a correction never
+goes to a lane that was not measured. ``MEAS_MASK`` shows the mask of the last
+accepted dump, with bit N set when the Doppler measurement was taken.
+
+
+Sum accumulator and Doppler measurement
+=======================================
+
+The lane phases are relative. When every lane carries the same carrier
+exp(j theta(t)), each reference is the sum of the other lanes with the same
+phase, and every product is real whatever theta does. The lane measurements
+alone can therefore never observe the common Doppler.
+
+The sum accumulator adds the 16-bit center sum in 40-bit I and Q over the same
+outputs as the correlators, taking only outputs with ``dm_valid`` high. At
+4,344 per output (N = 12) and 2\ :sup:`21` outputs it stays below 2\ :sup:`34`,
+so it never wraps. Its qualified bit is 1 when ``RUN`` was 1 in every cycle of
+the interval, some lane was enabled for every output of it, and it holds no
+first output of a commit (``dm_sample`` edge n+10).
+
+The filter turns each sum dump into a phase theta and uses the change between
+two consecutive accepted dumps as a scalar measurement of the common Doppler,
+z_d = wrap16(theta(m) - theta(m-1)) in units of 2\ :sup:`-16` turn (see
+`CORDIC`_). The measurement is taken when the sum qualified, the previous sum
+phase is valid, and the interval is not broken by an ignored dump.
+
+
+Filter
+======
+
+State and units
+---------------
+
+The filter keeps its state in flops and the upper triangle of the covariance in
+the single-port SRAM. We write S for the number of states and W = S(S+1)/2 for
+the number of covariance words, (N+2)(N+3)/2 = 78 at N = 10.
+
+.. list-table:: Filter storage
+   :header-rows: 1
+   :widths: 38 17 45
+
+   * - item
+     - where
+     - format
+   * - x[0], common Doppler residual d
+     - flops
+     - FP32, turns per dump interval
+   * - x[1], Doppler rate
+     - flops
+     - FP32, turns per dump interval squared
+   * - x[2+k], phase residual of lane k
+     - flops
+     - FP32, turns
+   * - P, upper triangle
+     - SRAM words 0 to W-1
+     - FP32, word w(i,j) = i S - i(i-1)/2 + (j-i) for j >= i
+   * - c[k], correction loaded into lane k at the previous load, and cd,
+       the Doppler correction
+     - flops
+     - FP32
+   * - previous sum phase and its valid bit
+     - flops
+     - signed 16-bit, units of 2\ :sup:`-16` turn
+   * - column buffer col[i], gains g[i], temporaries and the measurement z
+     - flops
+     - FP32
+
+Accepted dumps
+--------------
+
+Let the dump strobe be high in cycle c. The filter accepts the dump when
+``FILTER_EN`` is 1, no initialisation is pending or running, and no accepted
+dump lies in the 8,191 cycles before it. At the edge that ends cycle c+1 it
+samples the lane mask (the correlators' qualified bits), the sum's qualified
+bit, the five noise terms and L = ``DUMP_LOG2``, because the dump registers are
+only promised from cycle c+1 on. The same edge sets ``MEAS_MASK`` and the load
+mask.
+
+A dump that is not accepted changes nothing but a flag that marks the next
+interval as broken. The next accepted dump then predicts with alpha = 0, since
+no correction of its own fell in its interval, takes no Doppler measurement,
+since the previous sum phase is two intervals old, and clears the flag.
+``FILTER_EN`` going low during an update stops neither the update nor its load.
+
+The update is a prediction, then one measurement for each lane of the mask in
+lane order, then the Doppler measurement, then the NCO words and the
+correction. Lanes outside the mask and a skipped Doppler measurement take no
+cycles.
+
+Prediction
+----------
+
+With the transition d := d + rate and every other state unchanged, the
+prediction is P := F P F\ :sup:`T` + Q. Every step is one FMA with one
+rounding, in this order. A is a temporary, and every other term on the right
+is the value from before the prediction:
+
+#. A = P00 x 1 + ``Q_DOPPLER``
+#. x0 = 1 x x1 + x0
+#. P0j = 1 x P1j + P0j for j = 1 to S-1 (j = 1 gives P01 + P11)
+#. Pjj = Pjj x 1 + ``Q_PHASE`` for j = 2 to S-1
+#. A = 2 x P01 + A
+#. P11 = 1 x P11 + ``Q_RATE``
+#. P00 = 1 x P11 + A
+
+so that P00 becomes P11 + (2 P01 + (P00 + Q_DOPPLER)), each bracket rounded.
+Every other element is unchanged.
+
+Measurements
+------------
+
+Each measurement is a scalar with H a unit vector, applied one after the other,
+so no matrix is inverted. For the observed state m (m = 2+k for lane k with
+R = ``R_PHASE``, m = 0 for the Doppler with R = ``R_DOPPLER``) the steps are:
+
+#. col[i] = P(i,m) for every i, all read before any write of this
+   measurement,
+#. h = alpha x c_m + x_m, with c_m = c[k] or cd,
+#. s = P(m,m) x 1 + R, and the reciprocal seed r and the stored variance s'
+   from s,
+#. y = h x (-1) + z,
+#. twice: e = (-s') x r + 1, then r = r x e + r,
+#. g_i = r x col_i + (-0) for i = 0 to S-1,
+#. x_i = g_i x y + x_i for i = 0 to S-1,
+#. P(i,j) = (-g_i) x col_j + P(i,j) for every i <= j, in word order.
+
+The innovation y is not wrapped. The measurement z lies in [-0.5, 0.5) turn,
+so a prediction more than half a turn away from its measurement gives an
+innovation of more than half a turn.
+
+The reciprocal starts from a table seed. The seed is used only if s is positive
+with a biased exponent e from 1 to 252. Then
+
+   seed = {0, 253 - e, G[f\ :sub:`22..17`], 15 zeros},
+   G[i] = round(2\ :sup:`8` x 2 / (1 + (i + 0.5)/64)) - 2\ :sup:`8`
+
+with 64 entries of 8 bits indexed by the top six fraction bits of s. Any other
+s stores s' = 0 and r = 0, so every gain is a zero and the measurement changes
+nothing, unless the column holds a NaN or an infinity. After the two Newton
+steps the reciprocal is within 0.56 ulp of the exact value over 20,000 values
+of s from 10\ :sup:`-35` to 10\ :sup:`35` in the model.
+
+Predicted measurement
+---------------------
+
+A dump interval of T = 2\ :sup:`L` cycles contains the previous load, which
+happened 8,192 cycles after its start. Before the load the lane's phase still
+carried the correction c[k] that the load then removed, so the measured phase
+is the average over the interval, not the residual after the load. The filter
+predicts each measurement as that average:
+
+   h_k = x[2+k] + alpha c[k],   h_d = d + alpha cd,   alpha = 2\ :sup:`13 - L`
+
+where alpha is the part of the interval before the load (1/2 at the shortest
+interval, 1/256 at the longest). alpha is exact in FP32. Without this term a
+correction already applied would be measured again and applied twice.
+
+alpha counts 8,192 outputs before the correction, while the interval holds
+8,203 of them, because a correction loaded at edge c+8192 reaches the
+accumulators eleven edges later (see `Dump timing`_). The filter leaves out
+the eleven extra outputs, a relative error of 11/8,192 in the correction term.
+
+NCO words and corrections
+-------------------------
+
+After the measurements the filter converts the corrections to NCO units:
+
+* one rate word, fixed(-d, 32 - L), which turns turns per interval into
+  2\ :sup:`-32` turn per cycle,
+* for every lane k of the mask a phase word, fixed(-x[2+k], 32),
+
+where fixed(v, n) is v x 2\ :sup:`n` rounded half to even and saturated to a
+signed 32-bit integer (see `FMA`_ for NaN, infinities and subnormals). Each lane
+of the mask is staged with its own phase word and the common rate word. Lanes
+outside the mask are not staged and get neither correction. A phase residual of
+half a turn or more loads as the largest correction of its sign.
+
+The correction is then booked in the state:
+
+* for lanes of the mask, c[k] = x[2+k] and x[2+k] = 0,
+* for the other lanes, c[k] = 0,
+* if the mask is not empty, cd = d and d = 0, otherwise cd = 0 and d is kept.
+
+The state therefore changes only while an update or an initialisation runs,
+not at the load.
+
+Initialisation
+--------------
+
+A ``FILTER_INIT`` request raises the initialisation's busy flag in the next
+cycle. The initialisation starts in the first cycle g after that in which no
+update runs. At the edge that ends cycle g+1 it clears the state, every
+correction and the valid bit of the previous sum phase, and samples
+``P0_DOPPLER``, ``P0_RATE`` and ``P0_PHASE``. Word w is written in cycle g+4+w
+with the diagonal value or zero, and the busy flag stays high through cycle
+g+3+W. A request while an initialisation is pending or running is merged with
+it. An initialisation does not cancel a pending load, so words staged before it
+still load at their dump plus 8,192 cycles, while c is already 0.
+
+FMA
+---
+
+``fma_fp32`` computes a x b + c on FP32 operands with a single rounding, to
+nearest with ties to even. It is fully pipelined, one operation per cycle,
+without stalls. Operands presented with ``in_valid`` high in the cycle before
+edge t are taken at edge t, and the result and ``out_valid`` are registered at
+edge t+5. An operation that uses a result is taken at edge t+6 at the earliest,
+so dependent operations are at least six edges apart. There is no forwarding.
+The input register loads only with ``in_valid``, and a reset drops every
+operation in flight.
+
+Operands are read as follows. An exponent field of 0 is a zero of the
+operand's sign, whatever the fraction holds. An exponent field of 255 with a
+nonzero fraction is a NaN (quiet or signalling), and with a zero fraction an
+infinity. The result is given by the first of these rules that applies:
+
+#. Any operand is a NaN: 0x7FC00000.
+#. An infinity times a zero (a subnormal operand counts as zero): 0x7FC00000.
+#. An infinite product plus an infinity of the other sign: 0x7FC00000.
+#. An infinite product: infinity with the sign of the product.
+#. A finite product plus an infinite c: c.
+#. A zero product plus a zero c: -0 if both are -0, else +0.
+#. The exact value v = a x b + c is zero: +0.
+#. Otherwise v is rounded to a 24-bit significand, to nearest with ties to
+   even, with an unbounded exponent. A rounded value of 2\ :sup:`128` or more
+   becomes infinity, and one below 2\ :sup:`-126` becomes zero, both with the
+   sign of v.
+
+Underflow is thus detected after rounding. An exact v of
+2\ :sup:`-126` - 2\ :sup:`-151` is a tie that rounds up to 2\ :sup:`-126`
+and is kept. Overflow starts at the tie above the largest finite value. No
+exception flags exist, and NaN payloads are not propagated.
+
+.. list-table:: FMA stages
+   :header-rows: 1
+   :widths: 12 88
+
+   * - edge
+     - logic before the register
+   * - t
+     - input register (a, b, c, valid)
+   * - t+1
+     - unpack, operand classes and special results, exponents, alignment
+       shift, partial products and carry-save levels down to four rows
+   * - t+2
+     - last carry-save levels and the 48-bit product add, in parallel the
+       addend shift, its sticky bit and its inversion for a subtraction
+   * - t+3
+     - the 75-bit addition, both P - C and C - P, selected by sign
+   * - t+4
+     - leading-zero count and normalising shift
+   * - t+5
+     - rounding, exponent carry, overflow and underflow, special results,
+       packing
+
+The product lies at bits 47:0 of a 74-bit window with the addend's significand
+starting at bit 73, shifted right by d = Ea + Eb - Ec - 100 (biased
+exponents). When d <= 0 or the product is zero, the product lies below a
+quarter of the addend's last place and rounds exactly as the true value would.
+Otherwise addend bits below the window go into a sticky bit, which happens only
+when the addend's leading bit lies at least 24 places below the product's.
+
+A unit synthesis of the FMA alone at the slow corner, without wires or clock
+skew, needed at most 4.40 ns in any stage, against the 6.45 ns period. It gave
+6,388 cells, 635 of them flops. Any flow must map the wide additions of stages
+2, 3 and 5 onto parallel-prefix adders.
+
+Conversion from FP32 to the NCO's integer units (value x 2\ :sup:`s`, rounded
+half to even) saturates to -2\ :sup:`31` and 2\ :sup:`31` - 1 and does not
+wrap. NaN gives 0, infinities saturate with their sign, and subnormals give 0.
+A phase residual of half a turn or more therefore gives the largest correction
+of its sign.
+
+CORDIC
+------
+
+``cordic_phase`` turns a complex dump into a phase. It is iterative and serves
+one job at a time.
+
+.. list-table:: CORDIC
+   :header-rows: 1
+   :widths: 25 75
+
+   * - property
+     - value
+   * - input
+     - 40-bit two's complement I and Q
+   * - output
+     - signed 16-bit, units of 2\ :sup:`-16` turn, range [-0.5, 0.5) turn
+   * - zero input
+     - phase 0
+   * - normalisation
+     - shift both left by the smaller count of redundant sign bits of I and Q
+       (0 to 39), keep bits 39 to 16 as 24-bit signed values (truncation)
+   * - fold
+     - for x < 0, x and y are negated and z starts at 0.5 turn
+   * - iterations
+     - 16, x and y 26 bits, z 24 bits in units of 2\ :sup:`-24` turn modulo
+       one turn
+   * - angles
+     - a_i = round(atan(2\ :sup:`-i`) / 2 pi x 2\ :sup:`24`)
+   * - step
+     - y >= 0: x += y >> i, y -= x >> i, z += a_i, otherwise the opposite
+       (arithmetic shifts)
+   * - rounding
+     - (z + 2\ :sup:`7`) >> 8 modulo 2\ :sup:`16`, half up
+   * - latency
+     - started in cycle t, phase valid in cycle t+37
+
+The error against atan2 is at most 0.82 units of 2\ :sup:`-16` turn over
+20,000 random inputs in the model. The lane measurement is
+z = phase x 2\ :sup:`-16` and the Doppler measurement is
+z = wrap16(theta(m) - theta(m-1)) x 2\ :sup:`-16`, both exact in FP32.
+
+The CORDIC converts the first measured lane at the start of the update, each
+further lane 8 cycles after the previous measurement starts, and the sum 8
+cycles after the last lane measurement starts (at the start when no lane is
+measured). The sum job runs for every accepted dump, so the previous sum phase
+is always kept, and it is valid only when the sum qualified.
+
+Microcode schedule
+------------------
+
+``filter_sequencer`` generates the list of operations with counters, and
+``filter_engine`` holds the registers, the operand selection, the SRAM port and
+the NCO staging. Every SRAM pin comes from one register, and DOUT is captured
+in the cycle after the read with no logic in front of the flop.
+
+Inside a measurement the element read in cycle t is used by the FMA in cycle
+t+2 and written back in cycle t+9. Reads fall on one parity and writes on the
+other, so one port serves both, and the state updates use the FMA slots between
+the covariance operations. A dependent FMA operation starts 7 cycles after its
+producer. The next measurement starts after the last write, because its column
+reads need the whole updated matrix.
+
+.. list-table:: Cycles of one measurement at N = 10
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - part
+     - cycles
+     - formula
+   * - innovation, seed and two Newton steps, with the S column reads
+     - 37
+     -
+   * - gains, up to the first read-modify-write
+     - 10
+     - S - 2
+   * - 78 read-modify-writes, one read and one write slot each
+     - 156
+     - 2W
+   * - last writes
+     - 8
+     -
+   * - one measurement
+     - 211
+     - 2W + S + 43
+
+With M measurements and Q lanes in the mask, schedule cycle 0 is cycle c+4 and
+the schedule takes T0 = 5S + 8 + M(2W + S + 43) cycles before the NCO words.
+
+.. list-table:: Port events of an update
+   :header-rows: 1
+   :widths: 60 40
+
+   * - event
+     - cycle
+   * - update busy rises
+     - c+1
+   * - ``MEAS_MASK`` and the load mask take their new values
+     - c+2
+   * - schedule cycle 0
+     - c+4
+   * - staging write of the q-th lane of the mask (q from 0)
+     - c+4+T0+q+5
+   * - correction booked, ``UPDATE_COUNT`` steps, last busy cycle
+     - c+4+T0+Q+5
+   * - NCO load
+     - c+8192
+
+The worst case takes every lane and the Doppler measurement:
+
+.. list-table:: Worst case at N = 10 (11 measurements)
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - part
+     - cycles
+     - formula
+   * - dump to schedule cycle 0
+     - 4
+     -
+   * - prediction
+     - 68
+     - 5S + 8
+   * - 11 measurements
+     - 2,321
+     - 11 (2W + S + 43)
+   * - NCO words and correction, up to the last busy cycle
+     - 16
+     - Q + 6
+   * - dump to idle
+     - 2,409
+     -
+
+The last staged word is written in cycle c+2407, the last busy cycle is
+c+2408, and update busy is low from c+2409. The load at c+8192 leaves a margin
+of 5,783 cycles, 71% of the 8,192. Across the parameter's range the update
+takes 925 cycles at N = 6 and 3,571 at N = 12, where the margin is 4,621
+cycles (56%). These figures come from the model's schedule for the full mask.
+
+The model executes the same list of operations in program order, and its hazard
+check proves that the timed list computes the same values. It fails when a read
+comes before its producer is visible, when another write to the location
+becomes visible in between, when writes to one location land out of order, when
+the port takes two accesses in a cycle, when the FMA takes two operations in a
+cycle, or when the CORDIC restarts while busy. It passes for the worst case and
+for every mask and lane count that it was run on.
+
+NCO staging and load
+--------------------
+
+The filter writes each lane's phase and rate words into that lane's staging
+registers (one lane per write) at the cycles above. The load strobe comes from
+a timer that the accepted dump starts. A dump in cycle c gives the load strobe
+in cycle c+8192, and every lane in the load mask adds its staged words to its
+NCO in that cycle. A staged correction is cleared after each load and when the
+lane's clock starts again, so none is ever applied twice. ``LOAD_STAMP[k]``
+takes the time base of the load strobe for every lane that loads, so
+``LOAD_STAMP[k] - DUMP_STAMP`` is exactly 8,192.
+
+The load comes before the next dump, because the shortest interval is 16,384
+cycles, so at most one update is in flight.
+
+Readback during an update
+-------------------------
+
+An AHB read of a state word waits while an update or an initialisation runs,
+and then reads the flops. A covariance read is passed to the filter as a
+request with its word address. It is granted in the first cycle g after the
+request in which neither an update nor an initialisation runs, the read is on
+the SRAM pins in cycle g+1, and the data returns in cycle g+3 (four cycles
+after the request when the filter is idle). A request that is still waiting at
+the end of an update also waits for a pending initialisation. So no single word
+ever comes from a half-updated filter.
+
+Because the state and the covariance change only while the busy flags are
+high, and ``UPDATE_COUNT`` steps in the last busy cycle of every update, two
+equal counts read before and after a block read mean that every word came from
+the same update. Software repeats the block when the counts differ.
+
+
+Control and time base
+=====================
+
+``control_regs`` holds the register file of the interface specification, the
+shadow and active registers, the dump timer and the time base. A register
+access is executed one cycle after the bridge's request pulse.
+
+The time base ``TIMEBASE`` is a free-running 32-bit counter that steps at every
+edge. It resets to all ones, so the edge r+2 (edge 0 of the reference model)
+loads 0, and after model edge t it reads t. A stamp of a pulse in cycle t
+therefore holds t-1. The time base stamps every dump (``DUMP_STAMP``, the time
+base in the dump cycle) and every lane's NCO load (``LOAD_STAMP[k]``, the time
+base in the load cycle, for every lane in the load mask). The testbench
+measures the update latency from these stamps and the input-to-output latency
+at the ports.
+
+A new ``DUMP_LOG2`` takes effect at the next dump, when the dump timer reloads.
+The filter samples ``DUMP_LOG2`` at that same dump for the interval that has
+just ended, so a change while ``RUN`` is 1 gives one update the wrong interval
+length. Software changes it only while ``RUN`` is 0. A value written after a
+dump and restored before the next one changes neither the timer nor the update
+of that dump.
+
+``FILTER_INIT`` written as 1 gives a one-cycle request to the filter. The bit
+reads 1 from the write until the filter's busy flag has been seen, and while it
+is high. ``INIT_NEEDED`` is 1 after reset, is set by the end of a memory test
+and clears when an initialisation ends.
+
+The NCO initial values have no separate active copy. The datapath loads the
+shadow registers themselves at ``cfg_apply``, into the lanes that the commit
+enables. A bus write that would land on the edge that applies a commit is held
+for one cycle, so every write falls wholly before or after the copy, and the
+values loaded at ``cfg_apply`` are exactly those present at the copy.
+
+
+Memory test
+===========
+
+``mbist`` tests every SRAM through the macros' test ports at ``clk`` and
+compares the read data beside each macro, in its wrapper. A rising edge of
+``bist_start`` (after a two-flop synchronizer on ``clk``) starts it, but only
+while no test runs, ``RUN`` and ``FILTER_EN`` are both low and ``test_mode`` is
+low. A rising edge at any other time is ignored and not remembered. The
+synchronizer and the edge detector behind it both reset high, so a level held
+high through ``rst_n`` starts no test. The pin must fall and rise again.
+``RUN`` and ``FILTER_EN`` written while the test runs are stored as usual, and
+the test runs to its end.
+
+The test is March C- on port A followed by two elements that read through port
+B of the two-port macros, so both read paths see both values. The data
+backgrounds are solid (all zeros, all ones), so coupling between bits of one
+word is not targeted.
+
+.. list-table:: March elements
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - element
+     - address order
+     - operations
+   * - 0
+     - up
+     - w0 (A)
+   * - 1
+     - up
+     - r0, w1 (A)
+   * - 2
+     - up
+     - r1, w0 (A)
+   * - 3
+     - down
+     - r0, w1 (A)
+   * - 4
+     - down
+     - r1, w0 (A)
+   * - 5
+     - up
+     - r0 (A)
+   * - 6
+     - up
+     - r0 (B), w1 (A)
+   * - 7
+     - down
+     - r1 (B), w0 (A)
+
+The test makes one access per cycle, 3,584 access cycles in all, and
+``bist_busy`` to ``bist_done`` takes 3,592 cycles (23.2 us). The single-port
+macro ignores the port-B accesses, so it takes the writes of elements 6 and 7
+without the reads. Every macro ends the test holding zeros.
+
+The macro forbids any access in the cycle on each side of a change of
+``BIST_EN``. The bundle outputs of ``mbist`` are registered, and each wrapper
+adds one flop on ``BIST_EN``. With x the edge at which the bundle's
+``bist_en`` rises and L the edge of the last test access:
+
+.. list-table:: Test sequencing at the macro pins
+   :header-rows: 1
+   :widths: 70 30
+
+   * - step
+     - edge
+   * - bundle ``bist_en`` rises, functional ``MEN`` forced low from here
+     - x
+   * - ``BIST_EN`` at the macro pins rises
+     - x+1
+   * - first test access taken by the macro
+     - x+4
+   * - last test access taken
+     - L
+   * - bundle ``bist_en`` falls
+     - L+2
+   * - ``BIST_EN`` at the pins falls
+     - L+3
+   * - functional ``MEN`` free again
+     - from L+5
+   * - ``bist_done``, ``bist_fail`` and the one-cycle ``bist_restart``
+     - L+5
+
+``MEN`` and ``BIST_MEN`` are therefore low at the two edges around every
+``BIST_EN`` change, with one spare edge on the test side.
+
+The test is active from ``bist_busy`` until three cycles after both
+``bist_busy`` and ``bist_restart`` have fallen. While it is active every pair
+clock runs, every pair is held in fill restart, the run counter is held at
+zero, and ``dm_valid`` is forced low from the cycle after the test became
+active. With the test last active in cycle L, the first good words start at
+sample L and the run count starts at sample L+1. ``bist_restart`` comes after
+the functional enables are free, so the fill counters count only real writes.
+The test starts only with ``RUN`` and ``FILTER_EN`` low, so no dump or update
+meets it. ``INIT_NEEDED`` is set at its end, because the covariance memory
+reads zero until an initialisation.
+
+For a test read that the macro takes at edge e, the wrapper registers the
+compare flag, port and expected word at edge e, registers the 32 bit
+differences of DOUT at edge e+1, and sets its sticky fail bit at edge e+2. DOUT
+arrives about 5.6 ns after the clock at the slow corner with derate, which
+leaves room for the port select and one XOR but not for the 32-bit OR into the
+sticky flop. ``bist_fail`` shows whether any wrapper failed, and ``STATUS``
+holds each wrapper's fail bit.
+
+``rst_n`` during a test aborts it at once. ``BIST_EN`` then falls
+asynchronously next to an access, which may corrupt a word, but after a reset
+every memory counts as unwritten anyway.
+
+``test_mode`` holds every macro's ``MEN``, ``BIST_EN`` and ``BIST_MEN`` low, so
+scan shift never accesses a macro.
+
+
+Resets and clocks
+=================
+
+Reset release
+-------------
+
+``rst_n`` asserts asynchronously and releases through ``reset_sync``, two flops
+on ``clk``. ``test_mode`` selects the raw ``rst_n`` instead. Let edge r be the
+first edge at which the first synchronizer flop takes the released level. The
+second flop releases ``rst_sync_n`` at edge r+1, and every ``clk`` flop leaves
+reset for edge r+2. The input register takes its first west sample at edge r+2,
+which is edge 0 of the reference model.
+
+``hresetn`` is used directly as the asynchronous reset of every ``hclk`` flop,
+without a synchronizer. AHB releases it synchronously to ``hclk``, and it is
+timed as an AHB input, so the slave takes a transfer in the first cycle after
+the release.
+
+Both clocks must run during every reset.
+
+Reset of one domain alone
+-------------------------
+
+``rst_n`` alone clears the whole ``clk`` side: datapath, filter, register file
+(every register returns to its reset value) and memory test. A memory test in
+progress stops at once. The bridge's ready flag falls with the reset, and the
+AHB slave sees it low within three ``hclk`` edges. From then on every transfer
+gets ERROR. A transfer already waiting for its acknowledge ends with ERROR,
+unless the acknowledge had already been seen, in which case it completes with
+OKAY and the data copied before the reset.
+
+The bridge's request synchronizer resets high, so after the reset the ``clk``
+side takes a request only once it has seen the request low, and a request
+raised before the reset is never executed twice. The ready flag rises only
+after the bridge has seen the request low, at edge r+4 when no request is
+pending, and reaches the slave within three ``hclk`` edges. Transfers before
+that get ERROR. While a request from before the reset is still high the flag
+stays low, so the slave always ends that request with ERROR, and even a reset
+shorter than the minimum cannot lock the handshake.
+
+``hresetn`` alone clears the AHB slave, and ``hrdata`` returns to 0. The
+request falls with the reset. The ``clk`` side finishes a register access that
+it has already started (a write that reached the register file stays written)
+but gives no acknowledge for it, and returns to idle. A bridge that had already
+acknowledged drops its acknowledge when it sees the request low. A ``STATE`` or
+``COV`` read that was waiting for an update finishes in the register file, and
+a transfer after the release waits for it, up to the length of an update,
+before it is taken and answered with its own data. The ``clk`` side, its
+registers and the data path run on.
+
+The held address, direction and data registers of both sides have no reset, so
+a reset of one side never changes a field that the other side is still
+sampling. The bridge copies the held fields into its own registers when it
+takes a request. The slave's acknowledge and ready synchronizers have no reset
+either, so they show the ``clk`` side's true level in the first cycle after
+``hresetn``.
+
+Minimum reset length
+--------------------
+
+Each reset must clear every handshake that crosses to the other domain while it
+is asserted. The longest chains are these.
+
+.. list-table:: Reset chains
+   :header-rows: 1
+   :widths: 55 45
+
+   * - step
+     - worst case
+   * - ``rst_n``: ready flag falls, seen through the ``hclk`` synchronizer
+     - 3 ``hclk`` edges, 60 ns
+   * - ``rst_n``: waiting transfer ends with the two-cycle ERROR response and
+       drops its request
+     - 2 ``hclk`` cycles, 40 ns
+   * - ``rst_n`` total
+     - 100 ns
+   * - ``hresetn``: request falls, seen through the ``clk`` synchronizer
+     - 3 ``clk`` edges, 19.4 ns
+   * - ``hresetn``: acknowledge dropped
+     - 1 ``clk`` cycle, 6.5 ns
+   * - ``hresetn``: acknowledge low seen through the ``hclk`` synchronizer
+     - 3 ``hclk`` edges, 60 ns
+   * - ``hresetn`` total
+     - 85.8 ns
+
+The ``clk`` side itself clears at once. Every datapath register, data
+registers included, has an asynchronous reset, and the few registers without
+one (the bridge's held fields and the memory-test compare registers) are only
+read under a flag that has. The one real hazard of a short ``hresetn`` is a
+low pulse of the request shorter than about two ``clk`` cycles. The bridge
+might never see it, and would then give the acknowledge of a withdrawn read to
+the next transfer.
+
+The longest chain is 100 ns, five ``hclk`` cycles. We set the minimum length of
+each reset, alone or together and in any overlap, at 8 ``hclk`` cycles
+(160 ns), which leaves three cycles for the reset's arrival at any phase of
+``hclk`` and for the insertion delay of the reset trees. 160 ns is 24 ``clk``
+cycles, far more than the request synchronizer needs. Both clocks must run
+during a reset, because the synchronizers without reset need their edges.
+
+Clock domains and crossings
+---------------------------
+
+Only these signals cross between the clocks:
+
+* the request and acknowledge of the bridge, four-phase levels through
+  two-flop synchronizers,
+* the held fields: address, direction and write data from ``hclk`` to
+  ``clk``, read data from ``clk`` to ``hclk``,
+* the bridge's ready flag into the ``hclk`` domain,
+* ``bist_start``, through a two-flop synchronizer on ``clk`` that resets
+  high.
+
+The bridge samples the held address, direction and write data at least two
+``clk`` edges after the request reaches its synchronizer, and the slave copies
+the read data two ``hclk`` edges after the acknowledge reaches its own. The
+held fields are constrained with a maximum delay of one ``clk`` period
+(6.45 ns), the bound that the sign-off limits set for every crossing, which
+is tighter than the handshake needs.
+
+With both clocks running freely a read takes 4 ``hclk`` wait states and a write
+5. The four-phase return adds about 3 ``hclk`` cycles before the next transfer
+can raise its request.
+
+
+Floorplan
+=========
+
+Outline
+-------
+
+The outline is a 3:2 rectangle, long side east-west, that the synthesized cells
+and the SRAMs fill to 56% at the start of placement:
+
+   A_core = (A_cells + A_scan + A_SRAM) / 0.56,
+   H = sqrt(A_core / 1.5),   W = 1.5 H
+
+A_cells is the standard-cell area of the synthesized netlist with its clock
+gates, and A_scan the growth when every flop is swapped for its scan
+equivalent, which comes after the floorplan and is therefore counted from the
+netlist's flops. The hold delay cells are added behind the clock tree and are
+not in A_cells. H is rounded to the row height (3.78 um) and W to the site
+width (0.48 um). A_SRAM comes from the LEF sizes:
+
+.. list-table:: SRAM area
+   :header-rows: 1
+   :widths: 40 12 28 20
+
+   * - macro
+     - count
+     - size (um)
+     - area (mm2)
+   * - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - P = 5
+     - 702.83 x 136.97
+     - 0.0963 each, 0.481
+   * - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - 1
+     - 416.64 x 118.78
+     - 0.0495
+   * - total at N = 10
+     -
+     -
+     - 0.531
+
+A_cells is set by trial synthesis. At N = 10 the synthesis gave 106,538 cells
+(run record "Antenna count from trial synthesis"), and the scan swap adds 13.3%
+to the cell area (run record "Placed design at the slow corner"). The outline
+derived from that netlist is 2,489.28 x 1,659.42 um (4.131 mm2), and run 07 in
+the first of these records placed it at 57.4% utilization, cells and SRAMs
+together. At N = 12 the same rule gave 2,681.76 x 1,787.94 um (4.795 mm2,
+run 06). The outline is frozen only at RTL freeze, which has not been declared
+yet, and is then derived again from the netlist of the frozen RTL.
+
+Placement of the units
+----------------------
+
+The floorplan follows the data flow from west to east.
+
+* West column, about 790 um wide (the macro width of 702.83 um plus two 40 um
+  halos): the P delay SRAMs, stacked north to south in pair order around
+  channels of about 170 um, one channel for every two pairs. Pair 2c stands R0
+  above channel c and pair 2c+1 MX below it, so both pin edges face the
+  channel. At N = 10 the column holds two facing pairs and one SRAM alone above
+  the third channel, which carries lanes 8 and 9. A channel holds the input
+  registers, packing, capture, select and hold cells of its lanes (four, or
+  two in the third channel at N = 10).
+* Halos are 40 um on the outer sides of each macro and 15 um on its pin side.
+  Each channel lies in the middle of an equal share of the core height, a
+  third (553 um) at N = 10. A facing pair with its outer halos takes
+  2 x 136.97 + 170 + 2 x 40 = 524 um of that, so adjacent pairs are about
+  109 um apart. Run 07 filled the three channels to 56, 60 and 55%.
+* West pins: each channel's lanes enter at the channel's own height, in lane
+  order north to south, so no input wire crosses an SRAM.
+* Rotator band, from the column to the center: the NCOs, tables and rotators
+  of lanes 0 to N-1 in north-to-south bands aligned with their channels.
+* Center: the combiner at the die's center.
+* Correlator band, east of the center: the correlators in north-to-south bands,
+  fed by the sum on a short vertical spine.
+* East: the filter engine, with the covariance SRAM at the north edge (R0, pins
+  facing south into it), and the output registers at the middle of the east
+  edge.
+* North center: the AHB slave, bridge and register file under the AHB pins,
+  with ``clk`` and ``hclk`` at the middle of the north edge.
+
+Every ``ch_*`` bit is registered near its pin, because the channelizer leaves
+6.45 - 2.6 - 0.19 = 3.66 ns for the wire and the flop's setup. The ``dm_*``
+flops sit at the east edge, because the demodulator's 3.2 ns output delay
+leaves 3.06 ns for clock-to-output and the wire.
+
+Power grid
+----------
+
+The grid uses Metal1 followpins, vertical TopMetal1 straps (4 um every 75.6 um)
+that carry the block's supply pins, and horizontal Metal5 straps that tie them
+together. Over each SRAM the Metal5 straps are dense (2 um every 20 um) and
+cross the macro's Metal4 supply pins (``VDD``, ``VDDARRAY``, ``VSS``). Outside
+the SRAMs they are sparse, because Metal5 is also the top signal layer, and
+each lies in the middle of a row at 1.4 um. A Metal5 strap placed over a Metal1
+rail would block that rail's via stack to TopMetal1, and a wider strap comes
+too near the Metal5 pads of the other net's stacks. TopMetal2 is left to the
+chip. Static IR drop must stay within 3% on each rail. In the chip that budget
+is shared with the levels above, whose drops add to the block's.
+
+
+Clocking
+========
+
+The ``clk`` tree is built from the center of the die. The SRAM clock pins are
+tapped early, a few hundred picoseconds ahead of their capture flops. ``hclk``
+has its own small tree under the AHB block. In ``shift`` mode both clocks run
+at 40 ns (25 MHz) with ``scan_en`` and ``test_mode`` high.
+
+Clock gates are ``clock_gate`` instances of ``sg13g2_slgcp_1``, with the test
+enable on ``scan_en``. There is one gate for each lane (NCO, table, rotator,
+transport register, correlator) and one for each pair (delay memory and its
+logic).
+
+SRAM timing
+-----------
+
+The SRAMs' clock-to-output at the slow corner is 5.21 to 5.32 ns by the
+datasheet, about 5.6 ns with the 5% derate, against 6.26 ns of period after
+the setup uncertainty. The read data is therefore captured in flops within
+about 100 um of the DOUT pins, and the macro's early clock adds to that margin.
+
+At the inputs hold binds, not setup. DIN and ADDR need 0.76 to 0.98 ns of hold
+at the slow corner against about 0.28 ns of flop clock-to-output, so every data
+and address pin of a 2P macro driven from flops gets a delay cell (an
+estimated 117 cells and 1,800 um2 for each macro, about 580 cells and
+9,200 um2 at N = 10). The early macro clock removes part of that
+deficit. The placement at N = 10 (run 07), with ideal clocks, shows -0.51 ns
+of hold at these pins, which the delay cells inserted after the clock tree
+must recover.
+
+The kit's only fast view of the SRAMs is characterised at 1.32 V and -55 C,
+while the standard cells' fast view is at 1.32 V and -40 C. The fast corner
+``fast_1p32V_m40C`` uses the SRAM view as it is, so hold at the SRAM pins is
+checked with a macro that is slightly faster than it would be at -40 C. The
+kit offers no other view.
+
+Scan
+----
+
+Full scan uses 16 chains. Chains 0 to 14 run on ``clk`` and are stitched by
+location, and chain 15 runs on ``hclk``. No chain crosses a clock or ends on the
+first stage of a synchronizer. The RTL declares ``scan_in`` and ``scan_out``
+and ties ``scan_out`` low. The layout flow stitches the chains.
+
+
+Size
+====
+
+The specification planned twelve lanes. The sizing rule takes the even
+``ANTENNAS`` from 6 to 12 whose synthesized cell count comes nearest 110,000.
+We synthesized the RTL at twelve and at ten lanes with the same script and
+constraints (run record "Antenna count from trial synthesis").
+
+.. list-table:: Synthesized cells
+   :header-rows: 1
+   :widths: 20 25 30 25
+
+   * - ``ANTENNAS``
+     - cells
+     - of them buffers and ties
+     - distance to 110,000
+   * - 12
+     - 123,315
+     - 6,074
+     - +13,315
+   * - 10
+     - 106,538
+     - 5,616
+     - -3,462
+
+The difference puts about 8,400 cells on each pair of lanes, with everything
+in the block that scales with N, and about 64,600 on the rest. Eight lanes
+would give about 98,000 and lie further away. ``ANTENNAS`` is 10, with five
+delay SRAMs, and the specification's planned size of twelve lanes is
+corrected to ten. The RTL stays parameterised from 6 to 12. A chip that serves
+twelve antennas therefore needs the parameter at 12, which synthesizes to
+123,315 cells, or two blocks.
+
+Synthesis reports the whole block, so the split by unit below is the plan's
+estimate, scaled to ten lanes. Only the totals and the cost of a pair are
+synthesis counts.
+
+.. list-table:: Cells at N = 10
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - part
+     - estimate
+     - synthesis
+   * - 10 lanes (NCO, sin/cos, rotator, correlator)
+     - 63,000
+     -
+   * - 5 delay-alignment units
+     - 5,000
+     -
+   * - combiner
+     - 2,000
+     -
+   * - filter engine
+     - 15,000
+     -
+   * - control, bridge, time base
+     - 6,000
+     -
+   * - memory test, clock gates, synchronizers
+     - 2,000
+     -
+   * - hold cells at the SRAM inputs
+     - 580
+     - added in layout
+   * - total
+     - about 94,000
+     - 106,538
+   * - one pair of lanes with its delay logic
+     - about 13,700
+     - about 8,400
+
+The synthesized block is 13% over the estimate, and the pairs cost less than
+estimated, so the parts that do not scale with N cost more. A trial synthesis
+of the filter engine alone with open tools gave 27,600 cells, 8,700 of them in
+the FMA, against the estimated 15,000. The hold delay cells are not in the
+synthesized counts, because the layout adds them behind the clock tree.
+
+
+Open items
+==========
+
+* The outline is frozen only at RTL freeze, which has not been declared. The
+  figures at N = 10 come from the netlist of run 07.
+* Run 07 at the slow corner misses setup at three endpoints by up to
+  0.04 ns, all within the stage's target of -0.32 ns. Two are the memory-test
+  compare behind a delay SRAM (DOUT, port select and XOR into a scan flop),
+  and one is the register file's read multiplexer (address decode and a select
+  over about 200 registers in one cycle). Both may take an extra cycle without
+  a change at the ports, because the compare result and the bus acknowledge
+  may come later. The early SRAM clock of the clock tree is expected to give
+  back part of the compare path. At N = 12 (run 06) the NCO load strobe,
+  which reaches every lane's 32-bit rate adder in the cycle that it leaves the
+  filter, also missed by 0.07 ns. A pipelined load strobe must keep the load
+  at edge c+8192 for a dump in cycle c. Clock trees, timing repair and routing
+  have not run.
+* The predicted measurement counts 8,192 outputs before each correction, while
+  the interval holds 8,203 of them. RTL and model agree on 8,192.
+* The eight testbench runs passed at twelve lanes, on RTL in which every
+  commit still reloaded the NCO of every running lane, also from random flop
+  and SRAM contents at the start. They have not yet been reported at ten lanes
+  on the current RTL. On the twelve-lane RTL the testbench killed 24 of 30
+  mutants (80%, against a bar of 85%) and 19 of 20 control mutants (95%,
+  against 70%).
+* Not run yet: gate-level and four-state simulation, simulation at 6 and 8
+  lanes (the RTL elaborates at 6), the scan-shift simulation, static IR drop,
+  and the full sign-off. Only partial sign-off checks have run.
