@@ -124,7 +124,7 @@ define signoff_partial
 endef
 
 ci:
-	$(call signoff_partial,--only lock$(comma)design$(comma)bench,ci_function)
+	$(call signoff_partial,--only lock$(comma)design$(comma)bench$(comma)mutants -j 6,ci_function)
 	$(MAKE) detail
 	$(MAKE) check-floorplan
 	$(MAKE) check-layout
