@@ -12,9 +12,8 @@ what the covering test or run showed, and says "not run yet" until it has run.
 The plan had twelve lanes, and the cases below were worked at that size. The
 design now has ten (``ANTENNAS`` = 10). The cases do not depend on the lane
 count, and their fixes apply from 6 to 12 lanes. The testbench results are
-from runs at twelve lanes, on RTL in which every commit still reloaded the NCO
-of every running lane. They have not yet been reported at ten lanes on the
-current RTL. Layout results are from run 07, the placement at ten lanes (run
+from the eight bench runs at ten lanes under the sign-off command (checks
+lock, design and bench), all of which passed. Layout results are from run 07, the placement at ten lanes (run
 record "Antenna count from trial synthesis").
 
 Findings of the first review

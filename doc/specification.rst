@@ -1538,12 +1538,10 @@ Open items
   have not run.
 * The predicted measurement counts 8,192 outputs before each correction, while
   the interval holds 8,203 of them. RTL and model agree on 8,192.
-* The eight testbench runs passed at twelve lanes, on RTL in which every
-  commit still reloaded the NCO of every running lane, also from random flop
-  and SRAM contents at the start. They have not yet been reported at ten lanes
-  on the current RTL. On the twelve-lane RTL the testbench killed 24 of 30
-  mutants (80%, against a bar of 85%) and 19 of 20 control mutants (95%,
-  against 70%).
+* The eight testbench runs pass at ten lanes under the sign-off command. The
+  mutant check catches 25 of 30 drawn mutants (83%, against a bar of 85%) and
+  17 of 20 in control logic (against 70%). The survivors are listed in the
+  pending list of the sign-off configuration.
 * Not run yet: gate-level and four-state simulation, simulation at 6 and 8
   lanes (the RTL elaborates at 6), the scan-shift simulation, static IR drop,
   and the full sign-off. Only partial sign-off checks have run.

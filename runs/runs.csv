@@ -6,3 +6,4 @@ run,stage,cells,core_area_um2,utilization_pct,wns_ns,tns_ns,hold_ns,overflow,drc
 05,power grid,,4794826,,,,,,,03_power_grid.rst
 06,detailed placement,135540,4794826,57.6,-0.099,-0.4,-0.519,0.0993,,04_placed.rst
 07,detailed placement,116375,4130761,57.4,-0.038,-0.1,-0.511,0.0987,,05_ten_antennas.rst
+08,sign-off sources and early,116375,4130761,57.4,,,,,,06_signoff_sources_early.rst
