@@ -14,7 +14,7 @@ PLACED_DB = $(FLOW_DIR)/6_detail.odb
 PLACED_DEF = $(FLOW_DIR)/6_detail.def
 PLACED_NETLIST = $(FLOW_DIR)/6_detail.v
 
-.PHONY: all synth floorplan pins scan grid global detail picture check-floorplan check-layout ci clean-flow FORCE
+.PHONY: all synth floorplan pins scan grid global detail cts groute picture check-floorplan check-layout ci clean-flow FORCE
 all: detail
 
 synth: $(NETLIST)
@@ -24,6 +24,8 @@ scan: $(FLOW_DIR)/3_scan.odb
 grid: $(FLOW_DIR)/4_grid.odb
 global: $(FLOW_DIR)/5_global.odb
 detail: $(FLOW_DIR)/6_detail.odb
+cts: $(FLOW_DIR)/7_cts.odb
+groute: $(FLOW_DIR)/8_groute.odb
 
 # STAGE INPUTS
 # A stage is redone when the content of its inputs or the values of its
@@ -55,6 +57,12 @@ $(eval $(call stamp,$(FLOW_DIR)/5_global.sum,$(FLOW_DIR)/4_grid.odb $(LAYOUT_SCR
   $(LAYOUT_SETTINGS) MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY))
 $(eval $(call stamp,$(FLOW_DIR)/6_detail.sum,$(FLOW_DIR)/5_global.odb $(LAYOUT_SCRIPTS) flow/place_detail.tcl \
   flow/report_timing.tcl,$(LAYOUT_SETTINGS) MIN_ROUTING_LAYER MAX_ROUTING_LAYER))
+$(eval $(call stamp,$(FLOW_DIR)/7_cts.sum,$(FLOW_DIR)/6_detail.odb $(SDC_FILE) flow/load_corners.tcl flow/cts.tcl \
+  flow/report_stage.tcl,$(LAYOUT_SETTINGS) FAST_LIB_FILES MIN_ROUTING_LAYER MAX_ROUTING_LAYER CTS_CLUSTER_SIZE \
+  CTS_BUF_DISTANCE HOLD_SLACK_MARGIN))
+$(eval $(call stamp,$(FLOW_DIR)/8_groute.sum,$(FLOW_DIR)/7_cts.odb $(SDC_FILE) flow/load_corners.tcl flow/groute.tcl \
+  flow/report_stage.tcl,\
+  $(LAYOUT_SETTINGS) FAST_LIB_FILES MIN_ROUTING_LAYER MAX_ROUTING_LAYER))
 
 # SYNTHESIS
 $(NETLIST): $(SYNTH_DIR)/synth.sum
@@ -90,6 +98,16 @@ $(FLOW_DIR)/6_detail.odb: $(FLOW_DIR)/6_detail.sum
 	@cat $(REPORTS_DIR)/placed_summary.txt
 
 $(PLACED_DEF) $(PLACED_NETLIST): $(FLOW_DIR)/6_detail.odb ;
+
+$(FLOW_DIR)/7_cts.odb: $(FLOW_DIR)/7_cts.sum
+	DB_IN=$(FLOW_DIR)/6_detail.odb DB_OUT=$@ DEF_OUT=$(@:.odb=.def) REPORTS_DIR=$(REPORTS_DIR) \
+	  $(LAYOUT) flow/cts.tcl > $(@:.odb=.log) 2>&1 || { tail -20 $(@:.odb=.log); exit 1; }
+	@cat $(REPORTS_DIR)/cts_summary.txt
+
+$(FLOW_DIR)/8_groute.odb: $(FLOW_DIR)/8_groute.sum
+	DB_IN=$(FLOW_DIR)/7_cts.odb DB_OUT=$@ DEF_OUT=$(@:.odb=.def) GUIDE_OUT=$(@:.odb=.guide) REPORTS_DIR=$(REPORTS_DIR) \
+	  $(LAYOUT) flow/groute.tcl > $(@:.odb=.log) 2>&1 || { tail -20 $(@:.odb=.log); exit 1; }
+	@cat $(REPORTS_DIR)/groute_summary.txt
 
 # VIEWS AND CHECKS
 picture: runs/placed.png

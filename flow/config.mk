@@ -53,3 +53,11 @@ export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export PLACE_DENSITY = 0.62
+
+# CLOCK TREE
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(foreach cell,$(SRAM_CELLS),$(KIT_DIR)/sg13g2_sram/lib/$(cell)_fast_1p32V_m55C.lib)
+# Liberty's fanout limit of 8 binds the clock nets too.
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 160
+export HOLD_SLACK_MARGIN = 0.1

@@ -7,3 +7,5 @@ run,stage,cells,core_area_um2,utilization_pct,wns_ns,tns_ns,hold_ns,overflow,drc
 06,detailed placement,135540,4794826,57.6,-0.099,-0.4,-0.519,0.0993,,04_placed.rst
 07,detailed placement,116375,4130761,57.4,-0.038,-0.1,-0.511,0.0987,,05_ten_antennas.rst
 08,sign-off sources and early,116375,4130761,57.4,,,,,,06_signoff_sources_early.rst
+09,clock tree,119235,4130761,58.6,0.527,0.0,0.100,,,07_clock_tree_groute.rst
+10,global route,119235,4130761,58.6,-0.013,-0.0,0.065,3,,07_clock_tree_groute.rst
