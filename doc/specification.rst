@@ -1539,9 +1539,11 @@ Open items
 * The predicted measurement counts 8,192 outputs before each correction, while
   the interval holds 8,203 of them. RTL and model agree on 8,192.
 * The eight testbench runs pass at ten lanes under the sign-off command. The
-  mutant check catches 25 of 30 drawn mutants (83%, against a bar of 85%) and
-  17 of 20 in control logic (against 70%). The survivors are listed in the
-  pending list of the sign-off configuration.
+  mutant check catches 27 of 30 drawn mutants (bar 26) and 17 of 20 in control
+  logic (bar 14). Of the survivors, a correlator saturation compare gives the
+  same value either way, the bridge request synchronizer's reset and a lane
+  clock gate held open change no port in legal use; the control survivors are
+  listed in the run record of the mutant check.
 * Not run yet: gate-level and four-state simulation, simulation at 6 and 8
   lanes (the RTL elaborates at 6), the scan-shift simulation, static IR drop,
   and the full sign-off. Only partial sign-off checks have run.

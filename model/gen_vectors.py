@@ -800,7 +800,9 @@ def run_workload():
     offsets = lane_phases(11, 0.5)
     residuals = lane_phases(12, 0.04)
     rates = [(common + e) & MASK32 for e in lane_rates(13)]
-    cancelled = [(r - 400) & MASK32 for r in rates]    # a small common residual remains
+    # A small common residual remains. The NCO rates end in 111 and 011 on alternate lanes, so
+    # a correction at a load sends a carry through bit 2 of the rate adder on one half of them.
+    cancelled = [((r - 400) & ~7 | (1, 5)[k % 2]) & MASK32 for k, r in enumerate(rates)]
     seg.valid(0, 1)
     seg.read_retry(IMMEDIATE, ID)
 
@@ -843,11 +845,13 @@ def run_workload():
         dump = dump_cycle(run_epoch, update)
         cursor = Cursor(seg, dump + 8192 + 300)
         stamps(seg, cursor)
+        for k in range(ANTENNAS):
+            cursor.read(NCO_RATE_ACTIVE(k))
         if update == 1:
             filter_state(seg, cursor)
             cursor = Cursor(seg, dump + 300)
             dump_registers(seg, cursor)
-    end = dump_cycle(run_epoch, 2) + 8192 + 300 + 15 * OP_CYCLES + 200
+    end = dump_cycle(run_epoch, 2) + 8192 + 300 + 25 * OP_CYCLES + 200
     for record in seg.ops:
         if record.tag == WINDOW:
             record.args[1] = end - 20
@@ -950,6 +954,8 @@ def run_resets():
             seg.sweep(cycle, which, kind, count)
             cycle += 1
             run.extra_ns += count * 3000
+            if which == RESET_CLK:
+                run.extra_ns += 20 * 3000
     seg.end_run(cycle + 100)
     return run
 
@@ -1340,6 +1346,8 @@ def run_doppler():
     residuals[4] = 0.10
     doppler = turns(0.1) // INTERVAL
     extra = lane_rates(82)
+    # The empty lane's NCO rate ends in 111, so its second load sends a carry through bit 2.
+    extra[ANTENNAS - 1] = extra[ANTENNAS - 1] & ~7 | 1
     run_epoch, phases = tracking_setup(seg, offsets, residuals, doppler, extra, seed=15)
     dumps = [dump_cycle(run_epoch, n) for n in range(4)]
 
@@ -1358,7 +1366,7 @@ def run_doppler():
         cursor = Cursor(seg, dumps[n] + 300)
         for word in range(4):
             seg.read(cursor.take(), CORR(4, word))
-        cursor = after_update(seg, dumps[n], lanes=(0, 4, ANTENNAS - 1))
+        cursor = after_update(seg, dumps[n])
         if n == 2:
             seg.read(cursor.take(), NCO_RATE_ACTIVE(3), slot=40)
             seg.range(cursor.take(10), 40, (-doppler - extra[3]) & MASK32, doppler // 10)

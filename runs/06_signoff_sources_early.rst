@@ -48,3 +48,34 @@ What failed or did not run:
   list.
 * Nothing after placement ran: clock trees, routing, parasitics, slack at the
   corners, power, IR drop, DRC and LVS.
+
+Survivors answered
+------------------
+
+Two survivors got better tests. The resets run now cuts a write and a read by
+``rst_n`` at every 10 ns from the same phase of the two clocks, requires ERROR
+before the acknowledge can have been seen and OKAY with the right data after
+it, and repeats the transfers with ``clk`` at twice its period, where the
+previous acknowledge is still high when the next transfer is taken. The
+workload and doppler runs start the NCOs at rates whose low bits make the
+filter's rate corrections carry through the rate adder, and read
+``NCO_RATE_ACTIVE`` of every lane after each load.
+
+The sign-off command on the sources in the working tree then gave:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 1 s
+   PASS  bench        12 of 12 items passed, 22 s
+   PASS  mutants      2 of 2 items passed, 423 s
+   figures: bench_output_samples=47222 bench_window_cycles=47222 bench_latency_max_cycles=11
+            bench_latency_spread_cycles=0 bench_update_latency_min_cycles=8192
+            bench_update_latency_max_cycles=8192
+
+The survivors left in the main draw are the correlator saturation compare
+(``value >= 127`` with one bit stuck, which changes no result), the missing
+reset of the bridge request synchronizer and lane 9's clock gate held open.
+In the control draw they are the update start condition of the load mask,
+the odd-sample hold condition of pair 1 and the init condition of one P0
+sample; these are listed as open for better tests.

@@ -812,6 +812,8 @@ module combining_core_tb;
     failures = errors;
     board.stop(1'b1);
     retry_access(1'b1, SCRATCH, 0, 1'b0, data, response);
+    if (which == RESET_CLK)
+      cut_outcomes(kind);
     started = $realtime;
     access(1'b1, SCRATCH, 1, 2, TIMEOUT, data, response, waits);
     duration = $realtime - started;
@@ -863,6 +865,121 @@ module combining_core_tb;
     end
     $display("reset sweep %0d kind %0d: %0d points over %0.1f ns of handshake, %0d errors", which,
              kind, count, duration, errors - failures);
+  endtask
+
+  // RESET OUTCOME BY PHASE
+  // Every trial starts at the same phase of the two clocks, so a transfer that follows a write
+  // at once has a fixed length of W wait cycles and ends at edge E. With rst_n asserted before
+  // edge E-3 the acknowledge has not risen, so the transfer must end with ERROR. After edge E-2
+  // the acknowledge has reached the first synchronizer flop, so the transfer must end OKAY, a
+  // read with its data. Within 3 ns of the address phase no request can have crossed.
+  realtime clk_rise = 0;
+
+  always @(posedge clk)
+    clk_rise = $realtime;
+
+  task automatic align_phase(input realtime target);
+    realtime phase;
+    for (int i = 0; i < 1000; i++) begin
+      @(negedge hclk);
+      phase = $realtime - clk_rise;
+      if (phase > target - 0.0005 && phase < target + 0.0005)
+        return;
+    end
+    note($sformatf("clock phase %0.3f ns never came back", target));
+  endtask
+
+  task automatic settle();
+    logic [31:0] unused;
+    int response;
+    retry_access(1'b0, SCRATCH, 0, 1'b0, unused, response);
+    repeat (40) @(negedge clk);
+  endtask
+
+  // The second transfer's address goes out in the cycle in which the first one ends.
+  task automatic cut_transfer(input int kind, input realtime offset, input logic [31:0] held,
+                              output logic [31:0] rdata, output int response, output int waits);
+    logic [31:0] unused;
+    int write_response;
+    int write_waits;
+    master.transfer(1'b1, SCRATCH, held, 3'b010, 1'b1, TIMEOUT, unused, write_response,
+                    write_waits);
+    if (write_response != OKAY)
+      note($sformatf("write before the cut: %s", master.response_name(write_response)));
+    fork
+      master.transfer(kind == 0, SCRATCH, ~held, 3'b010, 1'b1, TIMEOUT, rdata, response, waits);
+      if (offset >= 0.0) begin
+        @(master.address_taken);
+        #(offset);
+        assert_resets(RESET_CLK);
+        release_resets(RESET_CLK, reset_time + 160.0, 1'b1, -1);
+      end
+    join
+  endtask
+
+  task automatic check_cut(input int kind, input realtime offset, input bit need_error,
+                           input bit need_okay, input logic [31:0] held, input logic [31:0] rdata,
+                           input int response);
+    string name;
+    name = kind == 0 ? "write" : "read";
+    name = offset < 0.0 ? {name, " without a reset"} :
+           $sformatf("%s cut by rst_n %0.2f ns after its address phase", name, offset);
+    if (need_error && response != ERROR)
+      note($sformatf("%s: %s, expected ERROR", name, master.response_name(response)));
+    if (need_okay && response != OKAY)
+      note($sformatf("%s: %s, expected OKAY", name, master.response_name(response)));
+    if (kind == 1 && response == OKAY && rdata !== held)
+      note($sformatf("%s gave %s, expected %s", name, hex(rdata), hex(held)));
+  endtask
+
+  task automatic cut_outcomes(input int kind);
+    realtime target;
+    realtime offset;
+    realtime nominal;
+    logic [31:0] held;
+    logic [31:0] rdata;
+    int response;
+    int waits;
+    int length;
+    int failures;
+    failures = errors;
+    @(negedge hclk);
+    target = $realtime - clk_rise;
+    align_phase(target);
+    cut_transfer(kind, -1.0, 32'h0F0F_0000, rdata, response, length);
+    check_cut(kind, -1.0, 1'b0, 1'b1, 32'h0F0F_0000, rdata, response);
+    settle();
+    for (int j = 0; j < 2 * length; j++) begin
+      offset = 1.01 + 10.0 * j;
+      held = 32'h0F0F_0100 + j;
+      align_phase(target);
+      cut_transfer(kind, offset, held, rdata, response, waits);
+      check_cut(kind, offset, offset < 20.0 * (length - 3) || offset < 3.0,
+                offset > 20.0 * (length - 2), held, rdata, response);
+      settle();
+    end
+
+    // At twice the clk period the acknowledge of the first write is still high when the second
+    // transfer is taken, and the second transfer must wait for it to fall.
+    nominal = period_ns;
+    period_ns = 2.0 * nominal;
+    repeat (4) @(negedge clk);
+    for (int j = 0; j < 4; j++) begin
+      offset = 1.01 + 0.5 * j;
+      held = 32'h0F0F_0200 + j;
+      @(negedge hclk);
+      cut_transfer(kind, offset, held, rdata, response, waits);
+      check_cut(kind, offset, 1'b1, 1'b0, held, rdata, response);
+      settle();
+    end
+    @(negedge hclk);
+    cut_transfer(kind, -1.0, 32'h0F0F_0300, rdata, response, waits);
+    check_cut(kind, -1.0, 1'b0, 1'b1, 32'h0F0F_0300, rdata, response);
+    settle();
+    period_ns = nominal;
+    repeat (4) @(negedge clk);
+    $display("reset cut kind %0d: %0d wait cycles, %0d cuts, %0d errors", kind, length,
+             2 * length + 4, errors - failures);
   endtask
 
   // SEQUENCER
