@@ -11,22 +11,25 @@ and one single-port covariance SRAM).
 
 <img src="runs/placed.png" width="480" alt="placed layout, ten lanes">
 
-The design is **not signed off**. It has been taken through detailed placement;
-clock trees, routing, GDS and the full sign-off run are still to come, and
-every open item is listed in `signoff/pending`, the mutant score among them.
+The design is **not signed off**. CI takes it through detailed placement, and
+the clock tree and global route stages have run outside CI; detailed routing,
+GDS and the full sign-off run are still to come. Every open item is listed in
+`signoff/pending`.
 
 ## Targets and results
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
-| throughput | 1 sample per cycle | 46,422 outputs in 46,422 cycles | bench `workload` | c73cb1d |
-| input-to-output latency beyond the delay | at most 11 cycles, equal on every lane | 11, spread 0 | bench `workload` | c73cb1d |
-| dump to NCO load | exactly 8,192 cycles | 8,192 (minimum and maximum over every update and lane) | bench `workload` | c73cb1d |
+| throughput | 1 sample per cycle | 47,222 outputs in 47,222 cycles | bench `workload` | 655d5dc |
+| input-to-output latency beyond the delay | at most 11 cycles, equal on every lane | 11, spread 0 | bench `workload` | 655d5dc |
+| dump to NCO load | exactly 8,192 cycles | 8,192 (minimum and maximum over every update and lane) | bench `workload` | 655d5dc |
 | filter update, worst case | below 8,192 cycles | 2,409 cycles (model schedule) | `model.filter.worst_case(10)` | 0c5b086 |
 | synthesized cells | planned about 110,000 | 106,538 | run 07 | 22067fd |
 | utilization at the floorplan | 56% of a 3:2 core | 56%, core 2,489.28 x 1,659.42 um | run 07 | 22067fd |
 | placed setup slack, slow corner, scan flops in | no worse than -0.32 ns | -0.038 ns | run 07 | 22067fd |
-| setup and hold at every corner and mode | no negative slack | not run (no clock tree yet) | | |
+| setup after the clock tree, slow corner, wires from global route | no negative slack | -0.013 ns; hold +0.140 ns slow, +0.065 ns fast; 3 overflowing edges | run 10 | 1c3213c |
+| setup and hold at sign-off, every corner and mode | no negative slack | not run (not routed) | | |
+| mutants caught by the bench | at least 26 of 30 and 14 of 20 | 27 of 30, 17 of 20 | `signoff --only mutants` | 655d5dc |
 | static IR drop | within 3% per rail | not run | | |
 | DRC and LVS | clean | not run | | |
 | equivalence of the placed netlist to the RTL | proved | equivalent | `make equiv` | 5db9689 |
