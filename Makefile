@@ -14,7 +14,7 @@ PLACED_DB = $(FLOW_DIR)/6_detail.odb
 PLACED_DEF = $(FLOW_DIR)/6_detail.def
 PLACED_NETLIST = $(FLOW_DIR)/6_detail.v
 
-.PHONY: all synth floorplan pins scan grid global detail cts groute picture check-floorplan check-layout ci clean-flow FORCE
+.PHONY: all synth floorplan pins scan grid global detail cts groute route picture check-floorplan check-layout ci clean-flow FORCE
 all: detail
 
 synth: $(NETLIST)
@@ -26,6 +26,7 @@ global: $(FLOW_DIR)/5_global.odb
 detail: $(FLOW_DIR)/6_detail.odb
 cts: $(FLOW_DIR)/7_cts.odb
 groute: $(FLOW_DIR)/8_groute.odb
+route: $(FLOW_DIR)/9_route.odb
 
 # STAGE INPUTS
 # A stage is redone when the content of its inputs or the values of its
@@ -62,7 +63,10 @@ $(eval $(call stamp,$(FLOW_DIR)/7_cts.sum,$(FLOW_DIR)/6_detail.odb $(SDC_FILE) f
   CTS_BUF_DISTANCE HOLD_SLACK_MARGIN))
 $(eval $(call stamp,$(FLOW_DIR)/8_groute.sum,$(FLOW_DIR)/7_cts.odb $(SDC_FILE) flow/load_corners.tcl flow/groute.tcl \
   flow/report_stage.tcl,\
-  $(LAYOUT_SETTINGS) FAST_LIB_FILES MIN_ROUTING_LAYER MAX_ROUTING_LAYER))
+  $(LAYOUT_SETTINGS) FAST_LIB_FILES MIN_ROUTING_LAYER MAX_ROUTING_LAYER HOLD_SLACK_MARGIN))
+$(eval $(call stamp,$(FLOW_DIR)/9_route.sum,$(FLOW_DIR)/8_groute.odb $(FLOW_DIR)/8_groute.guide $(SDC_FILE) \
+  flow/load_corners.tcl flow/route.tcl flow/report_stage.tcl,\
+  $(LAYOUT_SETTINGS) FAST_LIB_FILES MIN_ROUTING_LAYER MAX_ROUTING_LAYER DIODE_CELL FILL_CELLS RCX_RULES HOLD_SLACK_MARGIN THREADS))
 
 # SYNTHESIS
 $(NETLIST): $(SYNTH_DIR)/synth.sum
@@ -108,6 +112,13 @@ $(FLOW_DIR)/8_groute.odb: $(FLOW_DIR)/8_groute.sum
 	DB_IN=$(FLOW_DIR)/7_cts.odb DB_OUT=$@ DEF_OUT=$(@:.odb=.def) GUIDE_OUT=$(@:.odb=.guide) REPORTS_DIR=$(REPORTS_DIR) \
 	  $(LAYOUT) flow/groute.tcl > $(@:.odb=.log) 2>&1 || { tail -20 $(@:.odb=.log); exit 1; }
 	@cat $(REPORTS_DIR)/groute_summary.txt
+
+$(FLOW_DIR)/8_groute.guide: $(FLOW_DIR)/8_groute.odb ;
+
+$(FLOW_DIR)/9_route.odb: $(FLOW_DIR)/9_route.sum
+	DB_IN=$(FLOW_DIR)/8_groute.odb GUIDE_IN=$(FLOW_DIR)/8_groute.guide DB_OUT=$@ DEF_OUT=$(@:.odb=.def) \
+	  REPORTS_DIR=$(REPORTS_DIR) $(LAYOUT) flow/route.tcl > $(@:.odb=.log) 2>&1 || { tail -20 $(@:.odb=.log); exit 1; }
+	@cat $(REPORTS_DIR)/route_summary.txt
 
 # VIEWS AND CHECKS
 picture: runs/placed.png

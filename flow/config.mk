@@ -61,3 +61,9 @@ export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 160
 export HOLD_SLACK_MARGIN = 0.1
+
+# ROUTING
+export DIODE_CELL = sg13g2_antennanp
+# Decap cells break the PDK's Metal1 spacing rule, so only fillers fill the rows.
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+export RCX_RULES = $(PLATFORM_DIR)/IHP_rcx_patterns.rules

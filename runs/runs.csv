@@ -9,3 +9,5 @@ run,stage,cells,core_area_um2,utilization_pct,wns_ns,tns_ns,hold_ns,overflow,drc
 08,sign-off sources and early,116375,4130761,57.4,,,,,,06_signoff_sources_early.rst
 09,clock tree,119235,4130761,58.6,0.527,0.0,0.100,,,07_clock_tree_groute.rst
 10,global route,119235,4130761,58.6,-0.013,-0.0,0.065,3,,07_clock_tree_groute.rst
+11,global route,119282,4130761,58.6,0.264,0.0,0.101,0,,08_route.rst
+12,detailed route,119755,4130761,58.7,0.408,0.0,0.123,,401,08_route.rst
