@@ -23,12 +23,12 @@ add_pdn_stripe -grid core -layer TopMetal1 -width $::env(GRID_STRAP_WIDTH) -pitc
 # Metal5 straps run along the rows. A strap over a rail, or too near the Metal5
 # pads of the rail's via stacks, cuts the rail off from TopMetal1. So each strap
 # lies in the middle of a row, and 1.4 um is the widest that keeps its spacing
-# to the pads on both sides.
+# to the pads on both sides. The offset gives the strap's centre line.
 set row_height 3.78
 set width $::env(GRID_METAL5_WIDTH)
 set rows $::env(GRID_METAL5_PITCH_ROWS)
 add_pdn_stripe -grid core -layer Metal5 -width $width -pitch [expr {$rows * $row_height}] \
-  -offset [expr {($rows / 4 + 0.5) * $row_height - $width / 2}] -spacing [expr {$rows / 2 * $row_height - $width}]
+  -offset [expr {($rows / 4 + 0.5) * $row_height}] -spacing [expr {$rows / 2 * $row_height - $width}]
 
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}

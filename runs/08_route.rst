@@ -157,3 +157,38 @@ What did not run
 - Setup was not repaired after detailed routing. It needed none at +0.408 ns.
 - The clock skew was not bounded, and the open points of run 10 on the tree
   stand.
+
+Grid spacing fixed (run 13)
+---------------------------
+
+The 401 router markers were Metal5 spacing faults 0.18 um high, one at each
+crossing of a horizontal Metal5 strap with a TopMetal1 strap's via stack, for
+example:
+
+.. code-block:: text
+
+   violation type: Metal Spacing
+       srcs: net:VDD net:VSS
+       bbox = (64.7900, 68.3500) - (68.7700, 68.5300) on Layer Metal5
+
+The power grid script gave the Metal5 strap's offset as its lower edge, while
+the grid builder takes the offset as the strap's centre line. Each strap
+therefore sat 0.7 um below the middle of its row, 0.18 um from the Metal5 pads
+of the rail's via stack. With the offset at the centre line the strap keeps
+0.88 um to the pads on both sides. The whole flow was run again from the power
+grid on.
+
+============================  ===========  ===========
+Figure                        Run 12       Run 13
+============================  ===========  ===========
+router violations             401          0
+global-route overflow         0            0
+setup WNS, slow               +0.408 ns    +0.362 ns
+hold WNS, slow                +0.328 ns    +0.331 ns
+hold WNS, fast                +0.123 ns    +0.122 ns
+antenna violations            0            0
+signal wire length            6.26 m       6.25 m
+============================  ===========  ===========
+
+Slack here is the flow's own report on its extracted wires; the sign-off timing
+check has not run on this layout, and no GDS has been merged.

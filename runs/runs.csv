@@ -11,3 +11,4 @@ run,stage,cells,core_area_um2,utilization_pct,wns_ns,tns_ns,hold_ns,overflow,drc
 10,global route,119235,4130761,58.6,-0.013,-0.0,0.065,3,,07_clock_tree_groute.rst
 11,global route,119282,4130761,58.6,0.264,0.0,0.101,0,,08_route.rst
 12,detailed route,119755,4130761,58.7,0.408,0.0,0.123,,401,08_route.rst
+13,detailed route,119753,4130761,58.7,0.362,0.0,0.122,0,0,08_route.rst
