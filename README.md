@@ -29,7 +29,7 @@ come. Every open item is listed in
 | utilization at the floorplan | 56% of a 3:2 core | 56%, core 2,489.28 x 1,659.42 um | run 07 | 22067fd |
 | placed setup slack, slow corner, scan flops in | no worse than -0.32 ns | -0.038 ns | run 07 | 22067fd |
 | setup after the clock tree, slow corner, wires from global route | no negative slack | -0.013 ns; hold +0.140 ns slow, +0.065 ns fast; 3 overflowing edges | run 10 | 1c3213c |
-| setup and hold on the routed block, flow's own extraction | no negative slack | setup +0.362 ns slow; hold +0.331 ns slow, +0.122 ns fast; 0 router violations | run 13 | TBD |
+| setup and hold on the routed block, flow's own extraction | no negative slack | setup +0.362 ns slow; hold +0.331 ns slow, +0.122 ns fast; 0 router violations | run 13 | a84dcae |
 | setup and hold at sign-off, every corner and mode | no negative slack | not run | | |
 | mutants caught by the bench | at least 26 of 30 and 14 of 20 | 27 of 30, 17 of 20 | `signoff --only mutants` | 655d5dc |
 | static IR drop | within 3% per rail | not run | | |
