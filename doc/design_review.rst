@@ -163,7 +163,9 @@ Findings of the first review
        20 um halo on the pin side.
      - channel utilization of the placement run and the global-route
        overflow map
-     - channels 56, 60 and 55% used in run 07. Global route not run yet.
+     - channels 56, 60 and 55% used in run 07. Global route after the
+       clock tree ends with no overflow and detailed routing with no router
+       violation (run 13, the flow's own checks).
    * - R12
      - DIN and ADDR need 0.76 to 0.98 ns of hold at the slow corner against
        about 0.28 ns of flop clock-to-output, a deficit of about 0.7 ns on
@@ -172,7 +174,10 @@ Findings of the first review
      - Delay cells are budgeted in the channels and in the cell count. The
        early macro clock is kept.
      - hold slack at both corners after clock tree synthesis and at sign-off
-     - -0.51 ns with ideal clocks in run 07. Clock tree not run yet.
+     - -0.51 ns with ideal clocks in run 07. After the clock tree and hold
+       repair with a 0.1 ns margin, the routed block holds +0.331 ns at the
+       slow corner and +0.122 ns at the fast one on the flow's extraction
+       (run 13). Sign-off timing not run yet.
    * - R13
      - The standard cells' fast view is at -40 C and the SRAMs' only fast view
        at -55 C, so the fast corner mixes temperatures.
