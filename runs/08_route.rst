@@ -192,3 +192,9 @@ signal wire length            6.26 m       6.25 m
 
 Slack here is the flow's own report on its extracted wires; the sign-off timing
 check has not run on this layout, and no GDS has been merged.
+
+.. image:: routed.png
+   :width: 600
+
+The picture of run 13 is drawn by ``flow/picture.tcl`` from
+``build/flow/9_route.def``, with the supply nets hidden.
