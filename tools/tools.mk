@@ -8,6 +8,11 @@ SYNTHESIS_VERSION := $(shell gatesyn --version 2>/dev/null)
 LAYOUT = laypnr -exit -no_splash -threads $(THREADS)
 LAYOUT_VERSION := $(shell laypnr -version 2>/dev/null)
 
+# CLOCK TREE
+# laypnr's tree builder spends skew on timing unless -max_skew bounds it. The
+# bound is the tree's own skew with its reserve for routing.
+export CTS_TOOL_OPTIONS = -max_skew 0.25
+
 # PICTURES
 # laypnr draws no pictures, and its database is not OpenROAD's: OpenROAD reads the DEF.
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit -threads $(THREADS)
