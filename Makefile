@@ -13,8 +13,14 @@ NETLIST = $(SYNTH_DIR)/$(DESIGN_NAME).v
 PLACED_DB = $(FLOW_DIR)/6_detail.odb
 PLACED_DEF = $(FLOW_DIR)/6_detail.def
 PLACED_NETLIST = $(FLOW_DIR)/6_detail.v
+ROUTED_NETLIST = $(FLOW_DIR)/9_route.v
+FINAL_DB = $(FLOW_DIR)/final.odb
+FINAL_DEF = $(FLOW_DIR)/final.def
+FINAL_NETLIST = $(FLOW_DIR)/final.v
+FINAL_GDS = $(FLOW_DIR)/final.gds
 
-.PHONY: all synth floorplan pins scan grid global detail cts groute route picture check-floorplan check-layout ci clean-flow FORCE
+.PHONY: all synth floorplan pins scan grid global detail cts groute route gds picture check-floorplan check-layout \
+  check-route signoff ci clean-flow FORCE
 all: detail
 
 synth: $(NETLIST)
@@ -27,6 +33,7 @@ detail: $(FLOW_DIR)/6_detail.odb
 cts: $(FLOW_DIR)/7_cts.odb
 groute: $(FLOW_DIR)/8_groute.odb
 route: $(FLOW_DIR)/9_route.odb
+gds: $(FINAL_GDS)
 
 # STAGE INPUTS
 # A stage is redone when the content of its inputs or the values of its
@@ -59,14 +66,16 @@ $(eval $(call stamp,$(FLOW_DIR)/5_global.sum,$(FLOW_DIR)/4_grid.odb $(LAYOUT_SCR
 $(eval $(call stamp,$(FLOW_DIR)/6_detail.sum,$(FLOW_DIR)/5_global.odb $(LAYOUT_SCRIPTS) flow/place_detail.tcl \
   flow/report_timing.tcl,$(LAYOUT_SETTINGS) MIN_ROUTING_LAYER MAX_ROUTING_LAYER))
 $(eval $(call stamp,$(FLOW_DIR)/7_cts.sum,$(FLOW_DIR)/6_detail.odb $(SDC_FILE) flow/load_corners.tcl flow/cts.tcl \
-  flow/report_stage.tcl,$(LAYOUT_SETTINGS) FAST_LIB_FILES MIN_ROUTING_LAYER MAX_ROUTING_LAYER CTS_CLUSTER_SIZE \
-  CTS_BUF_DISTANCE HOLD_SLACK_MARGIN))
+  flow/clock_root.tcl flow/sram_taps.tcl flow/report_stage.tcl,$(LAYOUT_SETTINGS) FAST_LIB_FILES MIN_ROUTING_LAYER \
+  MAX_ROUTING_LAYER CTS_CLUSTER_SIZE CTS_ROOT_CELL CTS_TOOL_OPTIONS SRAM_TAP_LEVELS HOLD_SLACK_MARGIN))
 $(eval $(call stamp,$(FLOW_DIR)/8_groute.sum,$(FLOW_DIR)/7_cts.odb $(SDC_FILE) flow/load_corners.tcl flow/groute.tcl \
   flow/report_stage.tcl,\
   $(LAYOUT_SETTINGS) FAST_LIB_FILES MIN_ROUTING_LAYER MAX_ROUTING_LAYER HOLD_SLACK_MARGIN))
 $(eval $(call stamp,$(FLOW_DIR)/9_route.sum,$(FLOW_DIR)/8_groute.odb $(FLOW_DIR)/8_groute.guide $(SDC_FILE) \
   flow/load_corners.tcl flow/route.tcl flow/report_stage.tcl,\
   $(LAYOUT_SETTINGS) FAST_LIB_FILES MIN_ROUTING_LAYER MAX_ROUTING_LAYER DIODE_CELL FILL_CELLS RCX_RULES HOLD_SLACK_MARGIN THREADS))
+$(eval $(call stamp,$(FLOW_DIR)/10_final.sum,$(FLOW_DIR)/9_route.odb $(FLOW_DIR)/9_route.def $(ROUTED_NETLIST) flow/merge_gds.py,\
+  TECH_LEF SC_LEF ADDITIONAL_LEFS KLAYOUT_TECH GDS_FILES GDS_ALLOW_EMPTY))
 
 # SYNTHESIS
 $(NETLIST): $(SYNTH_DIR)/synth.sum
@@ -117,8 +126,23 @@ $(FLOW_DIR)/8_groute.guide: $(FLOW_DIR)/8_groute.odb ;
 
 $(FLOW_DIR)/9_route.odb: $(FLOW_DIR)/9_route.sum
 	DB_IN=$(FLOW_DIR)/8_groute.odb GUIDE_IN=$(FLOW_DIR)/8_groute.guide DB_OUT=$@ DEF_OUT=$(@:.odb=.def) \
-	  REPORTS_DIR=$(REPORTS_DIR) $(LAYOUT) flow/route.tcl > $(@:.odb=.log) 2>&1 || { tail -20 $(@:.odb=.log); exit 1; }
+	  NETLIST_OUT=$(ROUTED_NETLIST) REPORTS_DIR=$(REPORTS_DIR) $(LAYOUT) flow/route.tcl > $(@:.odb=.log) 2>&1 || { tail -20 $(@:.odb=.log); exit 1; }
 	@cat $(REPORTS_DIR)/route_summary.txt
+
+$(FLOW_DIR)/9_route.def $(ROUTED_NETLIST): $(FLOW_DIR)/9_route.odb ;
+
+# FINAL VIEWS
+# The routed stage's views are the block's final ones. The GDS is merged from
+# the DEF with the kit's cell and SRAM layouts.
+$(FINAL_GDS): $(FLOW_DIR)/10_final.sum
+	cp $(FLOW_DIR)/9_route.odb $(FINAL_DB)
+	cp $(FLOW_DIR)/9_route.def $(FINAL_DEF)
+	cp $(ROUTED_NETLIST) $(FINAL_NETLIST)
+	DEF_IN=$(FINAL_DEF) GDS_OUT=$@ klayout -zz -r flow/merge_gds.py > $(FLOW_DIR)/final_gds.log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/final_gds.log; exit 1; }
+	@tail -1 $(FLOW_DIR)/final_gds.log
+
+$(FINAL_DB) $(FINAL_DEF) $(FINAL_NETLIST): $(FINAL_GDS) ;
 
 # VIEWS AND CHECKS
 picture: runs/placed.png
@@ -133,6 +157,13 @@ check-layout: $(PLACED_DB)
 	DB_IN=$(PLACED_DB) REPORTS_DIR=$(REPORTS_DIR) $(LAYOUT) flow/check_layout.tcl > $(FLOW_DIR)/check_layout.log 2>&1; \
 	  status=$$?; grep '^FAIL' $(FLOW_DIR)/check_layout.log | head -20; \
 	  cat $(REPORTS_DIR)/layout_checks.txt 2>/dev/null || tail -20 $(FLOW_DIR)/check_layout.log; exit $$status
+
+check-route: $(FLOW_DIR)/9_route.odb
+	python3 flow/check_route.py $(REPORTS_DIR)/route_summary.txt signoff/pending
+
+check-route-selftest:
+	! python3 flow/check_route.py tests/cases/route/negative_slack.txt tests/cases/route/pending_empty
+	! python3 flow/check_route.py tests/cases/route/truncated.txt signoff/pending
 
 clean-flow:
 	rm -rf $(FLOW_DIR)

@@ -59,7 +59,9 @@ export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
                         $(foreach cell,$(SRAM_CELLS),$(KIT_DIR)/sg13g2_sram/lib/$(cell)_fast_1p32V_m55C.lib)
 # Liberty's fanout limit of 8 binds the clock nets too.
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 160
+export CTS_ROOT_CELL = sg13g2_buf_16
+# Each level moves an SRAM clock pin about 0.15 ns earlier at the slow corner.
+export SRAM_TAP_LEVELS = 2
 export HOLD_SLACK_MARGIN = 0.1
 
 # ROUTING
@@ -67,3 +69,11 @@ export DIODE_CELL = sg13g2_antennanp
 # Decap cells break the PDK's Metal1 spacing rule, so only fillers fill the rows.
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 export RCX_RULES = $(PLATFORM_DIR)/IHP_rcx_patterns.rules
+
+# GDS
+# The kit's own layouts of the cells and SRAMs. The SRAMs' bit-cell helper
+# cells are empty in the kit.
+export KLAYOUT_TECH = $(PLATFORM_DIR)/sg13g2.lyt
+export GDS_FILES = $(KIT_DIR)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+                   $(foreach cell,$(SRAM_CELLS),$(KIT_DIR)/sg13g2_sram/gds/$(cell).gds)
+export GDS_ALLOW_EMPTY = RM_IHPSG13_[12]P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)

@@ -1,13 +1,16 @@
 source flow/load_corners.tcl
 estimate_parasitics -placement
 
+source flow/clock_root.tcl
+
 # CLOCK TREES
 # Liberty's fanout limit of 8 holds on clock nets too, so leaf clusters stay
-# at 8 sinks. clk and hclk get trees of their own from their ports.
-clock_tree_synthesis -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
-  -distance_between_buffers $::env(CTS_BUF_DISTANCE)
+# at 8 sinks. hclk gets a tree of its own from its port. The router's own
+# options, a bound on skew among them, come from CTS_TOOL_OPTIONS.
+clock_tree_synthesis -sink_clustering_size $::env(CTS_CLUSTER_SIZE) {*}$::env(CTS_TOOL_OPTIONS)
 file mkdir $::env(REPORTS_DIR)
 report_clock_skew -digits 3 > $::env(REPORTS_DIR)/cts_skew_built.txt
+source flow/sram_taps.tcl
 
 # CONSTRAINTS AFTER THE TREE
 # The port budgets follow the tree's latency once clock_tree_built is set, and

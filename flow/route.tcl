@@ -34,6 +34,7 @@ detailed_route -output_drc $::env(REPORTS_DIR)/route_drc.rpt -verbose 1
 
 write_db $::env(DB_OUT)
 write_def $::env(DEF_OUT)
+write_verilog $::env(NETLIST_OUT)
 
 # REPORTS
 check_antennas -report_file $::env(REPORTS_DIR)/route_antennas.txt

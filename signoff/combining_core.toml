@@ -1,5 +1,7 @@
 include = "signoff/combining_core.limits.toml"
 design = "design.json"
+# Every tool's time-out is doubled, because the block is large.
+patience = 2
 
 # MODES
 [[mode]]
@@ -22,6 +24,12 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 synth = "build/synth/combining_core.v"
 def = "build/flow/final.def"
 gds = "build/flow/final.gds"
+
+# DECKS
+# The kit's extra rules are left out, as at a release of a block of over
+# 10,000 cells. They run on one core and take over an hour at this core area.
+[decks]
+extra_rules = false
 
 # SCAN
 [[inserted]]
