@@ -1,5 +1,6 @@
 # EQUIVALENCE
-# eqcheck proves the placed netlist against a reference that gatesyn writes
+# eqcheck proves a netlist of the layout (the placed one unless EQUIV_NETLIST
+# names another) against a reference that gatesyn writes
 # from the RTL, guided by the inner stages of the synthesis run. It refuses a
 # path through a symbolic link and inputs in its working folder, so it runs in
 # the real path of EQUIV_DIR with its inputs in the folder in/ below.
@@ -7,6 +8,7 @@ EQUIV_DIR = build/equiv
 EQUIV_THREADS = 4
 EQUIV_STAGES = $(SYNTH_DIR)/stages
 EQUIV_REFERENCE = $(EQUIV_DIR)/in/reference.v
+EQUIV_NETLIST ?= $(PLACED_NETLIST)
 
 # The scan outputs are taken off both sides and the job holds scan_en at 0,
 # because the scan flops and chains belong to the layout and the RTL ties
@@ -14,8 +16,8 @@ EQUIV_REFERENCE = $(EQUIV_DIR)/in/reference.v
 SCAN_OUTPUTS = scan_out
 
 .PHONY: equiv
-equiv: $(EQUIV_REFERENCE) $(PLACED_NETLIST) $(NETLIST) tools/equiv.yaml tools/drop_ports.py
-	python3 tools/drop_ports.py $(PLACED_NETLIST) $(EQUIV_DIR)/in/placed.v $(SCAN_OUTPUTS)
+equiv: $(EQUIV_REFERENCE) $(EQUIV_NETLIST) $(NETLIST) tools/equiv.yaml tools/drop_ports.py
+	python3 tools/drop_ports.py $(EQUIV_NETLIST) $(EQUIV_DIR)/in/layout.v $(SCAN_OUTPUTS)
 	sed -e 's|@TOP@|$(DESIGN_TOP)|' -e 's|@THREADS@|$(EQUIV_THREADS)|' \
 	  -e "s|@LIBERTY@|$(subst ' ','$(comma) ',$(patsubst %,'%',$(LIB_FILES)))|" \
 	  -e "s|@STAGES@|$$(realpath $(EQUIV_STAGES))|" tools/equiv.yaml > $(EQUIV_DIR)/job.yaml
