@@ -13,6 +13,7 @@ NETLIST = $(SYNTH_DIR)/$(DESIGN_NAME).v
 PLACED_DB = $(FLOW_DIR)/6_detail.odb
 PLACED_DEF = $(FLOW_DIR)/6_detail.def
 PLACED_NETLIST = $(FLOW_DIR)/6_detail.v
+SCAN_CHAINS = $(FLOW_DIR)/scan_chains.txt
 ROUTED_NETLIST = $(FLOW_DIR)/9_route.v
 FINAL_DB = $(FLOW_DIR)/final.odb
 FINAL_DEF = $(FLOW_DIR)/final.def
@@ -20,7 +21,7 @@ FINAL_NETLIST = $(FLOW_DIR)/final.v
 FINAL_GDS = $(FLOW_DIR)/final.gds
 
 .PHONY: all synth floorplan pins scan grid global detail cts groute route gds picture check-floorplan check-layout \
-  check-route signoff ci clean-flow FORCE
+  check-route check-route-selftest scan-stitch-selftest signoff ci clean-flow FORCE
 all: detail
 
 synth: $(NETLIST)
@@ -61,7 +62,8 @@ $(eval $(call stamp,$(FLOW_DIR)/3_scan.sum,$(FLOW_DIR)/2_pins.odb $(LAYOUT_SCRIP
 $(eval $(call stamp,$(FLOW_DIR)/4_grid.sum,$(FLOW_DIR)/3_scan.odb $(LAYOUT_SCRIPTS) flow/grid.tcl,\
   $(LAYOUT_SETTINGS) SRAM_CELLS GRID_STRAP_WIDTH GRID_STRAP_PITCH GRID_METAL5_WIDTH GRID_METAL5_PITCH_ROWS \
   GRID_SRAM_STRAP_WIDTH GRID_SRAM_STRAP_PITCH))
-$(eval $(call stamp,$(FLOW_DIR)/5_global.sum,$(FLOW_DIR)/4_grid.odb $(LAYOUT_SCRIPTS) flow/place_global.tcl,\
+$(eval $(call stamp,$(FLOW_DIR)/5_global.sum,$(FLOW_DIR)/4_grid.odb $(LAYOUT_SCRIPTS) flow/place_global.tcl \
+  flow/scan_stitch.tcl flow/scan_cells.tcl,\
   $(LAYOUT_SETTINGS) MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY))
 $(eval $(call stamp,$(FLOW_DIR)/6_detail.sum,$(FLOW_DIR)/5_global.odb $(LAYOUT_SCRIPTS) flow/place_detail.tcl \
   flow/report_timing.tcl,$(LAYOUT_SETTINGS) MIN_ROUTING_LAYER MAX_ROUTING_LAYER))
@@ -102,8 +104,11 @@ $(FLOW_DIR)/4_grid.odb: $(FLOW_DIR)/4_grid.sum
 	  $(LAYOUT) flow/grid.tcl > $(@:.odb=.log) 2>&1 || { tail -20 $(@:.odb=.log); exit 1; }
 
 $(FLOW_DIR)/5_global.odb: $(FLOW_DIR)/5_global.sum
-	DB_IN=$(FLOW_DIR)/4_grid.odb DB_OUT=$@ REPORTS_DIR=$(REPORTS_DIR) \
+	DB_IN=$(FLOW_DIR)/4_grid.odb DB_OUT=$@ REPORTS_DIR=$(REPORTS_DIR) SCAN_CHAINS_OUT=$(SCAN_CHAINS) \
 	  $(LAYOUT) flow/place_global.tcl > $(@:.odb=.log) 2>&1 || { tail -20 $(@:.odb=.log); exit 1; }
+	@sed -n '/^Scan chains:/,/^  chain 15 /p' $(@:.odb=.log)
+
+$(SCAN_CHAINS): $(FLOW_DIR)/5_global.odb ;
 
 $(FLOW_DIR)/6_detail.odb: $(FLOW_DIR)/6_detail.sum
 	DB_IN=$(FLOW_DIR)/5_global.odb DB_OUT=$@ DEF_OUT=$(PLACED_DEF) NETLIST_OUT=$(PLACED_NETLIST) \
@@ -165,10 +170,39 @@ check-route-selftest:
 	! python3 flow/check_route.py tests/cases/route/negative_slack.txt tests/cases/route/pending_empty
 	! python3 flow/check_route.py tests/cases/route/truncated.txt signoff/pending
 
+# SCAN STITCH FAULTS
+# Each fault is planted in the session ahead of the stitch, which must stop
+# on it with its own message. The database on disk is not changed.
+SCAN_STITCH_FAULTS = falling-edge other-clock second-stage scan-out-driven scan-enable no-chain-file
+SCAN_SELFTEST_DIR = $(FLOW_DIR)/scan_selftest
+
+scan-stitch-selftest: $(FLOW_DIR)/4_grid.odb flow/scan_stitch.tcl tests/scan/stitch_fault.tcl
+	@mkdir -p $(SCAN_SELFTEST_DIR)
+	@DB_IN=$(FLOW_DIR)/4_grid.odb SCAN_FAULT=none SCAN_CHAINS_OUT=$(SCAN_SELFTEST_DIR)/none.txt \
+	  $(LAYOUT) tests/scan/stitch_fault.tcl > $(SCAN_SELFTEST_DIR)/none.log 2>&1 \
+	  || { tail -3 $(SCAN_SELFTEST_DIR)/none.log; exit 1; }
+	@echo "none: passed"
+	@status=0; \
+	for fault in $(SCAN_STITCH_FAULTS); do \
+	  log=$(SCAN_SELFTEST_DIR)/$$fault.log; \
+	  if DB_IN=$(FLOW_DIR)/4_grid.odb SCAN_FAULT=$$fault SCAN_CHAINS_OUT=$(SCAN_SELFTEST_DIR)/$$fault.txt \
+	    $(LAYOUT) tests/scan/stitch_fault.tcl > $$log 2>&1; then \
+	    echo "$$fault: passed, a miss"; status=1; \
+	  elif grep -q 'Scan stitch: ' $$log; then \
+	    echo "$$fault: failed, $$(grep -m1 -o 'Scan stitch: .*' $$log)"; \
+	  else \
+	    echo "$$fault: failed for another reason, a miss"; tail -3 $$log; status=1; \
+	  fi; \
+	done; \
+	exit $$status
+
 clean-flow:
 	rm -rf $(FLOW_DIR)
 
 include tools/equiv.mk
+include tools/scan_shift.mk
+include flow/checks.mk
+include tools/reset_sim.mk
 
 # CONTINUOUS INTEGRATION
 # A sign-off run that leaves checks out ends with SIGNOFF PARTIAL and exit 0,
@@ -183,10 +217,31 @@ define signoff_partial
 	  [ $$status -eq 0 ] && grep '^SIGNOFF ' $(SIGNOFF_DIR)/$(2).log | tail -1 | grep -q '^SIGNOFF PARTIAL'
 endef
 
+# SIGN-OFF
+# The whole sign-off run of the routed block, then the project's own checks of
+# what the command does not measure. Both run to the end, and the target fails
+# if either did. SIGNOFF_ARGS=--record renews runs/signoff.csv.
+SIGNOFF_JOBS ?= 6
+SIGNOFF_ARGS ?=
+OWN_CHECKS = scan-shift check-reset check-utilization check-clocks check-pins
+OWN_CHECK_FILES = RESET_NETLIST=$(FINAL_NETLIST) UTILIZATION_DEF=$(FINAL_DEF) PINS_DEF=$(FINAL_DEF) \
+  CLOCKS_DB=$(FINAL_DB) SHIFT_NETLIST=$(FINAL_NETLIST)
+
+signoff: $(FINAL_GDS)
+	@mkdir -p $(SIGNOFF_DIR)
+	-signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR)/$(DESIGN_NAME) \
+	  > $(SIGNOFF_DIR)/$(DESIGN_NAME).log 2>&1; echo $$? > $(SIGNOFF_DIR)/$(DESIGN_NAME).status
+	@grep -E '^(PASS|FAIL|ERROR|N/A) |^ +(fail|error|note)|^SIGNOFF' $(SIGNOFF_DIR)/$(DESIGN_NAME).log
+	-$(MAKE) -k $(OWN_CHECKS) $(OWN_CHECK_FILES); echo $$? > $(SIGNOFF_DIR)/own_checks.status
+	@echo "signoff exit $$(cat $(SIGNOFF_DIR)/$(DESIGN_NAME).status), own checks exit $$(cat $(SIGNOFF_DIR)/own_checks.status)"
+	@[ "$$(cat $(SIGNOFF_DIR)/$(DESIGN_NAME).status)" = 0 ] && [ "$$(cat $(SIGNOFF_DIR)/own_checks.status)" = 0 ]
+
 ci:
-	$(call signoff_partial,--only lock$(comma)design$(comma)bench$(comma)mutants -j 6,ci_function)
-	$(MAKE) detail
-	$(MAKE) check-floorplan
-	$(MAKE) check-layout
+	$(call signoff_partial,--only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants -j 6,ci_function)
+	$(MAKE) gds
+	$(MAKE) check-floorplan check-layout check-route
+	$(MAKE) check-pins check-utilization check-clocks $(OWN_CHECK_FILES)
 	$(call signoff_partial,--early $(PLACED_DEF),ci_early)
-	$(MAKE) equiv
+	$(MAKE) equiv EQUIV_NETLIST=$(FINAL_NETLIST)
+	$(MAKE) scan-shift check-reset $(OWN_CHECK_FILES)
+	$(MAKE) check-route-selftest scan-stitch-selftest scan-shift-selftest checks-selftest
