@@ -58,7 +58,7 @@
     "data": [
       "tests/cases/bench"
     ],
-    "seconds": 10,
+    "seconds": 14,
     "plusargs": [
       "+test=workload",
       "+test=resets +seed=1",
@@ -67,7 +67,9 @@
       "+test=ahb",
       "+test=mbist",
       "+test=reenable",
-      "+test=doppler"
+      "+test=doppler",
+      "+test=extremes",
+      "+test=testmode"
     ],
     "timescale": "1ns/1ps"
   },

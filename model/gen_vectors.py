@@ -146,6 +146,7 @@ RELEASE = 0x31
 SEG_END = 0x32
 BIST = 0x33
 PINS = 0x34
+TEST_MODE = 0x35
 EXPECT_ZERO = 0x40
 COUNT_VALID = 0x41
 VALID_RULE = 0x42
@@ -157,6 +158,7 @@ WINDOW = 0x47
 FIGURES = 0x48
 RANDOM_STATE = 0x50
 SWEEP = 0x51
+RESET_PATH = 0x52
 
 STIM_TAGS = {TONE, ZERO, RANDOM, VALID, EPOCH, MARK}
 
@@ -435,11 +437,17 @@ class Segment:
     def pins(self, cycle, done, fail):
         return self.op(Record(PINS, cycle, [done, fail], model=False))
 
+    def test_mode(self, cycle, value):
+        return self.op(Record(TEST_MODE, cycle, [value], model=False))
+
     def random_state(self, cycle, cycles, writes):
         return self.op(Record(RANDOM_STATE, cycle, [cycles, writes], model=False))
 
     def sweep(self, cycle, which, kind, count):
         return self.op(Record(SWEEP, cycle, [which, kind, count], model=False))
+
+    def reset_path(self, cycle):
+        return self.op(Record(RESET_PATH, cycle, [], model=False))
 
     # segment ends
     def end_with_reset(self, cycle, which, length_ns=160, flags=0, offset_ps=0, during=None):
@@ -784,6 +792,7 @@ BIST_TIMEOUT = 100000
 BIST_START = 0
 BIST_WATCH = 1
 BIST_WAIT = 2
+BIST_WAIT_FAIL = 3
 
 
 def dump_cycle(run_epoch, index):
@@ -1385,6 +1394,134 @@ def run_doppler():
     return run
 
 
+def run_extremes():
+    run = Run('extremes')
+    seg = run.segment()
+    delays = [2 * k + 3 for k in range(ANTENNAS)]
+    offsets = lane_phases(91, 0.5)
+    residuals = lane_phases(92, 0.2)
+    seg.valid(0, 1)
+    seg.read_retry(IMMEDIATE, ID)
+
+    # P00 + Q_DOPPLER overflows at the first prediction and gives an infinite product at the
+    # second. An innovation variance of 2^-20 at the second gives gains of 2^20, so every lane's
+    # phase residual is far beyond half a turn and its phase word saturates.
+    cursor = Cursor(seg, 20)
+    cursor.write(DUMP_LOG2, 14)
+    cursor.write(REF_SHIFT, 5)
+    for addr, value in [(Q_DOPPLER, fp32(3e38)), (Q_RATE, fp32(1e-8)), (Q_PHASE, 0),
+                        (R_PHASE, fp32(-(1 - 2 ** -20))), (R_DOPPLER, fp32(1e-3)),
+                        (P0_DOPPLER, fp32(3e38)), (P0_RATE, fp32(1e-4)), (P0_PHASE, fp32(1.0))]:
+        cursor.write(addr, value)
+    lane_setup(cursor, delays, rates=[0] * ANTENNAS,
+               phases=[turns(-o + r) for o, r in zip(offsets, residuals)])
+    cursor.write(CONTROL, FILTER_INIT)
+    cursor.skip(400)
+    cursor.write(CONTROL, COMMIT)
+    seg.epoch(cursor.skip(300))
+    tones(seg, 0, [turns(o) for o in offsets], noise=3, seed=17)
+    cursor.skip(100)
+    cursor.write(CONTROL, RUN | FILTER_EN)
+    run_epoch = seg.epoch(cursor.skip(300))
+    dumps = [dump_cycle(run_epoch, n) for n in range(5)]
+    for n in (0, 1):
+        cursor = after_update(seg, dumps[n])
+        for i, j in ((0, 0), (0, 1), (1, 1), (2, 2), (STATES - 1, STATES - 1)):
+            cursor.read(COV(cov_word(i, j)))
+
+    # The third dump is ignored, so the fourth predicts with alpha = 0. The corrections booked
+    # at the second are tens of thousands of turns, and a gain near one at the fourth turns
+    # any share of them in the prediction into a saturated phase word.
+    cursor.write(CONTROL, RUN)
+    cursor.read(CONTROL)
+    cursor = Cursor(seg, dumps[2] + 300)
+    cursor.read(UPDATE_COUNT)
+    cursor.read(MEAS_MASK)
+    cursor.write(Q_PHASE, fp32(2.0 ** 21))
+    cursor.write(R_PHASE, 0)
+    cursor.write(CONTROL, RUN | FILTER_EN)
+    cursor = after_update(seg, dumps[3])
+
+    # inf - inf, an underflow after rounding (1.5 - 1 times 2^-126) and a negative innovation
+    # variance, which gets no reciprocal seed
+    cursor.write(P0_DOPPLER, fp32(math.inf))
+    cursor.write(P0_RATE, 0x00C00000)
+    cursor.write(P0_PHASE, fp32(1.0))
+    cursor.write(Q_DOPPLER, fp32(-math.inf))
+    cursor.write(Q_RATE, 0x80800000)
+    cursor.write(Q_PHASE, 0)
+    cursor.write(R_PHASE, fp32(-2.0))
+    cursor.write(CONTROL, RUN | FILTER_EN | FILTER_INIT)
+    cursor.skip(200)
+    cursor.read(STATUS, mask=INIT_BUSY | INIT_NEEDED | UPDATE_BUSY)
+    for i, j in ((0, 0), (1, 1), (2, 2)):
+        cursor.read(COV(cov_word(i, j)))
+    cursor = after_update(seg, dumps[4])
+    for i, j in ((0, 0), (0, 1), (0, 2), (1, 1), (1, 2), (2, 2), (STATES - 1, STATES - 1)):
+        cursor.read(COV(cov_word(i, j)))
+    seg.end_run(cursor.skip(100))
+    return run
+
+
+def run_testmode():
+    run = Run('testmode')
+    busy_bits = BIST_BUSY | BIST_DONE | BIST_FAIL
+
+    # bist_start is ignored with test_mode high and not remembered after it falls
+    seg = run.segment(checked=False)
+    seg.read_retry(IMMEDIATE, ID).args[1] = 0x43430100 + ANTENNAS
+    cursor = Cursor(seg, 20)
+    seg.test_mode(cursor.take(10), 1)
+    cursor.write(SCRATCH, 0x13579BDF)
+    cursor.read(SCRATCH, expect=0x13579BDF)
+    cursor.read(ID, expect=0x43430100 + ANTENNAS)
+    seg.bist(cursor.take(40), BIST_START, 0)
+    seg.bist(cursor.take(1500), BIST_WATCH, 1400)
+    cursor.read(STATUS, mask=busy_bits, expect=0)
+    seg.test_mode(cursor.take(10), 0)
+    seg.bist(cursor.take(300), BIST_WATCH, 200)
+    cursor.read(STATUS, mask=busy_bits, expect=0)
+
+    # rst_n with test_mode high acts without the synchronizer
+    seg.test_mode(cursor.take(10), 1)
+    seg.end_with_reset(cursor.take(), RESET_CLK)
+    seg = run.segment(checked=False)
+    seg.read_retry(IMMEDIATE, ID).args[1] = 0x43430100 + ANTENNAS
+    cursor = Cursor(seg, 20)
+    cursor.read(SCRATCH, expect=0)
+    cursor.read(STATUS, mask=busy_bits | INIT_NEEDED | SRAM_FAILS, expect=INIT_NEEDED)
+    cursor.read(CONTROL, expect=0)
+    seg.reset_path(cursor.take(2000))
+    run.extra_ns += 20000
+    seg.test_mode(cursor.take(10), 0)
+
+    # test_mode raised in the third March element blocks every macro, so every compare
+    # from the fourth element on reads a stale word and each memory must fail
+    start = cursor.take(40)
+    seg.bist(start, BIST_START, 0)
+    seg.read(start + 500, STATUS, mask=busy_bits, expect=BIST_BUSY)
+    seg.test_mode(start + 4 + 256 + 512 + 200, 1)
+    seg.bist(start + 1100, BIST_WAIT_FAIL, BIST_TIMEOUT)
+    run.extra_ns += int(BIST_TIMEOUT * 6.45)
+    cursor = Cursor(seg, start + 1101)
+    seg.pins(cursor.take(10), 1, 1)
+    all_fails = ((1 << (ANTENNAS // 2 + 1)) - 1) << 16
+    cursor.read(STATUS, mask=busy_bits | INIT_NEEDED | SRAM_FAILS,
+                expect=BIST_DONE | BIST_FAIL | INIT_NEEDED | all_fails)
+
+    # with test_mode low again the next test passes and clears every fail bit
+    seg.test_mode(cursor.take(10), 0)
+    start = cursor.take(40)
+    seg.bist(start, BIST_START, 0)
+    seg.bist(start + 100, BIST_WAIT, BIST_TIMEOUT)
+    run.extra_ns += int(BIST_TIMEOUT * 6.45)
+    cursor = Cursor(seg, start + 101)
+    seg.pins(cursor.take(10), 1, 0)
+    cursor.read(STATUS, mask=busy_bits | INIT_NEEDED | SRAM_FAILS, expect=BIST_DONE | INIT_NEEDED)
+    seg.end_run(cursor.skip(100))
+    return run
+
+
 RUNS = {
     'workload': run_workload,
     'resets': run_resets,
@@ -1394,6 +1531,8 @@ RUNS = {
     'mbist': run_mbist,
     'reenable': run_reenable,
     'doppler': run_doppler,
+    'extremes': run_extremes,
+    'testmode': run_testmode,
 }
 
 

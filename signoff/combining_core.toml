@@ -38,6 +38,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flops become scan flops after the floorplan and are stitched into 16 chains after global placement"
 
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "a single-beat AHB-Lite slave treats BUSY as IDLE and SEQ as NONSEQ, so only htrans[1] decides whether a transfer starts"
+
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
@@ -78,3 +84,19 @@ scheme = "other"
 from = ["rst_n"]
 modes = ["shift"]
 reason = "test_mode passes rst_n straight to every clk flop, and the tester holds it inactive while the chains shift"
+
+# COVERAGE
+[[coverage.exclude]]
+module = "ahb_slave"
+text = ["default: begin"]
+reason = "the response state is only ever loaded with its six named states, so the two spare codes of its three bits never occur"
+
+[[coverage.exclude]]
+module = "filter_sequencer"
+text = ["default: phase <= IDLE;"]
+reason = "the phase register is only ever loaded with its five named phases, so the three spare codes of its three bits never occur"
+
+[[coverage.exclude]]
+module = "control_regs"
+text = ["default: ;", "if (lane_valid)", "if (!word[3])", "if (cov_access) begin"]
+reason = "the AHB slave answers ERROR by itself to every unmapped address, lane index of N or more and noise index of 8 or more, so these fallbacks of the register file's decode never receive a transfer"

@@ -37,6 +37,7 @@ module combining_core_tb;
   localparam int SEG_END = 'h32;
   localparam int BIST = 'h33;
   localparam int PINS = 'h34;
+  localparam int TEST_MODE = 'h35;
   localparam int EXPECT_ZERO = 'h40;
   localparam int COUNT_VALID = 'h41;
   localparam int VALID_RULE = 'h42;
@@ -48,6 +49,7 @@ module combining_core_tb;
   localparam int FIGURES = 'h48;
   localparam int RANDOM_STATE = 'h50;
   localparam int SWEEP = 'h51;
+  localparam int RESET_PATH = 'h52;
 
   localparam int ANY_OUTCOME = 1;
   localparam int SEG_CHECKED = 2;
@@ -713,10 +715,11 @@ module combining_core_tb;
   endtask
 
   // Mode 0 starts the test, mode 1 watches that the pins keep their values, mode 2 waits for
-  // bist_done.
+  // bist_done and mode 3 waits for it with bist_fail expected high.
   task automatic bist(input int mode, input int cycles);
     logic done_before;
     logic fail_before;
+    logic fail_expected;
     case (mode)
       0: begin
         bist_started = edge_count;
@@ -734,14 +737,16 @@ module combining_core_tb;
         end
       end
       default: begin
+        fail_expected = mode == 3;
         while (bist_done !== 1'b1 && edge_count - bist_started < cycles)
           @(negedge clk);
         if (bist_done !== 1'b1)
           note($sformatf("bist_done not seen within %0d cycles", cycles));
         else
           $display("memory test done after %0d cycles", edge_count - bist_started);
-        if (bist_fail !== 1'b0)
-          note("bist_fail set by the memory test");
+        if (bist_fail !== fail_expected)
+          note($sformatf("bist_fail %0d at the end of the memory test, expected %0d", bist_fail,
+                         fail_expected));
       end
     endcase
   endtask
@@ -982,6 +987,36 @@ module combining_core_tb;
              2 * length + 4, errors - failures);
   endtask
 
+  // RAW RESET IN TEST MODE
+  // The same rst_n pulse and TIMEBASE read are repeated from the same phase of the two clocks,
+  // first through the synchronizer and then with test_mode high. Without the synchronizer's
+  // two edges the time base must read exactly 2 more.
+  task automatic reset_path();
+    realtime target;
+    logic [31:0] stamp [2];
+    int response;
+    int waits;
+    @(negedge hclk);
+    target = $realtime - clk_rise;
+    for (int mode = 0; mode < 2; mode++) begin
+      test_mode = mode[0];
+      align_phase(target);
+      assert_resets(RESET_CLK);
+      release_resets(RESET_CLK, reset_time + 160.0, 1'b0, -1);
+      repeat (60) @(negedge hclk);
+      master.transfer(1'b0, 12'h014, 0, 3'b010, 1'b1, TIMEOUT, stamp[mode], response, waits);
+      if (response != OKAY)
+        note($sformatf("TIMEBASE read after rst_n with test_mode %0d: %s", mode,
+                       master.response_name(response)));
+    end
+    test_mode = 1'b0;
+    $display("TIMEBASE after rst_n: %0d through the synchronizer, %0d with test_mode high",
+             stamp[0], stamp[1]);
+    if (stamp[1] - stamp[0] !== 32'd2)
+      note($sformatf("TIMEBASE with test_mode high is %0d ahead, expected 2",
+                     int'(stamp[1] - stamp[0])));
+  endtask
+
   // SEQUENCER
   task automatic do_reset(inout int record);
     int which;
@@ -1072,6 +1107,7 @@ module combining_core_tb;
                 note($sformatf("bist_done %0d bist_fail %0d, expected %0d %0d", bist_done, bist_fail,
                                word(record, 2), word(record, 3)));
             end
+            TEST_MODE: test_mode = word(record, 2) & 1;
             EXPECT_ZERO: expect_zero(word(record, 2), word(record, 3));
             COUNT_VALID: count_valid(word(record, 2), word(record, 3), word(record, 4));
             VALID_RULE: valid_rule(word(record, 2), word(record, 3), word(record, 4));
@@ -1086,6 +1122,7 @@ module combining_core_tb;
             FIGURES: figures();
             RANDOM_STATE: random_state(word(record, 2), word(record, 3));
             SWEEP: sweep(word(record, 2), word(record, 3), word(record, 4));
+            RESET_PATH: reset_path();
             default: execute(record);
           endcase
           record++;
