@@ -150,9 +150,12 @@ $(FINAL_GDS): $(FLOW_DIR)/10_final.sum
 $(FINAL_DB) $(FINAL_DEF) $(FINAL_NETLIST): $(FINAL_GDS) ;
 
 # VIEWS AND CHECKS
-picture: runs/placed.png
+picture: runs/placed.png runs/routed.png
 runs/placed.png: $(PLACED_DEF) flow/picture.tcl
 	DEF_IN=$(PLACED_DEF) IMAGE=$@ $(PICTURE) flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1
+
+runs/routed.png: $(FINAL_DEF) flow/picture.tcl
+	DEF_IN=$(FINAL_DEF) IMAGE=$@ $(PICTURE) flow/picture.tcl > $(FLOW_DIR)/picture_routed.log 2>&1
 
 check-floorplan: $(PLACED_DEF)
 	python3 flow/check_floorplan.py $(PLACED_DEF)

@@ -1398,10 +1398,34 @@ is shared with the levels above, whose drops add to the block's.
 Clocking
 ========
 
-The ``clk`` tree is built from the center of the die. The SRAM clock pins are
-tapped early, a few hundred picoseconds ahead of their capture flops. ``hclk``
+The ``clk`` tree is built from a buffer at the center of the core, which the
+port at the middle of the north edge reaches by one trunk. The tree's skew is
+bounded at 0.25 ns, because an unbounded tree spent 708 ps of skew on timing
+and needed 28 to 38 cells from port to register. After the tree each SRAM
+clock pin is moved two buffers up its branch, within the fanout limit of 8 and
+never past the pair's clock gate, so the SRAM clocks lead the flops. ``hclk``
 has its own small tree under the AHB block. In ``shift`` mode both clocks run
 at 40 ns (25 MHz) with ``scan_en`` and ``test_mode`` high.
+
+.. list-table:: Clock insertion delay on the routed block (run 15)
+   :header-rows: 1
+
+   * - clock and sinks
+     - slow corner (min / mean / max)
+     - fast corner (min / mean / max)
+   * - ``clk``, 14,452 flops
+     - 1.571 / 1.667 / 1.837 ns
+     - 0.695 / 0.732 / 0.792 ns
+   * - ``clk``, 22 SRAM clock pins
+     - 1.133 / 1.204 / 1.367 ns
+     - 0.511 / 0.541 / 0.604 ns
+   * - ``hclk``, 85 flops
+     - 0.446 / 0.448 / 0.452 ns
+     - 0.192 / 0.193 / 0.194 ns
+
+The skew among the flops of a clock must stay within 0.3 ns and among the
+SRAM clock pins within 0.4 ns at both corners, counted without the clock
+gates' own pins (``flow/check_clocks.tcl``).
 
 Clock gates are ``clock_gate`` instances of ``sg13g2_slgcp_1``, with the test
 enable on ``scan_en``. There is one gate for each lane (NCO, table, rotator,
@@ -1434,10 +1458,26 @@ kit offers no other view.
 Scan
 ----
 
-Full scan uses 16 chains. Chains 0 to 14 run on ``clk`` and are stitched by
-location, and chain 15 runs on ``hclk``. No chain crosses a clock or ends on the
-first stage of a synchronizer. The RTL declares ``scan_in`` and ``scan_out``
-and ties ``scan_out`` low. The layout flow stitches the chains.
+Full scan uses 16 chains. The RTL declares ``scan_in`` and ``scan_out`` and
+ties ``scan_out`` low, and the layout flow swaps every flop for its scan
+equivalent after the floorplan and stitches the chains after global
+placement. Chains 0 to 14 run on ``clk``, in 15 vertical bands of 963 or 964
+flops, and chain 15 holds the 85 ``hclk`` flops. No chain crosses a clock. A
+synchronizer's first stage is always followed by its own second stage, so no
+chain ends on one. Within a band a chain runs down the west half and back up
+the east half, so both ends lie near the scan pins on the north edge.
+
+``scan_en`` reaches every scan flop and clock gate through a buffer tree of
+about 8 ns at the slow corner. Both sign-off modes hold ``scan_en`` by case
+analysis, so the change between shift and capture is not timed, and the
+tester must leave at least two shift periods (80 ns) between the last shift
+edge and a capture edge.
+
+With ``test_mode`` high, ``rst_n`` reaches the ``clk`` flops without its
+synchronizer, so they leave reset two edges earlier and ``TIMEBASE`` reads 2
+more than with the synchronizer. ``test_mode`` also blocks the memory test:
+``bist_start`` is ignored while it is high, and if it rises during a test
+every memory reports a failure.
 
 
 Size
