@@ -13,6 +13,11 @@ LAYOUT_VERSION := $(shell laypnr -version 2>/dev/null)
 # bound is the tree's own skew with its reserve for routing.
 export CTS_TOOL_OPTIONS = -max_skew 0.25
 
+# EXTRACTION
+# laypnr's extract_parasitics hands its result to the timer only with
+# -for_timing.
+export EXTRACT_TOOL_OPTIONS = -for_timing
+
 # PICTURES
 # laypnr draws no pictures, and its database is not OpenROAD's: OpenROAD reads the DEF.
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit -threads $(THREADS)
