@@ -75,7 +75,8 @@ $(eval $(call stamp,$(FLOW_DIR)/8_groute.sum,$(FLOW_DIR)/7_cts.odb $(SDC_FILE) f
   $(LAYOUT_SETTINGS) FAST_LIB_FILES MIN_ROUTING_LAYER MAX_ROUTING_LAYER HOLD_SLACK_MARGIN))
 $(eval $(call stamp,$(FLOW_DIR)/9_route.sum,$(FLOW_DIR)/8_groute.odb $(FLOW_DIR)/8_groute.guide $(SDC_FILE) \
   flow/load_corners.tcl flow/route.tcl flow/report_stage.tcl,\
-  $(LAYOUT_SETTINGS) FAST_LIB_FILES MIN_ROUTING_LAYER MAX_ROUTING_LAYER DIODE_CELL FILL_CELLS RCX_RULES HOLD_SLACK_MARGIN THREADS))
+  $(LAYOUT_SETTINGS) FAST_LIB_FILES MIN_ROUTING_LAYER MAX_ROUTING_LAYER DIODE_CELL FILL_CELLS RCX_RULES \
+  EXTRACT_TOOL_OPTIONS HOLD_SLACK_MARGIN THREADS))
 $(eval $(call stamp,$(FLOW_DIR)/10_final.sum,$(FLOW_DIR)/9_route.odb $(FLOW_DIR)/9_route.def $(ROUTED_NETLIST) flow/merge_gds.py,\
   TECH_LEF SC_LEF ADDITIONAL_LEFS KLAYOUT_TECH GDS_FILES GDS_ALLOW_EMPTY))
 
@@ -148,6 +149,30 @@ $(FINAL_GDS): $(FLOW_DIR)/10_final.sum
 	@tail -1 $(FLOW_DIR)/final_gds.log
 
 $(FINAL_DB) $(FINAL_DEF) $(FINAL_NETLIST): $(FINAL_GDS) ;
+
+# HAND-OFF VIEWS
+# A LEF abstract and one Liberty timing model for each corner, written from
+# the routed block. The views' SDC leaves out the driving cells, which would
+# otherwise be counted into every arc from an input.
+VIEWS_DIR = $(FLOW_DIR)/views
+VIEW_CORNERS = slow typ fast
+VIEW_LIBS_slow = $(LIB_FILES)
+VIEW_LIBS_typ = $(TYP_LIB_FILES)
+VIEW_LIBS_fast = $(FAST_LIB_FILES)
+
+.PHONY: views
+views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).lib)
+
+$(VIEWS_DIR)/views.sdc: $(SDC_FILE)
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+$(VIEWS_DIR)/$(DESIGN_NAME)_%.lib: $(FINAL_GDS) $(VIEWS_DIR)/views.sdc flow/views.tcl
+	DB_IN=$(FINAL_DB) CORNER=$* VIEW_LIB_FILES="$(VIEW_LIBS_$*)" VIEW_SDC=$(VIEWS_DIR)/views.sdc LIB_OUT=$@ \
+	  $(if $(filter slow,$*),LEF_OUT=$(VIEWS_DIR)/$(DESIGN_NAME).lef) \
+	  $(LAYOUT) flow/views.tcl > $(VIEWS_DIR)/$*.log 2>&1 || { tail -20 $(VIEWS_DIR)/$*.log; exit 1; }
+
+$(VIEWS_DIR)/$(DESIGN_NAME).lef: $(VIEWS_DIR)/$(DESIGN_NAME)_slow.lib ;
 
 # VIEWS AND CHECKS
 picture: runs/placed.png runs/routed.png

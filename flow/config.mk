@@ -64,6 +64,10 @@ export CTS_ROOT_CELL = sg13g2_buf_16
 export SRAM_TAP_LEVELS = 2
 export HOLD_SLACK_MARGIN = 0.1
 
+# TYPICAL CORNER
+export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                       $(foreach cell,$(SRAM_CELLS),$(KIT_DIR)/sg13g2_sram/lib/$(cell)_typ_1p20V_25C.lib)
+
 # ROUTING
 export DIODE_CELL = sg13g2_antennanp
 # Decap cells break the PDK's Metal1 spacing rule, so only fillers fill the rows.

@@ -24,7 +24,7 @@ detailed_route -verbose 1
 # estimate on some register inputs, so hold is repaired once more to the same
 # margin. The fillers make way for the buffers and go back before the router
 # finishes the touched nets.
-extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+extract_parasitics {*}$::env(EXTRACT_TOOL_OPTIONS) -ext_model_file $::env(RCX_RULES)
 remove_fillers
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
@@ -38,7 +38,7 @@ write_verilog $::env(NETLIST_OUT)
 
 # REPORTS
 check_antennas -report_file $::env(REPORTS_DIR)/route_antennas.txt
-extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+extract_parasitics {*}$::env(EXTRACT_TOOL_OPTIONS) -ext_model_file $::env(RCX_RULES)
 set stage route
 set corners {slow fast}
 source flow/report_stage.tcl
