@@ -21,7 +21,7 @@ FINAL_NETLIST = $(FLOW_DIR)/final.v
 FINAL_GDS = $(FLOW_DIR)/final.gds
 
 .PHONY: all synth floorplan pins scan grid global detail cts groute route gds picture check-floorplan check-layout \
-  check-route check-route-selftest scan-stitch-selftest signoff ci clean-flow FORCE
+  check-route check-route-selftest floorplan-selftest scan-stitch-selftest signoff ci clean-flow FORCE
 all: detail
 
 synth: $(NETLIST)
@@ -185,6 +185,18 @@ runs/routed.png: $(FINAL_DEF) flow/picture.tcl
 check-floorplan: $(PLACED_DEF)
 	python3 flow/check_floorplan.py $(PLACED_DEF)
 
+# The output buffer of scan_out[3] is cut from its chain in a copy of the
+# placed DEF, and the check must fail on that chain.
+floorplan-selftest: $(PLACED_DEF)
+	@mkdir -p $(FLOW_DIR)/floorplan_selftest
+	sed 's/^\(    - scan_out\[3\] ( PIN scan_out\[3\] )\) ( \S* X )/\1/' $(PLACED_DEF) \
+	  > $(FLOW_DIR)/floorplan_selftest/cut.def
+	@! cmp -s $(PLACED_DEF) $(FLOW_DIR)/floorplan_selftest/cut.def || { echo "fault not planted"; exit 1; }
+	@if python3 flow/check_floorplan.py $(FLOW_DIR)/floorplan_selftest/cut.def \
+	  > $(FLOW_DIR)/floorplan_selftest/cut.txt; then echo "SELF-TEST MISS: the cut chain passed"; exit 1; fi
+	@grep '^FAIL  chain 3:' $(FLOW_DIR)/floorplan_selftest/cut.txt \
+	  || { echo "SELF-TEST MISS: failed without chain 3"; exit 1; }
+
 check-layout: $(PLACED_DB)
 	@rm -f $(REPORTS_DIR)/layout_checks.txt
 	DB_IN=$(PLACED_DB) REPORTS_DIR=$(REPORTS_DIR) $(LAYOUT) flow/check_layout.tcl > $(FLOW_DIR)/check_layout.log 2>&1; \
@@ -272,4 +284,4 @@ ci:
 	$(call signoff_partial,--early $(PLACED_DEF),ci_early)
 	$(MAKE) equiv EQUIV_NETLIST=$(FINAL_NETLIST)
 	$(MAKE) scan-shift check-reset $(OWN_CHECK_FILES)
-	$(MAKE) check-route-selftest scan-stitch-selftest scan-shift-selftest checks-selftest
+	$(MAKE) check-route-selftest floorplan-selftest scan-stitch-selftest scan-shift-selftest checks-selftest

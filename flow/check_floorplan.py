@@ -266,26 +266,42 @@ def main():
         for (inst, pin), net in pin_net.items():
             loads[net].append((inst, pin))
         chained = set()
+
+        def advance(net, port):
+            """Next unchained flop on the scan path from a net, through buffers and inverters, or the port."""
+            queue, seen = [net], {net}
+            while queue:
+                here = queue.pop(0)
+                nexts = sorted(i for i, p in loads[here] if p == "SCD" and i not in chained)
+                if nexts:
+                    return nexts[0], here
+                if ("PIN", port) in loads[here]:
+                    return "PIN", here
+                for inst, pin in loads[here]:
+                    if inst != "PIN" and pin == "A" and components[inst][0].startswith(PASSING[:2]):
+                        after = pin_net.get((inst, "X") if (inst, "X") in pin_net else (inst, "Y"))
+                        if after is not None and after not in seen:
+                            seen.add(after)
+                            queue.append(after)
+            return None, None
+
         for chain in range(16):
             clock = "hclk" if chain == 15 else "clk"
-            net, length, clocks = pin_net.get(("PIN", f"scan_in[{chain}]")), 0, set()
+            port = f"scan_out[{chain}]"
+            net, length, clocks, ends = pin_net.get(("PIN", f"scan_in[{chain}]")), 0, set(), False
             while net is not None:
-                nexts = [(i, p) for i, p in loads[net] if p == "SCD" and i not in chained]
-                buffers = [(i, p) for i, p in loads[net] if i != "PIN" and components[i][0].startswith(PASSING[:2])]
-                if nexts:
-                    flop = nexts[0][0]
-                    chained.add(flop)
-                    clocks.add(source(pin_net.get((flop, "CLK"))))
-                    length += 1
-                    net = pin_net.get((flop, "Q"))
-                elif buffers:
-                    inst = buffers[0][0]
-                    net = pin_net.get((inst, "X") if (inst, "X") in pin_net else (inst, "Y"))
-                else:
+                found, _ = advance(net, port)
+                if found == "PIN":
+                    ends = True
                     break
-            ends = ("PIN", f"scan_out[{chain}]") in [(i, p) for i, p in loads.get(net, [])]
+                if found is None:
+                    break
+                chained.add(found)
+                clocks.add(source(pin_net.get((found, "CLK"))))
+                length += 1
+                net = pin_net.get((found, "Q"))
             check(length > 0 and ends and clocks == {clock},
-                  f"chain {chain}: {length} flops on {sorted(map(str, clocks))}, reaches scan_out[{chain}]")
+                  f"chain {chain}: {length} flops on {sorted(map(str, clocks))}, reaches {port}")
         check(len(chained) == len(flops), f"{len(chained)} of {len(flops)} flops in a chain")
 
     print(f"{'FAIL' if failures else 'PASS'}: {len(failures)} of the floorplan and scan checks failed")
