@@ -185,6 +185,30 @@ if {[llength $flops] == 0} {
   error "Scan stitch: no scan flops"
 }
 
+# A flop has a reset unless its RESET_B is tied high, through buffers and
+# inverters at most.
+proc has_reset {inst} {
+  set net [[$inst findITerm RESET_B] getNet]
+  while {$net ne "NULL"} {
+    if {[llength [$net getBTerms]] > 0} {
+      return 1
+    }
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set master [[$driver getMaster] getName]
+    if {[regexp {^sg13g2_tie(lo|hi)$} $master]} {
+      return 0
+    }
+    if {![regexp {^sg13g2_(buf|inv)_} $master]} {
+      return 1
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
 # SYNCHRONIZER PAIRS
 # A first stage must never end a chain, so each one moves as a unit with its
 # own second stage, the flop whose D its Q drives.
@@ -266,6 +290,20 @@ foreach entry $chains {
   foreach unit $order {
     lappend members {*}[lindex $unit 2]
   }
+
+  # CHAIN END
+  # scan_out follows the last flop in functional mode too, so the flop
+  # nearest the end of the chain that has a reset, and is not part of a
+  # synchronizer, moves to the end. The output is then known after reset.
+  for {set index [expr {[llength $members] - 1}]} {$index >= 0} {incr index -1} {
+    set inst [lindex $members $index]
+    set name [$inst getName]
+    if {[has_reset $inst] && ![dict exists $second_stage $name] && $name ni $second_names} break
+  }
+  if {$index < 0} {
+    error "Scan stitch: chain $chain has no flop with a reset to end on"
+  }
+  set members [concat [lreplace $members $index $index] [list $inst]]
   set scan_in [$block findBTerm "scan_in\[$chain\]"]
   set scan_out [$block findBTerm "scan_out\[$chain\]"]
   if {$scan_in eq "NULL" || $scan_out eq "NULL"} {
@@ -367,6 +405,9 @@ foreach entry $chains members $chain_flops {
   }
   if {[[$block findBTerm "scan_out\[$chain\]"] getNet] ne $previous} {
     error "Scan stitch: scan_out\[$chain\] is not on the last Q of chain $chain"
+  }
+  if {![has_reset [lindex $members end]]} {
+    error "Scan stitch: chain $chain ends on [[lindex $members end] getName], which has no reset"
   }
   incr chain
 }
