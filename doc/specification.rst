@@ -1341,8 +1341,34 @@ to the cell area (run record "Placed design at the slow corner"). The outline
 derived from that netlist is 2,489.28 x 1,659.42 um (4.131 mm2), and run 07 in
 the first of these records placed it at 57.4% utilization, cells and SRAMs
 together. At N = 12 the same rule gave 2,681.76 x 1,787.94 um (4.795 mm2,
-run 06). The outline is frozen only at RTL freeze, which has not been declared
-yet, and is then derived again from the netlist of the frozen RTL.
+run 06).
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``c73cb1d``, the last commit that changed
+``rtl/``. The clock trees, routing, sign-off and the simulations of the
+layout called for no further RTL change. The frozen figures are these:
+
+.. list-table:: Frozen RTL and outline
+   :header-rows: 1
+   :widths: 45 55
+
+   * - item
+     - value
+   * - ``ANTENNAS``
+     - 10
+   * - synthesized cells
+     - 106,538 (netlist of ``c73cb1d``)
+   * - core, 3:2 at 56% starting utilization
+     - 2,489.28 x 1,659.42 um, 4,130,761 um2
+   * - die
+     - 2,509.44 x 1,682.10 um, 4,221,129 um2
+
+The die adds 10.08 um on the east and west sides and 11.34 um (three rows) on
+the north and south sides to the core. The outline stays fixed from now on. A
+later RTL change needs a reason from a report, a review or a failing test,
+named in its commit message.
 
 Placement of the units
 ----------------------
@@ -1407,20 +1433,20 @@ never past the pair's clock gate, so the SRAM clocks lead the flops. ``hclk``
 has its own small tree under the AHB block. In ``shift`` mode both clocks run
 at 40 ns (25 MHz) with ``scan_en`` and ``test_mode`` high.
 
-.. list-table:: Clock insertion delay on the routed block (run 15)
+.. list-table:: Clock insertion delay on the routed block (run 19)
    :header-rows: 1
 
    * - clock and sinks
      - slow corner (min / mean / max)
      - fast corner (min / mean / max)
    * - ``clk``, 14,452 flops
-     - 1.571 / 1.667 / 1.837 ns
-     - 0.695 / 0.732 / 0.792 ns
+     - 1.658 / 1.745 / 1.836 ns
+     - 0.732 / 0.772 / 0.814 ns
    * - ``clk``, 22 SRAM clock pins
-     - 1.133 / 1.204 / 1.367 ns
-     - 0.511 / 0.541 / 0.604 ns
+     - 1.224 / 1.290 / 1.436 ns
+     - 0.546 / 0.587 / 0.634 ns
    * - ``hclk``, 85 flops
-     - 0.446 / 0.448 / 0.452 ns
+     - 0.442 / 0.446 / 0.452 ns
      - 0.192 / 0.193 / 0.194 ns
 
 The skew among the flops of a clock must stay within 0.3 ns and among the
@@ -1465,7 +1491,9 @@ placement. Chains 0 to 14 run on ``clk``, in 15 vertical bands of 963 or 964
 flops, and chain 15 holds the 85 ``hclk`` flops. No chain crosses a clock. A
 synchronizer's first stage is always followed by its own second stage, so no
 chain ends on one. Within a band a chain runs down the west half and back up
-the east half, so both ends lie near the scan pins on the north edge.
+the east half, so both ends lie near the scan pins on the north edge. The
+flop nearest the end that has a reset ends each chain, so ``scan_out`` is
+known after reset in functional mode too.
 
 ``scan_en`` reaches every scan flop and clock gate through a buffer tree of
 about 8 ns at the slow corner. Both sign-off modes hold ``scan_en`` by case
@@ -1562,28 +1590,18 @@ synthesized counts, because the layout adds them behind the clock tree.
 Open items
 ==========
 
-* The outline is frozen only at RTL freeze, which has not been declared. The
-  figures at N = 10 come from the netlist of run 07.
-* Run 07 at the slow corner misses setup at three endpoints by up to
-  0.04 ns, all within the stage's target of -0.32 ns. Two are the memory-test
-  compare behind a delay SRAM (DOUT, port select and XOR into a scan flop),
-  and one is the register file's read multiplexer (address decode and a select
-  over about 200 registers in one cycle). Both may take an extra cycle without
-  a change at the ports, because the compare result and the bus acknowledge
-  may come later. The early SRAM clock of the clock tree is expected to give
-  back part of the compare path. At N = 12 (run 06) the NCO load strobe,
-  which reaches every lane's 32-bit rate adder in the cycle that it leaves the
-  filter, also missed by 0.07 ns. A pipelined load strobe must keep the load
-  at edge c+8192 for a dump in cycle c. Clock trees, timing repair and routing
-  have not run.
 * The predicted measurement counts 8,192 outputs before each correction, while
   the interval holds 8,203 of them. RTL and model agree on 8,192.
-* The eight testbench runs pass at ten lanes under the sign-off command. The
-  mutant check catches 27 of 30 drawn mutants (bar 26) and 17 of 20 in control
-  logic (bar 14). Of the survivors, a correlator saturation compare gives the
-  same value either way, the bridge request synchronizer's reset and a lane
-  clock gate held open change no port in legal use; the control survivors are
-  listed in the run record of the mutant check.
-* Not run yet: gate-level and four-state simulation, simulation at 6 and 8
-  lanes (the RTL elaborates at 6), the scan-shift simulation, static IR drop,
-  and the full sign-off. Only partial sign-off checks have run.
+* The mutant check catches 27 of 30 drawn mutants (bar 26) and 17 of 20 in
+  control logic (bar 14) with the ten testbench runs. Of the survivors, a
+  correlator saturation compare gives the same value either way, and the
+  bridge request synchronizer's reset and a lane clock gate held open change
+  no port in legal use. The control survivors are listed in the run record of
+  the mutant check.
+* The change of ``scan_en`` between shift and capture is timed in neither
+  mode, and the shift simulation runs without delays and does not simulate
+  capture. No test patterns have been generated.
+* Simulation at 6 and 8 lanes has not run (the RTL elaborates at 6).
+* The hand-off timing models are written from nominal extraction at every
+  corner, while sign-off scales the capacitance by 1.12 at the slow corner and
+  0.88 at the fast one, and they keep the 5% derates of the functional SDC.

@@ -62,7 +62,9 @@ Chain   Clock  Flops  Wire between flops   Last flop
 15      hclk   85     2,057 um             ``slave.hrdata[20]``
 ======  =====  =====  ===================  =================================================
 
-Chains 0 to 14 hold 963 or 964 flops each. The stitched placement has 1.0% more
+Eight chains ended on flops without a reset, which left ``scan_out`` unknown
+after reset. Run 18 in the record of the whole sign-off moves a flop with a
+reset to the end of each chain. Chains 0 to 14 hold 963 or 964 flops each. The stitched placement has 1.0% more
 wire than the unstitched one, and the 20 buffers and inverters that held
 ``scan_out`` low are gone.
 

@@ -12,3 +12,9 @@ run,stage,cells,core_area_um2,utilization_pct,wns_ns,tns_ns,hold_ns,overflow,drc
 11,global route,119282,4130761,58.6,0.264,0.0,0.101,0,,08_route.rst
 12,detailed route,119755,4130761,58.7,0.408,0.0,0.123,,401,08_route.rst
 13,detailed route,119753,4130761,58.7,0.362,0.0,0.122,0,0,08_route.rst
+14,clock tree,117764,4130761,58.2,0.183,0.0,0.101,,,09_clock_tree_and_scan.rst
+15,detailed route,119662,4130761,58.8,0.375,0.0,0.121,0,0,09_clock_tree_and_scan.rst
+16,sign-off,,4130761,58.3,0.236,0.0,0.121,,0,10_signoff.rst
+17,sign-off,119662,4130761,58.8,0.167,0.0,0.104,,0,10_signoff.rst
+18,detailed route,120055,4130761,58.7,0.336,0.0,0.122,0,0,10_signoff.rst
+19,sign-off,120055,4130761,58.7,0.304,0.0,0.121,,0,10_signoff.rst
