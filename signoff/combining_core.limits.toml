@@ -101,3 +101,10 @@ min = 8192
 [[goal]]
 figure = "bench_update_latency_max_cycles"
 max = 8192
+
+# Outline fixed at RTL freeze: a 3:2 die of 2,523.15 x 1,682.10 um around the
+# frozen 2,489.28 x 1,659.42 um core at 56% starting utilization.
+[[goal]]
+figure = "die_area_um2"
+min = 4244000
+max = 4244400
