@@ -53,7 +53,8 @@ LAYOUT_SETTINGS = LAYOUT_VERSION TECH_LEF SC_LEF ADDITIONAL_LEFS LIB_FILES SETRC
 $(eval $(call stamp,$(SYNTH_DIR)/synth.sum,$(RTL_FILES) tools/synth.tcl $(SDC_FILE),\
   SYNTHESIS_VERSION DESIGN_TOP LIB_FILES TECH_LEF))
 $(eval $(call stamp,$(FLOW_DIR)/1_floorplan.sum,$(NETLIST) $(LAYOUT_SCRIPTS) flow/floorplan.tcl flow/scan_cells.tcl,\
-  $(LAYOUT_SETTINGS) SITE CORE_UTILIZATION CORE_WIDTH_OVER_HEIGHT CORE_MARGIN MACRO_HALO MACRO_PIN_HALO \
+  $(LAYOUT_SETTINGS) SITE CORE_UTILIZATION CORE_WIDTH_OVER_HEIGHT DIE_WIDTH_OVER_HEIGHT \
+  CORE_MARGIN_ROWS CORE_MARGIN_WEST_SITES MACRO_HALO MACRO_PIN_HALO \
   DELAY_CHANNEL DELAY_SRAM COVARIANCE_SRAM))
 $(eval $(call stamp,$(FLOW_DIR)/2_pins.sum,$(FLOW_DIR)/1_floorplan.odb $(LAYOUT_SCRIPTS) flow/pins.py flow/pins.tcl,\
   $(LAYOUT_SETTINGS) PIN_LAYER_WEST PIN_LAYER_EAST PIN_LAYER_NORTH PIN_PITCH_WEST PIN_PITCH_EAST PIN_PITCH_NORTH MACRO_PIN_HALO DELAY_SRAM DELAY_CHANNEL))
@@ -182,20 +183,31 @@ runs/placed.png: $(PLACED_DEF) flow/picture.tcl
 runs/routed.png: $(FINAL_DEF) flow/picture.tcl
 	DEF_IN=$(FINAL_DEF) IMAGE=$@ $(PICTURE) flow/picture.tcl > $(FLOW_DIR)/picture_routed.log 2>&1
 
+FLOORPLAN_DEF = $(FLOW_DIR)/1_floorplan.def
+
 check-floorplan: $(PLACED_DEF)
-	python3 flow/check_floorplan.py $(PLACED_DEF)
+	python3 flow/check_floorplan.py $(PLACED_DEF) $(FLOORPLAN_DEF)
 
 # The output buffer of scan_out[3] is cut from its chain in a copy of the
-# placed DEF, and the check must fail on that chain.
+# placed DEF, and the check must fail on that chain. In another copy the die
+# is 2,509.44 um wide around the same core, a ratio of 1.492, and the check
+# must fail on the outline.
 floorplan-selftest: $(PLACED_DEF)
 	@mkdir -p $(FLOW_DIR)/floorplan_selftest
 	sed 's/^\(    - scan_out\[3\] ( PIN scan_out\[3\] )\) ( \S* X )/\1/' $(PLACED_DEF) \
 	  > $(FLOW_DIR)/floorplan_selftest/cut.def
 	@! cmp -s $(PLACED_DEF) $(FLOW_DIR)/floorplan_selftest/cut.def || { echo "fault not planted"; exit 1; }
-	@if python3 flow/check_floorplan.py $(FLOW_DIR)/floorplan_selftest/cut.def \
+	@if python3 flow/check_floorplan.py $(FLOW_DIR)/floorplan_selftest/cut.def $(FLOORPLAN_DEF) \
 	  > $(FLOW_DIR)/floorplan_selftest/cut.txt; then echo "SELF-TEST MISS: the cut chain passed"; exit 1; fi
 	@grep '^FAIL  chain 3:' $(FLOW_DIR)/floorplan_selftest/cut.txt \
 	  || { echo "SELF-TEST MISS: failed without chain 3"; exit 1; }
+	sed 's/^DIEAREA ( 0 0 ) ( [0-9]* \([0-9]*\) ) ;/DIEAREA ( 0 0 ) ( 2509440 \1 ) ;/' $(PLACED_DEF) \
+	  > $(FLOW_DIR)/floorplan_selftest/outline.def
+	@! cmp -s $(PLACED_DEF) $(FLOW_DIR)/floorplan_selftest/outline.def || { echo "fault not planted"; exit 1; }
+	@if python3 flow/check_floorplan.py $(FLOW_DIR)/floorplan_selftest/outline.def $(FLOORPLAN_DEF) \
+	  > $(FLOW_DIR)/floorplan_selftest/outline.txt; then echo "SELF-TEST MISS: the 1.492 outline passed"; exit 1; fi
+	@grep '^FAIL  die ' $(FLOW_DIR)/floorplan_selftest/outline.txt \
+	  || { echo "SELF-TEST MISS: failed without the die"; exit 1; }
 
 check-layout: $(PLACED_DB)
 	@rm -f $(REPORTS_DIR)/layout_checks.txt

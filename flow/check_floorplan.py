@@ -91,6 +91,20 @@ def read_def(path):
     return design, rows
 
 
+def floorplan_cells(path):
+    """Masters of every component of the floorplan's DEF, placed or not."""
+    text = open(path).read()
+    section = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
+    return re.findall(r"^\s*- \S+ (\S+)", section, re.M)
+
+
+def scan_equivalents(path):
+    """The scan swap's pairs of plain and scan flops."""
+    body = re.search(r"set scan_equivalent \{(.*?)\}", open(path).read(), re.S).group(1)
+    words = body.split()
+    return dict(zip(words[0::2], words[1::2]))
+
+
 def box_of(component, masters):
     master, x, y, orient = component
     width, height = masters[master][:2]
@@ -106,7 +120,7 @@ def overlap(a, b):
 # CHECKS
 
 def main():
-    def_path = sys.argv[1]
+    def_path, floorplan_path = sys.argv[1:3]
     env = os.environ
     masters = read_lefs([env["SC_LEF"]] + env["ADDITIONAL_LEFS"].split())
     design, rows = read_def(def_path)
@@ -124,13 +138,29 @@ def main():
     check(env["CORE_UTILIZATION"] == "56" and float(env["CORE_WIDTH_OVER_HEIGHT"]) == 1.5,
           f"settings: utilization {env['CORE_UTILIZATION']}%, width over height {env['CORE_WIDTH_OVER_HEIGHT']}")
     check(abs(width / height - 1.5) < 0.005, f"core {width:.2f} x {height:.2f} um, ratio {width / height:.4f}")
+    die_width, die_height = die[2] - die[0], die[3] - die[1]
+    check(die[:2] == [0.0, 0.0] and die_width > die_height and abs(die_width / die_height / 1.5 - 1) < 1e-4,
+          f"die {die_width:.2f} x {die_height:.2f} um, {die_width * die_height:.1f} um2, "
+          f"ratio {die_width / die_height:.5f}, long side east-west")
+    margins = [core[0] - die[0], die[2] - core[2], core[1] - die[1], die[3] - core[3]]
+    check(min(margins) >= 10.0, "core margins " + ", ".join(f"{m:.2f}" for m in margins) + " um west, east, south, north")
+
+    # The floorplan's utilization counts the netlist's cells with the scan swap's
+    # growth, as the floorplan script sized the core from them.
+    swap = scan_equivalents("flow/scan_cells.tcl")
+    start_area = 0.0
+    for master in floorplan_cells(floorplan_path):
+        start_area += masters[swap.get(master, master)][0] * masters[swap.get(master, master)][1]
+    start = 100 * start_area / (width * height)
+    check(abs(start - float(env["CORE_UTILIZATION"])) < 0.5,
+          f"utilization {start:.2f}% at the floorplan ({start_area:.0f} um2 with the scan swap and SRAMs)")
     check(design["unplaced"] == 0, f"{design['unplaced']} cells unplaced")
     cell_area = sum(masters[c[0]][0] * masters[c[0]][1] for c in components.values() if not masters[c[0]][2])
     macro_area = sum(masters[c[0]][0] * masters[c[0]][1] for c in components.values() if masters[c[0]][2])
     utilization = 100 * (cell_area + macro_area) / (width * height)
     target = float(env["CORE_UTILIZATION"])
     check(target - 1 <= utilization <= target + 8,
-          f"utilization {utilization:.1f}% of the core (cells {cell_area:.0f} um2, SRAMs {macro_area:.0f} um2)")
+          f"utilization {utilization:.1f}% of the core after placement (cells {cell_area:.0f} um2, SRAMs {macro_area:.0f} um2)")
 
     # MACROS
     delay = {}

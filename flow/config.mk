@@ -21,10 +21,14 @@ export RTL_DIR = rtl
 
 # FLOORPLAN
 # The core is a 3:2 rectangle, long side east-west, sized so that the cells
-# after the scan swap and the seven SRAMs fill CORE_UTILIZATION percent of it.
+# after the scan swap and the six SRAMs fill CORE_UTILIZATION percent of it.
+# The die is 3:2 as well. Three rows south and north and 35 sites west keep the
+# core on the site and track grid, and the east margin takes the rest.
 export CORE_UTILIZATION = 56
 export CORE_WIDTH_OVER_HEIGHT = 1.5
-export CORE_MARGIN = 10.08
+export DIE_WIDTH_OVER_HEIGHT = 1.5
+export CORE_MARGIN_ROWS = 3
+export CORE_MARGIN_WEST_SITES = 35
 export MACRO_HALO = 40
 export MACRO_PIN_HALO = 15
 export DELAY_CHANNEL = 170

@@ -38,17 +38,27 @@ set core_area [expr {($cell_area + $scan_area + $macro_area) / ($::env(CORE_UTIL
 set ratio $::env(CORE_WIDTH_OVER_HEIGHT)
 set core_height [expr {round(sqrt($core_area / $ratio) / $row_height) * $row_height}]
 set core_width [expr {round($ratio * $core_height / $site_width) * $site_width}]
-set margin_x [expr {round($::env(CORE_MARGIN) / $site_width) * $site_width}]
-set margin_y [expr {round($::env(CORE_MARGIN) / $row_height) * $row_height}]
-set core_x0 $margin_x
-set core_y0 $margin_y
+set core_x0 [expr {$::env(CORE_MARGIN_WEST_SITES) * $site_width}]
+set core_y0 [expr {$::env(CORE_MARGIN_ROWS) * $row_height}]
 set core_x1 [expr {$core_x0 + $core_width}]
 set core_y1 [expr {$core_y0 + $core_height}]
 puts [format "Core %.2f x %.2f um, utilization %.1f%%" $core_width $core_height \
   [expr {100.0 * ($cell_area + $scan_area + $macro_area) / ($core_width * $core_height)}]]
 
+# The die is the outline that the chip places, so it is the 3:2 rectangle. Its
+# width is rounded to the manufacturing grid, and the east margin takes what
+# the site grid leaves over.
+set die_height [expr {$core_y1 + $core_y0}]
+set die_width [expr {round($::env(DIE_WIDTH_OVER_HEIGHT) * $die_height / 0.005) * 0.005}]
+set margin_east [expr {$die_width - $core_x1}]
+if {$margin_east < $site_width || $margin_east > $core_x0 + $site_width} {
+  error [format "east margin %.2f um against %.2f um on the west side" $margin_east $core_x0]
+}
+puts [format "Die %.2f x %.2f um, margins %.2f um west, %.2f um east, %.2f um south and north" \
+  $die_width $die_height $core_x0 $margin_east $core_y0]
+
 initialize_floorplan -site $::env(SITE) \
-  -die_area [list 0 0 [expr {$core_x1 + $margin_x}] [expr {$core_y1 + $margin_y}]] \
+  -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
 
 # TRACKS
