@@ -13,8 +13,10 @@ sys.path.insert(0, ROOT)
 
 try:
     from model.combining_core import CombiningCore
+    from model.filter import FilterModel, INIT_OFFSET, SCHEDULE_OFFSET
 except ImportError:
     from combining_core import CombiningCore
+    from filter import FilterModel, INIT_OFFSET, SCHEDULE_OFFSET
 
 # the lane count follows the model's default, which follows the top's
 ANTENNAS = inspect.signature(CombiningCore).parameters['antennas'].default
@@ -159,6 +161,7 @@ FIGURES = 0x48
 RANDOM_STATE = 0x50
 SWEEP = 0x51
 RESET_PATH = 0x52
+SHORT_RESETS = 0x53
 
 STIM_TAGS = {TONE, ZERO, RANDOM, VALID, EPOCH, MARK}
 
@@ -449,6 +452,9 @@ class Segment:
     def reset_path(self, cycle):
         return self.op(Record(RESET_PATH, cycle, [], model=False))
 
+    def short_resets(self, cycle, count):
+        return self.op(Record(SHORT_RESETS, cycle, [count], model=False))
+
     # segment ends
     def end_with_reset(self, cycle, which, length_ns=160, flags=0, offset_ps=0, during=None):
         """Assert a reset at cycle; during is an access overlapped with it."""
@@ -486,6 +492,7 @@ class Run:
         self.initial = Record(RESET, 0, [RESET_BOTH, initial_reset_ns * 1000, 0, 0], model=False)
         self.end_cycle = None
         self.extra_ns = 0
+        self.checks = []        # called once the model has filled in the records
 
     def segment(self, checked=True, virtual=False, care_start=NEVER):
         segment = Segment(self, len(self.segments), checked, virtual, care_start)
@@ -1052,6 +1059,28 @@ def run_epochs():
         seg.count_valid(epoch + 600, epoch, epoch + 580)
         start = epoch + 700
 
+    # Lane 2 alone restarts pair 1 with an odd delay, and its partner at 255 reads words that
+    # stay unwritten for 255 cycles. Only lane 2's delay counts for dm_valid, so its samples
+    # from the hold register are compared while the partner's words are still zero.
+    cursor = Cursor(seg, start)
+    cursor.write(DELAY(2), 1)
+    cursor.write(DELAY(3), 255)
+    cursor.write(ENABLE, 0x001)
+    cursor.write(CONTROL, COMMIT)
+    epoch = seg.epoch(cursor.skip(250))
+    cursor = Cursor(seg, epoch + 100)
+    cursor.write(ENABLE, 0x004)
+    cursor.write(CONTROL, COMMIT)
+    epoch = seg.epoch(cursor.skip(251))
+    seg.count_valid(epoch + 600, epoch, epoch + 580)
+    cursor = Cursor(seg, epoch + 700)
+    cursor.write(DELAY(2), new_delays[2])
+    cursor.write(DELAY(3), new_delays[3])
+    cursor.write(ENABLE, ALL_LANES)
+    cursor.write(CONTROL, COMMIT)
+    epoch = seg.epoch(cursor.skip(250))
+    start = epoch + 700
+
     # the first dump holds each lane's sum since its restart, with the reference saturating
     cursor = Cursor(seg, start)
     cursor.write(CONTROL, RUN)
@@ -1060,20 +1089,25 @@ def run_epochs():
     dump_registers(seg, cursor)
     start = cursor.skip(100)
 
-    # reset, every delay at 255 and an epoch right after the commit
+    # Reset, every delay at 255 and an epoch right after the commit. The run starts with the
+    # commit, and the second dump holds a whole interval with the reference shifted by one, in
+    # which a difference of exactly 255 rounds up to 128 and saturates to 127.
     seg.end_with_reset(start, RESET_BOTH)
     seg = run.segment()
     seg.read_retry(IMMEDIATE, ID)
     seg.valid(0, 1)
     tones(seg, 0, phases, rates=rates, noise=2, seed=6)
     cursor = Cursor(seg, 20)
+    cursor.write(REF_SHIFT, 1)
     lane_setup(cursor, [255] * ANTENNAS, rates=[turns(0.0003 * k) for k in range(ANTENNAS)],
                phases=[0] * ANTENNAS)
-    cursor.write(CONTROL, COMMIT)
+    cursor.write(CONTROL, COMMIT | RUN)
     epoch = seg.epoch(cursor.skip(41))
     seg.expect_zero(epoch + 300, epoch + 14, epoch + 262)
     seg.count_valid(epoch + 600, epoch, epoch + 580)
-    seg.end_run(epoch + 800)
+    cursor = Cursor(seg, dump_cycle(epoch, 1) + 100)
+    dump_registers(seg, cursor)
+    seg.end_run(cursor.skip(100))
     return run
 
 
@@ -1191,6 +1225,23 @@ def run_ahb():
     cursor.read(COV(cov_word(1, 1)))
     cursor.write(CONTROL, COMMIT | RUN | FILTER_EN)
     run_epoch = seg.epoch(cursor.skip(300))
+
+    # An initialisation requested during the first update starts in the cycle after it and
+    # samples P0_RATE in its second cycle. A P0_RATE write that lands a few cycles later, before
+    # the initialisation writes P(1, 1), must not reach the covariance.
+    dump = dump_cycle(run_epoch, 0)
+    seg.write(dump + 10, CONTROL, RUN | FILTER_EN | FILTER_INIT)
+    start = dump + SCHEDULE_OFFSET + FilterModel(ANTENNAS).update_cycles(0, False)
+    # A write placed at cycle c shows its value from cycle c+8 to c+13, by the phase of the two
+    # clocks, so this one lands in cycles start+5 to start+10.
+    seg.write(start - 3, P0_RATE, fp32(3e-4))
+    seg.read(start + 300, COV(cov_word(1, 1)), expect=fp32(2e-4))
+
+    def init_start():
+        if seg.model.filter.init_busy[1] != start + INIT_OFFSET + COV_WORDS - 1:
+            raise ScheduleError(f'ahb: the initialisation does not start in cycle {start}')
+
+    run.checks.append(init_start)
 
     # a block read of the covariance spans the second update
     dump = dump_cycle(run_epoch, 1)
@@ -1342,8 +1393,57 @@ def run_reenable():
     cursor = Cursor(seg, dumps[2] + 400)
     dump_registers(seg, cursor, lanes=(0, late), sums=False)
     cursor = Cursor(seg, dumps[3] + 400)
-    dump_registers(seg, cursor, lanes=(0, late), sums=False)
+    first = len(seg.ops)
+    dump_registers(seg, cursor, sums=False)
+    measured = seg.ops[first:]
+
+    # Every lane stopped, then a new run whose first dump comes before the fourth load and is
+    # ignored by the filter. The stopped correlators keep their dump registers, and the load
+    # still uses the mask latched at the fourth dump, as the stamps show. The stopped NCOs
+    # keep their rates.
+    cursor.write(ENABLE, 0)
+    cursor.write(CONTROL, COMMIT | FILTER_EN)
+    stop = seg.epoch(cursor.skip(251))
+    cursor = Cursor(seg, stop + 100)
+    cursor.write(CONTROL, RUN | FILTER_EN)
+    ignored = seg.epoch(cursor.skip(251)) + 2
+    cursor = Cursor(seg, ignored + 100)
+    first = len(seg.ops)
+    dump_registers(seg, cursor, sums=False)
+    held = seg.ops[first:]
+    if cursor.cycle > dumps[3] + 8192:
+        raise ScheduleError('reenable: the dump after the stop falls after the load')
+    cursor = Cursor(seg, dumps[3] + 8192 + 300)
+    cursor.read(DUMP_STAMP)
+    for k in range(ANTENNAS):
+        cursor.read(LOAD_STAMP(k))
+    for k in range(ANTENNAS):
+        cursor.read(NCO_RATE_ACTIVE(k))
+
+    # every lane back, and the first dump of a new run holds what they took since
+    cursor.write(ENABLE, ALL_LANES)
+    cursor.write(CONTROL, COMMIT)
+    back = seg.epoch(cursor.skip(251))
+    cursor = Cursor(seg, back + 600)
+    cursor.write(CONTROL, RUN)
+    fresh = seg.epoch(cursor.skip(251)) + 2
+    cursor = Cursor(seg, fresh + 100)
+    first = len(seg.ops)
+    dump_registers(seg, cursor, sums=False)
+    restarted = seg.ops[first:]
     seg.end_run(cursor.skip(100))
+
+    def dump_registers_held():
+        for before, after, again in zip(measured, held, restarted):
+            if after.args[1] != before.args[1]:
+                raise ScheduleError(f'reenable: the model changes 0x{after.args[0]:03x} while '
+                                    f'its lane is stopped')
+        for k in range(ANTENNAS):
+            if all(again.args[1] == after.args[1] for after, again in
+                   zip(held[4 * k:4 * k + 4], restarted[4 * k:4 * k + 4])):
+                raise ScheduleError(f'reenable: lane {k} dumps the same words after its restart')
+
+    run.checks.append(dump_registers_held)
     return run
 
 
@@ -1518,6 +1618,11 @@ def run_testmode():
     cursor = Cursor(seg, start + 101)
     seg.pins(cursor.take(10), 1, 0)
     cursor.read(STATUS, mask=busy_bits | INIT_NEEDED | SRAM_FAILS, expect=BIST_DONE | INIT_NEEDED)
+
+    # rst_n pulses between two clk edges, one in each clk cycle of a write
+    count = 24
+    seg.short_resets(cursor.take(10), count)
+    run.extra_ns += count * 2000
     seg.end_run(cursor.skip(100))
     return run
 
@@ -1543,6 +1648,8 @@ def build(name, verbose=False):
             raise ScheduleError(f'{name}: segment {segment.number} has no end')
         if segment.checked:
             simulate(segment, verbose)
+    for check in run.checks:
+        check()
     return run
 
 

@@ -50,6 +50,7 @@ module combining_core_tb;
   localparam int RANDOM_STATE = 'h50;
   localparam int SWEEP = 'h51;
   localparam int RESET_PATH = 'h52;
+  localparam int SHORT_RESETS = 'h53;
 
   localparam int ANY_OUTCOME = 1;
   localparam int SEG_CHECKED = 2;
@@ -566,6 +567,9 @@ module combining_core_tb;
   int update_min = 1 << 30;
   int update_max = 0;
   int update_loads = 0;
+  int updates = 0;
+  int lane_latency [ANTENNAS];          // -1 until the lane's mark is seen
+  int lane_update [ANTENNAS];           // first dump-to-load latency of the lane, -1 if none
 
   function automatic bit window_held(input int first, input int last);
     return first >= 0 && board.held(first) && board.held(last - 1);
@@ -641,6 +645,11 @@ module combining_core_tb;
     if (latency != LATENCY)
       note($sformatf("lane %0d latency %0d cycles beyond its delay, expected %0d", lane, latency,
                      LATENCY));
+    if (lane_latency[lane] >= 0 && lane_latency[lane] != latency)
+      note($sformatf("lane %0d latency %0d cycles, %0d at its earlier mark", lane, latency,
+                     lane_latency[lane]));
+    if (latency > lane_latency[lane])
+      lane_latency[lane] = latency;
     markers++;
     if (latency > latency_max)
       latency_max = latency;
@@ -648,25 +657,39 @@ module combining_core_tb;
       latency_min = latency;
   endtask
 
+  // A lane whose LOAD_STAMP is older than DUMP_STAMP did not load after this dump.
   task automatic update_stamps(input int dump_slot, input int first_slot);
     int latency;
     int loaded;
     loaded = 0;
     for (int k = 0; k < ANTENNAS; k++) begin
       latency = int'(slot[first_slot + k] - slot[dump_slot]);
-      if (latency <= 0)
+      if (latency <= 0) begin
+        $display("update %0d lane %0d: not loaded", updates, k);
         continue;
+      end
+      $display("update %0d lane %0d: loaded %0d cycles after the dump", updates, k, latency);
       loaded++;
       update_loads++;
       if (latency != UPDATE_LATENCY)
         note($sformatf("lane %0d loaded %0d cycles after the dump, expected %0d", k, latency,
                        UPDATE_LATENCY));
+      if (lane_update[k] < 0) begin
+        lane_update[k] = latency;
+      end else if (latency != lane_update[k]) begin
+        note($sformatf("lane %0d loaded %0d cycles after the dump, %0d at an earlier update", k,
+                       latency, lane_update[k]));
+        if (latency > lane_update[k])
+          lane_update[k] = latency;
+      end
       if (latency > update_max)
         update_max = latency;
       if (latency < update_min)
         update_min = latency;
     end
-    $display("update after the dump at time base %0d: %0d lanes loaded", slot[dump_slot], loaded);
+    $display("update %0d after the dump at time base %0d: %0d lanes loaded", updates,
+             slot[dump_slot], loaded);
+    updates++;
   endtask
 
   // The phase of a lane's dump register must lie within atan(tolerance / 1024).
@@ -696,6 +719,25 @@ module combining_core_tb;
     $display("FIGURE latency_spread_cycles %0d", latency_max - latency_min);
     $display("FIGURE update_latency_min_cycles %0d", update_min);
     $display("FIGURE update_latency_max_cycles %0d", update_max);
+
+    // per lane, the worst value where several measurements differ (which fails the run)
+    for (int k = 0; k < ANTENNAS; k++) begin
+      if (lane_latency[k] < 0)
+        note($sformatf("latency of lane %0d not measured", k));
+      else
+        $display("FIGURE latency_lane%0d_cycles %0d", k, lane_latency[k]);
+    end
+    for (int k = 0; k < ANTENNAS; k++) begin
+      if (lane_update[k] < 0)
+        note($sformatf("update latency of lane %0d not measured", k));
+      else
+        $display("FIGURE update_latency_lane%0d_cycles %0d", k, lane_update[k]);
+    end
+    if (board.window_cycles > 0)
+      $display("throughput %0d output samples in %0d cycles, %0.4f samples per cycle",
+               board.window_samples, board.window_cycles,
+               real'(board.window_samples) / real'(board.window_cycles));
+
     if (board.window_cycles == 0 || board.window_samples < board.window_cycles)
       note($sformatf("%0d output samples in %0d cycles", board.window_samples, board.window_cycles));
     if (markers < ANTENNAS)
@@ -784,7 +826,8 @@ module combining_core_tb;
   // The reset falls at a series of points over the whole handshake of one transfer. A read
   // that ends OKAY must carry the right data, and a write is never executed after the master
   // was told ERROR, nor twice.
-  task automatic retry_access(input bit write, input int addr, input int data, input bit expect_okay,
+  // first is the response that the first try must get, or -1 for either
+  task automatic retry_access(input bit write, input int addr, input int data, input int first,
                               output logic [31:0] rdata, output int response);
     int tries;
     int waits;
@@ -794,8 +837,9 @@ module combining_core_tb;
         @(negedge hclk);
       access(write, addr, data, 2, TIMEOUT, rdata, response, waits);
       tries++;
-      if (tries == 1 && expect_okay && response != OKAY)
-        note($sformatf("first access after hresetn: %s", master.response_name(response)));
+      if (tries == 1 && first >= 0 && response != first)
+        note($sformatf("first access after the reset: %s, expected %s",
+                       master.response_name(response), master.response_name(first)));
     end while (response == ERROR && tries < 200);
     if (response != OKAY)
       note($sformatf("access to %03x after a reset: %s", addr, master.response_name(response)));
@@ -816,7 +860,7 @@ module combining_core_tb;
     int failures;
     failures = errors;
     board.stop(1'b1);
-    retry_access(1'b1, SCRATCH, 0, 1'b0, data, response);
+    retry_access(1'b1, SCRATCH, 0, -1, data, response);
     if (which == RESET_CLK)
       cut_outcomes(kind);
     started = $realtime;
@@ -827,7 +871,7 @@ module combining_core_tb;
       a = 32'hA500_0000 + i;
       b = 32'h5A00_0000 + i;
       c = 32'h3C00_0000 + i;
-      retry_access(1'b1, SCRATCH, a, 1'b0, data, response);
+      retry_access(1'b1, SCRATCH, a, -1, data, response);
       fork
         begin
           access(kind == 0, SCRATCH, b, 2, TIMEOUT, first_data, first_response, waits);
@@ -845,8 +889,8 @@ module combining_core_tb;
         note($sformatf("sweep %0d/%0d at %0.1f ns: read OKAY with %s, expected %s", which, kind,
                        offset, hex(first_data), hex(a)));
 
-      // first access in the first cycle after the reset
-      retry_access(1'b0, SCRATCH, 0, which == RESET_AHB, data, response);
+      // first access in the first cycle after the reset, refused until the ready flag returns
+      retry_access(1'b0, SCRATCH, 0, which == RESET_AHB ? OKAY : ERROR, data, response);
       if (which & RESET_CLK) begin
         if (data !== 32'b0)
           note($sformatf("sweep %0d/%0d at %0.1f ns: %s read after rst_n, expected the reset value",
@@ -861,9 +905,9 @@ module combining_core_tb;
       end
 
       // no stale request is executed later
-      retry_access(1'b1, SCRATCH, c, 1'b0, data, response);
+      retry_access(1'b1, SCRATCH, c, -1, data, response);
       repeat (40) @(negedge clk);
-      retry_access(1'b0, SCRATCH, 0, 1'b0, data, response);
+      retry_access(1'b0, SCRATCH, 0, -1, data, response);
       if (data !== c)
         note($sformatf("sweep %0d/%0d at %0.1f ns: %s read back after writing %s", which, kind,
                        offset, hex(data), hex(c)));
@@ -897,7 +941,7 @@ module combining_core_tb;
   task automatic settle();
     logic [31:0] unused;
     int response;
-    retry_access(1'b0, SCRATCH, 0, 1'b0, unused, response);
+    retry_access(1'b0, SCRATCH, 0, -1, unused, response);
     repeat (40) @(negedge clk);
   endtask
 
@@ -1017,6 +1061,57 @@ module combining_core_tb;
                      int'(stamp[1] - stamp[0])));
   endtask
 
+  // SHORT RESETS IN TEST MODE
+  // With test_mode high rst_n reaches every clk flop directly, so a pulse that ends before the
+  // next clk edge resets the bridge without any edge through its request synchronizer. The
+  // pulse is far below the minimum reset and falls in each clk cycle of a write in turn. Once
+  // the slave has raised the request (one hclk cycle after the address phase), the write must
+  // not be executed after the pulse, and nothing may be executed again after the transfer has
+  // ended, so the register reads its reset value. A request raised after the pulse may still
+  // be executed, whatever the response, because the short low of the ready flag can reach the
+  // slave after the write.
+  task automatic short_resets(input int count);
+    logic [31:0] data;
+    logic [31:0] written;
+    int response;
+    int write_response;
+    int waits;
+    int failures;
+    realtime address_time;
+    realtime pulse_time;
+    failures = errors;
+    board.stop(1'b1);
+    test_mode = 1'b1;
+    for (int i = 0; i < count; i++) begin
+      written = 32'h9600_0000 + i;
+      retry_access(1'b1, SCRATCH, 32'hC300_0000 + i, -1, data, response);
+      fork
+        access(1'b1, SCRATCH, written, 2, TIMEOUT, data, write_response, waits);
+        begin
+          @(master.address_taken);
+          address_time = $realtime;
+          repeat (i + 1) @(posedge clk);
+          #(0.2 * period_ns);
+          pulse_time = $realtime;
+          rst_n = 1'b0;
+          #(0.2 * period_ns);
+          rst_n = 1'b1;
+        end
+      join
+      if (write_response == 3)
+        note($sformatf("write with rst_n pulsed in its cycle %0d never ended", i));
+
+      // read back once both the write and the pulse are over
+      retry_access(1'b0, SCRATCH, 0, -1, data, response);
+      if (data !== 32'b0 && !(data === written && pulse_time < address_time + 20.0))
+        note($sformatf("rst_n pulsed in cycle %0d of a write (%s): %s read back, expected the reset value",
+                       i, master.response_name(write_response), hex(data)));
+    end
+    test_mode = 1'b0;
+    $display("short rst_n pulses in test mode: %0d points over a write, %0d errors", count,
+             errors - failures);
+  endtask
+
   // SEQUENCER
   task automatic do_reset(inout int record);
     int which;
@@ -1123,6 +1218,7 @@ module combining_core_tb;
             RANDOM_STATE: random_state(word(record, 2), word(record, 3));
             SWEEP: sweep(word(record, 2), word(record, 3), word(record, 4));
             RESET_PATH: reset_path();
+            SHORT_RESETS: short_resets(word(record, 2));
             default: execute(record);
           endcase
           record++;
@@ -1170,6 +1266,10 @@ module combining_core_tb;
       either_new[i] = 1'b0;
     for (int i = 0; i < HISTORY; i++)
       valid_history[i] = 1'b0;
+    for (int k = 0; k < ANTENNAS; k++) begin
+      lane_latency[k] = -1;
+      lane_update[k] = -1;
+    end
     clear_lanes();
     for (int i = 0; i < SCHEDULE_WORDS; i++)
       schedule[i] = '0;

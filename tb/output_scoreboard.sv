@@ -54,8 +54,6 @@ module output_scoreboard #(
     window_samples = 0;
     compared = 0;
     stop_time = 0;
-    for (int i = 0; i < EXPECT_WORDS; i++)
-      expected[i] = '0;
   end
 
   task automatic note(input string text);
@@ -64,7 +62,11 @@ module output_scoreboard #(
       $display("ERROR at %0.3f ns: output: %s", $realtime, text);
   endtask
 
+  // The bench calls this from its own initial block, which a simulator may run before the one
+  // above, so the array is cleared here rather than there.
   task automatic load(input string path);
+    for (int i = 0; i < EXPECT_WORDS; i++)
+      expected[i] = '0;
     $readmemh(path, expected);
   endtask
 
