@@ -7,10 +7,10 @@ set_clock_uncertainty -setup 1.2 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
 # MODE
-# Shift holds every scan flop on its scan input, opens the clock gates and
-# takes the flops' resets straight from rst_n. test_mode also holds the SRAMs
-# idle, so no macro is written while the chains shift.
-set_case_analysis 1 [get_ports scan_en]
+# test_mode takes the flops' resets straight from rst_n and holds the SRAMs
+# idle, so no macro is written while the chains shift or capture. scan_en is a
+# tester input like the scan data, so both the shift paths and the capture
+# after the last shift are timed at the tester's period.
 set_case_analysis 1 [get_ports test_mode]
 
 # ON-CHIP VARIATION
@@ -45,6 +45,11 @@ set_input_delay {*}$clk_outside -min 0.0 $clk_inputs
 set_output_delay {*}$clk_outside -max 16.0 $clk_outputs
 set_output_delay {*}$clk_outside -min 0.0 $clk_outputs
 
+# scan_en also reaches the 85 hclk flops. The tester pulses both clocks at the
+# same point of its cycle, so the budget against clk holds at them too.
+set_input_delay {*}$clk_outside -max 16.0 [get_ports scan_en]
+set_input_delay {*}$clk_outside -min 0.0 [get_ports scan_en]
+
 # hclk ports, 40% of the period each way
 set hclk_inputs [get_ports {hresetn hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready scan_in[15]}]
 set hclk_outputs [get_ports {hrdata[*] hreadyout hresp scan_out[15]}]
@@ -66,10 +71,14 @@ set_max_delay 6.45 -ignore_clock_latency -from [get_ports bist_start]
 set_false_path -hold -from [get_ports bist_start]
 
 # CLOCK CROSSINGS
-# No chain crosses between clk and hclk, and the tester gives the two clocks no
-# fixed phase. The bridge paths keep the functional bound of one compute
-# period and no hold check.
-set_max_delay 6.45 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
-set_max_delay 6.45 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
-set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
+# No chain crosses between clk and hclk, and the bridge's crossings are
+# asynchronous by design. Its paths between registers keep the functional bound
+# of one compute period and no hold check. They start at registers only,
+# because scan_en's path to the hclk flops is a tester port path, timed by its
+# budget against clk.
+set clk_registers [all_registers -clock clk]
+set hclk_registers [all_registers -clock hclk]
+set_max_delay 6.45 -ignore_clock_latency -from $hclk_registers -to [get_clocks clk]
+set_false_path -hold -from $hclk_registers -to [get_clocks clk]
+set_max_delay 6.45 -ignore_clock_latency -from $clk_registers -to [get_clocks hclk]
+set_false_path -hold -from $clk_registers -to [get_clocks hclk]
