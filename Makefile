@@ -151,30 +151,6 @@ $(FINAL_GDS): $(FLOW_DIR)/10_final.sum
 
 $(FINAL_DB) $(FINAL_DEF) $(FINAL_NETLIST): $(FINAL_GDS) ;
 
-# HAND-OFF VIEWS
-# A LEF abstract and one Liberty timing model for each corner, written from
-# the routed block. The views' SDC leaves out the driving cells, which would
-# otherwise be counted into every arc from an input.
-VIEWS_DIR = $(FLOW_DIR)/views
-VIEW_CORNERS = slow typ fast
-VIEW_LIBS_slow = $(LIB_FILES)
-VIEW_LIBS_typ = $(TYP_LIB_FILES)
-VIEW_LIBS_fast = $(FAST_LIB_FILES)
-
-.PHONY: views
-views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).lib)
-
-$(VIEWS_DIR)/views.sdc: $(SDC_FILE)
-	@mkdir -p $(@D)
-	grep -v '^set_driving_cell' $< > $@
-
-$(VIEWS_DIR)/$(DESIGN_NAME)_%.lib: $(FINAL_GDS) $(VIEWS_DIR)/views.sdc flow/views.tcl
-	DB_IN=$(FINAL_DB) CORNER=$* VIEW_LIB_FILES="$(VIEW_LIBS_$*)" VIEW_SDC=$(VIEWS_DIR)/views.sdc LIB_OUT=$@ \
-	  $(if $(filter slow,$*),LEF_OUT=$(VIEWS_DIR)/$(DESIGN_NAME).lef) \
-	  $(LAYOUT) flow/views.tcl > $(VIEWS_DIR)/$*.log 2>&1 || { tail -20 $(VIEWS_DIR)/$*.log; exit 1; }
-
-$(VIEWS_DIR)/$(DESIGN_NAME).lef: $(VIEWS_DIR)/$(DESIGN_NAME)_slow.lib ;
-
 # VIEWS AND CHECKS
 picture: runs/placed.png runs/routed.png
 runs/placed.png: $(PLACED_DEF) flow/picture.tcl
@@ -254,6 +230,7 @@ clean-flow:
 include tools/equiv.mk
 include tools/scan_shift.mk
 include flow/checks.mk
+include flow/handoff.mk
 include tools/reset_sim.mk
 
 # CONTINUOUS INTEGRATION
@@ -270,23 +247,31 @@ define signoff_partial
 endef
 
 # SIGN-OFF
-# The whole sign-off run of the routed block, then the project's own checks of
-# what the command does not measure. Both run to the end, and the target fails
-# if either did. SIGNOFF_ARGS=--record renews runs/signoff.csv.
+# The hand-off views, the whole sign-off run of the routed block, then the
+# project's own checks of what the command does not measure, and last the
+# hand-off folder with its manifest. The views come first, so that the run's
+# rebuilt check compares the committed ones with them. Each step runs to the
+# end, and the target fails if any did. SIGNOFF_ARGS=--record renews
+# runs/signoff.csv.
 SIGNOFF_JOBS ?= 6
 SIGNOFF_ARGS ?=
-OWN_CHECKS = scan-shift check-reset check-utilization check-clocks check-pins
+OWN_CHECKS = scan-shift check-reset check-utilization check-clocks check-pins check-views
 OWN_CHECK_FILES = RESET_NETLIST=$(FINAL_NETLIST) UTILIZATION_DEF=$(FINAL_DEF) PINS_DEF=$(FINAL_DEF) \
   CLOCKS_DB=$(FINAL_DB) SHIFT_NETLIST=$(FINAL_NETLIST)
+SIGNOFF_STEPS = views $(DESIGN_NAME) own_checks handoff
 
 signoff: $(FINAL_GDS)
 	@mkdir -p $(SIGNOFF_DIR)
+	@rm -f $(foreach step,$(SIGNOFF_STEPS),$(SIGNOFF_DIR)/$(step).status)
+	-$(MAKE) views; echo $$? > $(SIGNOFF_DIR)/views.status
 	-signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR)/$(DESIGN_NAME) \
 	  > $(SIGNOFF_DIR)/$(DESIGN_NAME).log 2>&1; echo $$? > $(SIGNOFF_DIR)/$(DESIGN_NAME).status
 	@grep -E '^(PASS|FAIL|ERROR|N/A) |^ +(fail|error|note)|^SIGNOFF' $(SIGNOFF_DIR)/$(DESIGN_NAME).log
 	-$(MAKE) -k $(OWN_CHECKS) $(OWN_CHECK_FILES); echo $$? > $(SIGNOFF_DIR)/own_checks.status
-	@echo "signoff exit $$(cat $(SIGNOFF_DIR)/$(DESIGN_NAME).status), own checks exit $$(cat $(SIGNOFF_DIR)/own_checks.status)"
-	@[ "$$(cat $(SIGNOFF_DIR)/$(DESIGN_NAME).status)" = 0 ] && [ "$$(cat $(SIGNOFF_DIR)/own_checks.status)" = 0 ]
+	-$(MAKE) handoff; echo $$? > $(SIGNOFF_DIR)/handoff.status
+	@echo "views exit $$(cat $(SIGNOFF_DIR)/views.status), signoff exit $$(cat $(SIGNOFF_DIR)/$(DESIGN_NAME).status)," \
+	  "own checks exit $$(cat $(SIGNOFF_DIR)/own_checks.status), hand-off exit $$(cat $(SIGNOFF_DIR)/handoff.status)"
+	@for step in $(SIGNOFF_STEPS); do [ "$$(cat $(SIGNOFF_DIR)/$$step.status)" = 0 ] || exit 1; done
 
 ci:
 	$(call signoff_partial,--only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants -j 6,ci_function)
@@ -294,6 +279,9 @@ ci:
 	$(MAKE) check-floorplan check-layout check-route
 	$(MAKE) check-pins check-utilization check-clocks $(OWN_CHECK_FILES)
 	$(call signoff_partial,--early $(PLACED_DEF),ci_early)
+	$(MAKE) views check-views
+	$(call signoff_partial,--only rebuilt,ci_rebuilt)
 	$(MAKE) equiv EQUIV_NETLIST=$(FINAL_NETLIST)
 	$(MAKE) scan-shift check-reset $(OWN_CHECK_FILES)
-	$(MAKE) check-route-selftest floorplan-selftest scan-stitch-selftest scan-shift-selftest checks-selftest
+	$(MAKE) check-route-selftest floorplan-selftest scan-stitch-selftest scan-shift-selftest checks-selftest \
+	  check-views-selftest

@@ -31,6 +31,24 @@ gds = "build/flow/final.gds"
 [decks]
 extra_rules = false
 
+# HAND-OFF VIEWS
+# The committed views must equal those that make views writes before the run.
+[[rebuilt]]
+committed = "views/combining_core.lef"
+built = "build/flow/views/combining_core.lef"
+
+[[rebuilt]]
+committed = "views/combining_core_slow.lib"
+built = "build/flow/views/combining_core_slow.lib"
+
+[[rebuilt]]
+committed = "views/combining_core_fast.lib"
+built = "build/flow/views/combining_core_fast.lib"
+
+[[rebuilt]]
+committed = "views/combining_core_pins.csv"
+built = "build/flow/views/combining_core_pins.csv"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }

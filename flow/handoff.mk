@@ -1,0 +1,187 @@
+# HAND-OFF VIEWS
+# A LEF abstract, parasitics and a Liberty timing model for each corner, the
+# pin order table and the scan chains, all written from the routed block. The
+# views' SDC leaves out the driving cells, which would otherwise be counted
+# into every arc from an input.
+VIEWS_DIR = $(FLOW_DIR)/views
+VIEW_CORNERS = slow typ fast
+VIEW_LIBS_slow = $(LIB_FILES)
+VIEW_LIBS_typ = $(TYP_LIB_FILES)
+VIEW_LIBS_fast = $(FAST_LIB_FILES)
+VIEW_LEF = $(VIEWS_DIR)/$(DESIGN_NAME).lef
+VIEW_PINS = $(VIEWS_DIR)/$(DESIGN_NAME)_pins.csv
+VIEW_SCAN = $(VIEWS_DIR)/$(DESIGN_NAME)_scan.txt
+VIEW_FILES = $(VIEW_LEF) $(VIEW_PINS) $(VIEW_SCAN) \
+  $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).lib $(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).spef)
+
+.PHONY: views views-commit handoff check-views check-views-selftest report-scan-enable
+views: $(VIEW_FILES)
+
+$(VIEWS_DIR)/views.sdc: $(SDC_FILE)
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+# PARASITICS
+# The kit's extraction rules are nominal only. Sign-off scales their
+# capacitance by 1.12 at the slow corner and by 0.88 at the fast one and keeps
+# the resistance, and the views' parasitics are scaled alike.
+CAPACITANCE_SCALE_slow = 1.12
+CAPACITANCE_SCALE_typ = 1
+CAPACITANCE_SCALE_fast = 0.88
+
+$(VIEWS_DIR)/nominal.spef: $(FINAL_DEF) flow/extract.tcl
+	@mkdir -p $(@D)
+	DEF_IN=$(FINAL_DEF) SPEF_OUT=$@ $(EXTRACTION) flow/extract.tcl > $(VIEWS_DIR)/extract.log 2>&1 \
+	  || { tail -20 $(VIEWS_DIR)/extract.log; rm -f $@; exit 1; }
+	@grep -q '^\*C_UNIT 1 PF$$' $@ || { echo "$@ has no capacitance unit of 1 PF"; rm -f $@; exit 1; }
+
+$(VIEWS_DIR)/$(DESIGN_NAME)_%.spef: $(VIEWS_DIR)/nominal.spef
+	sed '0,/^\*C_UNIT 1 PF$$/s//*C_UNIT $(CAPACITANCE_SCALE_$*) PF/' $< > $@
+	@grep -q '^\*C_UNIT $(CAPACITANCE_SCALE_$*) PF$$' $@ || { echo "$@: no capacitance scale for corner $*"; rm -f $@; exit 1; }
+
+# TIMING MODELS AND ABSTRACT
+$(VIEWS_DIR)/$(DESIGN_NAME)_%.lib: $(FINAL_DB) $(VIEWS_DIR)/$(DESIGN_NAME)_%.spef $(VIEWS_DIR)/views.sdc flow/views.tcl
+	DB_IN=$(FINAL_DB) CORNER=$* VIEW_LIB_FILES="$(VIEW_LIBS_$*)" VIEW_SDC=$(VIEWS_DIR)/views.sdc \
+	  SPEF_IN=$(VIEWS_DIR)/$(DESIGN_NAME)_$*.spef LIB_OUT=$@ \
+	  $(LAYOUT) flow/views.tcl > $(VIEWS_DIR)/$*.log 2>&1 || { tail -20 $(VIEWS_DIR)/$*.log; rm -f $@; exit 1; }
+
+$(VIEWS_DIR)/abstract.lef: $(FINAL_DB) flow/abstract.tcl
+	@mkdir -p $(@D)
+	DB_IN=$(FINAL_DB) LEF_OUT=$@ $(LAYOUT) flow/abstract.tcl > $(VIEWS_DIR)/abstract.log 2>&1 \
+	  || { tail -20 $(VIEWS_DIR)/abstract.log; rm -f $@; exit 1; }
+
+$(VIEW_LEF): $(VIEWS_DIR)/abstract.lef flow/abstract_lef.py
+	python3 flow/abstract_lef.py $< $@
+
+# PINS AND SCAN CHAINS
+$(VIEW_PINS): $(FINAL_DEF) flow/pin_table.py flow/check_pins.py
+	@mkdir -p $(@D)
+	python3 flow/pin_table.py $(FINAL_DEF) $@
+
+$(VIEW_SCAN): $(FINAL_NETLIST) $(SCAN_CHAINS) flow/scan_chains.py
+	@mkdir -p $(@D)
+	python3 flow/scan_chains.py $(FINAL_NETLIST) $(SCAN_CHAINS) $@
+
+# HAND-OFF FOLDER
+# Every view, the GDS, the layout netlist and the SDC of both modes, with a
+# manifest. The manifest names the sign-off run only if that run started
+# after the views were written, as the signoff target orders it.
+HANDOFF_DIR = build/handoff
+HANDOFF_SDC = constraints/func.sdc constraints/shift.sdc
+
+handoff: views $(FINAL_GDS) $(FINAL_NETLIST)
+	rm -rf $(HANDOFF_DIR)
+	@mkdir -p $(HANDOFF_DIR)
+	cp -p $(FINAL_GDS) $(HANDOFF_DIR)/$(DESIGN_NAME).gds
+	cp -p $(FINAL_NETLIST) $(HANDOFF_DIR)/$(DESIGN_NAME).v
+	cp -p $(VIEW_FILES) $(HANDOFF_SDC) $(HANDOFF_DIR)/
+	python3 flow/manifest.py $(HANDOFF_DIR) $(SIGNOFF_DIR) $(DESIGN_NAME)
+
+# COMMITTED VIEWS
+# The LEF, the slow and fast models and the pin table are kept in views/, and
+# sign-off's rebuilt check compares them with those of each run.
+COMMITTED_DIR = views
+COMMITTED_CORNERS = slow fast
+COMMITTED_LEF = $(COMMITTED_DIR)/$(DESIGN_NAME).lef
+COMMITTED_LIB_slow = $(COMMITTED_DIR)/$(DESIGN_NAME)_slow.lib
+COMMITTED_LIB_fast = $(COMMITTED_DIR)/$(DESIGN_NAME)_fast.lib
+
+views-commit: $(VIEW_LEF) $(VIEW_PINS) $(foreach corner,$(COMMITTED_CORNERS),$(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).lib)
+	@mkdir -p $(COMMITTED_DIR)
+	cp $^ $(COMMITTED_DIR)/
+	@ls -l $(addprefix $(COMMITTED_DIR)/,$(notdir $^))
+
+# VIEW CHECK
+# Each committed model is timed in a wrapper and the routed block at its
+# corner under the same SDC and parasitics, from or to four boundary ports at
+# both sides. The models' tables are interpolated, which moved slacks by up
+# to 10 ps here, so 20 ps is allowed. A session that fails leaves a missing or
+# short report, which the comparison fails on.
+VIEW_PORTS = ch_sample[20] dm_sample[5] haddr[3] hrdata[3]
+VIEW_TOLERANCE = 0.02
+VIEW_CHECKS_DIR = $(CHECKS_DIR)/views
+VIEW_SELFTEST_DIR = $(VIEW_CHECKS_DIR)/selftest
+
+define flat_timing
+	-@rm -f $(2); DB_IN=$(FINAL_DB) VIEW_LIB_FILES="$(VIEW_LIBS_$(1))" SPEF_IN=$(VIEWS_DIR)/$(DESIGN_NAME)_$(1).spef \
+	  VIEW_SDC=$(VIEWS_DIR)/views.sdc ARCS="$(VIEW_PORTS)" REPORT=$(2) $(LAYOUT) flow/time_arcs.tcl > $(2:.txt=.log) 2>&1 \
+	  || { echo "flat timing at $(1) failed"; tail -3 $(2:.txt=.log) 2>/dev/null || true; }
+endef
+
+define model_timing
+	-@rm -f $(2) $(2:.txt=.v); python3 flow/model_wrapper.py $(1) $(2:.txt=.v) && MODEL_LIB=$(1) MODEL_LEF=$(COMMITTED_LEF) \
+	  WRAPPER=$(2:.txt=.v) VIEW_SDC=$(VIEWS_DIR)/views.sdc ARCS="$(VIEW_PORTS)" REPORT=$(2) \
+	  $(LAYOUT) flow/time_arcs.tcl > $(2:.txt=.log) 2>&1 || { echo "timing of $(1) in a wrapper failed"; tail -3 $(2:.txt=.log) 2>/dev/null || true; }
+endef
+
+# LEF, slow model, fast model, then the flat and model reports of the slow
+# and the fast corner.
+view_check = python3 flow/check_views.py --def $(FINAL_DEF) --lef $(1) --lib $(2) --lib $(3) \
+  --timing slow $(word 1,$(4)) $(word 2,$(4)) --timing fast $(word 3,$(4)) $(word 4,$(4)) \
+  --ports "$(VIEW_PORTS)" --tolerance $(VIEW_TOLERANCE)
+good_reports = $(VIEW_CHECKS_DIR)/flat_slow.txt $(VIEW_CHECKS_DIR)/model_slow.txt \
+  $(VIEW_CHECKS_DIR)/flat_fast.txt $(VIEW_CHECKS_DIR)/model_fast.txt
+
+check-views: $(VIEWS_DIR)/views.sdc $(foreach corner,$(COMMITTED_CORNERS),$(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).spef)
+	@mkdir -p $(VIEW_CHECKS_DIR)
+	$(call flat_timing,slow,$(VIEW_CHECKS_DIR)/flat_slow.txt)
+	$(call model_timing,$(COMMITTED_LIB_slow),$(VIEW_CHECKS_DIR)/model_slow.txt)
+	$(call flat_timing,fast,$(VIEW_CHECKS_DIR)/flat_fast.txt)
+	$(call model_timing,$(COMMITTED_LIB_fast),$(VIEW_CHECKS_DIR)/model_fast.txt)
+	$(call view_check,$(COMMITTED_LEF),$(COMMITTED_LIB_slow),$(COMMITTED_LIB_fast),$(good_reports))
+
+# A pin moved to another layer or edge in a copy of the LEF, one arc shifted
+# by 100 ps or taken out in a copy of the slow model, a missing model and a
+# report cut short must each fail with their own message. So must the
+# abstract with its supply pins on the chip's layer, and the chain trace on
+# two flops swapped in the stitch's file or an open scan input.
+check-views-selftest: check-views $(VIEWS_DIR)/abstract.lef $(SCAN_CHAINS) $(FINAL_NETLIST)
+	@mkdir -p $(VIEW_SELFTEST_DIR)
+	python3 tests/views/plant_view.py lef-layer $(COMMITTED_LEF) $(VIEW_SELFTEST_DIR)/layer.lef 'ch_sample[20]' Metal4
+	$(call expect_failure,$(call view_check,$(VIEW_SELFTEST_DIR)/layer.lef,$(COMMITTED_LIB_slow),$(COMMITTED_LIB_fast),\
+	  $(good_reports)),$(VIEW_SELFTEST_DIR)/layer.txt,FAIL  LEF pins on the layers of the DEF: 1 not)
+	python3 tests/views/plant_view.py lef-mirror $(COMMITTED_LEF) $(VIEW_SELFTEST_DIR)/edge.lef dm_valid
+	$(call expect_failure,$(call view_check,$(VIEW_SELFTEST_DIR)/edge.lef,$(COMMITTED_LIB_slow),$(COMMITTED_LIB_fast),\
+	  $(good_reports)),$(VIEW_SELFTEST_DIR)/edge.txt,FAIL  LEF pins on the edges of the DEF: 1 not)
+	python3 tests/views/plant_view.py lib-shift $(COMMITTED_LIB_slow) $(VIEW_SELFTEST_DIR)/shifted.lib 'ch_sample[20]' setup_rising 0.1
+	$(call model_timing,$(VIEW_SELFTEST_DIR)/shifted.lib,$(VIEW_SELFTEST_DIR)/model_shifted.txt)
+	$(call expect_failure,$(call view_check,$(COMMITTED_LEF),$(VIEW_SELFTEST_DIR)/shifted.lib,$(COMMITTED_LIB_fast),\
+	  $(VIEW_CHECKS_DIR)/flat_slow.txt $(VIEW_SELFTEST_DIR)/model_shifted.txt \
+	  $(VIEW_CHECKS_DIR)/flat_fast.txt $(VIEW_CHECKS_DIR)/model_fast.txt),$(VIEW_SELFTEST_DIR)/shifted.txt,FAIL  slow ch_sample)
+	python3 tests/views/plant_view.py lib-drop $(COMMITTED_LIB_slow) $(VIEW_SELFTEST_DIR)/dropped.lib 'dm_sample[5]'
+	$(call model_timing,$(VIEW_SELFTEST_DIR)/dropped.lib,$(VIEW_SELFTEST_DIR)/model_dropped.txt)
+	$(call expect_failure,$(call view_check,$(COMMITTED_LEF),$(VIEW_SELFTEST_DIR)/dropped.lib,$(COMMITTED_LIB_fast),\
+	  $(VIEW_CHECKS_DIR)/flat_slow.txt $(VIEW_SELFTEST_DIR)/model_dropped.txt \
+	  $(VIEW_CHECKS_DIR)/flat_fast.txt $(VIEW_CHECKS_DIR)/model_fast.txt),$(VIEW_SELFTEST_DIR)/dropped.txt,missing arc$(comma) no path through the model)
+	$(call model_timing,$(VIEW_SELFTEST_DIR)/absent.lib,$(VIEW_SELFTEST_DIR)/model_absent.txt)
+	$(call expect_failure,$(call view_check,$(COMMITTED_LEF),$(VIEW_SELFTEST_DIR)/absent.lib,$(COMMITTED_LIB_fast),\
+	  $(VIEW_CHECKS_DIR)/flat_slow.txt $(VIEW_SELFTEST_DIR)/model_absent.txt \
+	  $(VIEW_CHECKS_DIR)/flat_fast.txt $(VIEW_CHECKS_DIR)/model_fast.txt),$(VIEW_SELFTEST_DIR)/absent.txt,FAIL  missing file)
+	head -n 3 $(VIEW_CHECKS_DIR)/flat_fast.txt > $(VIEW_SELFTEST_DIR)/flat_short.txt
+	$(call expect_failure,$(call view_check,$(COMMITTED_LEF),$(COMMITTED_LIB_slow),$(COMMITTED_LIB_fast),\
+	  $(VIEW_CHECKS_DIR)/flat_slow.txt $(VIEW_CHECKS_DIR)/model_slow.txt \
+	  $(VIEW_SELFTEST_DIR)/flat_short.txt $(VIEW_CHECKS_DIR)/model_fast.txt),$(VIEW_SELFTEST_DIR)/short.txt,FAIL  cannot read)
+	sed 's/LAYER TopMetal1 ;/LAYER TopMetal2 ;/' $(VIEWS_DIR)/abstract.lef > $(VIEW_SELFTEST_DIR)/top.lef
+	$(call expect_failure,python3 flow/abstract_lef.py $(VIEW_SELFTEST_DIR)/top.lef $(VIEW_SELFTEST_DIR)/top_out.lef,\
+	  $(VIEW_SELFTEST_DIR)/top.txt,shapes above TopMetal1)
+	python3 tests/scan/corrupt_scan.py swap --chains $(SCAN_CHAINS) --netlist $(FINAL_NETLIST) \
+	  --chains-out $(VIEW_SELFTEST_DIR)/swap_chains.txt --netlist-out $(VIEW_SELFTEST_DIR)/swap.v
+	$(call expect_failure,python3 flow/scan_chains.py $(VIEW_SELFTEST_DIR)/swap.v $(VIEW_SELFTEST_DIR)/swap_chains.txt \
+	  $(VIEW_SELFTEST_DIR)/swap_scan.txt,$(VIEW_SELFTEST_DIR)/swap.txt,first apart at place 101)
+	python3 tests/scan/corrupt_scan.py open --chains $(SCAN_CHAINS) --netlist $(FINAL_NETLIST) \
+	  --chains-out $(VIEW_SELFTEST_DIR)/open_chains.txt --netlist-out $(VIEW_SELFTEST_DIR)/open.v
+	$(call expect_failure,python3 flow/scan_chains.py $(VIEW_SELFTEST_DIR)/open.v $(VIEW_SELFTEST_DIR)/open_chains.txt \
+	  $(VIEW_SELFTEST_DIR)/open_scan.txt,$(VIEW_SELFTEST_DIR)/open.txt,reaches 0 scan inputs or ports)
+
+# SCAN ENABLE REPORT
+# The worst shift-mode setup and hold paths from scan_en at the slow and the
+# fast corner, for the run record.
+report-scan-enable: $(foreach corner,slow fast,$(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).spef)
+	@mkdir -p $(CHECKS_DIR)
+	@for corner in slow fast; do \
+	  libs="$(VIEW_LIBS_slow)"; [ $$corner = fast ] && libs="$(VIEW_LIBS_fast)"; \
+	  DB_IN=$(FINAL_DB) CORNER=$$corner VIEW_LIB_FILES="$$libs" SPEF_IN=$(VIEWS_DIR)/$(DESIGN_NAME)_$$corner.spef \
+	    REPORT=$(CHECKS_DIR)/scan_enable_$$corner.txt $(LAYOUT) flow/report_scan_enable.tcl \
+	    > $(CHECKS_DIR)/scan_enable_$$corner.log 2>&1 || { tail -5 $(CHECKS_DIR)/scan_enable_$$corner.log; exit 1; }; \
+	  cat $(CHECKS_DIR)/scan_enable_$$corner.txt; \
+	done
