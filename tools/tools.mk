@@ -18,6 +18,13 @@ export CTS_TOOL_OPTIONS = -max_skew 0.25
 # -for_timing.
 export EXTRACT_TOOL_OPTIONS = -for_timing
 
+# HAND-OFF PARASITICS
+# laypnr's own extraction engine gave 8% more capacitance per net (median)
+# than OpenROAD's on the routed block, with the same rules and via
+# resistances. OpenROAD's is the one sign-off runs, so OpenROAD extracts the
+# hand-off parasitics, and laypnr times them.
+EXTRACTION = openroad -no_init -no_splash -exit -threads $(THREADS)
+
 # PICTURES
 # laypnr draws no pictures, and its database is not OpenROAD's: OpenROAD reads the DEF.
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit -threads $(THREADS)
