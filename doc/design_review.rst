@@ -273,3 +273,74 @@ Cases of the second reading
      - bench run ``ahb`` (``STATE`` and ``COV`` reads issued during an
        update complete only after it)
      - passed
+
+Findings on the routed block
+============================
+
+A reading of the routed block after its first whole sign-off run (run 19)
+gave five more cases (L1 to L5). Results are from the closure run (run 20)
+unless the row names another.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 20 10
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - result
+   * - L1
+     - The chip places the block by its die, the LEF's size, and the die was
+       2,509.44 x 1,682.10 um (ratio 1.492) with equal 10.08 um margins
+       around a 3:2 core. The outline fixed at RTL freeze is a 3:2 rectangle.
+     - high
+     - The die is drawn at 2,523.15 x 1,682.10 um (4,244,190.6 um2) around
+       the unchanged core: three rows south and north, 35 sites west and
+       17.07 um east, so the core stays on the site and track grid. Pins
+       follow the die edges.
+     - floorplan check (die 3:2 within 0.01%, long side east-west,
+       utilization at the floorplan 56%), its self-test on the 1.492
+       outline, and sign-off's die-area goal
+     - passed
+   * - L2
+     - Both modes held ``scan_en`` by case analysis, so its buffer tree to
+       14,537 scan-enable pins and the capture after the last shift were
+       timed nowhere. A tester that drops ``scan_en`` one shift period
+       before capture was covered by no check.
+     - high
+     - The ``shift`` mode times ``scan_en`` as a tester input with 40% of
+       the period against ``clk``, and holds only ``test_mode``. The
+       clock-crossing bounds of that mode start at registers. ``scan_en``
+       got its own port buffer, which the port buffering had left out under
+       the functional mode's case analysis.
+     - sign-off slack and electrical checks in ``shift`` mode, and
+       ``make report-scan-enable``
+     - passed
+   * - L3
+     - Six mutants survived the bench: a lane clock gate held open, the
+       bridge request synchronizer without reset, the correlator saturation
+       compare, and control mutants 106, 110 and 111.
+     - medium
+     - New checks in the bench runs ``reenable``, ``epochs``, ``ahb`` and
+       ``testmode``, described in the testbench notes. Design and draw are
+       unchanged.
+     - sign-off mutant check
+     - 30 of 30 and 20 of 20 caught (27 and 17 before)
+   * - L4
+     - The sustained-workload run printed the latencies of every lane, but
+       only their maximum and spread reached the sign-off figures.
+     - medium
+     - The ``workload`` run prints a figure for each lane's input-to-output
+       latency and each lane's dump-to-load latency, and a line for every
+       update and lane.
+     - bench run ``workload``
+     - 11 cycles and 8,192 cycles on every lane
+   * - L5
+     - The flow settings counted seven SRAMs where the block holds six, and
+       the README did not say why ``ANTENNAS`` is 10.
+     - low
+     - Settings and README corrected.
+     - reading
+     - done

@@ -1362,13 +1362,15 @@ layout called for no further RTL change. The frozen figures are these:
      - 106,538 (netlist of ``c73cb1d``)
    * - core, 3:2 at 56% starting utilization
      - 2,489.28 x 1,659.42 um, 4,130,761 um2
-   * - die
-     - 2,509.44 x 1,682.10 um, 4,221,129 um2
+   * - die, 3:2
+     - 2,523.15 x 1,682.10 um, 4,244,190.6 um2
 
-The die adds 10.08 um on the east and west sides and 11.34 um (three rows) on
-the north and south sides to the core. The outline stays fixed from now on. A
-later RTL change needs a reason from a report, a review or a failing test,
-named in its commit message.
+The die is the outline that the chip places, so it is the 3:2 rectangle, long
+side east-west. It adds three rows (11.34 um) to the core on the south and
+north sides and 35 sites (16.80 um) on the west side, which keeps the core on
+the site and track grid, and the east margin takes the rest (17.07 um). The
+outline stays fixed from now on. A later RTL change needs a reason from a
+report, a review or a failing test, named in its commit message.
 
 Placement of the units
 ----------------------
@@ -1431,7 +1433,7 @@ and needed 28 to 38 cells from port to register. After the tree each SRAM
 clock pin is moved two buffers up its branch, within the fanout limit of 8 and
 never past the pair's clock gate, so the SRAM clocks lead the flops. ``hclk``
 has its own small tree under the AHB block. In ``shift`` mode both clocks run
-at 40 ns (25 MHz) with ``scan_en`` and ``test_mode`` high.
+at 40 ns (25 MHz) with ``test_mode`` high, and ``scan_en`` is a tester input.
 
 .. list-table:: Clock insertion delay on the routed block (run 19)
    :header-rows: 1
@@ -1495,11 +1497,13 @@ the east half, so both ends lie near the scan pins on the north edge. The
 flop nearest the end that has a reset ends each chain, so ``scan_out`` is
 known after reset in functional mode too.
 
-``scan_en`` reaches every scan flop and clock gate through a buffer tree of
-about 8 ns at the slow corner. Both sign-off modes hold ``scan_en`` by case
-analysis, so the change between shift and capture is not timed, and the
-tester must leave at least two shift periods (80 ns) between the last shift
-edge and a capture edge.
+``scan_en`` reaches every scan flop and clock gate through its own port
+buffer and a buffer tree of about 6 ns at the slow corner. The ``shift`` mode
+times it as a tester input against ``clk``, with 40% of the period (16 ns)
+for the tester, at every flop and clock gate of both clocks, because the
+tester pulses both clocks at the same point of its cycle. The shift paths and
+the capture after the last shift are therefore timed at 40 ns, and
+``scan_en`` may change in any tester cycle between two clock pulses.
 
 With ``test_mode`` high, ``rst_n`` reaches the ``clk`` flops without its
 synchronizer, so they leave reset two edges earlier and ``TIMEBASE`` reads 2
@@ -1592,16 +1596,16 @@ Open items
 
 * The predicted measurement counts 8,192 outputs before each correction, while
   the interval holds 8,203 of them. RTL and model agree on 8,192.
-* The mutant check catches 27 of 30 drawn mutants (bar 26) and 17 of 20 in
-  control logic (bar 14) with the ten testbench runs. Of the survivors, a
-  correlator saturation compare gives the same value either way, and the
-  bridge request synchronizer's reset and a lane clock gate held open change
-  no port in legal use. The control survivors are listed in the run record of
-  the mutant check.
-* The change of ``scan_en`` between shift and capture is timed in neither
-  mode, and the shift simulation runs without delays and does not simulate
-  capture. No test patterns have been generated.
+* The bench catches the bridge request synchronizer's missing reset only
+  with an ``rst_n`` pulse between two ``clk`` edges in test mode, far shorter
+  than the minimum reset. With every reset of legal length the mutant changes
+  no port. The test of ``P0_RATE`` during an initialisation depends on the
+  bus latency of the bench and lands 9 cycles into a window of 2 to 14.
+* The shift simulation runs without delays and does not simulate capture. No
+  test patterns have been generated.
 * Simulation at 6 and 8 lanes has not run (the RTL elaborates at 6).
-* The hand-off timing models are written from nominal extraction at every
-  corner, while sign-off scales the capacitance by 1.12 at the slow corner and
-  0.88 at the fast one, and they keep the 5% derates of the functional SDC.
+* The hand-off timing models are of the functional mode only. They leave out
+  the path exceptions that end on a clock (the bounds of the clock
+  crossings), so they can be tighter than the block on those paths. The own
+  view check compares eight boundary arcs at each corner with the block, not
+  every arc.

@@ -7,7 +7,10 @@ and the common Doppler with a Kalman filter. It sits between the channelizer
 memory test and scan on the north edge. It is one flat level in IHP SG13G2,
 with the compute clock `clk` at 155 MHz and the fabric clock `hclk` at 50 MHz.
 `ANTENNAS` is 10 (five two-port delay SRAMs and one single-port covariance
-SRAM).
+SRAM). The requirement plans 12, but trial synthesis gave 123,315 cells at 12
+against the estimated 110,000 and 106,538 at 10, and the sizing rule, which
+takes the count nearest the estimate, set 10. A site with 12 antennas needs
+the block built with the parameter at 12 (seven SRAMs).
 
 <img src="runs/routed.png" width="480" alt="routed layout, ten lanes">
 
