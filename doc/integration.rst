@@ -14,7 +14,7 @@ Outline
 =======
 
 The die is a 3:2 rectangle, long side east-west, and the block is placed
-unrotated (R0). Figures are from the routed layout at commit d07d158.
+unrotated (R0). Figures are from the routed layout at commit 2c7ebc3.
 
 .. list-table::
    :header-rows: 1
@@ -43,7 +43,7 @@ Signal pins
 Every signal pin lies on the die edge, 0.20 um wide along the edge and 0.72 um
 deep. No pin lies on the south edge. Offsets below are pin centres, measured
 from the die's south-west corner (y on the west and east edges, x on the north
-edge), from the routed layout at commit d07d158.
+edge), from the routed layout at commit 2c7ebc3.
 
 .. list-table:: Edges
    :header-rows: 1
@@ -183,7 +183,7 @@ x = 35.70 + 75.6 k um for ``VSS`` and x = 73.50 + 75.6 k um for ``VDD``
 (k = 0 to 32), that is 18.9 um and 56.7 um east of the core's west edge, so
 the rails alternate every 37.8 um. They run over the whole core height
 (y = 10.71 to 1,670.98 um for ``VSS``, 11.12 to 1,671.39 um for ``VDD``,
-routed layout at commit d07d158). Signals use Metal1 to Metal5, and the LEF
+routed layout at commit 2c7ebc3). Signals use Metal1 to Metal5, and the LEF
 abstract obstructs Metal1 to Metal5 over the whole outline. On TopMetal1 it
 has only the supply straps, as pins.
 
@@ -196,7 +196,7 @@ IR drop
 -------
 
 The block's limit is 3% static drop on each rail, and in the chip that budget
-is shared with the chip grid, whose drop adds to the block's. Run 19 gave the
+is shared with the chip grid, whose drop adds to the block's. Run 20 gave the
 block's own share:
 
 .. list-table::
@@ -204,19 +204,19 @@ block's own share:
    :widths: 20 25 25 30
 
    * - rail
-     - static drop, run 19
+     - static drop, run 20
      - limit
      - left for the chip
    * - ``VDD``
-     - 0.071% (0.85 mV)
+     - 0.080% (0.96 mV)
      - 3% (36 mV)
-     - 2.929% (35.1 mV)
+     - 2.920% (35.0 mV)
    * - ``VSS``
-     - 0.085% (1.02 mV)
+     - 0.120% (1.44 mV)
      - 3% (36 mV)
-     - 2.915% (35.0 mV)
+     - 2.880% (34.6 mV)
 
-These are estimates. The drop is static, at 1.20 V with the 217.5 mW of the
+These are estimates. The drop is static, at 1.20 V with the 217.4 mW of the
 ``workload`` bench at the typical corner, and ideal supplies are held on the 33
 TopMetal1 pin shapes of each rail. They say nothing about dynamic drop or
 about the chip grid above.
@@ -257,9 +257,9 @@ the two clocks at the block's pins. Both modes derate cell and net delays by
 
 Port delays are counted from the mean arrival of the clock at the block's own
 registers, not from the clock pin, so the block's insertion delay is not part
-of the chip's share. The chip balances its clock to that arrival. Run 19
-measured a mean of 1.745 ns (slow) and 0.772 ns (fast) at the ``clk`` flops,
-and 0.446 ns and 0.193 ns at the ``hclk`` flops.
+of the chip's share. The chip balances its clock to that arrival. In run 20
+the mean was 1.663 ns (slow) and 0.732 ns (fast) at the ``clk`` flops, and
+0.458 ns (slow) at the ``hclk`` flops, without derates (own clock check).
 
 Every input is driven by an ``sg13g2_buf_4`` and every output loaded with
 10 fF, except ``dm_*`` with 30 fF. Minimum input and output delays are 0 in
@@ -349,9 +349,8 @@ both modes.
      - held at 1
      -
 
-Run 19 closed timing against the ``func`` budgets with a worst setup slack of
-+0.304 ns at the slow corner and a worst hold slack of +0.121 ns at the fast
-corner.
+Run 20 closed timing with a worst setup slack of +0.291 ns (``func``, slow
+corner) and a worst hold slack of +0.120 ns (fast corner, both modes).
 
 Resets
 ======
@@ -421,7 +420,7 @@ Scan
 The block has 16 full-scan chains, chain n running from ``scan_in[n]`` to
 ``scan_out[n]``. No chain crosses a clock, and each chain ends on a flop with
 a reset, so ``scan_out`` is known after reset in functional mode too. Lengths
-are from the routed layout at commit d07d158.
+are from the routed layout at commit 2c7ebc3.
 
 .. list-table::
    :header-rows: 1
@@ -463,19 +462,49 @@ shifts (38.56 us). A session runs as follows:
 #. To leave, take ``rst_n`` low, set ``test_mode`` to 0 and reset the block
    as in `Resets`_.
 
+Timing models
+=============
+
+The hand-off folder has a Liberty model of the block for the slow, typical
+and fast corners, each written in a session of its own from the routed block
+in functional mode (``test_mode`` and ``scan_en`` at 0). The kit gives one
+set of extraction rules, at nominal. Sign-off extracts once with it and
+scales the capacitance by 1.12 at the slow corner, 1.0 at the typical one and
+0.88 at the fast one, with the resistance unchanged. The models and the SPEF
+of the hand-off folder are written from the same scaled parasitics, so they
+agree with sign-off's timing of the block.
+
+The models' setup, hold, pulse-width and period checks already carry the
+block's 5% derates (late data, early clock). Their clock-to-output and
+clock-tree delays carry none. The chip therefore keeps its own 0.95 and 1.05
+cell and net derates on the block's instance like any cell, and sets no
+instance derate and no check derate on it, so each path is derated exactly
+once. Port times in the models count from the block's clock pins, and the
+clock-tree arcs give the chip's tree builder the block's insertion delay.
+
+The models leave out the path exceptions that end on a clock, which bound
+the clock crossings inside the block, so they can be tighter than the block on
+those paths. The chip times the block through the models. Both modes' SDC are in the
+hand-off folder as the block was signed off with them. They
+source the port-budget helper of the sign-off tools (``at_mean_arrival``),
+which counts the budgets from the mean clock arrival at the block's
+registers.
+
+The own view check compares eight boundary arcs of the slow and the fast
+model with the routed block at the same corner, within 20 ps, and the LEF's
+pins with the layout's.
+
 What was not checked
 ====================
 
-* The layout at commit d07d158, on the 2,523.15 um die, has had no whole
-  sign-off run yet. Run 19 was made on the previous die, 2,509.44 um wide,
-  around the same core, so its figures above stand until the release run.
 * The shift simulation runs without delays and does not simulate capture,
   and no test patterns have been generated.
 * Equivalence to the RTL, proved only with ``scan_en`` at 0 and without the
-  scan outputs, and 1,155 of the 45,308 compare points of the RTL check rest
-  on 20,000 random cycles rather than a proof.
-* Clock crossings in ``shift`` mode, because the search covered ``func``
-  only.
+  scan outputs, and 1,155 of the 14,593 registers' next states in the RTL
+  check rest on 64 random runs of 20,000 cycles rather than a proof.
+* Crossings along the scan chains, because the crossing search holds
+  ``scan_en`` at 0 in both modes. No chain crosses a clock, which the stitch
+  and the floorplan check hold.
 * The kit's extra DRC rules and density, left out as for a release of a
   block of over 10,000 cells. The SRAMs are black boxes in DRC and LVS.
 * Dynamic IR drop and the chip grid's drop, because the IR check is static
@@ -483,8 +512,3 @@ What was not checked
 * Glitch power, because power comes from a bench run without cell delays.
 * Hold at the SRAM pins with the SRAMs at -40 C, because the kit's only fast
   SRAM view is at -55 C and the fast corner uses it with the cells at -40 C.
-
-Timing models
-=============
-
-The corner treatment of the models is given below.

@@ -1,21 +1,41 @@
 name,figure,value
+combining_core,bench_latency_lane0_cycles,11
+combining_core,bench_latency_lane1_cycles,11
+combining_core,bench_latency_lane2_cycles,11
+combining_core,bench_latency_lane3_cycles,11
+combining_core,bench_latency_lane4_cycles,11
+combining_core,bench_latency_lane5_cycles,11
+combining_core,bench_latency_lane6_cycles,11
+combining_core,bench_latency_lane7_cycles,11
+combining_core,bench_latency_lane8_cycles,11
+combining_core,bench_latency_lane9_cycles,11
 combining_core,bench_latency_max_cycles,11
 combining_core,bench_latency_spread_cycles,0
 combining_core,bench_output_samples,47222
+combining_core,bench_update_latency_lane0_cycles,8192
+combining_core,bench_update_latency_lane1_cycles,8192
+combining_core,bench_update_latency_lane2_cycles,8192
+combining_core,bench_update_latency_lane3_cycles,8192
+combining_core,bench_update_latency_lane4_cycles,8192
+combining_core,bench_update_latency_lane5_cycles,8192
+combining_core,bench_update_latency_lane6_cycles,8192
+combining_core,bench_update_latency_lane7_cycles,8192
+combining_core,bench_update_latency_lane8_cycles,8192
+combining_core,bench_update_latency_lane9_cycles,8192
 combining_core,bench_update_latency_max_cycles,8192
 combining_core,bench_update_latency_min_cycles,8192
 combining_core,bench_window_cycles,47222
-combining_core,cell_area_um2,1.89278e+06
+combining_core,cell_area_um2,1.88812e+06
 combining_core,core_area_um2,4.13076e+06
-combining_core,die_area_um2,4.22113e+06
+combining_core,die_area_um2,4.24419e+06
 combining_core,excepted_endpoints,24802
-combining_core,exceptions,20
-combining_core,hold_slack_ns,0.12076
+combining_core,exceptions,19
+combining_core,hold_slack_ns,0.120384
 combining_core,max_delays_ns,6.45
 combining_core,period_ns,6.45
-combining_core,power_mw,217.454
-combining_core,setup_slack_ns,0.303986
+combining_core,power_mw,217.435
+combining_core,setup_slack_ns,0.290776
 combining_core,synth_cells,106532
 combining_core,throughput_samples_per_cycle,1
-combining_core,timed_endpoints,83549
-combining_core,wire_length_um,6.34541e+06
+combining_core,timed_endpoints,98101
+combining_core,wire_length_um,6.32573e+06

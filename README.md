@@ -4,7 +4,7 @@ The combining core aligns, derotates and sums the antenna streams of a
 deep-space carrier-arraying receiver, and tracks each antenna's carrier phase
 and the common Doppler with a Kalman filter. It sits between the channelizer
 (west edge) and the telemetry demodulator (east edge), with an AHB-Lite slave,
-memory test and scan on the north edge. It is one flat level in IHP SG13G2,
+memory test and scan on the north edge. It is one flat block in IHP SG13G2,
 with the compute clock `clk` at 155 MHz and the fabric clock `hclk` at 50 MHz.
 `ANTENNAS` is 10 (five two-port delay SRAMs and one single-port covariance
 SRAM). The requirement plans 12, but trial synthesis gave 123,315 cells at 12
@@ -12,61 +12,98 @@ against the estimated 110,000 and 106,538 at 10, and the sizing rule, which
 takes the count nearest the estimate, set 10. A site with 12 antennas needs
 the block built with the parameter at 12 (seven SRAMs).
 
-<img src="runs/routed.png" width="480" alt="routed layout, ten lanes">
+<img src="runs/routed.png" width="480" alt="routed layout, ten lanes, 2,523.15 x 1,682.10 um">
+
+## Status
 
 The whole sign-off run of the routed block, both modes at the slow, typical
-and fast corners, ended with **SIGNOFF PASS** (run 19 in
-`runs/10_signoff.rst`, commit 4f32795, from a clean checkout by `make
-signoff`), and every own check after it passed. `signoff/pending` is empty.
-The hand-off views are the routed DEF, netlist and GDS, a LEF abstract and a
-Liberty timing model for each corner (`make views`).
+and fast corners, ended with **SIGNOFF PASS** (run 20 in
+`runs/11_closure_and_release.rst`, commit 2c7ebc3, from a clean checkout by
+`make signoff`), and every own check after it passed.
+
+The hand-off views (GDS, LEF abstract, Liberty models for the slow, typical
+and fast corners, routed scan netlist, SPEF for each corner, both modes' SDC,
+scan chains and pin order table, with a manifest) come from the same run as
+the verdict (`make signoff`, folder `build/handoff/`). The LEF, the slow and
+fast models and the pin order table are also committed in `views/`, and the
+run's rebuilt check found them equal to the rebuilt ones. The integration
+notes (`doc/integration.rst`) give what the chip needs to place, connect and
+time the block.
 
 ## RTL freeze
 
 The RTL is frozen at commit `c73cb1d`, with `ANTENNAS` = 10 and 106,538
-synthesized cells. The outline that 56% starting utilization on a 3:2 core
-gives is fixed from now on:
+synthesized cells. The outline is fixed from then on: a 3:2 core at 56%
+starting utilization, and a 3:2 die around it.
 
 | | width | height | area |
 |---|---|---|---|
 | core | 2,489.28 um | 1,659.42 um | 4,130,761 um2 |
-| die | 2,509.44 um | 1,682.10 um | 4,221,129 um2 |
+| die | 2,523.15 um | 1,682.10 um | 4,244,190.6 um2 |
 
-A later RTL change needs a reason from a report, a review or a failing test,
-named in its commit message.
+The die adds three rows (11.34 um) on the south and north sides, 35 sites
+(16.80 um) on the west side and 17.07 um on the east side. A later RTL change
+needs a reason from a report, a review or a failing test, named in its commit
+message.
 
 ## Targets and results
 
-Sign-off figures are from run 19 (`runs/10_signoff.rst`, commit 4f32795), and
-`runs/signoff.csv` holds the recorded ones.
+Figures are from run 20 (commit 2c7ebc3), and `runs/signoff.csv` holds the
+recorded ones. Per-lane figures and the figures before and after the last
+changes are in `runs/11_closure_and_release.rst`.
 
-| target | limit | measured | run | commit |
-|---|---|---|---|---|
-| throughput | 1 sample per cycle | 47,222 outputs in 47,222 cycles | 19, bench `workload` | 4f32795 |
-| input-to-output latency beyond the delay | at most 11 cycles, equal on every lane | 11, spread 0 | 19, bench `workload` | 4f32795 |
-| dump to NCO load | exactly 8,192 cycles | 8,192 (minimum and maximum over every update and lane) | 19, bench `workload` | 4f32795 |
-| filter update, worst case | below 8,192 cycles | 2,409 cycles (model schedule) | `model.filter.worst_case(10)` | 0c5b086 |
-| synthesized cells | planned about 110,000 | 106,538 | 19 | 4f32795 |
-| utilization at the floorplan | 56% of a 3:2 core | 56%, core 2,489.28 x 1,659.42 um; 58.67% routed | 19 | 4f32795 |
-| placed setup slack, slow corner, scan flops in | no worse than -0.32 ns | -0.029 ns | 18 | 4f32795 |
-| setup at sign-off, every mode and corner | no negative slack | +0.304 ns (`func`, slow) | 19 | 4f32795 |
-| hold at sign-off, every mode and corner | no negative slack | +0.121 ns (fast) | 19 | 4f32795 |
-| clock skew at the flops, own check | within 0.3 ns | 0.179 ns slow, 0.083 ns fast (`clk`); 0.010 ns (`hclk`) | 19 | 4f32795 |
-| power, `workload` at the typical corner | reported | 217.5 mW | 19 | 4f32795 |
-| static IR drop | within 3% per rail | 0.071% VDD, 0.085% VSS | 19 | 4f32795 |
-| DRC (kit deck, extra rules left out) and LVS | clean | 0 markers, 0 faults | 19 | 4f32795 |
-| router violations | none | 0 | 19 | 4f32795 |
-| coverage of lines and branches | at least 90% each | 100% and 100%, three listed exclusions | 19 | 4f32795 |
-| mutants caught by the bench | at least 26 of 30 and 14 of 20 | 27 of 30, 17 of 20 | 19 | 4f32795 |
-| gate-level runs of the bench, synthesized and routed netlists | all pass | 20 of 20 | 19 | 4f32795 |
-| equivalence of the routed netlist to the RTL, `scan_en` at 0 | proved | equivalent, 97 s | `make equiv` in CI | 4f32795 |
-| scan shift through 16 chains of the routed netlist | every bit in order | 14,537 flops, 1,028 shifts, pass | 19 | 4f32795 |
-| no unknown output after reset, four-state | none | 3,504 samples, none unknown (RTL and routed netlist) | 19 | 4f32795 |
+| target | limit | measured |
+|---|---|---|
+| throughput, `workload` | 1 sample per cycle | 47,222 outputs in 47,222 cycles |
+| input-to-output latency beyond the delay, every lane | 11 cycles on every lane | 11 on each of the 10 lanes |
+| dump to NCO load, every update and lane | exactly 8,192 cycles | 8,192 on each lane, at both updates that load it |
+| filter update, worst case | below 8,192 cycles | 2,409 cycles (model schedule, `model.filter.worst_case(10)`, an estimate) |
+| synthesized cells | planned about 110,000 | 106,538, the six SRAMs included |
+| die | 3:2, 4,244,000 to 4,244,400 um2 | 2,523.15 x 1,682.10 um, 4,244,190.6 um2 |
+| utilization | 56% at the floorplan | 56.05% at the floorplan, 58.56% routed |
+| setup, every mode and corner | no negative slack | +0.291 ns (`func`, slow), +1.443 ns (`shift`, slow) |
+| hold, every mode and corner | no negative slack | +0.120 ns (fast, both modes) |
+| `scan_en` in the `shift` mode | timed at 40% of 40 ns | setup +16.27 ns (slow), hold +0.130 ns (fast) |
+| clock skew at the flops, own check | within 0.3 ns | 0.213 ns slow, 0.099 ns fast (`clk`); 0.004 ns (`hclk`) |
+| clock slew at the registers, typical corner | at most 150 ps | 65 ps |
+| power, `workload` at the typical corner | reported | 217.4 mW |
+| static IR drop | within 3% per rail | 0.080% VDD, 0.120% VSS |
+| DRC (kit deck, extra rules left out) and LVS | clean | 0 markers, 0 faults |
+| router violations | none | 0 |
+| coverage of lines and branches | at least 90% each | 100% and 100%, three listed exclusions |
+| mutants caught by the bench | at least 85% of 30 and 70% of 20 | 30 of 30, 20 of 20 |
+| gate-level runs of the bench, synthesized and routed netlists | all pass | 20 of 20 |
+| routed netlist equal to the RTL | proved | 69 of 69 outputs; 13,438 of 14,593 register next states proved, the rest over 64 random runs of 20,000 cycles |
+| scan shift through 16 chains of the routed netlist, own check | every bit in order | 14,537 flops, 1,028 shifts |
+| no unknown output after reset, four-state, own check | none | 3,504 samples, none unknown |
+| hand-off timing models against the routed block, own check | within 20 ps | worst -8.0 ps (`haddr[3]` setup, slow) |
 
-What was left out or is not proved is listed in `runs/10_signoff.rst` and in
-the specification's open items: the kit's extra DRC rules and density,
-glitch power, the change of `scan_en` between shift and capture, and 1,155 of
-the `rtl` check's compare points, which rest on random simulation.
+## Closed and open
+
+Closed: the 3:2 die, `scan_en` timed in the `shift` mode, the six mutants
+that had survived the bench, a figure for each lane's latencies, the hand-off
+views built and checked in the sign-off run, and every case of the design
+review (`doc/design_review.rst`). `signoff/pending` is empty.
+
+Open or not checked, each with its reason in the specification's open items
+and the run record:
+
+- The kit's extra DRC rules and density were not run, as at a release of a
+  block of over 10,000 cells, and the SRAMs are black boxes in DRC and LVS.
+- IR drop is static with ideal supplies at the block's pins, and power has no
+  glitch component, because the workload runs without cell delays.
+- 1,155 registers' next states rest on random simulation, not a proof, and
+  equivalence holds only with `scan_en` at 0.
+- The shift simulation has no delays and capture is not simulated. No test
+  patterns have been generated.
+- The bridge synchronizer's missing-reset mutant is caught only by a reset
+  pulse shorter than the specified minimum, and the `P0_RATE` check depends on
+  the bench's bus latency.
+- The timing models are of the functional mode only, and leave out the
+  clock-crossing bounds.
+- Simulation at 6 and 8 lanes has not run.
+- The skew limits of the own clock check, the 64% utilization limit and the
+  pin bit order are the project's own choices.
 
 ## Layout of the repository
 
@@ -97,16 +134,20 @@ The test command, which CI runs, is
 It runs the sign-off checks on the sources, the testbench, coverage and
 mutants, the flow at full size from synthesis through detailed routing to the
 GDS, the floorplan, layout, route, pin, utilization and clock checks, the early
-sign-off run on the placed layout, the equivalence check of the routed netlist,
-the scan-shift and four-state reset simulations of the routed netlist, and
-every own check's self-test on its bad inputs. It fails on a router DRC
+sign-off run on the placed layout, the hand-off views with the view check and
+sign-off's rebuilt check, the equivalence check of the routed netlist, the
+scan-shift and four-state reset simulations of the routed netlist, and every
+own check's self-test on its bad inputs. It fails on a router DRC
 violation or negative slack that `signoff/pending` does not list.
 
 | target | what it does |
 |---|---|
 | `make gds` | the flow from synthesis to `build/flow/final.{def,v,gds}`; each stage is redone only when the content of its inputs changes |
-| `make views` | LEF abstract and Liberty timing models (slow, typical, fast) in `build/flow/views/` |
-| `make signoff` | `make gds`, the whole `signoff run` of both modes and every corner, then the own checks below; runs outside CI |
+| `make views` | LEF abstract, Liberty models and SPEF (slow, typical, fast), pin order table and scan chains in `build/flow/views/` |
+| `make views-commit` | copies the LEF, the slow and fast models and the pin table into `views/` |
+| `make handoff` | the hand-off folder `build/handoff/` with its manifest |
+| `make signoff` | `make gds`, the views, the whole `signoff run` of both modes and every corner, the own checks below, then the hand-off folder; runs outside CI |
+| `make report-scan-enable` | the worst `shift`-mode `scan_en` paths at the slow and fast corners |
 | `make picture` | the placed and routed pictures in `runs/` |
 
 The own checks stand for what the sign-off command does not measure, and each
@@ -120,3 +161,5 @@ has a self-test that must see it fail on a bad input:
 | clock insertion delay and skew at every register and SRAM clock pin | `check-clocks` | `flow/check_clocks.tcl` |
 | pin edge, layer, pitch and order | `check-pins` | `flow/check_pins.py` |
 | router DRC and slack of the routed block against the pending list | `check-route` | `flow/check_route.py` |
+| hand-off models and LEF against the routed block | `check-views` | `flow/check_views.py`, `flow/time_arcs.tcl` |
+| die 3:2, floorplan utilization, macros, pins and scan chains of the placed block | `check-floorplan` | `flow/check_floorplan.py` |
