@@ -138,7 +138,7 @@ Ports
    * - ``scan_en``
      - in
      - 1
-     -
+     - ``clk`` (in test)
      - scan enable, also the test enable of every clock gate
    * - ``test_mode``
      - in
