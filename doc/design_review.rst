@@ -278,8 +278,8 @@ Findings on the routed block
 ============================
 
 A reading of the routed block after its first whole sign-off run (run 19)
-gave five more cases (L1 to L5). Results are from the closure run (run 20)
-unless the row names another.
+gave five more cases (L1 to L5). Results are from the closure run (run 20),
+and the release run (run 21) repeated them.
 
 .. list-table::
    :header-rows: 1

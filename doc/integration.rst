@@ -8,13 +8,15 @@ channel on its east edge. It runs on ``clk`` (6.45 ns, 155 MHz) and on the AHB
 clock ``hclk`` (20 ns, 50 MHz), serves ten antennas and contains six SRAM
 macros. The ports and registers are specified in the interface specification
 (Combining core interface, section Ports), and these notes give only what the
-chip needs to place, connect and time the block.
+chip needs to place, connect and time the block. They describe release 1.0
+(commit e3c43c4, tag ``v1.0``), which run 21 signed off with the hand-off
+views of the same run.
 
 Outline
 =======
 
 The die is a 3:2 rectangle, long side east-west, and the block is placed
-unrotated (R0). Figures are from the routed layout at commit 2c7ebc3.
+unrotated (R0). Figures are from the routed layout at commit e3c43c4.
 
 .. list-table::
    :header-rows: 1
@@ -43,7 +45,7 @@ Signal pins
 Every signal pin lies on the die edge, 0.20 um wide along the edge and 0.72 um
 deep. No pin lies on the south edge. Offsets below are pin centres, measured
 from the die's south-west corner (y on the west and east edges, x on the north
-edge), from the routed layout at commit 2c7ebc3.
+edge), from the routed layout at commit e3c43c4.
 
 .. list-table:: Edges
    :header-rows: 1
@@ -183,7 +185,7 @@ x = 35.70 + 75.6 k um for ``VSS`` and x = 73.50 + 75.6 k um for ``VDD``
 (k = 0 to 32), that is 18.9 um and 56.7 um east of the core's west edge, so
 the rails alternate every 37.8 um. They run over the whole core height
 (y = 10.71 to 1,670.98 um for ``VSS``, 11.12 to 1,671.39 um for ``VDD``,
-routed layout at commit 2c7ebc3). Signals use Metal1 to Metal5, and the LEF
+routed layout at commit e3c43c4). Signals use Metal1 to Metal5, and the LEF
 abstract obstructs Metal1 to Metal5 over the whole outline. On TopMetal1 it
 has only the supply straps, as pins.
 
@@ -196,15 +198,15 @@ IR drop
 -------
 
 The block's limit is 3% static drop on each rail, and in the chip that budget
-is shared with the chip grid, whose drop adds to the block's. Run 20 gave the
-block's own share:
+is shared with the chip grid, whose drop adds to the block's. Run 21, the
+release run, gave the block's own share:
 
 .. list-table::
    :header-rows: 1
    :widths: 20 25 25 30
 
    * - rail
-     - static drop, run 20
+     - static drop, run 21
      - limit
      - left for the chip
    * - ``VDD``
@@ -257,7 +259,7 @@ the two clocks at the block's pins. Both modes derate cell and net delays by
 
 Port delays are counted from the mean arrival of the clock at the block's own
 registers, not from the clock pin, so the block's insertion delay is not part
-of the chip's share. The chip balances its clock to that arrival. In run 20
+of the chip's share. The chip balances its clock to that arrival. In run 21
 the mean was 1.663 ns (slow) and 0.732 ns (fast) at the ``clk`` flops, and
 0.458 ns (slow) at the ``hclk`` flops, without derates (own clock check).
 
@@ -349,7 +351,7 @@ both modes.
      - held at 1
      -
 
-Run 20 closed timing with a worst setup slack of +0.291 ns (``func``, slow
+Run 21 closed timing with a worst setup slack of +0.291 ns (``func``, slow
 corner) and a worst hold slack of +0.120 ns (fast corner, both modes).
 
 Resets
@@ -420,7 +422,7 @@ Scan
 The block has 16 full-scan chains, chain n running from ``scan_in[n]`` to
 ``scan_out[n]``. No chain crosses a clock, and each chain ends on a flop with
 a reset, so ``scan_out`` is known after reset in functional mode too. Lengths
-are from the routed layout at commit 2c7ebc3.
+are from the routed layout at commit e3c43c4.
 
 .. list-table::
    :header-rows: 1

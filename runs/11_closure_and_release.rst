@@ -1,6 +1,11 @@
 Closure on the 3:2 outline and release 1.0
 ==========================================
 
+Run 21 is release 1.0: ``make signoff SIGNOFF_ARGS=--release`` from a clean
+checkout of commit e3c43c4 (tag ``v1.0``), with nothing on the pending list,
+and the hand-off views built in the same run. It is described at the end,
+after the closure run that it repeats.
+
 Run 20 is the whole sign-off of the block after five changes that a reading
 of run 19 called for (design review, findings on the routed block):
 
@@ -257,3 +262,71 @@ What was not checked
 * The shift simulation runs without delays and does not simulate capture, and
   no test patterns have been generated.
 * The timing models are of the functional mode only.
+
+Run 21, release 1.0
+-------------------
+
+Run 21 took 55 minutes from a clean checkout of commit e3c43c4, which differs
+from run 20's commit only in documents and records. The release bars leave
+out the kit's extra DRC rules at this size, as every run here did. The lock
+was compared this time, and the record check found all 42 recorded figures
+of run 20 again. Every figure of the report equals run 20's but the RTL
+simulation time, so the tables above hold for the release too.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rebuilt      4 of 4 items passed, 2 s
+   PASS  bench        14 of 14 items passed, 64 s
+   PASS  slack        42 of 42 items passed, 636 s
+   PASS  clocks       16 of 16 items passed, 1321 s
+   PASS  lvs          11 of 11 items passed, 1832 s
+   PASS  routing      6 of 6 items passed, 1932 s
+   PASS  gatesim      20 of 20 items passed, 2451 s
+   PASS  ir           2 of 2 items passed, 2572 s
+   PASS  mutants      2 of 2 items passed, 2683 s
+   PASS  drc          3 of 3 items passed, 2844 s
+   PASS  rtl          7 of 7 items passed, 2937 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  record       42 of 42 items passed, 0 s
+   SIGNOFF PASS combining_core: 31 passed; not applicable: frozen, levels, faults
+
+   SCAN SHIFT PASS 16 chains 14537 flops 1028 shifts
+   RESET OUTPUTS PASS: 3504 output samples in 438 clk cycles, none unknown
+   PASS: core utilization 58.56% (limit 64%)
+   PASS: skew within 0.3 ns at the flops and 0.4 ns at the SRAMs
+   PASS: 0 of the pin checks failed
+   PASS: 0 of the view checks failed
+   views exit 0, signoff exit 0, own checks exit 0, hand-off exit 0
+
+The ``workload`` run of the release gave the per-lane figures of the table
+above again: 10 lanes at 11 cycles, and 20 lane loads at 8,192 cycles
+(updates 1 and 2, every lane), 47,222 samples in 47,222 cycles.
+
+The hand-off folder's manifest. The GDS and SPEF carry the date they were
+written, so their checksums change from run to run, while the LEF, models,
+netlist, pin table and scan chains are equal to run 20's.
+
+.. code-block:: text
+
+   Hand-off views of combining_core
+   commit: e3c43c4cf8e8da28ad4e33e2facdb616afc39671, worktree clean
+   sign-off run: build/signoff/combining_core
+   verdict: SIGNOFF PASS combining_core: 31 passed; not applicable: frozen, levels, faults
+   sign-off exit: 0
+   own checks exit: 0
+
+          bytes  sha256                                                            file
+      140673118  106b9a383f77c0fddff55e29254cad0d252b2fcc43fec4eecd8253340d6c8eef  combining_core.gds
+         171569  44868210871eb808671ba389ef5c14cf037dbcdef4a0a43d89418ca392a0487b  combining_core.lef
+       20244745  5dc2b83432943e495ed5ec77e901dfdaa4424294492cf1721f62e2c6aa0a038f  combining_core.v
+        1132684  1c54029fd534d9fa0edd5811706392c87c215aadc00ab5d1051bc2d7f800d0a8  combining_core_fast.lib
+      128814833  f42419d00aa6a5f355226f2644571ab3e37bf8b41728f434c94d5f5574fc39da  combining_core_fast.spef
+          11902  011fde6975585820370121fa6e9e9cf38c3894156db46e78f51466560e5896ee  combining_core_pins.csv
+         558454  73e9bb09f6ca970268fd0d7a312afe78375aebec09dcd44170b29b5e903fdff0  combining_core_scan.txt
+        1113887  c6dab14643a89e5d2c72d361da94c0b76a73ccf85045a77a276743f6ac4625c9  combining_core_slow.lib
+      128814833  b514ef1c5b66254315bdabf03c4afc2748e7b495e3f0bdfeca51e127d1db9cd0  combining_core_slow.spef
+        1119523  36c67dc22e9f7b8f3a5ad473eae9905414ae27d0e256c3ebb85068035a67bc4b  combining_core_typ.lib
+      128814830  acdee477a3ff29263b9b317aaaad8df723d2f1fef76ba30c170cfa5140476f09  combining_core_typ.spef
+           3869  71da91700dcb9faa0d69319f9506fe05b3b41c6325b29dae8ab47a2f7ef449a0  func.sdc
+           3824  4c15ae0581778c2136a89dee509d6771629572c09d190207cc6b73b37e70df6f  shift.sdc

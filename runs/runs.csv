@@ -19,3 +19,4 @@ run,stage,cells,core_area_um2,utilization_pct,wns_ns,tns_ns,hold_ns,overflow,drc
 18,detailed route,120055,4130761,58.7,0.336,0.0,0.122,0,0,10_signoff.rst
 19,sign-off,120055,4130761,58.7,0.304,0.0,0.121,,0,10_signoff.rst
 20,sign-off,119492,4130761,58.6,0.291,0.0,0.120,,0,11_closure_and_release.rst
+21,release,119492,4130761,58.6,0.291,0.0,0.120,,0,11_closure_and_release.rst

@@ -16,10 +16,12 @@ the block built with the parameter at 12 (seven SRAMs).
 
 ## Status
 
-The whole sign-off run of the routed block, both modes at the slow, typical
-and fast corners, ended with **SIGNOFF PASS** (run 20 in
-`runs/11_closure_and_release.rst`, commit 2c7ebc3, from a clean checkout by
-`make signoff`), and every own check after it passed.
+**Release 1.0** is commit `e3c43c4` (tag `v1.0`). Its release run, run 21 in
+`runs/11_closure_and_release.rst`, made by `make signoff
+SIGNOFF_ARGS=--release` from a clean checkout with nothing pending, ended with
+**SIGNOFF PASS** (31 checks passed, both modes at the slow, typical and fast
+corners), and every own check after it passed. It repeated every figure of
+the closure run, run 20 (commit 2c7ebc3), which recorded `runs/signoff.csv`.
 
 The hand-off views (GDS, LEF abstract, Liberty models for the slow, typical
 and fast corners, routed scan netlist, SPEF for each corner, both modes' SDC,
@@ -48,9 +50,10 @@ message.
 
 ## Targets and results
 
-Figures are from run 20 (commit 2c7ebc3), and `runs/signoff.csv` holds the
-recorded ones. Per-lane figures and the figures before and after the last
-changes are in `runs/11_closure_and_release.rst`.
+Figures are from run 21, the release run (commit e3c43c4), whose report
+equals that of run 20 in every figure but a simulation time. Per-lane figures
+and the figures before and after the last changes are in
+`runs/11_closure_and_release.rst`.
 
 | target | limit | measured |
 |---|---|---|
