@@ -50,8 +50,10 @@ message.
 
 ## Targets and results
 
-Figures are from run 21, the release run (commit e3c43c4), whose report
-equals that of run 20 in every figure but a simulation time. Per-lane figures
+Figures are from run 21, the release run (commit e3c43c4), and its own
+checks, whose report equals that of run 20 in every figure but a simulation
+time. The floorplan utilization and the `scan_en` paths are from `make
+check-floorplan` and `make report-scan-enable` on the same layout. Per-lane figures
 and the figures before and after the last changes are in
 `runs/11_closure_and_release.rst`.
 
@@ -64,7 +66,7 @@ and the figures before and after the last changes are in
 | synthesized cells | planned about 110,000 | 106,538, the six SRAMs included |
 | die | 3:2, 4,244,000 to 4,244,400 um2 | 2,523.15 x 1,682.10 um, 4,244,190.6 um2 |
 | utilization | 56% at the floorplan | 56.05% at the floorplan, 58.56% routed |
-| setup, every mode and corner | no negative slack | +0.291 ns (`func`, slow), +1.443 ns (`shift`, slow) |
+| setup, every mode and corner | no negative slack | +0.291 ns (`func`, slow; 13 ps below run 19, reason in the run record), +1.443 ns (`shift`, slow) |
 | hold, every mode and corner | no negative slack | +0.120 ns (fast, both modes) |
 | `scan_en` in the `shift` mode | timed at 40% of 40 ns | setup +16.27 ns (slow), hold +0.130 ns (fast) |
 | clock skew at the flops, own check | within 0.3 ns | 0.213 ns slow, 0.099 ns fast (`clk`); 0.004 ns (`hclk`) |
