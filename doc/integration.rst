@@ -445,7 +445,7 @@ are from the routed layout at commit e3c43c4.
      - 14,537
 
 The tester drives ``clk`` and ``hclk`` at 25 MHz (40 ns) and pulses both at
-the same point of its cycle, so a full load of the longest chain takes 964
+the same point of its cycle. A full load of the longest chain takes 964
 shifts (38.56 us). A session runs as follows:
 
 #. With ``rst_n`` low, set ``test_mode`` to 1 and hold it there for the whole
