@@ -1,14 +1,24 @@
+# LEVEL
+# combining_core is the block at ten antennas (release 1.0), combining_core_a12
+# the derivative at twelve. Each level reads its own settings and builds in
+# its own folder.
+LEVEL ?= combining_core
+LEVEL_SETTINGS_combining_core = flow/config.mk
+LEVEL_SETTINGS_combining_core_a12 = flow/config_a12.mk
+ifeq ($(LEVEL_SETTINGS_$(LEVEL)),)
+$(error LEVEL $(LEVEL) is none of combining_core combining_core_a12)
+endif
+
 include tools/tools.mk
-include flow/config.mk
+include $(LEVEL_SETTINGS_$(LEVEL))
 
 THREADS ?= 8
 export THREADS
 comma = ,
 
-SYNTH_DIR = build/synth
-FLOW_DIR = build/flow
+SYNTH_DIR = $(BUILD_DIR)/synth
+FLOW_DIR = $(BUILD_DIR)/flow
 REPORTS_DIR = $(FLOW_DIR)/reports
-RTL_FILES = $(sort $(wildcard $(RTL_DIR)/*.sv))
 NETLIST = $(SYNTH_DIR)/$(DESIGN_NAME).v
 PLACED_DB = $(FLOW_DIR)/6_detail.odb
 PLACED_DEF = $(FLOW_DIR)/6_detail.def
@@ -21,7 +31,7 @@ FINAL_NETLIST = $(FLOW_DIR)/final.v
 FINAL_GDS = $(FLOW_DIR)/final.gds
 
 .PHONY: all synth floorplan pins scan grid global detail cts groute route gds picture check-floorplan check-layout \
-  check-route check-route-selftest floorplan-selftest scan-stitch-selftest signoff ci clean-flow FORCE
+  check-route check-route-selftest floorplan-selftest scan-stitch-selftest signoff ci ci-leg clean-flow FORCE
 all: detail
 
 synth: $(NETLIST)
@@ -53,7 +63,7 @@ LAYOUT_SETTINGS = LAYOUT_VERSION TECH_LEF SC_LEF ADDITIONAL_LEFS LIB_FILES SETRC
 $(eval $(call stamp,$(SYNTH_DIR)/synth.sum,$(RTL_FILES) tools/synth.tcl $(SDC_FILE),\
   SYNTHESIS_VERSION DESIGN_TOP LIB_FILES TECH_LEF))
 $(eval $(call stamp,$(FLOW_DIR)/1_floorplan.sum,$(NETLIST) $(LAYOUT_SCRIPTS) flow/floorplan.tcl flow/scan_cells.tcl,\
-  $(LAYOUT_SETTINGS) SITE CORE_UTILIZATION CORE_WIDTH_OVER_HEIGHT DIE_WIDTH_OVER_HEIGHT \
+  $(LAYOUT_SETTINGS) SITE CORE_UTILIZATION CORE_WIDTH_OVER_HEIGHT DIE_WIDTH_OVER_HEIGHT CORE_AREA DIE_AREA \
   CORE_MARGIN_ROWS CORE_MARGIN_WEST_SITES MACRO_HALO MACRO_PIN_HALO \
   DELAY_CHANNEL DELAY_SRAM COVARIANCE_SRAM))
 $(eval $(call stamp,$(FLOW_DIR)/2_pins.sum,$(FLOW_DIR)/1_floorplan.odb $(LAYOUT_SCRIPTS) flow/pins.py flow/pins.tcl,\
@@ -166,8 +176,8 @@ check-floorplan: $(PLACED_DEF)
 
 # The output buffer of scan_out[3] is cut from its chain in a copy of the
 # placed DEF, and the check must fail on that chain. In another copy the die
-# is 2,509.44 um wide around the same core, a ratio of 1.492, and the check
-# must fail on the outline.
+# is FLOORPLAN_SELFTEST_DIE_WIDTH wide around the same core, a ratio of 1.492,
+# and the check must fail on the outline.
 floorplan-selftest: $(PLACED_DEF)
 	@mkdir -p $(FLOW_DIR)/floorplan_selftest
 	sed 's/^\(    - scan_out\[3\] ( PIN scan_out\[3\] )\) ( \S* X )/\1/' $(PLACED_DEF) \
@@ -177,7 +187,7 @@ floorplan-selftest: $(PLACED_DEF)
 	  > $(FLOW_DIR)/floorplan_selftest/cut.txt; then echo "SELF-TEST MISS: the cut chain passed"; exit 1; fi
 	@grep '^FAIL  chain 3:' $(FLOW_DIR)/floorplan_selftest/cut.txt \
 	  || { echo "SELF-TEST MISS: failed without chain 3"; exit 1; }
-	sed 's/^DIEAREA ( 0 0 ) ( [0-9]* \([0-9]*\) ) ;/DIEAREA ( 0 0 ) ( 2509440 \1 ) ;/' $(PLACED_DEF) \
+	sed 's/^DIEAREA ( 0 0 ) ( [0-9]* \([0-9]*\) ) ;/DIEAREA ( 0 0 ) ( $(FLOORPLAN_SELFTEST_DIE_WIDTH) \1 ) ;/' $(PLACED_DEF) \
 	  > $(FLOW_DIR)/floorplan_selftest/outline.def
 	@! cmp -s $(PLACED_DEF) $(FLOW_DIR)/floorplan_selftest/outline.def || { echo "fault not planted"; exit 1; }
 	@if python3 flow/check_floorplan.py $(FLOW_DIR)/floorplan_selftest/outline.def $(FLOORPLAN_DEF) \
@@ -192,11 +202,11 @@ check-layout: $(PLACED_DB)
 	  cat $(REPORTS_DIR)/layout_checks.txt 2>/dev/null || tail -20 $(FLOW_DIR)/check_layout.log; exit $$status
 
 check-route: $(FLOW_DIR)/9_route.odb
-	python3 flow/check_route.py $(REPORTS_DIR)/route_summary.txt signoff/pending
+	python3 flow/check_route.py $(REPORTS_DIR)/route_summary.txt signoff/pending $(DESIGN_NAME)
 
 check-route-selftest:
-	! python3 flow/check_route.py tests/cases/route/negative_slack.txt tests/cases/route/pending_empty
-	! python3 flow/check_route.py tests/cases/route/truncated.txt signoff/pending
+	! python3 flow/check_route.py tests/cases/route/negative_slack.txt tests/cases/route/pending_empty $(DESIGN_NAME)
+	! python3 flow/check_route.py tests/cases/route/truncated.txt signoff/pending $(DESIGN_NAME)
 
 # SCAN STITCH FAULTS
 # Each fault is planted in the session ahead of the stitch, which must stop
@@ -233,11 +243,11 @@ include flow/checks.mk
 include flow/handoff.mk
 include tools/reset_sim.mk
 
-# CONTINUOUS INTEGRATION
+# PARTIAL SIGN-OFF RUNS
 # A sign-off run that leaves checks out ends with SIGNOFF PARTIAL and exit 0,
 # and nothing else passes here.
-SIGNOFF_CONFIG = signoff/combining_core.toml
-SIGNOFF_DIR = build/signoff
+SIGNOFF_CONFIG = signoff/$(DESIGN_NAME).toml
+SIGNOFF_DIR = $(BUILD_DIR)/signoff
 
 define signoff_partial
 	@mkdir -p $(SIGNOFF_DIR)
@@ -273,8 +283,26 @@ signoff: $(FINAL_GDS)
 	  "own checks exit $$(cat $(SIGNOFF_DIR)/own_checks.status), hand-off exit $$(cat $(SIGNOFF_DIR)/handoff.status)"
 	@for step in $(SIGNOFF_STEPS); do [ "$$(cat $(SIGNOFF_DIR)/$$step.status)" = 0 ] || exit 1; done
 
+# CONTINUOUS INTEGRATION
+# Each level's leg runs the function checks, the flow to GDS, the layout
+# checks, the early run on the placed layout, the views with their check,
+# the rebuilt check, equivalence of the routed netlist and the own checks'
+# self-tests. Both legs run side by side when the machine holds their thread
+# counts (eight and four) and memory, else one after the other.
+CI_JOBS ?= 6
+CI_DIR = build/ci
+CI_LEVELS = combining_core combining_core_a12
+CI_PARALLEL_CORES = 12
+CI_PARALLEL_MEMORY_GB = 32
+CI_SELFTESTS_combining_core = check-route-selftest floorplan-selftest scan-stitch-selftest scan-shift-selftest \
+  checks-selftest check-views-selftest
+CI_SELFTESTS_combining_core_a12 = floorplan-selftest check-views-selftest
+
 ci:
-	$(call signoff_partial,--only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants -j 6,ci_function)
+	bash .ci/legs.sh $(CI_DIR) $(CI_PARALLEL_CORES) $(CI_PARALLEL_MEMORY_GB) $(CI_LEVELS)
+
+ci-leg:
+	$(call signoff_partial,--only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants -j $(CI_JOBS),ci_function)
 	$(MAKE) gds
 	$(MAKE) check-floorplan check-layout check-route
 	$(MAKE) check-pins check-utilization check-clocks $(OWN_CHECK_FILES)
@@ -283,5 +311,4 @@ ci:
 	$(call signoff_partial,--only rebuilt,ci_rebuilt)
 	$(MAKE) equiv EQUIV_NETLIST=$(FINAL_NETLIST)
 	$(MAKE) scan-shift check-reset $(OWN_CHECK_FILES)
-	$(MAKE) check-route-selftest floorplan-selftest scan-stitch-selftest scan-shift-selftest checks-selftest \
-	  check-views-selftest
+	$(MAKE) $(CI_SELFTESTS_$(LEVEL))

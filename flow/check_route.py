@@ -5,6 +5,7 @@ import sys
 
 CORNERS = ("slow", "fast")
 CHECKS = ("setup", "hold")
+LEVEL = None
 
 
 def read_summary(path):
@@ -30,7 +31,8 @@ def read_pending(path):
 
 
 def main():
-    summary, pending = sys.argv[1:]
+    global LEVEL
+    summary, pending, LEVEL = sys.argv[1:]
     slacks, violations = read_summary(summary)
     listed = read_pending(pending)
     failures = []
@@ -45,7 +47,7 @@ def main():
 
     # UNLISTED FAILURES
     for (corner, check), slack in sorted(slacks.items()):
-        state = "listed" if "combining_core:slack" in listed else "FAIL"
+        state = "listed" if f"{LEVEL}:slack" in listed else "FAIL"
         if slack < 0:
             print(f"{corner} {check} slack {slack:.3f} ns: {state}")
             if state == "FAIL":
@@ -53,7 +55,7 @@ def main():
         else:
             print(f"{corner} {check} slack {slack:.3f} ns")
     if violations:
-        state = "listed" if "combining_core:routing" in listed else "FAIL"
+        state = "listed" if f"{LEVEL}:routing" in listed else "FAIL"
         print(f"router DRC violations {violations}: {state}")
         if state == "FAIL":
             failures.append(f"{violations} router DRC violations are not in {pending}")

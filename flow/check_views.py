@@ -131,6 +131,16 @@ def check_lef(lef_path, def_path):
     return signals
 
 
+def check_names(name, lef_path, lib_paths):
+    """The LEF macro, the DEF's design and every model's library and cell carry the level's name."""
+    for path, pattern, what in [(lef_path, r"^\s*MACRO\s+(\S+)", "LEF macro")] + \
+            [(lib, r"^\s*cell\s*\(\s*\"?([^\"\s)]+)", f"{os.path.basename(lib)} cell") for lib in lib_paths]:
+        if not os.path.isfile(path):
+            continue
+        found = re.findall(pattern, open(path).read(), re.M)
+        check(found == [name], f"{what} {', '.join(found) or 'missing'}, the level {name}")
+
+
 def check_model_pins(lib_path, signals):
     pins = readable(lib_path, read_model_pins)
     if pins is None or signals is None:
@@ -149,8 +159,10 @@ def main():
     parser.add_argument("--timing", nargs=3, action="append", default=[], metavar=("CORNER", "FLAT", "MODEL"))
     parser.add_argument("--ports", required=True)
     parser.add_argument("--tolerance", type=float, required=True)
+    parser.add_argument("--name", required=True)
     args = parser.parse_args()
 
+    check_names(args.name, args.lef, args.lib)
     signals = check_lef(args.lef, args.def_path)
     for lib in args.lib:
         check_model_pins(lib, signals)

@@ -1,7 +1,7 @@
 # LAYOUT CHECKS
 # The checks read whatever the flow last wrote and never run it, so they name
 # their inputs rather than depend on them. A missing input fails the check.
-CHECKS_DIR ?= build/checks
+CHECKS_DIR ?= $(BUILD_DIR)/checks
 UTILIZATION_DEF ?= $(PLACED_DEF)
 UTILIZATION_LIMIT ?= 64
 PINS_DEF ?= $(PLACED_DEF)

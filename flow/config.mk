@@ -1,6 +1,7 @@
 # DESIGN
 export DESIGN_NAME = combining_core
 export DESIGN_TOP = combining_core
+ANTENNAS = 10
 export KIT_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 export PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
 
@@ -15,9 +16,14 @@ export LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 export SETRC_FILE = $(PLATFORM_DIR)/setRC.tcl
 export SITE = CoreSite
 
+# BUILD FOLDER
+BUILD_DIR = build
+
 # SYNTHESIS
+# Every module of the RTL folder but the derivative's top.
 export SDC_FILE = constraints/func.sdc
 export RTL_DIR = rtl
+RTL_FILES = $(filter-out $(RTL_DIR)/combining_core_a12.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
 
 # FLOORPLAN
 # The core is a 3:2 rectangle, long side east-west, sized so that the cells
@@ -34,6 +40,8 @@ export MACRO_PIN_HALO = 15
 export DELAY_CHANNEL = 170
 export DELAY_SRAM = RM_IHPSG13_2P_256x32_c2_bm_bist
 export COVARIANCE_SRAM = RM_IHPSG13_1P_256x32_c2_bm_bist
+# The floorplan check's self-test narrows the die to a ratio of 1.492 (DEF units).
+FLOORPLAN_SELFTEST_DIE_WIDTH = 2509440
 
 # PINS
 export PIN_LAYER_WEST = Metal3

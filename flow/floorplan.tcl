@@ -34,25 +34,46 @@ puts [format "Cells %.0f um2, scan swap %.0f um2 (%.1f%%), SRAMs %.0f um2" \
 # OUTLINE
 set site_width 0.48
 set row_height 3.78
-set core_area [expr {($cell_area + $scan_area + $macro_area) / ($::env(CORE_UTILIZATION) / 100.0)}]
-set ratio $::env(CORE_WIDTH_OVER_HEIGHT)
-set core_height [expr {round(sqrt($core_area / $ratio) / $row_height) * $row_height}]
-set core_width [expr {round($ratio * $core_height / $site_width) * $site_width}]
-set core_x0 [expr {$::env(CORE_MARGIN_WEST_SITES) * $site_width}]
-set core_y0 [expr {$::env(CORE_MARGIN_ROWS) * $row_height}]
-set core_x1 [expr {$core_x0 + $core_width}]
-set core_y1 [expr {$core_y0 + $core_height}]
-puts [format "Core %.2f x %.2f um, utilization %.1f%%" $core_width $core_height \
-  [expr {100.0 * ($cell_area + $scan_area + $macro_area) / ($core_width * $core_height)}]]
+set used_area [expr {$cell_area + $scan_area + $macro_area}]
+if {[info exists ::env(CORE_AREA)] && [info exists ::env(DIE_AREA)]} {
+  # A frozen outline is given in the settings and only checked here.
+  lassign $::env(CORE_AREA) core_x0 core_y0 core_x1 core_y1
+  lassign $::env(DIE_AREA) die_x0 die_y0 die_width die_height
+  if {$die_x0 != 0 || $die_y0 != 0} {
+    error "the die must start at 0 0, not at $die_x0 $die_y0"
+  }
+  set core_width [expr {$core_x1 - $core_x0}]
+  set core_height [expr {$core_y1 - $core_y0}]
+  foreach {value pitch what} [list $core_x0 $site_width "core origin x" $core_width $site_width "core width" \
+                                  $core_y0 $row_height "core origin y" $core_height $row_height "core height"] {
+    if {abs($value / $pitch - round($value / $pitch)) > 1e-6} {
+      error [format "%s %.3f um is off the %.2f um grid" $what $value $pitch]
+    }
+  }
+  set margin_east [expr {$die_width - $core_x1}]
+  puts [format "Core %.2f x %.2f um, utilization %.1f%%, outline from the settings" $core_width $core_height \
+    [expr {100.0 * $used_area / ($core_width * $core_height)}]]
+} else {
+  set core_area [expr {$used_area / ($::env(CORE_UTILIZATION) / 100.0)}]
+  set ratio $::env(CORE_WIDTH_OVER_HEIGHT)
+  set core_height [expr {round(sqrt($core_area / $ratio) / $row_height) * $row_height}]
+  set core_width [expr {round($ratio * $core_height / $site_width) * $site_width}]
+  set core_x0 [expr {$::env(CORE_MARGIN_WEST_SITES) * $site_width}]
+  set core_y0 [expr {$::env(CORE_MARGIN_ROWS) * $row_height}]
+  set core_x1 [expr {$core_x0 + $core_width}]
+  set core_y1 [expr {$core_y0 + $core_height}]
+  puts [format "Core %.2f x %.2f um, utilization %.1f%%" $core_width $core_height \
+    [expr {100.0 * $used_area / ($core_width * $core_height)}]]
 
-# The die is the outline that the chip places, so it is the 3:2 rectangle. Its
-# width is rounded to the manufacturing grid, and the east margin takes what
-# the site grid leaves over.
-set die_height [expr {$core_y1 + $core_y0}]
-set die_width [expr {round($::env(DIE_WIDTH_OVER_HEIGHT) * $die_height / 0.005) * 0.005}]
-set margin_east [expr {$die_width - $core_x1}]
-if {$margin_east < $site_width || $margin_east > $core_x0 + $site_width} {
-  error [format "east margin %.2f um against %.2f um on the west side" $margin_east $core_x0]
+  # The die is the outline that the chip places, so it is the 3:2 rectangle. Its
+  # width is rounded to the manufacturing grid, and the east margin takes what
+  # the site grid leaves over.
+  set die_height [expr {$core_y1 + $core_y0}]
+  set die_width [expr {round($::env(DIE_WIDTH_OVER_HEIGHT) * $die_height / 0.005) * 0.005}]
+  set margin_east [expr {$die_width - $core_x1}]
+  if {$margin_east < $site_width || $margin_east > $core_x0 + $site_width} {
+    error [format "east margin %.2f um against %.2f um on the west side" $margin_east $core_x0]
+  }
 }
 puts [format "Die %.2f x %.2f um, margins %.2f um west, %.2f um east, %.2f um south and north" \
   $die_width $die_height $core_x0 $margin_east $core_y0]

@@ -66,7 +66,7 @@ $(VIEW_SCAN): $(FINAL_NETLIST) $(SCAN_CHAINS) flow/scan_chains.py
 # Every view, the GDS, the layout netlist and the SDC of both modes, with a
 # manifest. The manifest names the sign-off run only if that run started
 # after the views were written, as the signoff target orders it.
-HANDOFF_DIR = build/handoff
+HANDOFF_DIR = $(BUILD_DIR)/handoff
 HANDOFF_SDC = constraints/func.sdc constraints/shift.sdc
 
 handoff: views $(FINAL_GDS) $(FINAL_NETLIST)
@@ -118,7 +118,7 @@ endef
 # and the fast corner.
 view_check = python3 flow/check_views.py --def $(FINAL_DEF) --lef $(1) --lib $(2) --lib $(3) \
   --timing slow $(word 1,$(4)) $(word 2,$(4)) --timing fast $(word 3,$(4)) $(word 4,$(4)) \
-  --ports "$(VIEW_PORTS)" --tolerance $(VIEW_TOLERANCE)
+  --ports "$(VIEW_PORTS)" --tolerance $(VIEW_TOLERANCE) --name $(DESIGN_NAME)
 good_reports = $(VIEW_CHECKS_DIR)/flat_slow.txt $(VIEW_CHECKS_DIR)/model_slow.txt \
   $(VIEW_CHECKS_DIR)/flat_fast.txt $(VIEW_CHECKS_DIR)/model_fast.txt
 
@@ -130,7 +130,8 @@ check-views: $(VIEWS_DIR)/views.sdc $(foreach corner,$(COMMITTED_CORNERS),$(VIEW
 	$(call model_timing,$(COMMITTED_LIB_fast),$(VIEW_CHECKS_DIR)/model_fast.txt)
 	$(call view_check,$(COMMITTED_LEF),$(COMMITTED_LIB_slow),$(COMMITTED_LIB_fast),$(good_reports))
 
-# A pin moved to another layer or edge in a copy of the LEF, one arc shifted
+# The LEF's macro under another name, a pin moved to another layer or edge in
+# a copy of the LEF, one arc shifted
 # by 100 ps or taken out in a copy of the slow model, a missing model and a
 # report cut short must each fail with their own message. So must the
 # abstract with its supply pins on the chip's layer, and the chain trace on
@@ -143,6 +144,9 @@ check-views-selftest: check-views $(VIEWS_DIR)/abstract.lef $(SCAN_CHAINS) $(FIN
 	python3 tests/views/plant_view.py lef-mirror $(COMMITTED_LEF) $(VIEW_SELFTEST_DIR)/edge.lef dm_valid
 	$(call expect_failure,$(call view_check,$(VIEW_SELFTEST_DIR)/edge.lef,$(COMMITTED_LIB_slow),$(COMMITTED_LIB_fast),\
 	  $(good_reports)),$(VIEW_SELFTEST_DIR)/edge.txt,FAIL  LEF pins on the edges of the DEF: 1 not)
+	sed 's/^MACRO $(DESIGN_NAME)$$/MACRO $(DESIGN_NAME)_other/' $(COMMITTED_LEF) > $(VIEW_SELFTEST_DIR)/renamed.lef
+	$(call expect_failure,$(call view_check,$(VIEW_SELFTEST_DIR)/renamed.lef,$(COMMITTED_LIB_slow),$(COMMITTED_LIB_fast),\
+	  $(good_reports)),$(VIEW_SELFTEST_DIR)/renamed.txt,FAIL  LEF macro $(DESIGN_NAME)_other)
 	python3 tests/views/plant_view.py lib-shift $(COMMITTED_LIB_slow) $(VIEW_SELFTEST_DIR)/shifted.lib 'ch_sample[20]' setup_rising 0.1
 	$(call model_timing,$(VIEW_SELFTEST_DIR)/shifted.lib,$(VIEW_SELFTEST_DIR)/model_shifted.txt)
 	$(call expect_failure,$(call view_check,$(COMMITTED_LEF),$(VIEW_SELFTEST_DIR)/shifted.lib,$(COMMITTED_LIB_fast),\

@@ -1,8 +1,16 @@
 `timescale 1ns/1ps
 
+// The level under test, the ten-antenna block unless the command line names another.
+`ifndef RESET_TOP
+`define RESET_TOP combining_core
+`endif
+`ifndef RESET_ANTENNAS
+`define RESET_ANTENNAS 10
+`endif
+
 module reset_tb;
 
-  localparam int ANTENNAS = 10;
+  localparam int ANTENNAS = `RESET_ANTENNAS;
   localparam real CLK_PERIOD = 6.45;
   localparam real HCLK_PERIOD = 20.0;
   localparam real HCLK_OFFSET = 7.3;
@@ -38,7 +46,7 @@ module reset_tb;
   logic [15:0]            scan_in = '0;
   logic [15:0]            scan_out;
 
-  combining_core dut (.*);
+  `RESET_TOP dut (.*);
 
   // CLOCKS AND RESETS
   always #(CLK_PERIOD / 2) clk = ~clk;
