@@ -4,7 +4,7 @@
 # from the RTL, guided by the inner stages of the synthesis run. It refuses a
 # path through a symbolic link and inputs in its working folder, so it runs in
 # the real path of EQUIV_DIR with its inputs in the folder in/ below.
-EQUIV_DIR = build/equiv
+EQUIV_DIR = $(BUILD_DIR)/equiv
 EQUIV_THREADS = 4
 EQUIV_STAGES = $(SYNTH_DIR)/stages
 EQUIV_REFERENCE = $(EQUIV_DIR)/in/reference.v

@@ -2,11 +2,12 @@
 # poppy simulates in four states, so every register starts at X. The kit's
 # cell and SRAM models stand in for the macros and the clock gate under the
 # RTL, and for every cell of the placed netlist, whose timing is left out.
-CHECKS_DIR ?= build/checks
+CHECKS_DIR ?= $(BUILD_DIR)/checks
 RESET_DIR = $(CHECKS_DIR)/reset
 RESET_NETLIST ?= $(PLACED_NETLIST)
 RESET_THREADS ?= 4
-RESET_SIM = poppy sim --top reset_tb -nospecify --timescale 1ns/1ps --threads $(RESET_THREADS)
+RESET_SIM = poppy sim --top reset_tb -nospecify --timescale 1ns/1ps --threads $(RESET_THREADS) \
+  -DRESET_TOP=$(DESIGN_TOP) -DRESET_ANTENNAS=$(ANTENNAS)
 RESET_BENCH = tests/reset/reset_tb.sv
 RESET_PROBE = tests/reset/reset_probe.sv
 RESET_MODELS = $(KIT_DIR)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \

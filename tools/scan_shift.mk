@@ -2,10 +2,10 @@
 # Poppy shifts a pattern through every chain of a netlist that the layout
 # wrote, with the kit's cell and SRAM models, and compares each scan output
 # and, in the last shifts, every flop against the chain file.
-SCAN_SHIFT_DIR ?= build/scan
+SCAN_SHIFT_DIR ?= $(BUILD_DIR)/scan
 SHIFT_NETLIST ?= $(PLACED_NETLIST)
 SCAN_CHAINS ?= $(FLOW_DIR)/scan_chains.txt
-SCAN_SHIFT = python3 tools/scan_shift.py --threads 4
+SCAN_SHIFT = python3 tools/scan_shift.py --threads 4 --top $(DESIGN_TOP)
 
 # Each fault is made from the good netlist and chain file by
 # tests/scan/corrupt_scan.py. Every one must fail on a miss or a named fault
