@@ -1,6 +1,7 @@
 // Combining core of the antenna array receiver.
 module combining_core #(
-  parameter int ANTENNAS = 10
+  parameter int ANTENNAS = 10,
+  parameter int NCO_LOAD_COPIES = 1     // one load strobe register per lane group
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
@@ -36,6 +37,7 @@ module combining_core #(
 
   localparam int PAIRS = ANTENNAS / 2;
   localparam int GROUPS = (ANTENNAS + 3) / 4;
+  localparam int LANES_PER_LOAD = (ANTENNAS + NCO_LOAD_COPIES - 1) / NCO_LOAD_COPIES;
   localparam logic [8:0] RUN_LIMIT = 9'd256;
   localparam logic [2:0] LINGER_START = 3'd7;
   localparam logic [1:0] TEST_LINGER = 2'd3;
@@ -164,6 +166,7 @@ module combining_core #(
   logic [31:0]            nco_stage_rate;
   logic                   nco_load;
   logic [ANTENNAS-1:0]    nco_load_mask;
+  logic [NCO_LOAD_COPIES-1:0] nco_load_copy;
   logic                   bist_busy;
   logic                   bist_restart;
   logic [PAIRS:0]         sram_fail;
@@ -264,7 +267,8 @@ module combining_core #(
 
   // FILTER ENGINE
   filter_engine #(
-    .ANTENNAS(ANTENNAS)
+    .ANTENNAS(ANTENNAS),
+    .LOAD_COPIES(NCO_LOAD_COPIES)
   ) filter (
     .clk(clk),
     .rst_n(rst_sync_n),
@@ -294,6 +298,7 @@ module combining_core #(
     .nco_stage_rate(nco_stage_rate),
     .nco_load(nco_load),
     .nco_load_mask(nco_load_mask),
+    .nco_load_copy(nco_load_copy),
     .update_busy(update_busy),
     .init_busy(init_busy),
     .update_count(update_count),
@@ -598,6 +603,8 @@ module combining_core #(
   assign newly_enabled = enable_active & ~enable_before;
 
   for (genvar k = 0; k < ANTENNAS; k++) begin : lanes
+    localparam int LOAD_GROUP = k / LANES_PER_LOAD;
+
     logic [31:0] phase;
     logic [9:0]  sin;
     logic [9:0]  cos;
@@ -611,8 +618,8 @@ module combining_core #(
       .stage_write(nco_stage_we && (nco_stage_lane == 4'(k))),
       .stage_phase_in(nco_stage_phase),
       .stage_rate_in(nco_stage_rate),
-      .load(nco_load & nco_load_mask[k]),
-      .clear(lane_restart[k] | nco_load),
+      .load((NCO_LOAD_COPIES > 1 ? nco_load_copy[LOAD_GROUP] : nco_load) & nco_load_mask[k]),
+      .clear(lane_restart[k] | (NCO_LOAD_COPIES > 1 ? nco_load_copy[LOAD_GROUP] : nco_load)),
       .phase(phase),
       .rate(nco_rate_active[k*32 +: 32])
     );

@@ -1,6 +1,7 @@
 // Kalman filter engine: state, covariance memory, FMA datapath and NCO staging.
 module filter_engine #(
-  parameter int ANTENNAS = 12
+  parameter int ANTENNAS = 12,
+  parameter int LOAD_COPIES = 1
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
@@ -34,6 +35,7 @@ module filter_engine #(
   output logic [31:0]            nco_stage_rate,
   output logic                   nco_load,
   output logic [ANTENNAS-1:0]    nco_load_mask,
+  output logic [LOAD_COPIES-1:0] nco_load_copy,
 
   output logic                   update_busy,
   output logic                   init_busy,
@@ -206,6 +208,22 @@ module filter_engine #(
         init_running <= 1'b0;
       end
     end
+  end
+
+  // NCO LOAD COPIES
+  // With more than one copy, each lane group takes the load strobe from a
+  // register of its own, set on the same edge as nco_load, so that the strobe
+  // reaches every lane's phase adder within the cycle.
+  if (LOAD_COPIES > 1) begin : load_copies
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        nco_load_copy <= '0;
+      end else begin
+        nco_load_copy <= {LOAD_COPIES{load_timer == 13'd1}};
+      end
+    end
+  end else begin : load_single
+    assign nco_load_copy = '0;
   end
 
   // Noise terms and the initial variances are sampled when their run starts.
