@@ -162,11 +162,11 @@ $(FINAL_GDS): $(FLOW_DIR)/10_final.sum
 $(FINAL_DB) $(FINAL_DEF) $(FINAL_NETLIST): $(FINAL_GDS) ;
 
 # VIEWS AND CHECKS
-picture: runs/placed.png runs/routed.png
-runs/placed.png: $(PLACED_DEF) flow/picture.tcl
+picture: runs/$(PICTURE_PREFIX)placed.png runs/$(PICTURE_PREFIX)routed.png
+runs/$(PICTURE_PREFIX)placed.png: $(PLACED_DEF) flow/picture.tcl
 	DEF_IN=$(PLACED_DEF) IMAGE=$@ $(PICTURE) flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1
 
-runs/routed.png: $(FINAL_DEF) flow/picture.tcl
+runs/$(PICTURE_PREFIX)routed.png: $(FINAL_DEF) flow/picture.tcl
 	DEF_IN=$(FINAL_DEF) IMAGE=$@ $(PICTURE) flow/picture.tcl > $(FLOW_DIR)/picture_routed.log 2>&1
 
 FLOORPLAN_DEF = $(FLOW_DIR)/1_floorplan.def
