@@ -3,11 +3,13 @@ Combining core interface
 ============================
 
 This is what the combining core shows at its ports and registers. N stands for
-``ANTENNAS`` (even, 6 to 12), which is 10 in this design, P = N/2 and
-S = N + 2. The behaviour behind the registers is described in the
-specification (Combining core specification). Edge and cycle numbers count
-``clk`` as there: edge t is rising edge t, and cycle t is the clock period
-that ends with edge t.
+``ANTENNAS`` (even, 6 to 12), P = N/2 and S = N + 2. N is 10 in
+``combining_core`` (release 1.0) and 12 in the derivative
+``combining_core_a12``, which has the same ports with a wider ``ch_sample``.
+Where a figure follows N it is given for both. The behaviour behind the
+registers is described in the specification (Combining core specification).
+Edge and cycle numbers count ``clk`` as there: edge t is rising edge t, and
+cycle t is the clock period that ends with edge t.
 
 
 Ports
@@ -45,7 +47,7 @@ Ports
      - reset of the ``hclk`` domain, active low, used directly
    * - ``ch_sample``
      - in
-     - 16 N, 160
+     - 16 N (160, 192)
      - ``clk``
      - lane k in bits 16k+15 .. 16k, I in 16k+15 .. 16k+8 and Q in
        16k+7 .. 16k, each 8-bit two's complement
@@ -183,6 +185,75 @@ registered in the input register before any logic.
 In ``shift`` mode both clocks run at 40 ns and every port has 40% of the
 period.
 
+Antenna count
+-------------
+
+Only ``ch_sample`` changes with N. The west edge carries ``ch_sample``,
+``ch_valid`` and ``ch_epoch``, the east edge ``dm_sample`` and ``dm_valid``, and
+the north edge every other port.
+
+.. list-table:: Pins at each count
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - item
+     - rule
+     - N = 10
+     - N = 12
+   * - ``ch_sample`` width, lane k in bits 16k+15 .. 16k
+     - 16 N
+     - 160 (lanes 0 to 9)
+     - 192 (lanes 0 to 11)
+   * - west pins
+     - 16 N + 2
+     - 162
+     - 194
+   * - east pins
+     -
+     - 33
+     - 33
+   * - north pins
+     -
+     - 127
+     - 127
+   * - pins in all
+     - 16 N + 162
+     - 322
+     - 354
+
+The west pins are grouped by delay channel, so that each lane enters at the
+height of the channel that holds its input register. Within a channel the
+lanes run north to south in lane order, each lane's bits from 16k+15 down to
+16k. ``ch_valid`` and then ``ch_epoch`` sit in the middle channel, between
+lanes 5 and 6, at both counts. ``flow/pins.py`` places the pins by this rule.
+At N = 10 the pin table ``views/combining_core_pins.csv`` shows 162 west, 33
+east and 127 north pins.
+
+.. list-table:: West pins by channel, north to south
+   :header-rows: 1
+   :widths: 16 24 12 24 12
+
+   * - channel
+     - lanes at N = 10
+     - pins
+     - lanes at N = 12
+     - pins
+   * - 0
+     - 0 to 3
+     - 64
+     - 0 to 3
+     - 64
+   * - 1
+     - 4 and 5, ``ch_valid``, ``ch_epoch``, 6 and 7
+     - 66
+     - 4 and 5, ``ch_valid``, ``ch_epoch``, 6 and 7
+     - 66
+   * - 2
+     - 8 and 9
+     - 32
+     - 8 to 11
+     - 64
+
 
 Data ports
 ==========
@@ -264,9 +335,10 @@ ignored. ``bist_done`` and ``bist_fail`` are registered on ``clk``. While the
 test runs ``STATUS.BIST_BUSY`` is 1, for 3,592 cycles from start to
 ``bist_done``, and ``dm_valid`` is low. At its end ``bist_done`` rises,
 ``bist_fail`` shows whether any compare failed, ``STATUS`` holds a fail bit for
-each SRAM, and ``INIT_NEEDED`` is set. The synchronizer of ``bist_start``
-resets high, so a level held high through ``rst_n`` starts no test. The pin
-must fall and rise again.
+each SRAM (six at N = 10, seven at N = 12, see `STATUS`_), and
+``INIT_NEEDED`` is set. The synchronizer of ``bist_start`` resets high, so a
+level held high through ``rst_n`` starts no test. The pin must fall and rise
+again.
 
 
 AHB access
@@ -355,13 +427,25 @@ Read and write rules
 * A read of a register returns the value of the ``clk`` side at the cycle in
   which the ``clk`` side executes the read.
 * A read of ``STATE[i]`` or ``COV[w]`` waits (with ``hreadyout`` low) while an
-  update or an initialisation of the filter runs. An update ends at most
-  2,409 cycles after its dump at N = 10 (about 15.5 us, some 780 ``hclk``
-  cycles) and 3,571 at N = 12, and an initialisation keeps the filter busy
-  for W + 4 cycles.
+  update or an initialisation of the filter runs, at most as long as the
+  table below gives.
 * A ``COV`` read on an idle filter returns its data four ``clk`` cycles after
   the register file has passed it on.
 * A write takes effect in the ``clk`` domain at one edge, before the OKAY.
+
+.. list-table:: Longest filter activity that holds a ``STATE`` or ``COV`` read
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - activity
+     - N = 10
+     - N = 12
+   * - update, dump to idle (full mask, model schedule)
+     - 2,409 cycles, 15.5 us, about 780 ``hclk`` cycles
+     - 3,571 cycles, 23.0 us, about 1,150 ``hclk`` cycles
+   * - initialisation, W + 4 busy cycles
+     - 82 cycles
+     - 109 cycles
 
 
 Register map
@@ -380,7 +464,7 @@ Byte addresses, word access only. Reset values are those after ``rst_n``.
    * - 0x000
      - ``ID``
      - RO
-     - 0x43430100 + N (0x4343010A at N = 10)
+     - 0x43430100 + N (0x4343010A at N = 10, 0x4343010C at N = 12)
    * - 0x004
      - ``CONTROL``
      - RW
@@ -521,7 +605,105 @@ Byte addresses, word access only. Reset values are those after ``rst_n``.
 
 Every other address is unmapped and gives ERROR. Inside a lane array an
 address with k >= N is unmapped, inside ``STATE`` one with i >= S and inside
-``COV`` one with w >= S(S+1)/2 (78 words at N = 10).
+``COV`` one with w >= S(S+1)/2.
+
+Lane and state blocks
+---------------------
+
+Each lane array takes a block of 16 words (``CORR`` one of 16 groups of four
+words), so its base addresses are the same at every N and only its mapped
+part grows. The AHB slave answers a read or a write of an unmapped index with
+ERROR on its own, and the transfer never reaches the register file. At N = 10
+lane indices 10 to 15 of every lane array are unmapped, at N = 12 indices 12
+to 15.
+
+.. list-table:: Mapped and unmapped ranges of the indexed blocks
+   :header-rows: 1
+   :widths: 22 10 17 17 17 17
+
+   * - block
+     - index
+     - mapped, N = 10
+     - ERROR, N = 10
+     - mapped, N = 12
+     - ERROR, N = 12
+   * - ``DELAY[k]``
+     - k < N
+     - 0x040-0x064
+     - 0x068-0x07C
+     - 0x040-0x06C
+     - 0x070-0x07C
+   * - ``DELAY_ACTIVE[k]``
+     - k < N
+     - 0x080-0x0A4
+     - 0x0A8-0x0BC
+     - 0x080-0x0AC
+     - 0x0B0-0x0BC
+   * - ``NCO_RATE[k]``
+     - k < N
+     - 0x0C0-0x0E4
+     - 0x0E8-0x0FC
+     - 0x0C0-0x0EC
+     - 0x0F0-0x0FC
+   * - ``NCO_PHASE[k]``
+     - k < N
+     - 0x100-0x124
+     - 0x128-0x13C
+     - 0x100-0x12C
+     - 0x130-0x13C
+   * - ``LOAD_STAMP[k]``
+     - k < N
+     - 0x140-0x164
+     - 0x168-0x17C
+     - 0x140-0x16C
+     - 0x170-0x17C
+   * - ``STATE[i]``
+     - i < S
+     - 0x1C0-0x1EC
+     - 0x1F0-0x1FC
+     - 0x1C0-0x1F4
+     - 0x1F8-0x1FC
+   * - ``CORR_*[k]``, four words each
+     - k < N
+     - 0x200-0x29C
+     - 0x2A0-0x2FC
+     - 0x200-0x2BC
+     - 0x2C0-0x2FC
+   * - ``NCO_RATE_ACTIVE[k]``
+     - k < N
+     - 0x340-0x364
+     - 0x368-0x37C
+     - 0x340-0x36C
+     - 0x370-0x37C
+   * - ``COV[w]``
+     - w < W
+     - 0x400-0x534 (78 words)
+     - 0x538-0x7FC
+     - 0x400-0x5A0 (105 words)
+     - 0x5A4-0x7FC
+
+The ERROR columns list the indices at or above the count. A write to a
+read-only block gives ERROR at every index.
+
+The registers sized by N keep their addresses and grow in width. Unused bits
+read 0, and ``ENABLE`` drops the bits of a write above N-1.
+
+.. list-table:: Registers whose width follows N
+   :header-rows: 1
+   :widths: 26 26 24 24
+
+   * - register
+     - field
+     - N = 10
+     - N = 12
+   * - ``ENABLE``, ``ENABLE_ACTIVE``
+     - lane enables, [N-1:0]
+     - bits 9:0
+     - bits 11:0
+   * - ``MEAS_MASK``
+     - lanes [N-1:0], Doppler [N]
+     - lanes 9:0, Doppler bit 10
+     - lanes 11:0, Doppler bit 12
 
 CONTROL
 -------
@@ -586,7 +768,27 @@ STATUS
      - the delay SRAM of pair p failed the memory test, p = 0 .. P-1
    * - 16+P
      - SRAM fail
-     - the covariance SRAM failed the memory test (bit 21 at N = 10)
+     - the covariance SRAM failed the memory test
+
+Each SRAM's wrapper sets its own fail bit, and ``BIST_FAIL`` (and the
+``bist_fail`` pin) is their OR at the end of the test.
+
+.. list-table:: SRAM fail bits
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - SRAM
+     - N = 10
+     - N = 12
+   * - delay SRAM of pair p (lanes 2p and 2p+1)
+     - bit 16+p, bits 16 to 20
+     - bit 16+p, bits 16 to 21
+   * - covariance SRAM
+     - bit 21
+     - bit 22
+   * - SRAMs in all
+     - 6
+     - 7
 
 DUMP_LOG2
 ---------

@@ -9,11 +9,14 @@ on the west edge and the telemetry demodulator on the east edge. The block is
 one flat level, ``combining_core``, in IHP SG13G2.
 
 The number of antennas is the parameter ``ANTENNAS``, which may be any even
-value from 6 to 12. The design uses 10, the parameter's default, which the
-sizing rule gives (see `Size`_). We write N for ``ANTENNAS``, P = N/2 for the
-number of antenna pairs and S = N + 2 for the number of filter states. Figures
-for N = 10 are given where a single number is clearer, and figures for N = 12
-only where they show the range of the parameter.
+value from 6 to 12. Release 1.0 is ``combining_core`` at 10, the parameter's
+default, which the sizing rule gives (see `Size`_). The derivative
+``combining_core_a12`` wraps ``combining_core`` at 12 with the same ports, only
+``ch_sample`` being wider. We write N for ``ANTENNAS``, P = N/2 for the number
+of antenna pairs and S = N + 2 for the number of filter states. Every figure
+that follows N is given for both configurations (see `Antenna count`_).
+Physical figures (cells, area, timing, clock trees, scan bands) are those of
+release 1.0 and its runs, unless they are marked otherwise.
 
 Two clocks run the block. The compute clock ``clk`` (6.45 ns, 155 MHz) runs
 everything except the AHB slave, which runs on the fabric clock ``hclk``
@@ -102,6 +105,89 @@ The AHB slave passes each access to it through one request/acknowledge bridge.
        ``reset_sync``
      -
      - every SRAM macro, clock gate and synchronizer sits behind one
+
+Antenna count
+-------------
+
+``combining_core_a12`` holds one instance of ``combining_core`` with
+``ANTENNAS`` = 12 and ``NCO_LOAD_COPIES`` = 12 (see `NCO staging and load`_),
+named ``core``, and connects every port straight through.
+Every instance path of the derivative therefore starts with ``core.``, for
+example ``core.pairs[5].align.memory.macro`` for the delay SRAM of pair 5. The
+sizes below follow from the RTL's parameters (``PAIRS`` = N/2,
+``GROUPS`` = (N+3)/4, ``STATES`` = N+2) and from the model at each count.
+
+.. list-table:: Sizes that follow ``ANTENNAS``
+   :header-rows: 1
+   :widths: 40 18 21 21
+
+   * - item
+     - rule
+     - N = 10, release 1.0
+     - N = 12, derivative
+   * - top module
+     -
+     - ``combining_core``
+     - ``combining_core_a12``
+   * - lanes (NCO, sin/cos, rotator, correlator)
+     - N
+     - 10
+     - 12
+   * - antenna pairs, ``delay_align`` units, 2P delay SRAMs
+     - P
+     - 5
+     - 6
+   * - SRAMs in all, with the covariance SRAM
+     - P + 1
+     - 6
+     - 7
+   * - SRAM clock pins (A, B and both test clocks of a 2P macro, two of the
+       1P macro)
+     - 4P + 2
+     - 22
+     - 26
+   * - lane clock gates
+     - N
+     - 10
+     - 12
+   * - pair clock gates
+     - P
+     - 5
+     - 6
+   * - clock gates in all
+     - N + P
+     - 15
+     - 18
+   * - groups of the longest-delay maximum
+     - (N+3)/4
+     - 3 (lanes 0-3, 4-7, 8-9)
+     - 3 (lanes 0-3, 4-7, 8-11)
+   * - combiner operand slots (carry-save tree)
+     - 12
+     - 12, slots 10 and 11 held at zero
+     - 12
+   * - CORDIC input sources (lane dumps and the sum dump)
+     - N + 1
+     - 11
+     - 13
+   * - FP32 registers of the filter (state, column buffer, gains, lane
+       corrections, Doppler correction)
+     - 3S + N + 1
+     - 47
+     - 55
+
+The clocks, the register stages and the latency of 11 + D cycles, the delay
+window, the length of the memory test, the load 8,192 cycles after a dump,
+the base address of every register and the 16 scan chains are the same at
+both counts. The ports, pins and register blocks at each count are given in
+the interface specification (Combining core interface, sections Ports and
+Register map). The filter's sizes and its schedule at each count are given in
+`Filter`_.
+
+Twelve is the top of the range in the RTL for two reasons. The combiner's
+carry-save tree has twelve operand slots, and the covariance word address is
+7 bits wide in the register file, the sequencer and the SRAM port. Seven bits
+hold the 105 words at N = 12 but not the 136 that N = 14 would need.
 
 
 Fixed pipeline and latency
@@ -474,14 +560,40 @@ Combiner
 ========
 
 The combiner adds the transport registers of all lanes, in which a disabled
-lane's sample is zero. Ten lanes of at most 362 give at most 3,620 in
-magnitude, and twelve, the top of the parameter's range, at most 4,344, so the
-sum is exact in 14 bits and is sign-extended to 16 bits on
-``dm_sample`` (I in bits 31:16, Q in bits 15:0). A carry-save register (five
-levels of full adders, N to 2) at edge n+9+D is followed by one 16-bit
-parallel-prefix adder. That adder feeds the east output register and a center
-copy of the sum, with its valid bit, for the correlators and the sum
-accumulator.
+lane's sample is zero. Each lane contributes at most 362 in magnitude, so the
+sum is exact in 14 bits at either count and is sign-extended to 16 bits on
+``dm_sample`` (I in bits 31:16, Q in bits 15:0). A carry-save register at edge
+n+9+D is followed by one 16-bit parallel-prefix adder. That adder feeds the
+east output register and a center copy of the sum, with its valid bit, for the
+correlators and the sum accumulator.
+
+The carry-save tree always has twelve 16-bit operand slots and reduces them to
+two in five levels of full adders. Lane k fills slot k, and at N = 10 the two
+slots without a lane are zero and fold away in synthesis.
+
+.. list-table:: Combiner operands and range
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - item
+     - N = 10
+     - N = 12
+   * - lane operands, 10-bit I and Q each
+     - 10
+     - 12
+   * - zero slots of the carry-save tree
+     - 2
+     - 0
+   * - largest sum magnitude, 362 N
+     - 3,620
+     - 4,344
+   * - two's complement bits that hold the sum
+     - 13
+     - 14
+   * - largest sum of the other lanes (the correlator's sum - own),
+       362 (N-1)
+     - 3,258
+     - 3,982
 
 
 Correlators and dumps
@@ -584,11 +696,12 @@ phase, and every product is real whatever theta does. The lane measurements
 alone can therefore never observe the common Doppler.
 
 The sum accumulator adds the 16-bit center sum in 40-bit I and Q over the same
-outputs as the correlators, taking only outputs with ``dm_valid`` high. At
-4,344 per output (N = 12) and 2\ :sup:`21` outputs it stays below 2\ :sup:`34`,
-so it never wraps. Its qualified bit is 1 when ``RUN`` was 1 in every cycle of
-the interval, some lane was enabled for every output of it, and it holds no
-first output of a commit (``dm_sample`` edge n+10).
+outputs as the correlators, taking only outputs with ``dm_valid`` high. Over
+2\ :sup:`21` outputs it stays below 2\ :sup:`33` at N = 10 (3,620 per output)
+and below 2\ :sup:`34` at N = 12 (4,344 per output), so it never wraps. Its
+qualified bit is 1 when ``RUN`` was 1 in every cycle of the interval, some
+lane was enabled for every output of it, and it holds no first output of a
+commit (``dm_sample`` edge n+10).
 
 The filter turns each sum dump into a phase theta and uses the change between
 two consecutive accepted dumps as a scalar measurement of the common Doppler,
@@ -605,7 +718,7 @@ State and units
 
 The filter keeps its state in flops and the upper triangle of the covariance in
 the single-port SRAM. We write S for the number of states and W = S(S+1)/2 for
-the number of covariance words, (N+2)(N+3)/2 = 78 at N = 10.
+the number of covariance words, (N+2)(N+3)/2.
 
 .. list-table:: Filter storage
    :header-rows: 1
@@ -636,6 +749,33 @@ the number of covariance words, (N+2)(N+3)/2 = 78 at N = 10.
    * - column buffer col[i], gains g[i], temporaries and the measurement z
      - flops
      - FP32
+
+The covariance SRAM has 256 words, of which the filter uses the first W. The
+functional port drives address bit 7 low, so only the memory test reaches
+words 128 to 255.
+
+.. list-table:: Filter sizes
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - item
+     - N = 10
+     - N = 12
+   * - states S (x[0], x[1] and one phase per lane)
+     - 12
+     - 14
+   * - covariance words W, SRAM words in use
+     - 78 (words 0 to 77)
+     - 105 (words 0 to 104)
+   * - SRAM words unused
+     - 178
+     - 151
+   * - lane corrections c[k]
+     - 10
+     - 12
+   * - column buffer and gain registers, each
+     - 12
+     - 14
 
 Accepted dumps
 --------------
@@ -905,31 +1045,40 @@ the covariance operations. A dependent FMA operation starts 7 cycles after its
 producer. The next measurement starts after the last write, because its column
 reads need the whole updated matrix.
 
-.. list-table:: Cycles of one measurement at N = 10
+.. list-table:: Cycles of one measurement
    :header-rows: 1
-   :widths: 50 20 30
+   :widths: 46 18 18 18
 
    * - part
-     - cycles
      - formula
+     - N = 10
+     - N = 12
    * - innovation, seed and two Newton steps, with the S column reads
+     -
      - 37
-     -
+     - 37
    * - gains, up to the first read-modify-write
-     - 10
      - S - 2
-   * - 78 read-modify-writes, one read and one write slot each
-     - 156
+     - 10
+     - 12
+   * - read-modify-writes, one read and one write slot each
      - 2W
+     - 156 (78 words)
+     - 210 (105 words)
    * - last writes
-     - 8
      -
+     - 8
+     - 8
    * - one measurement
-     - 211
      - 2W + S + 43
+     - 211
+     - 267
 
 With M measurements and Q lanes in the mask, schedule cycle 0 is cycle c+4 and
 the schedule takes T0 = 5S + 8 + M(2W + S + 43) cycles before the NCO words.
+The sequencer's phase counter is 9 bits and counts to 5S + 7 in the
+prediction and to 2W + S + 42 in a measurement (67 and 210 at N = 10, 77 and
+266 at N = 12).
 
 .. list-table:: Port events of an update
    :header-rows: 1
@@ -950,36 +1099,90 @@ the schedule takes T0 = 5S + 8 + M(2W + S + 43) cycles before the NCO words.
    * - NCO load
      - c+8192
 
-The worst case takes every lane and the Doppler measurement:
+The worst case takes every lane and the Doppler measurement. These figures
+come from the model's schedule for the full mask (``python3 -m model.filter``
+prints them for N = 6 to 12). Q equals N here.
 
-.. list-table:: Worst case at N = 10 (11 measurements)
+.. list-table:: Worst case of an update
    :header-rows: 1
-   :widths: 50 20 30
+   :widths: 46 18 18 18
 
    * - part
-     - cycles
      - formula
+     - N = 10
+     - N = 12
+   * - measurements M
+     - N + 1
+     - 11
+     - 13
    * - dump to schedule cycle 0
+     -
      - 4
-     -
+     - 4
    * - prediction
-     - 68
      - 5S + 8
-   * - 11 measurements
+     - 68
+     - 78
+   * - measurements
+     - M (2W + S + 43)
      - 2,321
-     - 11 (2W + S + 43)
+     - 3,471
    * - NCO words and correction, up to the last busy cycle
-     - 16
      - Q + 6
+     - 16
+     - 18
    * - dump to idle
+     - 4 + T0 + Q + 6
      - 2,409
+     - 3,571
+   * - schedule length, cycle 0 to the correction
+     - T0 + Q + 6
+     - 2,405
+     - 3,567
+   * - last staging write
+     - c + 4 + T0 + Q + 4
+     - c+2407
+     - c+3569
+   * - last busy cycle
+     - c + 4 + T0 + Q + 5
+     - c+2408
+     - c+3570
+   * - margin to the load at c+8192, from the first idle cycle
+     - 8,192 - (4 + T0 + Q + 6)
+     - 5,783 (71%)
+     - 4,621 (56%)
+   * - last staging write to the load
      -
+     - 5,785
+     - 4,623
 
-The last staged word is written in cycle c+2407, the last busy cycle is
-c+2408, and update busy is low from c+2409. The load at c+8192 leaves a margin
-of 5,783 cycles, 71% of the 8,192. Across the parameter's range the update
-takes 925 cycles at N = 6 and 3,571 at N = 12, where the margin is 4,621
-cycles (56%). These figures come from the model's schedule for the full mask.
+.. list-table:: Operations of the full-mask schedule (model)
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - operation
+     - formula
+     - N = 10
+     - N = 12
+   * - FMA operations
+     - 2S + 2 + M (W + 2S + 7)
+     - 1,225
+     - 1,850
+   * - SRAM reads
+     - 3S - 2 + M (W + S)
+     - 1,024
+     - 1,587
+   * - CORDIC jobs
+     - N + 1
+     - 11
+     - 13
+   * - float-to-fixed conversions (NCO words)
+     - N + 1
+     - 11
+     - 13
+
+At N = 6 the full update takes 925 cycles from dump to idle and at N = 8
+1,543, leaving 7,267 and 6,649 cycles to the load.
 
 The model executes the same list of operations in program order, and its hazard
 check proves that the timed list computes the same values. It fails when a read
@@ -1000,6 +1203,27 @@ NCO in that cycle. A staged correction is cleared after each load and when the
 lane's clock starts again, so none is ever applied twice. ``LOAD_STAMP[k]``
 takes the time base of the load strobe for every lane that loads, so
 ``LOAD_STAMP[k] - DUMP_STAMP`` is exactly 8,192.
+
+The strobe is registered on the edge that ends cycle c+8191. At N = 10 one
+register (``nco_load``) drives the load of every lane. The derivative sets
+``NCO_LOAD_COPIES`` = 12, because the strobe would have to cross a taller
+core, and each lane then takes it from a copy of its own, registered on the
+same edge. The load cycle is c+8192 in both. ``nco_load`` itself still stamps
+``LOAD_STAMP[k]``.
+
+.. list-table:: Load strobe registers
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - item
+     - N = 10
+     - N = 12
+   * - ``NCO_LOAD_COPIES``
+     - 1
+     - 12
+   * - lanes driven by one strobe register
+     - 10 (``nco_load``)
+     - 1 (``nco_load_copy[k]``)
 
 The load comes before the next dump, because the shortest interval is 16,384
 cycles, so at most one update is in flight.
@@ -1159,8 +1383,36 @@ compare flag, port and expected word at edge e, registers the 32 bit
 differences of DOUT at edge e+1, and sets its sticky fail bit at edge e+2. DOUT
 arrives about 5.6 ns after the clock at the slow corner with derate, which
 leaves room for the port select and one XOR but not for the 32-bit OR into the
-sticky flop. ``bist_fail`` shows whether any wrapper failed, and ``STATUS``
-holds each wrapper's fail bit.
+sticky flop. ``bist_fail`` is the OR of the wrappers' fail bits, taken at the
+end of the test, and ``STATUS`` holds each wrapper's fail bit.
+
+The test bus of ``mbist`` runs to all P + 1 wrappers at once, so every macro
+sees the same accesses in the same cycles and the test has the same length at
+either count. Each wrapper reports on its own line of ``sram_fail``, which
+is P + 1 bits wide.
+
+.. list-table:: Memory test at each count
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - item
+     - N = 10
+     - N = 12
+   * - SRAMs tested
+     - 6 (5 2P, 1 1P)
+     - 7 (6 2P, 1 1P)
+   * - ``sram_fail`` bits 0 to P-1, delay SRAM of pair p
+       (``pairs[p].align.memory``)
+     - bits 0 to 4
+     - bits 0 to 5
+   * - ``sram_fail`` bit P, covariance SRAM (``filter.covariance``)
+     - bit 5
+     - bit 6
+   * - ``bist_fail``
+     - OR of 6 bits
+     - OR of 7 bits
+
+``sram_fail`` bit b is ``STATUS`` bit 16+b (see the interface specification).
 
 ``rst_n`` during a test aborts it at once. ``BIST_EN`` then falls
 asynchronously next to an access, which may corrupt a word, but after a reset
@@ -1316,24 +1568,28 @@ width (0.48 um). A_SRAM comes from the LEF sizes:
 
 .. list-table:: SRAM area
    :header-rows: 1
-   :widths: 40 12 28 20
+   :widths: 34 22 14 15 15
 
    * - macro
-     - count
      - size (um)
-     - area (mm2)
+     - area each (mm2)
+     - N = 10
+     - N = 12
    * - RM_IHPSG13_2P_256x32_c2_bm_bist
-     - P = 5
      - 702.83 x 136.97
-     - 0.0963 each, 0.481
+     - 0.0963
+     - P = 5, 0.481
+     - P = 6, 0.578
    * - RM_IHPSG13_1P_256x32_c2_bm_bist
-     - 1
      - 416.64 x 118.78
      - 0.0495
-   * - total at N = 10
+     - 1, 0.0495
+     - 1, 0.0495
+   * - total
      -
      -
-     - 0.531
+     - 6 macros, 0.531
+     - 7 macros, 0.627
 
 A_cells is set by trial synthesis. At N = 10 the synthesis gave 106,538 cells
 (run record "Antenna count from trial synthesis"), and the scan swap adds 13.3%
@@ -1381,15 +1637,16 @@ The floorplan follows the data flow from west to east.
   halos): the P delay SRAMs, stacked north to south in pair order around
   channels of about 170 um, one channel for every two pairs. Pair 2c stands R0
   above channel c and pair 2c+1 MX below it, so both pin edges face the
-  channel. At N = 10 the column holds two facing pairs and one SRAM alone above
-  the third channel, which carries lanes 8 and 9. A channel holds the input
-  registers, packing, capture, select and hold cells of its lanes (four, or
-  two in the third channel at N = 10).
+  channel. The column has three channels at both counts (table below). At
+  N = 10 it holds two facing pairs and one SRAM alone above the third
+  channel, and at N = 12 three facing pairs. A channel holds the input
+  registers, packing, capture, select and hold cells of its lanes.
 * Halos are 40 um on the outer sides of each macro and 15 um on its pin side.
   Each channel lies in the middle of an equal share of the core height, a
-  third (553 um) at N = 10. A facing pair with its outer halos takes
-  2 x 136.97 + 170 + 2 x 40 = 524 um of that, so adjacent pairs are about
-  109 um apart. Run 07 filled the three channels to 56, 60 and 55%.
+  third at both counts (553 um at N = 10). A facing pair with its outer halos
+  takes 2 x 136.97 + 170 + 2 x 40 = 524 um of that, so at N = 10 adjacent
+  pairs are about 109 um apart. Run 07 filled the three channels to 56, 60
+  and 55%.
 * West pins: each channel's lanes enter at the channel's own height, in lane
   order north to south, so no input wire crosses an SRAM.
 * Rotator band, from the column to the center: the NCOs, tables and rotators
@@ -1402,6 +1659,31 @@ The floorplan follows the data flow from west to east.
   edge.
 * North center: the AHB slave, bridge and register file under the AHB pins,
   with ``clk`` and ``hclk`` at the middle of the north edge.
+
+.. list-table:: Delay channels of the west column, north to south
+   :header-rows: 1
+   :widths: 12 22 22 22 22
+
+   * - channel
+     - SRAMs at N = 10
+     - lanes at N = 10
+     - SRAMs at N = 12
+     - lanes at N = 12
+   * - 0
+     - pair 0 (R0, above), pair 1 (MX, below)
+     - 0 to 3
+     - pair 0 (R0, above), pair 1 (MX, below)
+     - 0 to 3
+   * - 1
+     - pair 2 (R0), pair 3 (MX)
+     - 4 to 7
+     - pair 2 (R0), pair 3 (MX)
+     - 4 to 7
+   * - 2
+     - pair 4 (R0, above), none below
+     - 8 and 9
+     - pair 4 (R0), pair 5 (MX)
+     - 8 to 11
 
 Every ``ch_*`` bit is registered near its pin, because the channelizer leaves
 6.45 - 2.6 - 0.19 = 3.66 ns for the wire and the flop's setup. The ``dm_*``
@@ -1543,7 +1825,8 @@ would give about 98,000 and lie further away. ``ANTENNAS`` is 10, with five
 delay SRAMs, and the specification's planned size of twelve lanes is
 corrected to ten. The RTL stays parameterised from 6 to 12. A chip that serves
 twelve antennas therefore needs the parameter at 12, which synthesizes to
-123,315 cells, or two blocks.
+123,315 cells, or two blocks. The derivative ``combining_core_a12`` is the
+block at 12.
 
 Synthesis reports the whole block, so the split by unit below is the plan's
 estimate, scaled to ten lanes. Only the totals and the cost of a pair are
