@@ -2,7 +2,15 @@
 
 module combining_core_tb;
 
+`ifdef TB_A12
+  localparam int ANTENNAS = 12;                 // combining_core_a12
+  localparam string DATA = "tests/cases/bench_a12/";
+  localparam string GENERATOR_OPTIONS = "--antennas 12 ";
+`else
   localparam int ANTENNAS = 10;                 // the top's default, and the schedules'
+  localparam string DATA = "tests/cases/bench/";
+  localparam string GENERATOR_OPTIONS = "";
+`endif
   localparam int SCHEDULE_WORDS = 1 << 17;
   localparam int HISTORY = 1 << 12;
   localparam int LATENCY = 11;                  // port to port beyond the programmed delay
@@ -38,6 +46,7 @@ module combining_core_tb;
   localparam int BIST = 'h33;
   localparam int PINS = 'h34;
   localparam int TEST_MODE = 'h35;
+  localparam int PULSE = 'h36;
   localparam int EXPECT_ZERO = 'h40;
   localparam int COUNT_VALID = 'h41;
   localparam int VALID_RULE = 'h42;
@@ -116,7 +125,11 @@ module combining_core_tb;
 
   assign hready = hreadyout & ~hready_low;
 
+`ifdef TB_A12
+  combining_core_a12 dut (
+`else
   combining_core dut (
+`endif
     .clk(clk),
     .rst_n(rst_n),
     .hclk(hclk),
@@ -1112,6 +1125,15 @@ module combining_core_tb;
              errors - failures);
   endtask
 
+  // With test_mode high this resets every clk flop without a clk edge in the pulse.
+  task automatic short_pulse();
+    @(posedge clk);
+    #(0.2 * period_ns);
+    rst_n = 1'b0;
+    #(0.2 * period_ns);
+    rst_n = 1'b1;
+  endtask
+
   // SEQUENCER
   task automatic do_reset(inout int record);
     int which;
@@ -1219,6 +1241,7 @@ module combining_core_tb;
             SWEEP: sweep(word(record, 2), word(record, 3), word(record, 4));
             RESET_PATH: reset_path();
             SHORT_RESETS: short_resets(word(record, 2));
+            PULSE: short_pulse();
             default: execute(record);
           endcase
           record++;
@@ -1279,10 +1302,11 @@ module combining_core_tb;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     void'($urandom(seed));
-    $readmemh("tests/cases/bench/tone_table.hex", tone_table);
-    $readmemh({"tests/cases/bench/", test_name, ".hex"}, schedule);
+    $readmemh({DATA, "tone_table.hex"}, tone_table);
+    $readmemh({DATA, test_name, ".hex"}, schedule);
     board.run_name = test_name;
-    board.load({"tests/cases/bench/", test_name, "_expect.hex"});
+    board.generator_options = GENERATOR_OPTIONS;
+    board.load({DATA, test_name, "_expect.hex"});
     end_record = find_end();
     if (end_record < 0) begin
       $display("ERROR: no schedule for test %s", test_name);

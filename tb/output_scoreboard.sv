@@ -22,6 +22,7 @@ module output_scoreboard #(
   logic        history_valid [0:HISTORY-1];
 
   string run_name;
+  string generator_options;
   int errors = 0;
   int mismatches;
   int mode;
@@ -123,8 +124,8 @@ module output_scoreboard #(
       for (int cycle = first; cycle <= last; cycle++)
         $display("  output %0d: dm_valid %0d dm_sample %08x", cycle, sample_valid(cycle),
                  sample_at(cycle));
-      $display("  expected: python3 model/gen_vectors.py --show %s %0d %0d %0d", run_name, segment,
-               first, last);
+      $display("  expected: python3 model/gen_vectors.py %s--show %s %0d %0d %0d", generator_options,
+               run_name, segment, first, last);
     end
   endtask
 
