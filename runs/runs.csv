@@ -20,3 +20,7 @@ run,stage,cells,core_area_um2,utilization_pct,wns_ns,tns_ns,hold_ns,overflow,drc
 19,sign-off,120055,4130761,58.7,0.304,0.0,0.121,,0,10_signoff.rst
 20,sign-off,119492,4130761,58.6,0.291,0.0,0.120,,0,11_closure_and_release.rst
 21,release,119492,4130761,58.6,0.291,0.0,0.120,,0,11_closure_and_release.rst
+22,a12 detailed placement,134894,4794826,57.5,-0.580,-0.8,-0.521,,,12_derivative_a12.rst
+23,a12 detailed placement,134644,4794826,57.4,-0.024,-0.1,-0.515,,,12_derivative_a12.rst
+24,a12 detailed route,136929,4794826,58.4,0.352,0.0,0.125,2,0,12_derivative_a12.rst
+25,a12 sign-off,138863,4794826,58.7,0.294,0.0,0.091,,0,12_derivative_a12.rst

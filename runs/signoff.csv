@@ -39,3 +39,47 @@ combining_core,synth_cells,106532
 combining_core,throughput_samples_per_cycle,1
 combining_core,timed_endpoints,98101
 combining_core,wire_length_um,6.32573e+06
+combining_core_a12,bench_latency_lane0_cycles,11
+combining_core_a12,bench_latency_lane10_cycles,11
+combining_core_a12,bench_latency_lane11_cycles,11
+combining_core_a12,bench_latency_lane1_cycles,11
+combining_core_a12,bench_latency_lane2_cycles,11
+combining_core_a12,bench_latency_lane3_cycles,11
+combining_core_a12,bench_latency_lane4_cycles,11
+combining_core_a12,bench_latency_lane5_cycles,11
+combining_core_a12,bench_latency_lane6_cycles,11
+combining_core_a12,bench_latency_lane7_cycles,11
+combining_core_a12,bench_latency_lane8_cycles,11
+combining_core_a12,bench_latency_lane9_cycles,11
+combining_core_a12,bench_latency_max_cycles,11
+combining_core_a12,bench_latency_spread_cycles,0
+combining_core_a12,bench_output_samples,48142
+combining_core_a12,bench_update_latency_lane0_cycles,8192
+combining_core_a12,bench_update_latency_lane10_cycles,8192
+combining_core_a12,bench_update_latency_lane11_cycles,8192
+combining_core_a12,bench_update_latency_lane1_cycles,8192
+combining_core_a12,bench_update_latency_lane2_cycles,8192
+combining_core_a12,bench_update_latency_lane3_cycles,8192
+combining_core_a12,bench_update_latency_lane4_cycles,8192
+combining_core_a12,bench_update_latency_lane5_cycles,8192
+combining_core_a12,bench_update_latency_lane6_cycles,8192
+combining_core_a12,bench_update_latency_lane7_cycles,8192
+combining_core_a12,bench_update_latency_lane8_cycles,8192
+combining_core_a12,bench_update_latency_lane9_cycles,8192
+combining_core_a12,bench_update_latency_max_cycles,8192
+combining_core_a12,bench_update_latency_min_cycles,8192
+combining_core_a12,bench_window_cycles,48142
+combining_core_a12,cell_area_um2,2.1882e+06
+combining_core_a12,core_area_um2,4.79483e+06
+combining_core_a12,die_area_um2,4.91752e+06
+combining_core_a12,excepted_endpoints,28814
+combining_core_a12,exceptions,19
+combining_core_a12,hold_slack_ns,0.091487
+combining_core_a12,max_delays_ns,6.45
+combining_core_a12,period_ns,6.45
+combining_core_a12,power_mw,254.341
+combining_core_a12,setup_slack_ns,0.293698
+combining_core_a12,synth_cells,123279
+combining_core_a12,throughput_samples_per_cycle,1
+combining_core_a12,timed_endpoints,113253
+combining_core_a12,wire_length_um,7.27545e+06

@@ -9,8 +9,9 @@ with the compute clock `clk` at 155 MHz and the fabric clock `hclk` at 50 MHz.
 `ANTENNAS` is 10 (five two-port delay SRAMs and one single-port covariance
 SRAM). The requirement plans 12, but trial synthesis gave 123,315 cells at 12
 against the estimated 110,000 and 106,538 at 10, and the sizing rule, which
-takes the count nearest the estimate, set 10. A site with 12 antennas needs
-the block built with the parameter at 12 (seven SRAMs).
+takes the count nearest the estimate, set 10. A site with 12 antennas takes
+the derivative `combining_core_a12`, the same RTL with the parameter at 12
+(seven SRAMs), described below.
 
 <img src="runs/routed.png" width="480" alt="routed layout, ten lanes, 2,523.15 x 1,682.10 um">
 
@@ -110,11 +111,63 @@ and the run record:
 - The skew limits of the own clock check, the 64% utilization limit and the
   pin bit order are the project's own choices.
 
+## The 12-antenna derivative
+
+`combining_core_a12` is the same RTL at `ANTENNAS` = 12, for a site with
+twelve antennas: six delay SRAMs in three facing pairs and the covariance
+SRAM, `ch_sample[191:0]` on the west edge, and a load strobe register for
+each lane (`NCO_LOAD_COPIES` = 12), which the placed timing at 12 called for.
+It has its own top (`rtl/combining_core_a12.sv`), settings
+(`flow/config_a12.mk`), sign-off configuration
+(`signoff/combining_core_a12.toml` with its locked limits), design file
+(`design_a12.json`), bench vectors (`tests/cases/bench_a12/`), build folder
+(`build/combining_core_a12/`) and views (`views/combining_core_a12*`).
+Release 1.0 is not changed by it: `combining_core` synthesizes to the same
+netlist byte for byte.
+
+It has reached its RTL freeze and its first full pass, and its closure and
+release are still to come. The RTL is frozen at commit `a13e0f4`, with
+123,286 synthesized cells, and the outline is fixed in its settings:
+
+| | origin | width | height | area |
+|---|---|---|---|---|
+| core | (17.28, 11.34) um | 2,681.76 um | 1,787.94 um | 4,794,826 um2 |
+| die | (0, 0) | 2,715.93 um | 1,810.62 um | 4,917,517.2 um2 |
+
+Its first whole sign-off run, run 25 in `runs/12_derivative_a12.rst` (`make
+signoff LEVEL=combining_core_a12` from a clean checkout of commit 3a71b18),
+ended with **SIGNOFF FAIL** on one check: in the `shift` mode two buffers of
+the `scan_en` tree drive 16 and 9 pins against a fanout limit of 8. That miss
+stands in `signoff/pending` for the closure. Every other check passed, as did
+the views, the own checks and the hand-off folder.
+
+| figure, run 25 | measured |
+|---|---|
+| synthesized cells | 123,279 (sign-off's count) |
+| setup, worst mode and corner | +0.294 ns (`func`, slow) |
+| hold, worst mode and corner | +0.091 ns (`shift`, fast) |
+| latency beyond the delay, dump to load | 11 cycles and 8,192 cycles on each of the 12 lanes |
+| throughput, `workload` | 48,142 outputs in 48,142 cycles |
+| power, `workload` at the typical corner | 254.3 mW |
+| static IR drop | 0.117% (1.40 mV) |
+| DRC, LVS, router violations | 0, 0, 0 |
+| coverage, mutants, gate-level runs | 100% and 100%; 29 of 30 and 19 of 20; 20 of 20 |
+
+Open for the derivative: the `scan_en` fanout above, its release run, the
+die-area goal in its locked limits once the outline above joins them, and the
+same open points as release 1.0. Two mutants survive its bench (a
+synchronizer flop without reset, and an FMA input register loaded without
+its valid bit, whose proof did not finish), and its bench sets the seven SRAM
+fail bits only together. CI runs both levels side by side in 25 min 37 s
+(run 26).
+
+<img src="runs/combining_core_a12_routed.png" width="480" alt="routed layout, twelve lanes, 2,715.93 x 1,810.62 um">
+
 ## Layout of the repository
 
 | folder | contents |
 |---|---|
-| `rtl/` | SystemVerilog, one module per file, top `combining_core` |
+| `rtl/` | SystemVerilog, one module per file, tops `combining_core` and `combining_core_a12` |
 | `model/` | bit-exact Python reference model and the bench's vector generator |
 | `tb/` | self-checking top-level testbench |
 | `tests/` | unit benches (`tests/unit/`), the own checks' benches and fault makers, and their inputs (`tests/cases/`) |
@@ -136,14 +189,24 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the sign-off checks on the sources, the testbench, coverage and
+It runs one leg for each level (`make ci-leg LEVEL=...`), side by side where
+the machine has at least 12 cores and 32 GB free, else one after the other.
+Each leg runs the sign-off checks on the sources, the testbench, coverage and
 mutants, the flow at full size from synthesis through detailed routing to the
 GDS, the floorplan, layout, route, pin, utilization and clock checks, the early
 sign-off run on the placed layout, the hand-off views with the view check and
 sign-off's rebuilt check, the equivalence check of the routed netlist, the
-scan-shift and four-state reset simulations of the routed netlist, and every
-own check's self-test on its bad inputs. It fails on a router DRC
-violation or negative slack that `signoff/pending` does not list.
+scan-shift and four-state reset simulations of the routed netlist, and the
+own checks' self-tests on their bad inputs (all of them in the ten-antenna
+leg, the floorplan and view checks' in the derivative's). It fails on a router
+DRC violation or negative slack that `signoff/pending` does not list. The
+last lines give each leg's time and largest process, and the machine's peak
+memory.
+
+Every target builds the level that `LEVEL` names: `combining_core`, the
+default and release 1.0, in `build/`, or `combining_core_a12` in
+`build/combining_core_a12/` (for example `make gds LEVEL=combining_core_a12`).
+The paths below are those of the default level.
 
 | target | what it does |
 |---|---|
