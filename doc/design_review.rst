@@ -344,3 +344,75 @@ and the release run (run 21) repeated them.
      - Settings and README corrected.
      - reading
      - done
+
+The 12-antenna derivative
+=========================
+
+A review of the plan for ``combining_core_a12`` gave four cases (D1 to D4).
+Results are from the derivative's first whole sign-off run (run 25), CI with
+both levels (run 26) and the whole sign-off run of the ten-antenna block after
+the derivative's changes (run 27), all described in the derivative's run
+record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 20 10
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - result
+   * - D1
+     - The NCO load strobe, the worst path of release 1.0, reaches twelve
+       lanes over a core 7.7% taller. Replicating it in the shared RTL would
+       change the netlist and scan order that ``make`` builds at ten
+       antennas, so run 21 and the 1.0 views would no longer describe the
+       checkout.
+     - high
+     - The copies stand behind ``NCO_LOAD_COPIES``, whose default of one
+       elaborates the frozen logic, and only the wrapper sets it (12). Every
+       change the derivative needs in a shared file is behind a setting that
+       the ten-antenna level does not give (the level's settings file,
+       ``CORE_AREA``, the bench's ``TB_A12``).
+     - the ten-antenna netlist compared byte for byte, sign-off's rebuilt
+       check in CI, and run 27 with its record check against run 20
+     - passed, run 27 SIGNOFF PASS with record 42 of 42 and rebuilt 4
+       of 4, netlists byte-identical to run 21's
+   * - D2
+     - The floorplan derives the outline from each netlist, so a later RTL
+       change of 1% of the cells would move the derivative's die by about
+       10 x 7 um and a LEF given out after the freeze would be wrong.
+     - medium
+     - At the freeze the outline is written into the derivative's settings
+       (``CORE_AREA``, ``DIE_AREA``) and the floorplan only checks it
+       against the site and row grid. The floorplan check holds the
+       utilization at the floorplan to 56% on it.
+     - floorplan check and its self-test on a 1.492 die of this level
+     - passed, 55.98% at the floorplan
+   * - D3
+     - Two CI legs of about 106,500 and 123,300 synthesized cells that share
+       the cores take about the sum of their times and hold both layouts in
+       memory.
+     - medium
+     - The derivative's flow runs at four threads and its sign-off steps at
+       four jobs, the ten-antenna leg at eight and six. ``make ci`` runs the
+       legs side by side only with at least 12 cores and 32 GB available,
+       else one after the other, and prints each leg's time and largest
+       process and the machine's peak memory.
+     - CI record in the derivative's run record
+     - passed, legs side by side in 25 min 32 s, machine memory peak
+       20.2 GB
+   * - D4
+     - ``combining_core`` elaborated at 12 through a define keeps its module
+       name, so the derivative's netlist, LEF and Liberty would carry the
+       ten-antenna block's name.
+     - low
+     - The derivative's top is ``rtl/combining_core_a12.sv``, which
+       instantiates ``combining_core`` with the parameters. The bench picks
+       its top and lane count through ``TB_A12``, a define of the bench
+       alone.
+     - the view check, which holds the LEF macro and every model's cell to
+       the level's name, and its self-test on a renamed macro
+     - passed, ``combining_core_a12`` in the LEF and both models

@@ -308,3 +308,30 @@ seconds, and it includes run 25's share, so it is an upper bound for CI
 alone. The legs were not timed in sequence here. The sum of the two legs' times,
 about 47 minutes, is an estimate of a run in sequence, and would be over the
 aim.
+
+Release 1.0 unchanged (run 27)
+------------------------------
+
+Every file that the ten-antenna build reads and that the derivative changed
+(the Makefile and its includes, the settings, the floorplan script, the RTL
+of the top and the filter engine, the bench) keeps its ten-antenna behaviour
+behind a setting or parameter. Run 27 is ``make signoff`` of
+``combining_core`` from a clean checkout of commit 3a71b18, with the record
+check against run 20's figures (no ``--record``), 48 minutes with the views, own checks and hand-off (all exit 0):
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rebuilt      4 of 4 items passed, 1 s
+   PASS  bench        14 of 14 items passed, 41 s
+   PASS  mutants      2 of 2 items passed, 2353 s
+   PASS  rtl          7 of 7 items passed, 2592 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  record       42 of 42 items passed, 0 s
+   SIGNOFF PASS combining_core: 31 passed; not applicable: frozen, levels, faults
+
+Its figures equal run 21's: setup +0.291 ns, hold +0.120 ns, 217.4 mW,
+0.120% IR drop, 119,492 placed cells at 58.56%, 106,532 synthesized cells,
+clock latency 1.789 ns and skew 0.202 ns, mutants 30 of 30 and 20 of 20. The
+synthesized netlist and the routed netlist of run 27 are byte-identical to
+those of run 21, and the routed DEF differs only in its date line.

@@ -24,3 +24,4 @@ run,stage,cells,core_area_um2,utilization_pct,wns_ns,tns_ns,hold_ns,overflow,drc
 23,a12 detailed placement,134644,4794826,57.4,-0.024,-0.1,-0.515,,,12_derivative_a12.rst
 24,a12 detailed route,136929,4794826,58.4,0.352,0.0,0.125,2,0,12_derivative_a12.rst
 25,a12 sign-off,138863,4794826,58.7,0.294,0.0,0.091,,0,12_derivative_a12.rst
+27,sign-off,119492,4130761,58.6,0.291,0.0,0.120,,0,12_derivative_a12.rst

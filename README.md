@@ -123,7 +123,9 @@ It has its own top (`rtl/combining_core_a12.sv`), settings
 (`design_a12.json`), bench vectors (`tests/cases/bench_a12/`), build folder
 (`build/combining_core_a12/`) and views (`views/combining_core_a12*`).
 Release 1.0 is not changed by it: `combining_core` synthesizes to the same
-netlist byte for byte.
+netlist byte for byte, and run 27, a whole `make signoff` of `combining_core`
+after the derivative's changes, passed with every one of run 20's 42 recorded
+figures, the rebuilt check on the 1.0 views and netlists equal to run 21's.
 
 It has reached its RTL freeze and its first full pass, and its closure and
 release are still to come. The RTL is frozen at commit `a13e0f4`, with
