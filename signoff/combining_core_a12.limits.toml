@@ -101,3 +101,11 @@ min = 8192
 [[goal]]
 figure = "bench_update_latency_max_cycles"
 max = 8192
+
+# Outline fixed at the derivative's RTL freeze: a 3:2 die of 2,715.93 x
+# 1,810.62 um around the frozen 2,681.76 x 1,787.94 um core at 56% starting
+# utilization.
+[[goal]]
+figure = "die_area_um2"
+min = 4917300
+max = 4917700
