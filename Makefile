@@ -79,15 +79,16 @@ $(eval $(call stamp,$(FLOW_DIR)/5_global.sum,$(FLOW_DIR)/4_grid.odb $(LAYOUT_SCR
 $(eval $(call stamp,$(FLOW_DIR)/6_detail.sum,$(FLOW_DIR)/5_global.odb $(LAYOUT_SCRIPTS) flow/place_detail.tcl \
   flow/report_timing.tcl,$(LAYOUT_SETTINGS) MIN_ROUTING_LAYER MAX_ROUTING_LAYER))
 $(eval $(call stamp,$(FLOW_DIR)/7_cts.sum,$(FLOW_DIR)/6_detail.odb $(SDC_FILE) flow/load_corners.tcl flow/cts.tcl \
-  flow/clock_root.tcl flow/sram_taps.tcl flow/report_stage.tcl,$(LAYOUT_SETTINGS) FAST_LIB_FILES MIN_ROUTING_LAYER \
-  MAX_ROUTING_LAYER CTS_CLUSTER_SIZE CTS_ROOT_CELL CTS_TOOL_OPTIONS SRAM_TAP_LEVELS HOLD_SLACK_MARGIN))
+  flow/clock_root.tcl flow/sram_taps.tcl flow/scan_enable_repair.tcl flow/report_stage.tcl,$(LAYOUT_SETTINGS) FAST_LIB_FILES \
+  MIN_ROUTING_LAYER MAX_ROUTING_LAYER CTS_CLUSTER_SIZE CTS_ROOT_CELL CTS_TOOL_OPTIONS SRAM_TAP_LEVELS HOLD_SLACK_MARGIN \
+  SCAN_ENABLE_REPAIR))
 $(eval $(call stamp,$(FLOW_DIR)/8_groute.sum,$(FLOW_DIR)/7_cts.odb $(SDC_FILE) flow/load_corners.tcl flow/groute.tcl \
-  flow/report_stage.tcl,\
-  $(LAYOUT_SETTINGS) FAST_LIB_FILES MIN_ROUTING_LAYER MAX_ROUTING_LAYER HOLD_SLACK_MARGIN))
+  flow/scan_enable_repair.tcl flow/report_stage.tcl,\
+  $(LAYOUT_SETTINGS) FAST_LIB_FILES MIN_ROUTING_LAYER MAX_ROUTING_LAYER HOLD_SLACK_MARGIN SCAN_ENABLE_REPAIR))
 $(eval $(call stamp,$(FLOW_DIR)/9_route.sum,$(FLOW_DIR)/8_groute.odb $(FLOW_DIR)/8_groute.guide $(SDC_FILE) \
-  flow/load_corners.tcl flow/route.tcl flow/report_stage.tcl,\
+  flow/load_corners.tcl flow/route.tcl flow/scan_enable_repair.tcl flow/report_stage.tcl,\
   $(LAYOUT_SETTINGS) FAST_LIB_FILES MIN_ROUTING_LAYER MAX_ROUTING_LAYER DIODE_CELL FILL_CELLS RCX_RULES \
-  EXTRACT_TOOL_OPTIONS HOLD_SLACK_MARGIN THREADS))
+  EXTRACT_TOOL_OPTIONS HOLD_SLACK_MARGIN THREADS SCAN_ENABLE_REPAIR))
 $(eval $(call stamp,$(FLOW_DIR)/10_final.sum,$(FLOW_DIR)/9_route.odb $(FLOW_DIR)/9_route.def $(ROUTED_NETLIST) flow/merge_gds.py,\
   TECH_LEF SC_LEF ADDITIONAL_LEFS KLAYOUT_TECH GDS_FILES GDS_ALLOW_EMPTY))
 

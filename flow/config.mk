@@ -75,6 +75,8 @@ export CTS_ROOT_CELL = sg13g2_buf_16
 # Each level moves an SRAM clock pin about 0.15 ns earlier at the slow corner.
 export SRAM_TAP_LEVELS = 2
 export HOLD_SLACK_MARGIN = 0.1
+# Off here: the tree kept within its fanout limit through the timing repairs.
+export SCAN_ENABLE_REPAIR = 0
 
 # TYPICAL CORNER
 export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \

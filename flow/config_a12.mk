@@ -21,6 +21,12 @@ RTL_FILES += $(RTL_DIR)/combining_core_a12.sv
 export CORE_MARGIN_WEST_SITES = 36
 FLOORPLAN_SELFTEST_DIE_WIDTH = 2701440
 
+# CLOCK TREE AND ROUTING
+# Timing repair after the tree left two scan_en tree buffers over the fanout
+# limit of 8 here (16 and 9 loads), so the tree is repaired again with scan_en
+# free after each round of timing repair.
+export SCAN_ENABLE_REPAIR = 1
+
 # THREADS
 # CI runs this level beside the ten-antenna one, which takes eight threads.
 THREADS = 4

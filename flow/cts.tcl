@@ -25,6 +25,7 @@ estimate_parasitics -placement
 # hold at the fast one. Hold keeps a margin for the SRAMs' input checks.
 repair_timing -setup
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+source flow/scan_enable_repair.tcl
 
 # DETAILED PLACEMENT
 detailed_placement

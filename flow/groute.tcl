@@ -31,6 +31,7 @@ estimate_parasitics -global_routing
 file delete -force $::env(REPORTS_DIR)/groute_congestion.rpt
 global_route -start_incremental
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+source flow/scan_enable_repair.tcl
 detailed_placement
 global_route -end_incremental -allow_congestion -verbose \
   -congestion_report_file $::env(REPORTS_DIR)/groute_congestion.rpt

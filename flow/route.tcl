@@ -27,6 +27,7 @@ detailed_route -verbose 1
 extract_parasitics {*}$::env(EXTRACT_TOOL_OPTIONS) -ext_model_file $::env(RCX_RULES)
 remove_fillers
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+source flow/scan_enable_repair.tcl
 detailed_placement
 filler_placement $::env(FILL_CELLS)
 check_placement -verbose -report_file_name $::env(REPORTS_DIR)/route_placement_faults.txt
