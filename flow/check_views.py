@@ -1,4 +1,4 @@
-"""Holds the committed views to the routed block: model slacks to flat slacks, LEF pins to DEF pins, model pins to LEF pins."""
+"""Holds the committed views to the routed block: model slacks to flat slacks in both modes, LEF pins to DEF pins, model pins to LEF pins."""
 
 import argparse
 import os
@@ -158,6 +158,8 @@ def main():
     parser.add_argument("--lib", action="append", default=[])
     parser.add_argument("--timing", nargs=3, action="append", default=[], metavar=("CORNER", "FLAT", "MODEL"))
     parser.add_argument("--ports", required=True)
+    parser.add_argument("--shift-timing", nargs=3, action="append", default=[], metavar=("CORNER", "FLAT", "MODEL"))
+    parser.add_argument("--shift-ports", default="")
     parser.add_argument("--tolerance", type=float, required=True)
     parser.add_argument("--name", required=True)
     args = parser.parse_args()
@@ -168,8 +170,12 @@ def main():
         check_model_pins(lib, signals)
     for corner, flat, model in args.timing:
         check_timing(corner, flat, model, args.ports.split(), args.tolerance)
+    for corner, flat, model in args.shift_timing:
+        check_timing(f"shift {corner}", flat, model, args.shift_ports.split(), args.tolerance)
     if not args.timing or not args.lib:
         check(False, "no model to check")
+    if bool(args.shift_timing) != bool(args.shift_ports.split()):
+        check(False, "shift reports without shift ports, or shift ports without reports")
 
     print(f"{'FAIL' if failures else 'PASS'}: {len(failures)} of the view checks failed")
     sys.exit(1 if failures else 0)

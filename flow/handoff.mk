@@ -2,9 +2,12 @@
 # A LEF abstract, parasitics and a Liberty timing model for each corner, the
 # pin order table and the scan chains, all written from the routed block. The
 # views' SDC leaves out the driving cells, which would otherwise be counted
-# into every arc from an input.
+# into every arc from an input. The shift-mode models, at the slow and the
+# fast corner, time the scan ports and scan_en at the tester's period.
 VIEWS_DIR = $(FLOW_DIR)/views
 VIEW_CORNERS = slow typ fast
+SHIFT_CORNERS = slow fast
+SHIFT_SDC_FILE = constraints/shift.sdc
 VIEW_LIBS_slow = $(LIB_FILES)
 VIEW_LIBS_typ = $(TYP_LIB_FILES)
 VIEW_LIBS_fast = $(FAST_LIB_FILES)
@@ -12,12 +15,17 @@ VIEW_LEF = $(VIEWS_DIR)/$(DESIGN_NAME).lef
 VIEW_PINS = $(VIEWS_DIR)/$(DESIGN_NAME)_pins.csv
 VIEW_SCAN = $(VIEWS_DIR)/$(DESIGN_NAME)_scan.txt
 VIEW_FILES = $(VIEW_LEF) $(VIEW_PINS) $(VIEW_SCAN) \
-  $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).lib $(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).spef)
+  $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).lib $(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).spef) \
+  $(foreach corner,$(SHIFT_CORNERS),$(VIEWS_DIR)/$(DESIGN_NAME)_shift_$(corner).lib)
 
 .PHONY: views views-commit handoff check-views check-views-selftest report-scan-enable
 views: $(VIEW_FILES)
 
 $(VIEWS_DIR)/views.sdc: $(SDC_FILE)
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+$(VIEWS_DIR)/views_shift.sdc: $(SHIFT_SDC_FILE)
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 
@@ -41,9 +49,14 @@ $(VIEWS_DIR)/$(DESIGN_NAME)_%.spef: $(VIEWS_DIR)/nominal.spef
 
 # TIMING MODELS AND ABSTRACT
 $(VIEWS_DIR)/$(DESIGN_NAME)_%.lib: $(FINAL_DB) $(VIEWS_DIR)/$(DESIGN_NAME)_%.spef $(VIEWS_DIR)/views.sdc flow/views.tcl
-	DB_IN=$(FINAL_DB) CORNER=$* VIEW_LIB_FILES="$(VIEW_LIBS_$*)" VIEW_SDC=$(VIEWS_DIR)/views.sdc \
+	DB_IN=$(FINAL_DB) CORNER=$* VIEW_MODE=func VIEW_LIB_FILES="$(VIEW_LIBS_$*)" VIEW_SDC=$(VIEWS_DIR)/views.sdc \
 	  SPEF_IN=$(VIEWS_DIR)/$(DESIGN_NAME)_$*.spef LIB_OUT=$@ \
 	  $(LAYOUT) flow/views.tcl > $(VIEWS_DIR)/$*.log 2>&1 || { tail -20 $(VIEWS_DIR)/$*.log; rm -f $@; exit 1; }
+
+$(VIEWS_DIR)/$(DESIGN_NAME)_shift_%.lib: $(FINAL_DB) $(VIEWS_DIR)/$(DESIGN_NAME)_%.spef $(VIEWS_DIR)/views_shift.sdc flow/views.tcl
+	DB_IN=$(FINAL_DB) CORNER=$* VIEW_MODE=shift VIEW_LIB_FILES="$(VIEW_LIBS_$*)" VIEW_SDC=$(VIEWS_DIR)/views_shift.sdc \
+	  SPEF_IN=$(VIEWS_DIR)/$(DESIGN_NAME)_$*.spef LIB_OUT=$@ \
+	  $(LAYOUT) flow/views.tcl > $(VIEWS_DIR)/shift_$*.log 2>&1 || { tail -20 $(VIEWS_DIR)/shift_$*.log; rm -f $@; exit 1; }
 
 $(VIEWS_DIR)/abstract.lef: $(FINAL_DB) flow/abstract.tcl
 	@mkdir -p $(@D)
@@ -78,15 +91,19 @@ handoff: views $(FINAL_GDS) $(FINAL_NETLIST)
 	python3 flow/manifest.py $(HANDOFF_DIR) $(SIGNOFF_DIR) $(DESIGN_NAME)
 
 # COMMITTED VIEWS
-# The LEF, the slow and fast models and the pin table are kept in views/, and
-# sign-off's rebuilt check compares them with those of each run.
+# The LEF, the slow and fast models of both modes and the pin table are kept
+# in views/, and sign-off's rebuilt check compares them with those of each run.
 COMMITTED_DIR = views
 COMMITTED_CORNERS = slow fast
 COMMITTED_LEF = $(COMMITTED_DIR)/$(DESIGN_NAME).lef
 COMMITTED_LIB_slow = $(COMMITTED_DIR)/$(DESIGN_NAME)_slow.lib
 COMMITTED_LIB_fast = $(COMMITTED_DIR)/$(DESIGN_NAME)_fast.lib
+COMMITTED_SHIFT_LIB_slow = $(COMMITTED_DIR)/$(DESIGN_NAME)_shift_slow.lib
+COMMITTED_SHIFT_LIB_fast = $(COMMITTED_DIR)/$(DESIGN_NAME)_shift_fast.lib
+COMMITTED_LIBS = $(COMMITTED_LIB_slow) $(COMMITTED_LIB_fast) $(COMMITTED_SHIFT_LIB_slow) $(COMMITTED_SHIFT_LIB_fast)
 
-views-commit: $(VIEW_LEF) $(VIEW_PINS) $(foreach corner,$(COMMITTED_CORNERS),$(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).lib)
+views-commit: $(VIEW_LEF) $(VIEW_PINS) $(foreach corner,$(COMMITTED_CORNERS),$(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).lib \
+  $(VIEWS_DIR)/$(DESIGN_NAME)_shift_$(corner).lib)
 	@mkdir -p $(COMMITTED_DIR)
 	cp $^ $(COMMITTED_DIR)/
 	@ls -l $(addprefix $(COMMITTED_DIR)/,$(notdir $^))
@@ -94,77 +111,102 @@ views-commit: $(VIEW_LEF) $(VIEW_PINS) $(foreach corner,$(COMMITTED_CORNERS),$(V
 # VIEW CHECK
 # Each committed model is timed in a wrapper and the routed block at its
 # corner under the same SDC and parasitics, from or to four boundary ports at
-# both sides. The models' tables are interpolated, which moved slacks by up
-# to 10 ps here, so 20 ps is allowed. A session that fails leaves a missing or
-# short report, which the comparison fails on.
+# both sides, and the shift models from or to the scan ports of a clk chain and
+# of the hclk chain and from scan_en. The models' tables are interpolated,
+# which moved slacks by up to 10 ps here, so 20 ps is allowed. A session that
+# fails leaves a missing or short report, which the comparison fails on.
 VIEW_PORTS = ch_sample[20] dm_sample[5] haddr[3] hrdata[3]
+VIEW_SHIFT_PORTS = scan_in[3] scan_out[3] scan_in[15] scan_out[15] scan_en
 VIEW_TOLERANCE = 0.02
 VIEW_CHECKS_DIR = $(CHECKS_DIR)/views
 VIEW_SELFTEST_DIR = $(VIEW_CHECKS_DIR)/selftest
 
+# In the wrapper, all_registers finds the model's own instance, so the shift
+# mode's exceptions between the register groups of clk and hclk would cover
+# every arc of the model. They bound paths inside the block only, and the
+# wrapper's copy of the SDC leaves them out.
+$(VIEWS_DIR)/views_shift_model.sdc: $(VIEWS_DIR)/views_shift.sdc
+	grep -v -e '-from \$$clk_registers' -e '-from \$$hclk_registers' $< > $@
+	@[ $$(($$(wc -l < $<) - $$(wc -l < $@))) -eq 4 ] || { echo "$@: not the four exceptions left out"; rm -f $@; exit 1; }
+
+shift_wrapper_sdc = $(VIEWS_DIR)/views_shift_model.sdc
+
+# Corner, report, then the mode's views SDC and ports.
 define flat_timing
 	-@rm -f $(2); DB_IN=$(FINAL_DB) VIEW_LIB_FILES="$(VIEW_LIBS_$(1))" SPEF_IN=$(VIEWS_DIR)/$(DESIGN_NAME)_$(1).spef \
-	  VIEW_SDC=$(VIEWS_DIR)/views.sdc ARCS="$(VIEW_PORTS)" REPORT=$(2) $(LAYOUT) flow/time_arcs.tcl > $(2:.txt=.log) 2>&1 \
+	  VIEW_SDC=$(3) ARCS="$(4)" REPORT=$(2) $(LAYOUT) flow/time_arcs.tcl > $(2:.txt=.log) 2>&1 \
 	  || { echo "flat timing at $(1) failed"; tail -3 $(2:.txt=.log) 2>/dev/null || true; }
 endef
 
+# Model, report, then the mode's views SDC and ports.
 define model_timing
 	-@rm -f $(2) $(2:.txt=.v); python3 flow/model_wrapper.py $(1) $(2:.txt=.v) && MODEL_LIB=$(1) MODEL_LEF=$(COMMITTED_LEF) \
-	  WRAPPER=$(2:.txt=.v) VIEW_SDC=$(VIEWS_DIR)/views.sdc ARCS="$(VIEW_PORTS)" REPORT=$(2) \
+	  WRAPPER=$(2:.txt=.v) VIEW_SDC=$(3) ARCS="$(4)" REPORT=$(2) \
 	  $(LAYOUT) flow/time_arcs.tcl > $(2:.txt=.log) 2>&1 || { echo "timing of $(1) in a wrapper failed"; tail -3 $(2:.txt=.log) 2>/dev/null || true; }
 endef
 
-# LEF, slow model, fast model, then the flat and model reports of the slow
-# and the fast corner.
-view_check = python3 flow/check_views.py --def $(FINAL_DEF) --lef $(1) --lib $(2) --lib $(3) \
-  --timing slow $(word 1,$(4)) $(word 2,$(4)) --timing fast $(word 3,$(4)) $(word 4,$(4)) \
-  --ports "$(VIEW_PORTS)" --tolerance $(VIEW_TOLERANCE) --name $(DESIGN_NAME)
-good_reports = $(VIEW_CHECKS_DIR)/flat_slow.txt $(VIEW_CHECKS_DIR)/model_slow.txt \
-  $(VIEW_CHECKS_DIR)/flat_fast.txt $(VIEW_CHECKS_DIR)/model_fast.txt
+# The LEF, the four models (functional slow and fast, shift slow and fast),
+# then the flat and model reports in that order.
+view_check = python3 flow/check_views.py --def $(FINAL_DEF) --lef $(1) $(foreach lib,$(2),--lib $(lib)) \
+  --timing slow $(word 1,$(3)) $(word 2,$(3)) --timing fast $(word 3,$(3)) $(word 4,$(3)) \
+  --shift-timing slow $(word 5,$(3)) $(word 6,$(3)) --shift-timing fast $(word 7,$(3)) $(word 8,$(3)) \
+  --ports "$(VIEW_PORTS)" --shift-ports "$(VIEW_SHIFT_PORTS)" --tolerance $(VIEW_TOLERANCE) --name $(DESIGN_NAME)
+good_reports = $(foreach mode,func shift,$(foreach corner,slow fast,$(VIEW_CHECKS_DIR)/flat_$(mode)_$(corner).txt \
+  $(VIEW_CHECKS_DIR)/model_$(mode)_$(corner).txt))
+good_libs = $(COMMITTED_LIBS)
+# The good reports with the one at place $(1) replaced by $(2)
+with_report = $(wordlist 1,$(shell expr $(1) - 1),$(good_reports)) $(2) $(wordlist $(shell expr $(1) + 1),8,$(good_reports))
 
-check-views: $(VIEWS_DIR)/views.sdc $(foreach corner,$(COMMITTED_CORNERS),$(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).spef)
+check-views: $(VIEWS_DIR)/views.sdc $(VIEWS_DIR)/views_shift.sdc $(VIEWS_DIR)/views_shift_model.sdc \
+  $(foreach corner,$(COMMITTED_CORNERS),$(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).spef)
 	@mkdir -p $(VIEW_CHECKS_DIR)
-	$(call flat_timing,slow,$(VIEW_CHECKS_DIR)/flat_slow.txt)
-	$(call model_timing,$(COMMITTED_LIB_slow),$(VIEW_CHECKS_DIR)/model_slow.txt)
-	$(call flat_timing,fast,$(VIEW_CHECKS_DIR)/flat_fast.txt)
-	$(call model_timing,$(COMMITTED_LIB_fast),$(VIEW_CHECKS_DIR)/model_fast.txt)
-	$(call view_check,$(COMMITTED_LEF),$(COMMITTED_LIB_slow),$(COMMITTED_LIB_fast),$(good_reports))
+	$(call flat_timing,slow,$(VIEW_CHECKS_DIR)/flat_func_slow.txt,$(VIEWS_DIR)/views.sdc,$(VIEW_PORTS))
+	$(call model_timing,$(COMMITTED_LIB_slow),$(VIEW_CHECKS_DIR)/model_func_slow.txt,$(VIEWS_DIR)/views.sdc,$(VIEW_PORTS))
+	$(call flat_timing,fast,$(VIEW_CHECKS_DIR)/flat_func_fast.txt,$(VIEWS_DIR)/views.sdc,$(VIEW_PORTS))
+	$(call model_timing,$(COMMITTED_LIB_fast),$(VIEW_CHECKS_DIR)/model_func_fast.txt,$(VIEWS_DIR)/views.sdc,$(VIEW_PORTS))
+	$(call flat_timing,slow,$(VIEW_CHECKS_DIR)/flat_shift_slow.txt,$(VIEWS_DIR)/views_shift.sdc,$(VIEW_SHIFT_PORTS))
+	$(call model_timing,$(COMMITTED_SHIFT_LIB_slow),$(VIEW_CHECKS_DIR)/model_shift_slow.txt,$(shift_wrapper_sdc),$(VIEW_SHIFT_PORTS))
+	$(call flat_timing,fast,$(VIEW_CHECKS_DIR)/flat_shift_fast.txt,$(VIEWS_DIR)/views_shift.sdc,$(VIEW_SHIFT_PORTS))
+	$(call model_timing,$(COMMITTED_SHIFT_LIB_fast),$(VIEW_CHECKS_DIR)/model_shift_fast.txt,$(shift_wrapper_sdc),$(VIEW_SHIFT_PORTS))
+	$(call view_check,$(COMMITTED_LEF),$(good_libs),$(good_reports))
 
 # The LEF's macro under another name, a pin moved to another layer or edge in
-# a copy of the LEF, one arc shifted
-# by 100 ps or taken out in a copy of the slow model, a missing model and a
-# report cut short must each fail with their own message. So must the
+# a copy of the LEF, one arc shifted by 100 ps in a copy of the functional or
+# the shift slow model or taken out of the functional one, a missing model and
+# a report cut short must each fail with their own message. So must the
 # abstract with its supply pins on the chip's layer, and the chain trace on
 # two flops swapped in the stitch's file or an open scan input.
 check-views-selftest: check-views $(VIEWS_DIR)/abstract.lef $(SCAN_CHAINS) $(FINAL_NETLIST)
 	@mkdir -p $(VIEW_SELFTEST_DIR)
 	python3 tests/views/plant_view.py lef-layer $(COMMITTED_LEF) $(VIEW_SELFTEST_DIR)/layer.lef 'ch_sample[20]' Metal4
-	$(call expect_failure,$(call view_check,$(VIEW_SELFTEST_DIR)/layer.lef,$(COMMITTED_LIB_slow),$(COMMITTED_LIB_fast),\
-	  $(good_reports)),$(VIEW_SELFTEST_DIR)/layer.txt,FAIL  LEF pins on the layers of the DEF: 1 not)
+	$(call expect_failure,$(call view_check,$(VIEW_SELFTEST_DIR)/layer.lef,$(good_libs),$(good_reports)),\
+	  $(VIEW_SELFTEST_DIR)/layer.txt,FAIL  LEF pins on the layers of the DEF: 1 not)
 	python3 tests/views/plant_view.py lef-mirror $(COMMITTED_LEF) $(VIEW_SELFTEST_DIR)/edge.lef dm_valid
-	$(call expect_failure,$(call view_check,$(VIEW_SELFTEST_DIR)/edge.lef,$(COMMITTED_LIB_slow),$(COMMITTED_LIB_fast),\
-	  $(good_reports)),$(VIEW_SELFTEST_DIR)/edge.txt,FAIL  LEF pins on the edges of the DEF: 1 not)
+	$(call expect_failure,$(call view_check,$(VIEW_SELFTEST_DIR)/edge.lef,$(good_libs),$(good_reports)),\
+	  $(VIEW_SELFTEST_DIR)/edge.txt,FAIL  LEF pins on the edges of the DEF: 1 not)
 	sed 's/^MACRO $(DESIGN_NAME)$$/MACRO $(DESIGN_NAME)_other/' $(COMMITTED_LEF) > $(VIEW_SELFTEST_DIR)/renamed.lef
-	$(call expect_failure,$(call view_check,$(VIEW_SELFTEST_DIR)/renamed.lef,$(COMMITTED_LIB_slow),$(COMMITTED_LIB_fast),\
-	  $(good_reports)),$(VIEW_SELFTEST_DIR)/renamed.txt,FAIL  LEF macro $(DESIGN_NAME)_other)
+	$(call expect_failure,$(call view_check,$(VIEW_SELFTEST_DIR)/renamed.lef,$(good_libs),$(good_reports)),\
+	  $(VIEW_SELFTEST_DIR)/renamed.txt,FAIL  LEF macro $(DESIGN_NAME)_other)
 	python3 tests/views/plant_view.py lib-shift $(COMMITTED_LIB_slow) $(VIEW_SELFTEST_DIR)/shifted.lib 'ch_sample[20]' setup_rising 0.1
-	$(call model_timing,$(VIEW_SELFTEST_DIR)/shifted.lib,$(VIEW_SELFTEST_DIR)/model_shifted.txt)
-	$(call expect_failure,$(call view_check,$(COMMITTED_LEF),$(VIEW_SELFTEST_DIR)/shifted.lib,$(COMMITTED_LIB_fast),\
-	  $(VIEW_CHECKS_DIR)/flat_slow.txt $(VIEW_SELFTEST_DIR)/model_shifted.txt \
-	  $(VIEW_CHECKS_DIR)/flat_fast.txt $(VIEW_CHECKS_DIR)/model_fast.txt),$(VIEW_SELFTEST_DIR)/shifted.txt,FAIL  slow ch_sample)
+	$(call model_timing,$(VIEW_SELFTEST_DIR)/shifted.lib,$(VIEW_SELFTEST_DIR)/model_shifted.txt,$(VIEWS_DIR)/views.sdc,$(VIEW_PORTS))
+	$(call expect_failure,$(call view_check,$(COMMITTED_LEF),$(VIEW_SELFTEST_DIR)/shifted.lib $(wordlist 2,4,$(good_libs)),\
+	  $(call with_report,2,$(VIEW_SELFTEST_DIR)/model_shifted.txt)),$(VIEW_SELFTEST_DIR)/shifted.txt,FAIL  slow ch_sample)
+	python3 tests/views/plant_view.py lib-shift $(COMMITTED_SHIFT_LIB_slow) $(VIEW_SELFTEST_DIR)/shift_shifted.lib 'scan_in[3]' \
+	  setup_rising 0.1
+	$(call model_timing,$(VIEW_SELFTEST_DIR)/shift_shifted.lib,$(VIEW_SELFTEST_DIR)/model_shift_shifted.txt,$(shift_wrapper_sdc),$(VIEW_SHIFT_PORTS))
+	$(call expect_failure,$(call view_check,$(COMMITTED_LEF),$(wordlist 1,2,$(good_libs)) $(VIEW_SELFTEST_DIR)/shift_shifted.lib \
+	  $(word 4,$(good_libs)),$(call with_report,6,$(VIEW_SELFTEST_DIR)/model_shift_shifted.txt)),\
+	  $(VIEW_SELFTEST_DIR)/shift_shifted.txt,FAIL  shift slow scan_in\[3\] setup)
 	python3 tests/views/plant_view.py lib-drop $(COMMITTED_LIB_slow) $(VIEW_SELFTEST_DIR)/dropped.lib 'dm_sample[5]'
-	$(call model_timing,$(VIEW_SELFTEST_DIR)/dropped.lib,$(VIEW_SELFTEST_DIR)/model_dropped.txt)
-	$(call expect_failure,$(call view_check,$(COMMITTED_LEF),$(VIEW_SELFTEST_DIR)/dropped.lib,$(COMMITTED_LIB_fast),\
-	  $(VIEW_CHECKS_DIR)/flat_slow.txt $(VIEW_SELFTEST_DIR)/model_dropped.txt \
-	  $(VIEW_CHECKS_DIR)/flat_fast.txt $(VIEW_CHECKS_DIR)/model_fast.txt),$(VIEW_SELFTEST_DIR)/dropped.txt,missing arc$(comma) no path through the model)
-	$(call model_timing,$(VIEW_SELFTEST_DIR)/absent.lib,$(VIEW_SELFTEST_DIR)/model_absent.txt)
-	$(call expect_failure,$(call view_check,$(COMMITTED_LEF),$(VIEW_SELFTEST_DIR)/absent.lib,$(COMMITTED_LIB_fast),\
-	  $(VIEW_CHECKS_DIR)/flat_slow.txt $(VIEW_SELFTEST_DIR)/model_absent.txt \
-	  $(VIEW_CHECKS_DIR)/flat_fast.txt $(VIEW_CHECKS_DIR)/model_fast.txt),$(VIEW_SELFTEST_DIR)/absent.txt,FAIL  missing file)
-	head -n 3 $(VIEW_CHECKS_DIR)/flat_fast.txt > $(VIEW_SELFTEST_DIR)/flat_short.txt
-	$(call expect_failure,$(call view_check,$(COMMITTED_LEF),$(COMMITTED_LIB_slow),$(COMMITTED_LIB_fast),\
-	  $(VIEW_CHECKS_DIR)/flat_slow.txt $(VIEW_CHECKS_DIR)/model_slow.txt \
-	  $(VIEW_SELFTEST_DIR)/flat_short.txt $(VIEW_CHECKS_DIR)/model_fast.txt),$(VIEW_SELFTEST_DIR)/short.txt,FAIL  cannot read)
+	$(call model_timing,$(VIEW_SELFTEST_DIR)/dropped.lib,$(VIEW_SELFTEST_DIR)/model_dropped.txt,$(VIEWS_DIR)/views.sdc,$(VIEW_PORTS))
+	$(call expect_failure,$(call view_check,$(COMMITTED_LEF),$(VIEW_SELFTEST_DIR)/dropped.lib $(wordlist 2,4,$(good_libs)),\
+	  $(call with_report,2,$(VIEW_SELFTEST_DIR)/model_dropped.txt)),$(VIEW_SELFTEST_DIR)/dropped.txt,missing arc$(comma) no path through the model)
+	$(call model_timing,$(VIEW_SELFTEST_DIR)/absent.lib,$(VIEW_SELFTEST_DIR)/model_absent.txt,$(VIEWS_DIR)/views.sdc,$(VIEW_PORTS))
+	$(call expect_failure,$(call view_check,$(COMMITTED_LEF),$(VIEW_SELFTEST_DIR)/absent.lib $(wordlist 2,4,$(good_libs)),\
+	  $(call with_report,2,$(VIEW_SELFTEST_DIR)/model_absent.txt)),$(VIEW_SELFTEST_DIR)/absent.txt,FAIL  missing file)
+	head -n 3 $(word 3,$(good_reports)) > $(VIEW_SELFTEST_DIR)/flat_short.txt
+	$(call expect_failure,$(call view_check,$(COMMITTED_LEF),$(good_libs),$(call with_report,3,$(VIEW_SELFTEST_DIR)/flat_short.txt)),\
+	  $(VIEW_SELFTEST_DIR)/short.txt,FAIL  cannot read)
 	sed 's/LAYER TopMetal1 ;/LAYER TopMetal2 ;/' $(VIEWS_DIR)/abstract.lef > $(VIEW_SELFTEST_DIR)/top.lef
 	$(call expect_failure,python3 flow/abstract_lef.py $(VIEW_SELFTEST_DIR)/top.lef $(VIEW_SELFTEST_DIR)/top_out.lef,\
 	  $(VIEW_SELFTEST_DIR)/top.txt,shapes above TopMetal1)

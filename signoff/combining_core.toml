@@ -46,6 +46,14 @@ committed = "views/combining_core_fast.lib"
 built = "build/flow/views/combining_core_fast.lib"
 
 [[rebuilt]]
+committed = "views/combining_core_shift_slow.lib"
+built = "build/flow/views/combining_core_shift_slow.lib"
+
+[[rebuilt]]
+committed = "views/combining_core_shift_fast.lib"
+built = "build/flow/views/combining_core_shift_fast.lib"
+
+[[rebuilt]]
 committed = "views/combining_core_pins.csv"
 built = "build/flow/views/combining_core_pins.csv"
 

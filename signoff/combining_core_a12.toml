@@ -46,6 +46,14 @@ committed = "views/combining_core_a12_fast.lib"
 built = "build/combining_core_a12/flow/views/combining_core_a12_fast.lib"
 
 [[rebuilt]]
+committed = "views/combining_core_a12_shift_slow.lib"
+built = "build/combining_core_a12/flow/views/combining_core_a12_shift_slow.lib"
+
+[[rebuilt]]
+committed = "views/combining_core_a12_shift_fast.lib"
+built = "build/combining_core_a12/flow/views/combining_core_a12_shift_fast.lib"
+
+[[rebuilt]]
 committed = "views/combining_core_a12_pins.csv"
 built = "build/combining_core_a12/flow/views/combining_core_a12_pins.csv"
 
