@@ -259,10 +259,10 @@ endef
 # SIGN-OFF
 # The hand-off views, the whole sign-off run of the routed block, then the
 # project's own checks of what the command does not measure, and last the
-# hand-off folder with its manifest. The views come first, so that the run's
-# rebuilt check compares the committed ones with them. Each step runs to the
-# end, and the target fails if any did. SIGNOFF_ARGS=--record renews
-# runs/signoff.csv.
+# hand-off folder with its self-contained SDC, their check and the manifest.
+# The views come first, so that the run's rebuilt check compares the
+# committed ones with them. Each step runs to the end, and the target fails if
+# any did. SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_JOBS ?= 6
 SIGNOFF_ARGS ?=
 OWN_CHECKS = scan-shift check-reset check-utilization check-clocks check-pins check-views
@@ -286,17 +286,18 @@ signoff: $(FINAL_GDS)
 # CONTINUOUS INTEGRATION
 # Each level's leg runs the function checks, the flow to GDS, the layout
 # checks, the early run on the placed layout, the views with their check,
-# the rebuilt check, equivalence of the routed netlist and the own checks'
-# self-tests. Both legs run side by side when the machine holds their thread
-# counts (eight and four) and memory, else one after the other.
+# the rebuilt check, the hand-off folder with its SDC check, equivalence of
+# the routed netlist and the own checks' self-tests. Both legs run side by
+# side when the machine holds their thread counts (eight and four) and
+# memory, else one after the other.
 CI_JOBS ?= 6
 CI_DIR = build/ci
 CI_LEVELS = combining_core combining_core_a12
 CI_PARALLEL_CORES = 12
 CI_PARALLEL_MEMORY_GB = 32
 CI_SELFTESTS_combining_core = check-route-selftest floorplan-selftest scan-stitch-selftest scan-shift-selftest \
-  checks-selftest check-views-selftest
-CI_SELFTESTS_combining_core_a12 = floorplan-selftest check-views-selftest
+  checks-selftest check-views-selftest check-handoff-sdc-selftest
+CI_SELFTESTS_combining_core_a12 = floorplan-selftest check-views-selftest check-handoff-sdc-selftest
 
 ci:
 	bash .ci/legs.sh $(CI_DIR) $(CI_PARALLEL_CORES) $(CI_PARALLEL_MEMORY_GB) $(CI_LEVELS)
@@ -309,6 +310,7 @@ ci-leg:
 	$(call signoff_partial,--early $(PLACED_DEF),ci_early)
 	$(MAKE) views check-views
 	$(call signoff_partial,--only rebuilt,ci_rebuilt)
+	$(MAKE) handoff
 	$(MAKE) equiv EQUIV_NETLIST=$(FINAL_NETLIST)
 	$(MAKE) scan-shift check-reset $(OWN_CHECK_FILES)
 	$(MAKE) $(CI_SELFTESTS_$(LEVEL))

@@ -75,19 +75,105 @@ $(VIEW_SCAN): $(FINAL_NETLIST) $(SCAN_CHAINS) flow/scan_chains.py
 	@mkdir -p $(@D)
 	python3 flow/scan_chains.py $(FINAL_NETLIST) $(SCAN_CHAINS) $@
 
+# SELF-CONTAINED SDC
+# The modes' SDC source the sign-off helper, which a chip's timer does not
+# have. For each mode and corner, the helper's reference pins are taken in a
+# session that reads the routed layout as sign-off does, and written into a
+# copy of the SDC in place of its calls. The sessions read their inputs rather
+# than depend on them, so each hand-off takes the pins afresh.
+HANDOFF_SDC_DIR = $(FLOW_DIR)/handoff_sdc
+HANDOFF_SDC_CORNERS = slow typ fast
+HANDOFF_SDC_JOBS = 4
+MODE_SDC_func = $(SDC_FILE)
+MODE_SDC_shift = $(SHIFT_SDC_FILE)
+handoff_sdc_cases = $(foreach mode,func shift,$(foreach corner,$(HANDOFF_SDC_CORNERS),$(mode)_$(corner)))
+mode_of = $(word 1,$(subst _, ,$(1)))
+corner_of = $(word 2,$(subst _, ,$(1)))
+HANDOFF_SDC_FILES = $(foreach case,$(handoff_sdc_cases),$(HANDOFF_SDC_DIR)/$(DESIGN_NAME)_$(case).sdc)
+REFERENCE_TIMER = openroad -no_init -no_splash -exit -threads 1
+HANDOFF_TIMER = sta -no_init -no_splash -exit
+
+.PHONY: handoff-sdc check-handoff-sdc check-handoff-sdc-selftest \
+  $(addprefix handoff-sdc-,$(handoff_sdc_cases)) $(addprefix check-handoff-sdc-,$(handoff_sdc_cases))
+
+$(addprefix handoff-sdc-,$(handoff_sdc_cases)): handoff-sdc-%:
+	@mkdir -p $(HANDOFF_SDC_DIR)
+	@rm -f $(HANDOFF_SDC_DIR)/$*.facts
+	DEF_IN=$(FINAL_DEF) VIEW_LIB_FILES="$(VIEW_LIBS_$(call corner_of,$*))" \
+	  SPEF_IN=$(VIEWS_DIR)/$(DESIGN_NAME)_$(call corner_of,$*).spef SDC_IN=$(MODE_SDC_$(call mode_of,$*)) \
+	  FACTS_OUT=$(HANDOFF_SDC_DIR)/$*.facts $(REFERENCE_TIMER) flow/sdc_timing.tcl > $(HANDOFF_SDC_DIR)/$*.log 2>&1 \
+	  || { tail -5 $(HANDOFF_SDC_DIR)/$*.log; rm -f $(HANDOFF_SDC_DIR)/$*.facts; exit 1; }
+
+handoff-sdc: $(addprefix handoff-sdc-,$(handoff_sdc_cases))
+	@for case in $(handoff_sdc_cases); do \
+	  mode=$${case%_*}; corner=$${case#*_}; sdc=$(MODE_SDC_func); [ $$mode = shift ] && sdc=$(MODE_SDC_shift); \
+	  python3 flow/handoff_sdc.py --sdc $$sdc --corner $$corner \
+	    $(foreach corner,$(HANDOFF_SDC_CORNERS),--facts $(corner) $(HANDOFF_SDC_DIR)/$${mode}_$(corner).facts) \
+	    --spef $(DESIGN_NAME)_$$corner.spef --out $(HANDOFF_SDC_DIR)/$(DESIGN_NAME)_$$case.sdc || exit 1; \
+	  echo "$(DESIGN_NAME)_$$case.sdc: $$(grep '^reference' $(HANDOFF_SDC_DIR)/$$case.facts | cut -d' ' -f3- | paste -sd' ')"; \
+	done
+
+# The routed netlist, the corner's libraries and parasitics and the hand-off
+# SDC alone are read in OpenSTA, which must report no error or warning, must
+# not hold the helper afterwards, and must give the worst setup and hold
+# slacks of the sign-off session that took the pins, over all paths and over
+# the port paths. Both timers print six digits in ns, and the tolerance is
+# that last digit, 1 fs.
+HANDOFF_SDC_TOLERANCE = 0.000001
+
+define handoff_sdc_timing
+	-@rm -f $(2).facts; VIEW_LIB_FILES="$(VIEW_LIBS_$(call corner_of,$(3)))" NETLIST=$(FINAL_NETLIST) \
+	  SPEF_IN=$(VIEWS_DIR)/$(DESIGN_NAME)_$(call corner_of,$(3)).spef SDC_IN=$(1) FACTS_OUT=$(2).facts \
+	  $(HANDOFF_TIMER) flow/sdc_timing.tcl > $(2).log 2>&1 || echo "Error: OpenSTA stopped on $(1)" >> $(2).log
+endef
+
+handoff_sdc_compare = python3 flow/check_handoff_sdc.py --sdc $(1) --log $(2).log --facts $(2).facts \
+  --reference $(HANDOFF_SDC_DIR)/$(3).facts --tolerance $(HANDOFF_SDC_TOLERANCE) --name $(DESIGN_NAME)_$(3)
+
+$(addprefix check-handoff-sdc-,$(handoff_sdc_cases)): check-handoff-sdc-%:
+	$(call handoff_sdc_timing,$(HANDOFF_SDC_DIR)/$(DESIGN_NAME)_$*.sdc,$(HANDOFF_SDC_DIR)/check_$*,$*)
+	@$(call handoff_sdc_compare,$(HANDOFF_SDC_DIR)/$(DESIGN_NAME)_$*.sdc,$(HANDOFF_SDC_DIR)/check_$*,$*) \
+	  > $(HANDOFF_SDC_DIR)/check_$*.txt; status=$$?; cat $(HANDOFF_SDC_DIR)/check_$*.txt; exit $$status
+
+check-handoff-sdc: $(addprefix check-handoff-sdc-,$(handoff_sdc_cases))
+
+# A copy that still sources the helper, and one with a reference pin's name
+# misspelled, must each fail with their own message.
+HANDOFF_SDC_SELFTEST_DIR = $(HANDOFF_SDC_DIR)/selftest
+
+check-handoff-sdc-selftest:
+	@mkdir -p $(HANDOFF_SDC_SELFTEST_DIR)
+	sed 's|^set_propagated_clock \[all_clocks\]$$|source /opt/signoff/sdc.tcl\n&|' \
+	  $(HANDOFF_SDC_DIR)/$(DESIGN_NAME)_func_slow.sdc > $(HANDOFF_SDC_SELFTEST_DIR)/sourced.sdc
+	@! cmp -s $(HANDOFF_SDC_DIR)/$(DESIGN_NAME)_func_slow.sdc $(HANDOFF_SDC_SELFTEST_DIR)/sourced.sdc \
+	  || { echo "fault not planted"; exit 1; }
+	$(call handoff_sdc_timing,$(HANDOFF_SDC_SELFTEST_DIR)/sourced.sdc,$(HANDOFF_SDC_SELFTEST_DIR)/sourced,func_slow)
+	$(call expect_failure,$(call handoff_sdc_compare,$(HANDOFF_SDC_SELFTEST_DIR)/sourced.sdc,\
+	  $(HANDOFF_SDC_SELFTEST_DIR)/sourced,func_slow),$(HANDOFF_SDC_SELFTEST_DIR)/sourced.txt,FAIL  .*reads no other file)
+	sed '0,/-reference_pin \[get_pins {\([^}]*\)_\/CLK}\]/s//-reference_pin [get_pins {\1\/CLK}]/' \
+	  $(HANDOFF_SDC_DIR)/$(DESIGN_NAME)_func_slow.sdc > $(HANDOFF_SDC_SELFTEST_DIR)/misspelled.sdc
+	@! cmp -s $(HANDOFF_SDC_DIR)/$(DESIGN_NAME)_func_slow.sdc $(HANDOFF_SDC_SELFTEST_DIR)/misspelled.sdc \
+	  || { echo "fault not planted"; exit 1; }
+	$(call handoff_sdc_timing,$(HANDOFF_SDC_SELFTEST_DIR)/misspelled.sdc,$(HANDOFF_SDC_SELFTEST_DIR)/misspelled,func_slow)
+	$(call expect_failure,$(call handoff_sdc_compare,$(HANDOFF_SDC_SELFTEST_DIR)/misspelled.sdc,\
+	  $(HANDOFF_SDC_SELFTEST_DIR)/misspelled,func_slow),$(HANDOFF_SDC_SELFTEST_DIR)/misspelled.txt,FAIL  .*no error or warning)
+
 # HAND-OFF FOLDER
-# Every view, the GDS, the layout netlist and the SDC of both modes, with a
-# manifest. The manifest names the sign-off run only if that run started
-# after the views were written, as the signoff target orders it.
+# Every view, the GDS, the layout netlist and the self-contained SDC of both
+# modes at each corner, with a manifest. The SDC are written and checked
+# first, their sessions side by side. The manifest names the sign-off run
+# only if that run started after the views were written, as the signoff
+# target orders it.
 HANDOFF_DIR = $(BUILD_DIR)/handoff
-HANDOFF_SDC = constraints/func.sdc constraints/shift.sdc
 
 handoff: views $(FINAL_GDS) $(FINAL_NETLIST)
 	rm -rf $(HANDOFF_DIR)
+	$(MAKE) -j $(HANDOFF_SDC_JOBS) handoff-sdc
+	$(MAKE) -k -j $(HANDOFF_SDC_JOBS) check-handoff-sdc
 	@mkdir -p $(HANDOFF_DIR)
 	cp -p $(FINAL_GDS) $(HANDOFF_DIR)/$(DESIGN_NAME).gds
 	cp -p $(FINAL_NETLIST) $(HANDOFF_DIR)/$(DESIGN_NAME).v
-	cp -p $(VIEW_FILES) $(HANDOFF_SDC) $(HANDOFF_DIR)/
+	cp -p $(VIEW_FILES) $(HANDOFF_SDC_FILES) $(HANDOFF_DIR)/
 	python3 flow/manifest.py $(HANDOFF_DIR) $(SIGNOFF_DIR) $(DESIGN_NAME)
 
 # COMMITTED VIEWS
