@@ -10,7 +10,9 @@ macros. The ports and registers are specified in the interface specification
 (Combining core interface, section Ports), and these notes give only what the
 chip needs to place, connect and time the block. They describe release 1.0
 (commit e3c43c4, tag ``v1.0``), which run 21 signed off with the hand-off
-views of the same run.
+views of the same run. The same block at twelve antennas is a level of its
+own, ``combining_core_a12``, with views of its own. It differs only as
+`Twelve-antenna level`_ describes, and it has not been released.
 
 Outline
 =======
@@ -261,7 +263,9 @@ Port delays are counted from the mean arrival of the clock at the block's own
 registers, not from the clock pin, so the block's insertion delay is not part
 of the chip's share. The chip balances its clock to that arrival. In run 21
 the mean was 1.663 ns (slow) and 0.732 ns (fast) at the ``clk`` flops, and
-0.458 ns (slow) at the ``hclk`` flops, without derates (own clock check).
+0.458 ns (slow) at the ``hclk`` flops, without derates (own clock check). The
+hand-off SDC give the sign-off helper's mean and reference register at every
+corner (`Constraints`_).
 
 Every input is driven by an ``sg13g2_buf_4`` and every output loaded with
 10 fF, except ``dm_*`` with 30 fF. Minimum input and output delays are 0 in
@@ -467,14 +471,46 @@ shifts (38.56 us). A session runs as follows:
 Timing models
 =============
 
-The hand-off folder has a Liberty model of the block for the slow, typical
-and fast corners, each written in a session of its own from the routed block
-in functional mode (``test_mode`` and ``scan_en`` at 0). The kit gives one
-set of extraction rules, at nominal. Sign-off extracts once with it and
-scales the capacitance by 1.12 at the slow corner, 1.0 at the typical one and
-0.88 at the fast one, with the resistance unchanged. The models and the SPEF
-of the hand-off folder are written from the same scaled parasitics, so they
-agree with sign-off's timing of the block.
+Each level has a Liberty model of each mode. The hand-off folder holds them
+all, and the repository's ``views`` folder holds the slow and fast ones.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 12 22 30
+
+   * - file
+     - mode
+     - corners
+     - library name
+   * - ``combining_core_CORNER.lib``
+     - ``func``
+     - slow, typical, fast
+     - ``combining_core_CORNER``
+   * - ``combining_core_shift_CORNER.lib``
+     - ``shift``
+     - slow, fast
+     - ``combining_core_shift_CORNER``
+   * - ``combining_core_a12_CORNER.lib``
+     - ``func``
+     - slow, typical, fast
+     - ``combining_core_a12_CORNER``
+   * - ``combining_core_a12_shift_CORNER.lib``
+     - ``shift``
+     - slow, fast
+     - ``combining_core_a12_shift_CORNER``
+
+The functional models hold ``test_mode`` and ``scan_en`` at 0. The shift
+models hold ``test_mode`` at 1 and time the scan ports, ``scan_en`` and every
+other port at the tester's 40 ns, with the budgets of the ``shift`` table
+above. In both modes the cell is named after its level, so the chip loads one
+mode's model of a corner at a time. Each model is written in a session of
+its own from the routed block, under its mode's SDC without the driving
+cells. The kit gives one set of extraction rules, at nominal. Sign-off
+extracts once with it and scales the capacitance by 1.12 at the slow corner,
+1.0 at the typical one and 0.88 at the fast one, with the resistance
+unchanged. The models and the SPEF of the hand-off folder are written from
+the same scaled parasitics, so they agree with sign-off's timing of the
+block.
 
 The models' setup, hold, pulse-width and period checks already carry the
 block's 5% derates (late data, early clock). Their clock-to-output and
@@ -486,15 +522,355 @@ clock-tree arcs give the chip's tree builder the block's insertion delay.
 
 The models leave out the path exceptions that end on a clock, which bound
 the clock crossings inside the block, so they can be tighter than the block on
-those paths. The chip times the block through the models. Both modes' SDC are in the
-hand-off folder as the block was signed off with them. They
-source the port-budget helper of the sign-off tools (``at_mean_arrival``),
-which counts the budgets from the mean clock arrival at the block's
-registers.
+those paths. The ``shift`` mode's bounds between the registers of the two
+clocks lie wholly inside the block. The chip times the block through the
+models.
 
-The own view check compares eight boundary arcs of the slow and the fast
-model with the routed block at the same corner, within 20 ps, and the LEF's
-pins with the layout's.
+Constraints
+-----------
+
+The repository's SDC count the port budgets from the mean clock arrival at
+the block's registers through the sign-off tools' helper
+(``at_mean_arrival``), which a chip's timer does not have. ``make handoff``
+therefore writes self-contained copies of both modes for each corner,
+``LEVEL_func_CORNER.sdc`` and ``LEVEL_shift_CORNER.sdc`` for the slow, typical
+and fast corners. In each, the helper's result on the routed block stands as a
+literal ``-reference_pin``, the clocks are propagated, and a comment gives the
+mean arrival of both clocks at every corner and how it was taken. Nothing is
+sourced. The helper averages, over a clock's registers (SRAMs and clock
+gates left out), the midpoint of the early and late arrival at the clock pin
+with the SDC's derates, and takes the rising-edge register nearest that mean
+as the reference. That register differs between corners, so a corner's SDC
+must be used with the same corner's libraries and parasitics.
+
+.. list-table:: Reference registers, ``combining_core`` (``make handoff`` on
+   the release 1.0 layout, equal in both modes)
+   :header-rows: 1
+   :widths: 10 10 12 14 54
+
+   * - clock
+     - corner
+     - registers
+     - mean arrival
+     - reference pin
+   * - ``clk``
+     - slow
+     - 14,452
+     - 1.789 ns
+     - ``lanes[9].correlate.own_q[3][5]$_DFF_PP0_/CLK``
+   * - ``clk``
+     - typical
+     - 14,452
+     - 1.150 ns
+     - ``lanes[9].correlate.dump_q[27]$_DFFE_PP0P_/CLK``
+   * - ``clk``
+     - fast
+     - 14,452
+     - 0.788 ns
+     - ``filter.fma.s0_a[22]$_DFFE_PP0P_/CLK``
+   * - ``hclk``
+     - slow
+     - 85
+     - 0.478 ns
+     - ``slave.xfer_wdata[19]$_DFFE_PP_/CLK``
+   * - ``hclk``
+     - typical
+     - 85
+     - 0.298 ns
+     - ``slave.xfer_wdata[4]$_DFFE_PP_/CLK``
+   * - ``hclk``
+     - fast
+     - 85
+     - 0.199 ns
+     - ``slave.hrdata[8]$_DFFE_PN0P_/CLK``
+
+``make handoff`` checks each copy. OpenSTA reads the routed netlist, the
+corner's libraries and SPEF and that file alone, and must report no error or
+warning. Its worst setup and hold slack over all paths, over the paths from
+the inputs and over the paths to the outputs must equal those of a session
+that reads the layout and the repository's SDC as sign-off does. Both print
+six digits in ns, and every figure agreed to the last one. Over all paths:
+
+.. list-table:: Worst slack with the hand-off SDC alone (``make handoff``)
+   :header-rows: 1
+   :widths: 14 14 36 36
+
+   * - mode
+     - corner
+     - ``combining_core``, setup and hold
+     - ``combining_core_a12``, setup and hold
+   * - ``func``
+     - slow
+     - +0.291 ns, +0.362 ns
+     - +0.294 ns, +0.337 ns
+   * - ``func``
+     - typical
+     - +1.763 ns, +0.205 ns
+     - +1.815 ns, +0.206 ns
+   * - ``func``
+     - fast
+     - +2.275 ns, +0.120 ns
+     - +2.305 ns, +0.121 ns
+   * - ``shift``
+     - slow
+     - +1.443 ns, +0.366 ns
+     - +1.486 ns, +0.299 ns
+   * - ``shift``
+     - typical
+     - +3.393 ns, +0.205 ns
+     - +3.409 ns, +0.167 ns
+   * - ``shift``
+     - fast
+     - +4.505 ns, +0.120 ns
+     - +4.502 ns, +0.091 ns
+
+The ``combining_core`` figures equal sign-off's own timing of the same layout.
+The ``combining_core_a12`` figures are those of its first full pass (run 25)
+and will change with its closure.
+
+View check
+----------
+
+The own view check (``make check-views``) compares the committed LEF's pins
+with the layout's, and times each committed model in a wrapper and the routed
+block at the same corner, under the mode's SDC and parasitics. It compares
+the slack of four functional and five shift-mode ports, setup and hold, and
+allows 20 ps. In these sessions the port delays count from the clock pins, so
+their slacks are not the block's sign-off slacks, and only the difference is
+judged. Differences, model less block, from ``make check-views`` on the
+release 1.0 layout and on the derivative's layout of run 24:
+
+.. list-table:: Model less block, setup / hold (ps)
+   :header-rows: 1
+   :widths: 24 19 19 19 19
+
+   * - port
+     - ``combining_core`` slow
+     - ``combining_core`` fast
+     - ``combining_core_a12`` slow
+     - ``combining_core_a12`` fast
+   * - ``ch_sample[20]``
+     - 0.0 / +0.1
+     - 0.0 / 0.0
+     - 0.0 / 0.0
+     - -0.1 / 0.0
+   * - ``dm_sample[5]``
+     - +0.1 / -0.9
+     - -0.1 / -1.1
+     - -0.4 / -0.4
+     - -0.2 / -0.3
+   * - ``haddr[3]``
+     - -8.0 / 0.0
+     - -6.1 / 0.0
+     - -3.1 / 0.0
+     - -3.4 / 0.0
+   * - ``hrdata[3]``
+     - -0.9 / -0.1
+     - -0.5 / -0.1
+     - -0.9 / -0.1
+     - -0.2 / -0.1
+   * - ``scan_in[3]``, shift
+     - 0.0 / 0.0
+     - 0.0 / 0.0
+     - -0.1 / 0.0
+     - 0.0 / 0.0
+   * - ``scan_out[3]``, shift
+     - -0.5 / -0.6
+     - -0.5 / -0.5
+     - -0.4 / -2.3
+     - -0.3 / -1.0
+   * - ``scan_in[15]``, shift
+     - 0.0 / 0.0
+     - 0.0 / 0.0
+     - 0.0 / 0.0
+     - 0.0 / 0.0
+   * - ``scan_out[15]``, shift
+     - -0.9 / -0.1
+     - -0.6 / -0.1
+     - -1.0 / -0.1
+     - -0.2 / -0.1
+   * - ``scan_en``, shift
+     - 0.0 / 0.0
+     - 0.0 / 0.0
+     - 0.0 / 0.0
+     - 0.0 / 0.0
+
+A negative difference means the model is the more pessimistic. In the
+wrapper, ``all_registers`` finds the model's own instance, so the wrapper's
+copy of the ``shift`` SDC leaves out the four bounds between the registers of
+``clk`` and ``hclk``, which would otherwise cover every arc of the model.
+
+The address inputs are the only ports where the functional model is
+pessimistic by more than a few picoseconds. The setup path of ``haddr[3]``
+at the slow corner passes its input buffer and 15 gates of the AHB slave's
+decode to ``slave.xfer_req``, an ``hclk`` flop whose clock pin is reached at
+0.365 ns (leaf buffer ``clkbuf_leaf_3_hclk``) and whose setup time is
+0.325 ns. The wrapper looks the model's setup table up at its first index,
+0 ns on both the clock and the data pin, as in the block, so table
+interpolation plays no part, and the clock pin and its latency are the
+block's own. The table value itself, 3.124 ns for a falling input, is 8 ps
+above the block's 3.116 ns.
+
+The cause is the transition at the other inputs while the model is written.
+The timer keeps one transition per pin, the worst over all of the pin's
+inputs, and the decode gates on the ``haddr[3]`` path also take other ports.
+In the routed block with every other input given a 2.5 ns transition, the
+table's largest index, the setup slack of ``haddr[3]`` falls from 7.2841 ns to
+7.2761 ns at the slow corner and from 9.2263 ns to 9.2202 ns at the fast one,
+exactly the models' figures, while transitions of 0.33 ns or less move it by
+0.1 ps at most. The model writer therefore characterizes each input with the
+others at that largest transition. Every address bit's setup arc is 2 to
+10 ps pessimistic at the slow corner, though only bit 3 was traced to the
+cause, and the other checked ports agree within 1.1 ps. The model is pessimistic there, never optimistic,
+so the chip needs no margin for it.
+
+Twelve-antenna level
+====================
+
+``combining_core_a12`` is the frozen RTL of the block at twelve antennas
+behind a top of its own, which wraps the core as ``core``, so every inner
+name starts with ``core.``. It contains seven SRAM macros, six delay memories
+in three facing pairs and the covariance memory. Ports, clocks, modes, port
+budgets, resets, memory test and the scan session are those of the sections
+above, and ``ch_sample`` is 192 bits wide (lanes 0 to 11). The outline was
+fixed at the RTL freeze, so the LEF keeps its size and pins through the
+derivative's closure. Its figures below come from the routed layout of run
+24 unless a row names another source. Items marked "release run" will be
+given by the derivative's release run.
+
+.. list-table:: Views
+   :header-rows: 1
+   :widths: 34 66
+
+   * - view
+     - file
+   * - LEF abstract
+     - ``views/combining_core_a12.lef``
+   * - functional models
+     - ``views/combining_core_a12_slow.lib``, ``views/combining_core_a12_fast.lib``,
+       typical in the hand-off folder
+   * - shift models
+     - ``views/combining_core_a12_shift_slow.lib``,
+       ``views/combining_core_a12_shift_fast.lib``
+   * - pin order table
+     - ``views/combining_core_a12_pins.csv``
+   * - constraints
+     - ``combining_core_a12_func_CORNER.sdc`` and
+       ``combining_core_a12_shift_CORNER.sdc`` in the hand-off folder
+
+Outline and pins
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - item
+     - size or position
+     - area
+   * - die
+     - 2,715.93 x 1,810.62 um
+     - 4,917,517.2 um2
+   * - core
+     - 2,681.76 x 1,787.94 um, lower left corner at (17.28, 11.34) um
+     - 4,794,826 um2
+   * - margins, die to core
+     - 17.28 um west, 16.89 um east, 11.34 um south and north
+     -
+
+The west margin is 36 sites. The block has 354 signal pins, on the layers and
+at the pitches of the ten-antenna block: 194 on the west edge, 33 on the east
+edge and 127 on the north edge. Each delay channel's lanes enter at the
+channel's own height, with bits in the same order as in `West edge`_.
+
+.. list-table:: West edge, north to south
+   :header-rows: 1
+   :widths: 25 45 10 20
+
+   * - group
+     - order, north to south
+     - pins
+     - offset (um)
+   * - channel 0, lanes 0 to 3
+     - ``ch_sample[15]`` to ``ch_sample[0]``, then lanes 1, 2 and 3 alike
+     - 64
+     - 1,552.32 to 1,446.48
+   * - channel 1, lanes 4 and 5
+     - ``ch_sample[79]`` to ``ch_sample[64]``, then lane 5
+     - 32
+     - 956.76 to 904.68
+   * - channel 1, strobes
+     - ``ch_valid``, ``ch_epoch``
+     - 2
+     - 903.00, 901.32
+   * - channel 1, lanes 6 and 7
+     - ``ch_sample[111]`` to ``ch_sample[96]``, then lane 7
+     - 32
+     - 899.64 to 847.56
+   * - channel 2, lanes 8 to 11
+     - ``ch_sample[143]`` to ``ch_sample[128]``, then lanes 9, 10 and 11
+       alike
+     - 64
+     - 361.62 to 255.78
+
+The east edge carries ``dm_valid`` and ``dm_sample[31]`` to ``dm_sample[0]``
+from 959.28 to 851.76 um, centred on the edge's middle (905.31 um). The north
+edge keeps the order of `North edge`_, 96.48 um further east, from
+``scan_in[0]`` at 1,271.52 um to ``scan_out[15]`` at 1,755.36 um, with
+``clk`` (1,356.00 um) and ``hclk`` (1,359.84 um) straddling the middle
+(1,357.97 um).
+
+The supply straps are those of `Supply pins and the chip grid`_, on the wider
+core: 35 ``VDD`` straps at x = 73.98 + 75.6 k um (k = 0 to 34) and 36 ``VSS``
+straps at x = 36.18 + 75.6 k um (k = 0 to 35), 18.9 um and 56.7 um east of the
+core's west edge as before, from y = 10.71 to 1,799.91 um.
+
+Power, clocks and scan
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 30 36
+
+   * - figure
+     - ``combining_core``, release 1.0
+     - ``combining_core_a12``
+   * - power, ``workload`` bench, typical corner
+     - 217.4 mW (run 21)
+     - release run (254.3 mW in run 25, the first full pass)
+   * - static IR drop, worst rail
+     - 0.120% (run 21)
+     - release run (0.117% in run 25)
+   * - worst setup and hold slack
+     - +0.291 ns, +0.120 ns (run 21)
+     - release run (+0.294 ns, +0.091 ns in run 25)
+   * - clock latency and skew (sign-off)
+     - 1.789 ns, 0.202 ns (run 27)
+     - release run (1.945 ns, 0.231 ns in run 25)
+   * - mean ``clk`` arrival, slow, typical, fast (hand-off SDC)
+     - 1.789, 1.150, 0.788 ns
+     - 1.945, 1.249, 0.850 ns, to be renewed by the release run
+   * - mean ``hclk`` arrival, slow, typical, fast (hand-off SDC)
+     - 0.478, 0.298, 0.199 ns
+     - 0.461, 0.293, 0.201 ns, to be renewed by the release run
+   * - scan flops
+     - 14,537
+     - 16,736
+   * - chain lengths
+     - 964 (even chains 0 to 12), 963 (odd chains 1 to 13 and 14), 85
+       (chain 15, ``hclk``)
+     - 1,111 (chain 0), 1,110 (chains 1 to 14), 85 (chain 15, ``hclk``)
+   * - full load of the longest chain at 40 ns
+     - 964 shifts, 38.56 us
+     - 1,111 shifts, 44.44 us
+   * - ``scan_en`` delay inside the block, slow corner
+     - about 6 ns
+     - release run
+
+The hand-off SDC's means and reference registers were taken by ``make
+handoff`` on the derivative's layout of run 24. Run 25 left two fanout misses
+in the ``scan_en`` tree for the derivative's closure, so its layout, models,
+SDC and the figures above can still change, though not its outline or pins.
 
 What was not checked
 ====================
@@ -512,5 +888,8 @@ What was not checked
 * Dynamic IR drop and the chip grid's drop, because the IR check is static
   with ideal supplies at the block's pins.
 * Glitch power, because power comes from a bench run without cell delays.
+* The models and the hand-off SDC in a chip's timing run. Each model is
+  timed only in a wrapper of its own, and the hand-off SDC were read only in
+  OpenSTA.
 * Hold at the SRAM pins with the SRAMs at -40 C, because the kit's only fast
   SRAM view is at -55 C and the fast corner uses it with the cells at -40 C.
