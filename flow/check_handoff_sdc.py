@@ -6,10 +6,6 @@ import sys
 
 failures = []
 
-# OpenSTA's only warning here: clk and hclk have periods of 6.45 and 20 ns in
-# functional mode, and every path between them is bounded by set_max_delay.
-ALLOWED_WARNINGS = [r"No common period was found between clocks clk and hclk"]
-
 
 def check(ok, text):
     print(("PASS  " if ok else "FAIL  ") + text)
@@ -67,8 +63,7 @@ def main():
     # CLEAN READ
     log = readable(args.log, lambda path: open(path).read().splitlines())
     if log is not None:
-        warnings = [line for line in log if re.search(r"\b(warning|error)\b", line, re.I)
-                    and not any(re.search(allowed, line) for allowed in ALLOWED_WARNINGS)]
+        warnings = [line for line in log if re.search(r"\b(warning|error)\b", line, re.I)]
         check(not warnings, f"{args.name}: the timer read it with no error or warning"
               + (f", not {len(warnings)}: {warnings[:3]}" if warnings else ""))
 

@@ -198,9 +198,11 @@ views-commit: $(VIEW_LEF) $(VIEW_PINS) $(foreach corner,$(COMMITTED_CORNERS),$(V
 # Each committed model is timed in a wrapper and the routed block at its
 # corner under the same SDC and parasitics, from or to four boundary ports at
 # both sides, and the shift models from or to the scan ports of a clk chain and
-# of the hclk chain and from scan_en. The models' tables are interpolated,
-# which moved slacks by up to 10 ps here, so 20 ps is allowed. A session that
-# fails leaves a missing or short report, which the comparison fails on.
+# of the hclk chain and from scan_en. The functional models are up to 10 ps
+# pessimistic on the AHB address inputs, because the model writer
+# characterizes each input with the others at the table's largest transition,
+# so 20 ps is allowed. A session that fails leaves a missing or short report,
+# which the comparison fails on.
 VIEW_PORTS = ch_sample[20] dm_sample[5] haddr[3] hrdata[3]
 VIEW_SHIFT_PORTS = scan_in[3] scan_out[3] scan_in[15] scan_out[15] scan_en
 VIEW_TOLERANCE = 0.02
