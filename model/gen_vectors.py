@@ -171,6 +171,7 @@ BIST = 0x33
 PINS = 0x34
 TEST_MODE = 0x35
 PULSE = 0x36
+SRAM_FAULT = 0x37
 EXPECT_ZERO = 0x40
 COUNT_VALID = 0x41
 VALID_RULE = 0x42
@@ -480,6 +481,11 @@ class Segment:
     def pulse(self, cycle):
         """An rst_n pulse between two clk edges, for test mode."""
         return self.op(Record(PULSE, cycle, [], model=False))
+
+    def sram_fault(self, cycle, sram, address=0, bit=0, value=0):
+        """A stuck bit in one word of one SRAM, which the bench holds from the cycle on; an
+        SRAM of -1 removes it."""
+        return self.op(Record(SRAM_FAULT, cycle, [sram, address, bit, value], model=False))
 
     # segment ends
     def end_with_reset(self, cycle, which, length_ns=160, flags=0, offset_ps=0, during=None):
@@ -1692,6 +1698,39 @@ def run_testmode():
     return run
 
 
+def run_failbits():
+    run = Run('failbits')
+    seg = run.segment(checked=False)
+    seg.read_retry(IMMEDIATE, ID).args[1] = 0x43430100 + ANTENNAS
+    cursor = Cursor(seg, 20)
+
+    # one SRAM at a time with a stuck bit, at a different word, bit and value in each, must set
+    # exactly its own fail bit and bist_fail
+    for sram in range(SRAMS):
+        address = (97 * sram + 13) % 256
+        bit = (11 * sram + 5) % 32
+        seg.sram_fault(cursor.take(10), sram, address, bit, sram & 1)
+        start = cursor.take(40)
+        seg.bist(start, BIST_START, 0)
+        seg.bist(start + 100, BIST_WAIT_FAIL, BIST_TIMEOUT)
+        run.extra_ns += int(BIST_TIMEOUT * 6.45)
+        cursor = Cursor(seg, start + 101)
+        seg.pins(cursor.take(10), 1, 1)
+        cursor.read(STATUS, expect=BIST_DONE | BIST_FAIL | INIT_NEEDED | 1 << (16 + sram))
+        seg.sram_fault(cursor.take(10), -1)
+
+    # without a fault the next test passes and clears the last fail bit
+    start = cursor.take(40)
+    seg.bist(start, BIST_START, 0)
+    seg.bist(start + 100, BIST_WAIT, BIST_TIMEOUT)
+    run.extra_ns += int(BIST_TIMEOUT * 6.45)
+    cursor = Cursor(seg, start + 101)
+    seg.pins(cursor.take(10), 1, 0)
+    cursor.read(STATUS, expect=BIST_DONE | INIT_NEEDED)
+    seg.end_run(cursor.skip(100))
+    return run
+
+
 RUNS = {
     'workload': run_workload,
     'resets': run_resets,
@@ -1703,6 +1742,7 @@ RUNS = {
     'doppler': run_doppler,
     'extremes': run_extremes,
     'testmode': run_testmode,
+    'failbits': run_failbits,
 }
 
 

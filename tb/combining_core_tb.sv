@@ -47,6 +47,7 @@ module combining_core_tb;
   localparam int PINS = 'h34;
   localparam int TEST_MODE = 'h35;
   localparam int PULSE = 'h36;
+  localparam int SRAM_FAULT = 'h37;
   localparam int EXPECT_ZERO = 'h40;
   localparam int COUNT_VALID = 'h41;
   localparam int VALID_RULE = 'h42;
@@ -173,6 +174,12 @@ module combining_core_tb;
     .hresp(hresp)
   );
 
+`ifdef TB_FAULTS
+  sram_fault faults (
+    .clk(clk)
+  );
+
+`endif
   output_scoreboard #(
     .HISTORY(HISTORY)
   ) board (
@@ -1242,6 +1249,13 @@ module combining_core_tb;
             RESET_PATH: reset_path();
             SHORT_RESETS: short_resets(word(record, 2));
             PULSE: short_pulse();
+            SRAM_FAULT: begin
+`ifdef TB_FAULTS
+              faults.arm(word(record, 2), word(record, 3), word(record, 4), word(record, 5) & 1);
+`else
+              note("an SRAM fault needs the bench built with TB_FAULTS");
+`endif
+            end
             default: execute(record);
           endcase
           record++;
