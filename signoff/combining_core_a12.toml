@@ -105,11 +105,11 @@ reason = "test_mode passes rst_n straight to every clk flop, and the tester hold
 
 # MEMORY TEST FAULTS
 # The bench of design.json stays at the ports, so that it also runs on the netlists. This
-# build of it adds a stuck bit in one SRAM at a time from the bench, through the macro model's
-# memory, to tell each SRAM's fail bit from the others.
+# build of it binds a fault module into every SRAM macro, which holds one bit of the kit
+# model's memory of one SRAM at a time, to tell each SRAM's fail bit from the others.
 [[extra_bench]]
 top = "combining_core_tb"
-files = ["tb/ahb_master.sv", "tb/output_scoreboard.sv", "tb/sram_fault.sv", "tb/combining_core_tb.sv"]
+files = ["tb/ahb_master.sv", "tb/output_scoreboard.sv", "tb/sram_fault_2p.sv", "tb/sram_fault_1p.sv", "tb/combining_core_tb.sv"]
 defines = ["TB_A12", "TB_FAULTS"]
 timescale = "1ns/1ps"
 plusargs = ["+test=failbits"]

@@ -174,12 +174,6 @@ module combining_core_tb;
     .hresp(hresp)
   );
 
-`ifdef TB_FAULTS
-  sram_fault faults (
-    .clk(clk)
-  );
-
-`endif
   output_scoreboard #(
     .HISTORY(HISTORY)
   ) board (
@@ -189,6 +183,15 @@ module combining_core_tb;
     .edge_count(edge_count)
   );
 
+`ifdef TB_FAULTS
+  // SRAM FAULT
+  // sram_fault, bound into every macro, holds this bit of the SRAM numbered here.
+  int   fault_sram = -1;
+  int   fault_address = 0;
+  int   fault_bit = 0;
+  logic fault_value = 1'b0;
+
+`endif
   // SCHEDULE
   logic [31:0] schedule [0:SCHEDULE_WORDS-1];
   logic [15:0] tone_table [0:1023];
@@ -1251,7 +1254,10 @@ module combining_core_tb;
             PULSE: short_pulse();
             SRAM_FAULT: begin
 `ifdef TB_FAULTS
-              faults.arm(word(record, 2), word(record, 3), word(record, 4), word(record, 5) & 1);
+              fault_sram = word(record, 2);
+              fault_address = word(record, 3);
+              fault_bit = word(record, 4);
+              fault_value = word(record, 5) & 1;
 `else
               note("an SRAM fault needs the bench built with TB_FAULTS");
 `endif
