@@ -31,7 +31,8 @@ FINAL_NETLIST = $(FLOW_DIR)/final.v
 FINAL_GDS = $(FLOW_DIR)/final.gds
 
 .PHONY: all synth floorplan pins scan grid global detail cts groute route gds picture check-floorplan check-layout \
-  check-route check-route-selftest floorplan-selftest scan-stitch-selftest signoff ci ci-leg clean-flow FORCE
+  check-route check-route-selftest floorplan-selftest scan-stitch-selftest prove-survivors signoff ci ci-leg \
+  clean-flow FORCE
 all: detail
 
 synth: $(NETLIST)
@@ -207,6 +208,16 @@ check-route: $(FLOW_DIR)/9_route.odb
 check-route-selftest:
 	! python3 flow/check_route.py tests/cases/route/negative_slack.txt tests/cases/route/pending_empty $(DESIGN_NAME)
 	! python3 flow/check_route.py tests/cases/route/truncated.txt signoff/pending $(DESIGN_NAME)
+
+# EQUIVALENT MUTANTS
+# Proofs that the two mutants left by the bench at 12 lanes change no output.
+# Each file's selftest task runs a mutant that does change an output and must
+# fail. The proofs run from tests/formal because the files they read are named
+# from there.
+prove-survivors:
+	@mkdir -p build/formal
+	cd tests/formal && sby -f --prefix ../../build/formal/start_sync start_sync.sby
+	cd tests/formal && sby -f --prefix ../../build/formal/fma_operand fma_operand.sby
 
 # SCAN STITCH FAULTS
 # Each fault is planted in the session ahead of the stitch, which must stop
