@@ -335,3 +335,56 @@ Its figures equal run 21's: setup +0.291 ns, hold +0.120 ns, 217.4 mW,
 clock latency 1.789 ns and skew 0.202 ns, mutants 30 of 30 and 20 of 20. The
 synthesized netlist and the routed netlist of run 27 are byte-identical to
 those of run 21, and the routed DEF differs only in its date line.
+
+Fail bits and survivors of the bench
+------------------------------------
+
+The memory test's bench runs set all SRAM fail bits together, so a swap of two
+bits passed. The new ``failbits`` run gives one SRAM at a time a stuck bit and
+expects exactly that SRAM's fail bit with ``bist_fail``. The fault is planted
+in the kit model's memory, which no port reaches, so the run is an extra bench
+(``TB_FAULTS``) with fault modules bound to the macro modules. A first version
+named each macro by its RTL path, and the mutants check, which builds the bench
+on the flattened RTL, could not build it. The bound modules take the pair
+number from the instance name instead, which both forms share.
+
+On scratch copies of the RTL, not committed, with the fail bits of pairs 1 and
+2 swapped, or of pair 0 and the covariance SRAM, ``failbits`` failed at 10 and
+12 lanes (``read of 008 gave 0004004c, expected 0002004c``) while ``mbist``
+and ``testmode`` passed.
+
+The two mutants that survive at 12 lanes were examined for a port test and
+found equivalent, and ``make prove-survivors`` proves it (``tb/README.rst``
+gives the argument). The start synchronizer's proof (PDR, ``clk``, ``rst_n``
+and ``test_mode`` free between edges) passed at 10 and 12 lanes in about
+5 seconds. The FMA's proof compares ``out_valid`` and ``result`` over the
+six-cycle window from any state, and passed in about 4 seconds. Both self-test
+mutants failed as they must. The filter engine's use of ``fma_result`` only
+under ``fma_valid`` was read in the RTL, not proved, and the unbounded form of
+the FMA proof (``in_valid`` free in the first cycle) did not finish in
+10 minutes.
+
+``signoff run --only lock,design,bench,coverage,mutants`` at commit b2678c8:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - before (commit 098b187)
+     - after (commit b2678c8)
+   * - bench runs, 12 lanes
+     - 10 of 10
+     - 10 of 10, ``failbits`` as an extra bench
+   * - coverage, 12 lanes
+     - 100% of 2,209 lines, 100% of 918 branches
+     - 100% of 2,209 lines, 100% of 918 branches
+   * - mutants, 12 lanes
+     - 29 of 30, 19 of 20 (18 and 110 survive)
+     - 29 of 30, 19 of 20 (18 and 110 survive, both proved equivalent)
+   * - mutants, 10 lanes
+     - 30 of 30, 20 of 20
+     - 30 of 30, 20 of 20
+
+Not run here: gate-level runs, which do not include the extra bench, and the
+layout checks, which the bench does not touch.

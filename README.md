@@ -157,11 +157,15 @@ the views, the own checks and the hand-off folder.
 
 Open for the derivative: the `scan_en` fanout above, its release run, the
 die-area goal in its locked limits once the outline above joins them, and the
-same open points as release 1.0. Two mutants survive its bench (a
-synchronizer flop without reset, and an FMA input register loaded without
-its valid bit, whose proof did not finish), and its bench sets the seven SRAM
-fail bits only together. CI runs both levels side by side in 25 min 37 s
-(run 26).
+same open points as release 1.0. Two mutants survive its bench (29 of 30 and
+19 of 20): a synchronizer flop without reset, and an FMA input register loaded
+without its valid bit. `make prove-survivors` proves the first equivalent, and
+the second equivalent at the FMA's outputs, where the filter engine's use of
+the result only when it is valid was read in the RTL (`tb/README.rst`). The
+sign-off count still shows both as survivors, because its own proofs did not
+finish. The `failbits` run, an extra bench that does not count at a release,
+makes one SRAM fail at a time and checks that only its own fail bit rises. CI
+runs both levels side by side in 25 min 37 s (run 26).
 
 <img src="runs/combining_core_a12_routed.png" width="480" alt="routed layout, twelve lanes, 2,715.93 x 1,810.62 um">
 
