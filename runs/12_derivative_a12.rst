@@ -360,11 +360,12 @@ and ``test_mode`` free between edges) passed at 10 and 12 lanes in about
 5 seconds. The FMA's proof compares ``out_valid`` and ``result`` over the
 six-cycle window from any state, and passed in about 4 seconds. Both self-test
 mutants failed as they must. The filter engine's use of ``fma_result`` only
-under ``fma_valid`` was read in the RTL, not proved, and the unbounded form of
-the FMA proof (``in_valid`` free in the first cycle) did not finish in
-10 minutes.
+under ``fma_valid`` was read in the RTL, not proved. The same window with
+``in_valid`` free in the first cycle did not finish in 10 minutes, nor did
+ABC's ``bmc3`` on the window as committed, so the committed proof fixes the
+issue in the first cycle and proves ``out_valid`` equal in a second task.
 
-``signoff run --only lock,design,bench,coverage,mutants`` at commit b2678c8:
+``signoff run --only lock,design,bench,coverage,mutants`` before and after:
 
 .. list-table::
    :header-rows: 1
@@ -383,7 +384,7 @@ the FMA proof (``in_valid`` free in the first cycle) did not finish in
      - 29 of 30, 19 of 20 (18 and 110 survive)
      - 29 of 30, 19 of 20 (18 and 110 survive, both proved equivalent)
    * - mutants, 10 lanes
-     - 30 of 30, 20 of 20
+     - 30 of 30, 20 of 20 (run 27)
      - 30 of 30, 20 of 20
 
 Not run here: gate-level runs, which do not include the extra bench, and the
