@@ -373,7 +373,7 @@ issue in the first cycle and proves ``out_valid`` equal in a second task.
 
    * - figure
      - before (commit 098b187)
-     - after (commit b2678c8)
+     - after (commits b2678c8 and 8394f5d, equal)
    * - bench runs, 12 lanes
      - 10 of 10
      - 10 of 10, ``failbits`` as an extra bench
