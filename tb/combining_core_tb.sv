@@ -47,6 +47,7 @@ module combining_core_tb;
   localparam int PINS = 'h34;
   localparam int TEST_MODE = 'h35;
   localparam int PULSE = 'h36;
+  localparam int SRAM_FAULT = 'h37;
   localparam int EXPECT_ZERO = 'h40;
   localparam int COUNT_VALID = 'h41;
   localparam int VALID_RULE = 'h42;
@@ -182,6 +183,15 @@ module combining_core_tb;
     .edge_count(edge_count)
   );
 
+`ifdef TB_FAULTS
+  // SRAM FAULT
+  // sram_fault, bound into every macro, holds this bit of the SRAM numbered here.
+  int   fault_sram = -1;
+  int   fault_address = 0;
+  int   fault_bit = 0;
+  logic fault_value = 1'b0;
+
+`endif
   // SCHEDULE
   logic [31:0] schedule [0:SCHEDULE_WORDS-1];
   logic [15:0] tone_table [0:1023];
@@ -1242,6 +1252,16 @@ module combining_core_tb;
             RESET_PATH: reset_path();
             SHORT_RESETS: short_resets(word(record, 2));
             PULSE: short_pulse();
+            SRAM_FAULT: begin
+`ifdef TB_FAULTS
+              fault_sram = word(record, 2);
+              fault_address = word(record, 3);
+              fault_bit = word(record, 4);
+              fault_value = word(record, 5) & 1;
+`else
+              note("an SRAM fault needs the bench built with TB_FAULTS");
+`endif
+            end
             default: execute(record);
           endcase
           record++;
