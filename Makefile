@@ -299,7 +299,8 @@ signoff: $(FINAL_GDS)
 # Each level's leg runs the function checks, the flow to GDS, the layout
 # checks, the early run on the placed layout, the views with their check,
 # the rebuilt check, the hand-off folder with its SDC check, equivalence of
-# the routed netlist and the own checks' self-tests. Both legs run side by
+# the routed netlist, the own checks' self-tests and, in the ten-antenna
+# leg, the proofs of the equivalent mutants. Both legs run side by
 # side when the machine holds their thread counts (eight and four) and
 # memory, else one after the other.
 CI_JOBS ?= 6
@@ -308,7 +309,7 @@ CI_LEVELS = combining_core combining_core_a12
 CI_PARALLEL_CORES = 12
 CI_PARALLEL_MEMORY_GB = 32
 CI_SELFTESTS_combining_core = check-route-selftest floorplan-selftest scan-stitch-selftest scan-shift-selftest \
-  checks-selftest check-views-selftest check-handoff-sdc-selftest
+  checks-selftest check-views-selftest check-handoff-sdc-selftest prove-survivors
 CI_SELFTESTS_combining_core_a12 = floorplan-selftest check-views-selftest check-handoff-sdc-selftest
 
 ci:
