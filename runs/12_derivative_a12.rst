@@ -359,8 +359,11 @@ gives the argument). The start synchronizer's proof (PDR, ``clk``, ``rst_n``
 and ``test_mode`` free between edges) passed at 10 and 12 lanes in about
 5 seconds. The FMA's proof compares ``out_valid`` and ``result`` over the
 six-cycle window from any state, and passed in about 4 seconds. Both self-test
-mutants failed as they must. The filter engine's use of ``fma_result`` only
-under ``fma_valid`` was read in the RTL, not proved. The same window with
+mutants failed as they must. ``filter_result.sby`` proves that the filter
+engine reads ``fma_result`` only under ``fma_valid``, with two copies of the
+engine from one arbitrary state and the result free in each while
+``fma_valid`` is low. It passed by k-induction at 12 and 10 lanes in 9 min 45 s
+and 5 min 15 s, and its self-test failed as it must (1 min 13 s). The same window with
 ``in_valid`` free in the first cycle did not finish in 10 minutes, nor did
 ABC's ``bmc3`` on the window as committed, so the committed proof fixes the
 issue in the first cycle and proves ``out_valid`` equal in a second task.

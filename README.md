@@ -159,9 +159,9 @@ Open for the derivative: the `scan_en` fanout above, its release run, the
 die-area goal in its locked limits once the outline above joins them, and the
 same open points as release 1.0. Two mutants survive its bench (29 of 30 and
 19 of 20): a synchronizer flop without reset, and an FMA input register loaded
-without its valid bit. `make prove-survivors` proves the first equivalent, and
-the second equivalent at the FMA's outputs, where the filter engine's use of
-the result only when it is valid was read in the RTL (`tb/README.rst`). The
+without its valid bit. `make prove-survivors` proves both equivalent. For the
+second, one proof covers the FMA's outputs and another shows that the filter
+engine reads the result only while it is valid (`tb/README.rst`). The
 sign-off count still shows both as survivors, because its own proofs did not
 finish. The `failbits` run, an extra bench that does not count at a release,
 makes one SRAM fail at a time and checks that only its own fail bit rises. CI
