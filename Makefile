@@ -217,9 +217,9 @@ check-route-selftest:
 # from there.
 prove-survivors:
 	@mkdir -p build/formal
-	cd tests/formal && sby -f --prefix ../../build/formal/start_sync start_sync.sby
-	cd tests/formal && sby -f --prefix ../../build/formal/fma_operand fma_operand.sby
-	cd tests/formal && sby -f --prefix ../../build/formal/filter_result filter_result.sby
+	cd tests/formal && sby -f -j 3 --prefix ../../build/formal/start_sync start_sync.sby
+	cd tests/formal && sby -f -j 3 --prefix ../../build/formal/fma_operand fma_operand.sby
+	cd tests/formal && sby -f -j 3 --prefix ../../build/formal/filter_result filter_result.sby
 
 # SCAN STITCH FAULTS
 # Each fault is planted in the session ahead of the stitch, which must stop
