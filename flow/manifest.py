@@ -36,10 +36,12 @@ def main():
 
     # SIGN-OFF RUN
     # A run belongs to the views only if it started after the last of them
-    # was written, as the signoff target orders it.
+    # was written, as the signoff target orders it. The self-contained SDC are
+    # left out, because the hand-off step writes them from the layout after
+    # the run and checks them against the layout there.
     log = os.path.join(signoff_dir, f"{design}.log")
     run = os.path.join(signoff_dir, design)
-    newest = max(os.path.getmtime(path) for path in paths)
+    newest = max(os.path.getmtime(path) for path in paths if not path.endswith(".sdc"))
     if os.path.isfile(log) and os.path.getmtime(log) >= newest:
         verdicts = [line.strip() for line in open(log, errors="replace") if line.startswith("SIGNOFF ")]
         verdict = verdicts[-1] if verdicts else "no verdict line in its log"
