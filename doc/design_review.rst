@@ -349,10 +349,10 @@ The 12-antenna derivative
 =========================
 
 A review of the plan for ``combining_core_a12`` gave four cases (D1 to D4).
-Results are from the derivative's first whole sign-off run (run 25), CI with
-both levels (run 26) and the whole sign-off run of the ten-antenna block after
-the derivative's changes (run 27), all described in the derivative's run
-record.
+Their results are from the release runs of release 1.1, run 31 for the
+derivative and run 32 for the ten-antenna block, both from commit 2c4cdaf,
+and from CI with nothing else on the machine (run 33). The first results, from
+runs 25 to 27, are in the derivative's run record.
 
 .. list-table::
    :header-rows: 1
@@ -378,8 +378,8 @@ record.
        ``CORE_AREA``, the bench's ``TB_A12``).
      - the ten-antenna netlist compared byte for byte, sign-off's rebuilt
        check in CI, and run 27 with its record check against run 20
-     - passed, run 27 SIGNOFF PASS with record 42 of 42 and rebuilt 4
-       of 4, netlists byte-identical to run 21's
+     - passed, run 32 SIGNOFF PASS with record 42 of 42 and rebuilt 6
+       of 6, netlists byte-identical to run 21's
    * - D2
      - The floorplan derives the outline from each netlist, so a later RTL
        change of 1% of the cells would move the derivative's die by about
@@ -389,8 +389,9 @@ record.
        (``CORE_AREA``, ``DIE_AREA``) and the floorplan only checks it
        against the site and row grid. The floorplan check holds the
        utilization at the floorplan to 56% on it.
-     - floorplan check and its self-test on a 1.492 die of this level
-     - passed, 55.98% at the floorplan
+     - floorplan check and its self-test on a 1.492 die of this level, and
+       sign-off's die-area goal in the derivative's locked limits
+     - passed, 55.98% at the floorplan, die 4,917,517.2 um2 (run 31)
    * - D3
      - Two CI legs of about 106,500 and 123,300 synthesized cells that share
        the cores take about the sum of their times and hold both layouts in
@@ -402,8 +403,8 @@ record.
        else one after the other, and prints each leg's time and largest
        process and the machine's peak memory.
      - CI record in the derivative's run record
-     - passed, legs side by side in 25 min 32 s, machine memory peak
-       20.2 GB
+     - passed, run 33 with nothing else on the machine: legs side by
+       in 41 min 07 s, machine memory peak 8.3 GB
    * - D4
      - ``combining_core`` elaborated at 12 through a define keeps its module
        name, so the derivative's netlist, LEF and Liberty would carry the
@@ -415,4 +416,54 @@ record.
        alone.
      - the view check, which holds the LEF macro and every model's cell to
        the level's name, and its self-test on a renamed macro
-     - passed, ``combining_core_a12`` in the LEF and both models
+     - passed, ``combining_core_a12`` in the LEF and all four models
+       (run 31)
+
+Findings on the hand-off views
+==============================
+
+A reading of both levels' hand-off folders before release 1.1 gave three more
+cases (F6 to F8). Results are from the release runs 31 and 32.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 20 10
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - result
+   * - F6
+     - The hand-off SDC of both modes sourced the sign-off tools' helper from
+       its install path to place the port budgets against the mean clock
+       arrival, so a chip's timer could not read them alone.
+     - high
+     - ``make handoff`` writes an SDC for each mode and corner, with the
+       helper's reference registers written out by name and each corner's
+       mean arrival in a comment. The SDC sourced by sign-off are unchanged.
+     - OpenSTA reads the routed netlist, the corner's libraries and SPEF and
+       the hand-off SDC alone, with no warning allowed, and must give the
+       worst setup and hold slacks of the original SDC; its self-test on a
+       copy that sources the helper and on a misspelled reference pin
+     - passed, 36 of 36 slacks equal at each level
+   * - F7
+     - The timing models were of the functional mode only, so the chip could
+       not time ``scan_in``, ``scan_out`` and ``scan_en`` through the block
+       at the tester's period.
+     - medium
+     - Shift-mode models at the slow and fast corners for each level, written
+       one corner a session from the ``shift`` SDC without driving cells,
+       committed in ``views/`` and held by sign-off's rebuilt check.
+     - view check on ``scan_in[3]``, ``scan_out[3]``, ``scan_in[15]``,
+       ``scan_out[15]`` and ``scan_en`` against the routed block, and its
+       self-test on a shifted ``scan_in[3]`` arc
+     - passed, within 2.3 ps at each level
+   * - F8
+     - The README's size row gave 106,538 cells, the trial synthesis, under
+       a heading that named run 21, where sign-off counted 106,532.
+     - low
+     - Each figure in the README's tables names the run that gave it.
+     - reading
+     - done

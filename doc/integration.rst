@@ -602,31 +602,30 @@ six digits in ns, and every figure agreed to the last one. Over all paths:
    * - ``func``
      - slow
      - +0.291 ns, +0.362 ns
-     - +0.294 ns, +0.337 ns
+     - +0.337 ns, +0.361 ns
    * - ``func``
      - typical
      - +1.763 ns, +0.205 ns
-     - +1.815 ns, +0.206 ns
+     - +1.865 ns, +0.203 ns
    * - ``func``
      - fast
      - +2.275 ns, +0.120 ns
-     - +2.305 ns, +0.121 ns
+     - +2.335 ns, +0.122 ns
    * - ``shift``
      - slow
      - +1.443 ns, +0.366 ns
-     - +1.486 ns, +0.299 ns
+     - +1.454 ns, +0.316 ns
    * - ``shift``
      - typical
      - +3.393 ns, +0.205 ns
-     - +3.409 ns, +0.167 ns
+     - +3.387 ns, +0.177 ns
    * - ``shift``
      - fast
      - +4.505 ns, +0.120 ns
-     - +4.502 ns, +0.091 ns
+     - +4.491 ns, +0.099 ns
 
 The ``combining_core`` figures equal sign-off's own timing of the same layout.
-The ``combining_core_a12`` figures are those of its first full pass (run 25)
-and will change with its closure.
+The ``combining_core_a12`` figures are those of its release run, run 31.
 
 View check
 ----------
@@ -638,7 +637,7 @@ the slack of four functional and five shift-mode ports, setup and hold, and
 allows 20 ps. In these sessions the port delays count from the clock pins, so
 their slacks are not the block's sign-off slacks, and only the difference is
 judged. Differences, model less block, from ``make check-views`` on the
-release 1.0 layout and on the derivative's layout of run 24:
+release 1.0 layout and in the derivative's release run, run 31:
 
 .. list-table:: Model less block, setup / hold (ps)
    :header-rows: 1
@@ -652,27 +651,27 @@ release 1.0 layout and on the derivative's layout of run 24:
    * - ``ch_sample[20]``
      - 0.0 / +0.1
      - 0.0 / 0.0
+     - -0.1 / +0.1
      - 0.0 / 0.0
-     - -0.1 / 0.0
    * - ``dm_sample[5]``
      - +0.1 / -0.9
      - -0.1 / -1.1
-     - -0.4 / -0.4
-     - -0.2 / -0.3
+     - -0.3 / -0.3
+     - -0.3 / -0.3
    * - ``haddr[3]``
      - -8.0 / 0.0
      - -6.1 / 0.0
-     - -3.1 / 0.0
+     - -3.0 / 0.0
      - -3.4 / 0.0
    * - ``hrdata[3]``
      - -0.9 / -0.1
      - -0.5 / -0.1
      - -0.9 / -0.1
-     - -0.2 / -0.1
+     - -0.3 / -0.1
    * - ``scan_in[3]``, shift
      - 0.0 / 0.0
      - 0.0 / 0.0
-     - -0.1 / 0.0
+     - 0.0 / 0.0
      - 0.0 / 0.0
    * - ``scan_out[3]``, shift
      - -0.5 / -0.6
@@ -688,7 +687,7 @@ release 1.0 layout and on the derivative's layout of run 24:
      - -0.9 / -0.1
      - -0.6 / -0.1
      - -1.0 / -0.1
-     - -0.2 / -0.1
+     - -0.1 / -0.1
    * - ``scan_en``, shift
      - 0.0 / 0.0
      - 0.0 / 0.0
@@ -734,9 +733,8 @@ in three facing pairs and the covariance memory. Ports, clocks, modes, port
 budgets, resets, memory test and the scan session are those of the sections
 above, and ``ch_sample`` is 192 bits wide (lanes 0 to 11). The outline was
 fixed at the RTL freeze, so the LEF keeps its size and pins through the
-derivative's closure. Its figures below come from the routed layout of run
-24 unless a row names another source. Items marked "release run" will be
-given by the derivative's release run.
+derivative's closure. Its figures below come from its release run, run 31,
+unless a row names another source.
 
 .. list-table:: Views
    :header-rows: 1
@@ -837,22 +835,22 @@ Power, clocks and scan
      - ``combining_core_a12``
    * - power, ``workload`` bench, typical corner
      - 217.4 mW (run 21)
-     - release run (254.3 mW in run 25, the first full pass)
+     - 254.5 mW (run 31)
    * - static IR drop, worst rail
      - 0.120% (run 21)
-     - release run (0.117% in run 25)
+     - 0.116% (run 31)
    * - worst setup and hold slack
      - +0.291 ns, +0.120 ns (run 21)
-     - release run (+0.294 ns, +0.091 ns in run 25)
+     - +0.337 ns, +0.099 ns (run 31)
    * - clock latency and skew (sign-off)
      - 1.789 ns, 0.202 ns (run 27)
-     - release run (1.945 ns, 0.231 ns in run 25)
+     - 1.951 ns, 0.242 ns (run 31)
    * - mean ``clk`` arrival, slow, typical, fast (hand-off SDC)
      - 1.789, 1.150, 0.788 ns
-     - 1.945, 1.249, 0.850 ns, to be renewed by the release run
+     - 1.951, 1.255, 0.854 ns (run 31)
    * - mean ``hclk`` arrival, slow, typical, fast (hand-off SDC)
      - 0.478, 0.298, 0.199 ns
-     - 0.461, 0.293, 0.201 ns, to be renewed by the release run
+     - 0.455, 0.290, 0.199 ns (run 31)
    * - scan flops
      - 14,537
      - 16,736
@@ -865,12 +863,11 @@ Power, clocks and scan
      - 1,111 shifts, 44.44 us
    * - ``scan_en`` delay inside the block, slow corner
      - about 6 ns
-     - release run
+     - about 6.8 ns (``make report-scan-enable``, run 28's layout, which
+       run 31 rebuilt)
 
 The hand-off SDC's means and reference registers were taken by ``make
-handoff`` on the derivative's layout of run 24. Run 25 left two fanout misses
-in the ``scan_en`` tree for the derivative's closure, so its layout, models,
-SDC and the figures above can still change, though not its outline or pins.
+handoff`` in run 31.
 
 What was not checked
 ====================

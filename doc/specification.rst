@@ -1887,8 +1887,14 @@ Open items
 * The shift simulation runs without delays and does not simulate capture. No
   test patterns have been generated.
 * Simulation at 6 and 8 lanes has not run (the RTL elaborates at 6).
-* The hand-off timing models are of the functional mode only. They leave out
-  the path exceptions that end on a clock (the bounds of the clock
+* The hand-off timing models, of the functional and the shift mode, leave
+  out the path exceptions that end on a clock (the bounds of the clock
   crossings), so they can be tighter than the block on those paths. The own
-  view check compares eight boundary arcs at each corner with the block, not
-  every arc.
+  view check compares eight functional and ten shift boundary arcs at each
+  corner with the block, not every arc. The self-contained hand-off SDC were
+  read only in OpenSTA.
+* Two mutants survive the 12-antenna bench. Both are proved equivalent by
+  the project's own proofs, the FMA operand mutant by three proofs whose
+  composition is argued rather than proved by a tool.
+* The run that makes one SRAM fail at a time reaches into the SRAM models,
+  so it is an extra bench that does not run on the netlists.

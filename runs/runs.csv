@@ -25,3 +25,7 @@ run,stage,cells,core_area_um2,utilization_pct,wns_ns,tns_ns,hold_ns,overflow,drc
 24,a12 detailed route,136929,4794826,58.4,0.352,0.0,0.125,2,0,12_derivative_a12.rst
 25,a12 sign-off,138863,4794826,58.7,0.294,0.0,0.091,,0,12_derivative_a12.rst
 27,sign-off,119492,4130761,58.6,0.291,0.0,0.120,,0,12_derivative_a12.rst
+28,a12 sign-off,139016,4794826,58.8,0.337,0.0,0.099,,0,13_release_1_1.rst
+29,a12 release,139016,4794826,58.8,0.337,0.0,0.099,,0,13_release_1_1.rst
+31,a12 release,139016,4794826,58.8,0.337,0.0,0.099,,0,13_release_1_1.rst
+32,release,119492,4130761,58.6,0.291,0.0,0.120,,0,13_release_1_1.rst

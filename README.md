@@ -17,96 +17,130 @@ the derivative `combining_core_a12`, the same RTL with the parameter at 12
 
 ## Status
 
-**Release 1.0** is commit `e3c43c4` (tag `v1.0`). Its release run, run 21 in
-`runs/11_closure_and_release.rst`, made by `make signoff
-SIGNOFF_ARGS=--release` from a clean checkout with nothing pending, ended with
-**SIGNOFF PASS** (31 checks passed, both modes at the slow, typical and fast
-corners), and every own check after it passed. It repeated every figure of
-the closure run, run 20 (commit 2c7ebc3), which recorded `runs/signoff.csv`.
+**Release 1.1** is commit `2c4cdaf` (tag `v1.1`). It holds both levels of the
+block, each signed off from that commit by `make signoff
+SIGNOFF_ARGS=--release` from a clean checkout with nothing pending, and each
+ended with **SIGNOFF PASS** (both modes at the slow, typical and fast
+corners), with every own check and the hand-off folder after it passing.
 
-The hand-off views (GDS, LEF abstract, Liberty models for the slow, typical
-and fast corners, routed scan netlist, SPEF for each corner, both modes' SDC,
-scan chains and pin order table, with a manifest) come from the same run as
-the verdict (`make signoff`, folder `build/handoff/`). The LEF, the slow and
-fast models and the pin order table are also committed in `views/`, and the
+| level | antennas | release run | checks passed | setup | hold | power | IR drop | synthesized cells | placed cells, utilization | die |
+|---|---|---|---|---|---|---|---|---|---|---|
+| `combining_core` | 10 | run 32 | 31 | +0.291 ns | +0.120 ns | 217.4 mW | 0.120% | 106,532 | 119,492, 58.56% | 2,523.15 x 1,682.10 um |
+| `combining_core_a12` | 12 | run 31 | 31 | +0.337 ns | +0.099 ns | 254.5 mW | 0.116% | 123,279 | 139,016, 58.78% | 2,715.93 x 1,810.62 um |
+
+The runs are described in `runs/13_release_1_1.rst`. The ten-antenna block
+is release 1.0's: its synthesized and routed netlists are byte-identical to
+run 21's, and run 32 repeated all 42 figures that run 20 recorded. Release
+1.1 adds to it only hand-off views (shift-mode models and self-contained
+SDC), bench checks and proofs. The derivative's figures are from run 31. Setup and
+hold are the worst over both modes and all corners, power is from the
+`workload` bench at the typical corner, and the cell counts are sign-off's.
+
+**Release 1.0** is commit `e3c43c4` (tag `v1.0`), the ten-antenna block
+alone, signed off by run 21 in `runs/11_closure_and_release.rst` with every
+figure of the closure run, run 20 (commit 2c7ebc3), which recorded
+`runs/signoff.csv`.
+
+The hand-off views of each level come from its release run (`make signoff`,
+folder `build/handoff/` or `build/combining_core_a12/handoff/`): GDS, LEF
+abstract, functional Liberty models for the slow, typical and fast corners,
+shift-mode models for the slow and fast corners, routed scan netlist, SPEF for
+each corner, self-contained SDC for each mode and corner, scan chains and pin
+order table, with a manifest. The LEF, the slow and fast models of both modes
+and the pin order table are also committed in `views/`, and each release
 run's rebuilt check found them equal to the rebuilt ones. The integration
 notes (`doc/integration.rst`) give what the chip needs to place, connect and
-time the block.
+time either level.
 
 ## RTL freeze
 
-The RTL is frozen at commit `c73cb1d`, with `ANTENNAS` = 10 and 106,538
-synthesized cells. The outline is fixed from then on: a 3:2 core at 56%
-starting utilization, and a 3:2 die around it.
+The ten-antenna RTL is frozen at commit `c73cb1d`, with `ANTENNAS` = 10. The
+derivative's RTL is frozen at commit `a13e0f4`, the same modules with a top
+of its own. Each level's outline is fixed from its freeze: a 3:2 core at 56%
+starting utilization, and a 3:2 die around it. The derivative's outline is
+written into its settings (`CORE_AREA`, `DIE_AREA`).
 
-| | width | height | area |
-|---|---|---|---|
-| core | 2,489.28 um | 1,659.42 um | 4,130,761 um2 |
-| die | 2,523.15 um | 1,682.10 um | 4,244,190.6 um2 |
+| level | | origin | width | height | area |
+|---|---|---|---|---|---|
+| `combining_core` | core | (16.80, 11.34) um | 2,489.28 um | 1,659.42 um | 4,130,761 um2 |
+| `combining_core` | die | (0, 0) | 2,523.15 um | 1,682.10 um | 4,244,190.6 um2 |
+| `combining_core_a12` | core | (17.28, 11.34) um | 2,681.76 um | 1,787.94 um | 4,794,826 um2 |
+| `combining_core_a12` | die | (0, 0) | 2,715.93 um | 1,810.62 um | 4,917,517.2 um2 |
 
-The die adds three rows (11.34 um) on the south and north sides, 35 sites
-(16.80 um) on the west side and 17.07 um on the east side. A later RTL change
+The ten-antenna die adds three rows (11.34 um) on the south and north sides,
+35 sites (16.80 um) on the west side and 17.07 um on the east side, and the
+derivative's 36 sites (17.28 um) west and 16.89 um east. A later RTL change
 needs a reason from a report, a review or a failing test, named in its commit
 message.
 
 ## Targets and results
 
-Figures are from run 21, the release run (commit e3c43c4), and its own
-checks, whose report equals that of run 20 in every figure but a simulation
-time. The floorplan utilization and the `scan_en` paths are from `make
-check-floorplan` and `make report-scan-enable` on the same layout. Per-lane figures
-and the figures before and after the last changes are in
+Each figure names the run that gave it. Runs 32 and 31 are the release runs
+of the two levels, and the own checks ran after them in the same `make
+signoff`. Per-lane figures and the figures before and after the last changes
+are in `runs/13_release_1_1.rst` and, for the ten-antenna block,
 `runs/11_closure_and_release.rst`.
 
-| target | limit | measured |
-|---|---|---|
-| throughput, `workload` | 1 sample per cycle | 47,222 outputs in 47,222 cycles |
-| input-to-output latency beyond the delay, every lane | 11 cycles on every lane | 11 on each of the 10 lanes |
-| dump to NCO load, every update and lane | exactly 8,192 cycles | 8,192 on each lane, at both updates that load it |
-| filter update, worst case | below 8,192 cycles | 2,409 cycles (model schedule, `model.filter.worst_case(10)`, an estimate) |
-| synthesized cells | planned about 110,000 | 106,538, the six SRAMs included |
-| die | 3:2, 4,244,000 to 4,244,400 um2 | 2,523.15 x 1,682.10 um, 4,244,190.6 um2 |
-| utilization | 56% at the floorplan | 56.05% at the floorplan, 58.56% routed |
-| setup, every mode and corner | no negative slack | +0.291 ns (`func`, slow; 13 ps below run 19, reason in the run record), +1.443 ns (`shift`, slow) |
-| hold, every mode and corner | no negative slack | +0.120 ns (fast, both modes) |
-| `scan_en` in the `shift` mode | timed at 40% of 40 ns | setup +16.27 ns (slow), hold +0.130 ns (fast) |
-| clock skew at the flops, own check | within 0.3 ns | 0.213 ns slow, 0.099 ns fast (`clk`); 0.004 ns (`hclk`) |
-| clock slew at the registers, typical corner | at most 150 ps | 65 ps |
-| power, `workload` at the typical corner | reported | 217.4 mW |
-| static IR drop | within 3% per rail | 0.080% VDD, 0.120% VSS |
-| DRC (kit deck, extra rules left out) and LVS | clean | 0 markers, 0 faults |
-| router violations | none | 0 |
-| coverage of lines and branches | at least 90% each | 100% and 100%, three listed exclusions |
-| mutants caught by the bench | at least 85% of 30 and 70% of 20 | 30 of 30, 20 of 20 |
-| gate-level runs of the bench, synthesized and routed netlists | all pass | 20 of 20 |
-| routed netlist equal to the RTL | proved | 69 of 69 outputs; 13,438 of 14,593 register next states proved, the rest over 64 random runs of 20,000 cycles |
-| scan shift through 16 chains of the routed netlist, own check | every bit in order | 14,537 flops, 1,028 shifts |
-| no unknown output after reset, four-state, own check | none | 3,504 samples, none unknown |
-| hand-off timing models against the routed block, own check | within 20 ps | worst -8.0 ps (`haddr[3]` setup, slow) |
+| target | limit | `combining_core`, 10 antennas | `combining_core_a12`, 12 antennas |
+|---|---|---|---|
+| throughput, `workload` | 1 sample per cycle | 47,222 outputs in 47,222 cycles (run 32) | 48,142 outputs in 48,142 cycles (run 31) |
+| input-to-output latency beyond the delay | 11 cycles on every lane | 11 on each of the 10 lanes (run 32) | 11 on each of the 12 lanes (run 31) |
+| dump to NCO load, every update and lane | exactly 8,192 cycles | 8,192 on each lane (run 32) | 8,192 on each lane (run 31) |
+| filter update, worst case | below 8,192 cycles | 2,409 cycles (model schedule, an estimate) | 3,571 cycles (model schedule, an estimate) |
+| synthesized cells | planned about 110,000 | 106,532 (run 32; 106,538 in the trial synthesis of the freeze) | 123,279 (run 31; 123,286 at the freeze) |
+| die | 3:2, locked area goal | 4,244,190.6 um2 (run 32) | 4,917,517.2 um2 (run 31) |
+| utilization | 56% at the floorplan | 56.05% at the floorplan (check-floorplan, run 21's layout), 58.56% routed (run 32) | 55.98% at the floorplan (check-floorplan, run 25), 58.78% routed (run 31) |
+| setup, every mode and corner | no negative slack | +0.291 ns `func` slow, +1.443 ns `shift` slow (run 32) | +0.337 ns `func` slow, +1.454 ns `shift` slow (run 31) |
+| hold, every mode and corner | no negative slack | +0.120 ns, fast (run 32) | +0.099 ns, `shift` fast (run 31) |
+| `scan_en` in the `shift` mode | timed at 40% of 40 ns | setup +16.27 ns slow, hold +0.130 ns fast (`make report-scan-enable`, run 21's layout) | setup +14.595 ns slow, hold +0.098 ns fast (`make report-scan-enable`, run 28's layout, which run 31 rebuilt) |
+| fanout, slew and capacitance, both modes | within the cells' limits | none over (run 32) | none over (run 31) |
+| clock latency and skew, sign-off | reported | 1.789 ns, 0.202 ns (run 32) | 1.951 ns, 0.242 ns (run 31) |
+| clock slew at the registers, typical corner | at most 150 ps | 65 ps (run 32) | 63 ps (run 31) |
+| power, `workload` at the typical corner | reported | 217.4 mW (run 32) | 254.5 mW (run 31) |
+| static IR drop | within 3% per rail | 0.120% (run 32) | 0.116%, 1.39 mV (run 31) |
+| DRC (kit deck, extra rules left out), LVS, router | clean | 0, 0, 0 (run 32) | 0, 0, 0 (run 31) |
+| coverage of lines and branches | at least 90% each | 100% and 100% (run 32) | 100% and 100% (run 31) |
+| mutants caught by the bench | at least 85% of 30 and 70% of 20 | 30 of 30, 20 of 20 (run 32) | 29 of 30, 19 of 20 (run 31), the two others proved equivalent by `make prove-survivors` |
+| gate-level runs of the bench | all pass | 20 of 20 (run 32) | 20 of 20 (run 31) |
+| routed netlist equal to the RTL | proved | 69 of 69 outputs; 13,436 of 14,593 register next states proved, the rest over 64 random runs of 20,000 cycles (run 32) | 69 of 69 outputs; 15,431 of 16,792 register next states proved, the rest over 64 random runs of 20,000 cycles (run 31) |
+| scan shift through 16 chains of the routed netlist, own check | every bit in order | 14,537 flops (run 32) | 16,736 flops (run 31) |
+| no unknown output after reset, four-state, own check | none | none (run 32) | none (run 31) |
+| hand-off models against the routed block, own check | within 20 ps | worst -8.0 ps (`haddr[3]` setup, slow, cause in the integration notes), shift arcs within 0.9 ps (run 32) | worst -3.4 ps (`haddr[3]` setup, fast), shift arcs within 2.3 ps (run 31) |
+| hand-off SDC read alone by OpenSTA | slacks of the sign-off SDC | 36 of 36 equal (run 32) | 36 of 36 equal (run 31) |
 
 ## Closed and open
 
-Closed: the 3:2 die, `scan_en` timed in the `shift` mode, the six mutants
-that had survived the bench, a figure for each lane's latencies, the hand-off
-views built and checked in the sign-off run, and every case of the design
-review (`doc/design_review.rst`). `signoff/pending` is empty.
+Closed for release 1.1: the derivative's `scan_en` tree fanout, its die-area
+goal in its locked limits, shift-mode timing models and self-contained SDC
+for both levels, a bench run that makes one SRAM fail at a time, and every
+case of the design review (`doc/design_review.rst`). `signoff/pending` is
+empty.
 
 Open or not checked, each with its reason in the specification's open items
-and the run record:
+and the run records:
 
 - The kit's extra DRC rules and density were not run, as at a release of a
   block of over 10,000 cells, and the SRAMs are black boxes in DRC and LVS.
 - IR drop is static with ideal supplies at the block's pins, and power has no
   glitch component, because the workload runs without cell delays.
-- 1,155 registers' next states rest on random simulation, not a proof, and
-  equivalence holds only with `scan_en` at 0.
+- 1,157 registers' next states at ten antennas (run 32) and 1,361 at twelve
+  (run 31) rest on random simulation, not a proof, and equivalence holds only with `scan_en`
+  at 0.
 - The shift simulation has no delays and capture is not simulated. No test
   patterns have been generated.
+- Two mutants survive the derivative's bench: a synchronizer flop without
+  reset, and an FMA input register loaded without its valid bit. Sign-off's
+  own proofs did not finish on them, and `make prove-survivors` proves both
+  equivalent (`tb/README.rst`), the second by three proofs whose composition
+  is argued rather than proved by a tool.
+- The `failbits` run, which makes one SRAM fail at a time, is an extra bench
+  that reaches into the SRAM models, so it counts for coverage and mutants
+  but does not run on the netlists and does not bind at a release.
 - The bridge synchronizer's missing-reset mutant is caught only by a reset
   pulse shorter than the specified minimum, and the `P0_RATE` check depends on
   the bench's bus latency.
-- The timing models are of the functional mode only, and leave out the
-  clock-crossing bounds.
+- The timing models leave out the clock-crossing bounds, and the hand-off SDC
+  were read only in OpenSTA.
 - Simulation at 6 and 8 lanes has not run.
 - The skew limits of the own clock check, the 64% utilization limit and the
   pin bit order are the project's own choices.
@@ -121,51 +155,11 @@ It has its own top (`rtl/combining_core_a12.sv`), settings
 (`flow/config_a12.mk`), sign-off configuration
 (`signoff/combining_core_a12.toml` with its locked limits), design file
 (`design_a12.json`), bench vectors (`tests/cases/bench_a12/`), build folder
-(`build/combining_core_a12/`) and views (`views/combining_core_a12*`).
-Release 1.0 is not changed by it: `combining_core` synthesizes to the same
-netlist byte for byte, and run 27, a whole `make signoff` of `combining_core`
-after the derivative's changes, passed with every one of run 20's 42 recorded
-figures, the rebuilt check on the 1.0 views and netlists equal to run 21's.
-
-It has reached its RTL freeze and its first full pass, and its closure and
-release are still to come. The RTL is frozen at commit `a13e0f4`, with
-123,286 synthesized cells, and the outline is fixed in its settings:
-
-| | origin | width | height | area |
-|---|---|---|---|---|
-| core | (17.28, 11.34) um | 2,681.76 um | 1,787.94 um | 4,794,826 um2 |
-| die | (0, 0) | 2,715.93 um | 1,810.62 um | 4,917,517.2 um2 |
-
-Its first whole sign-off run, run 25 in `runs/12_derivative_a12.rst` (`make
-signoff LEVEL=combining_core_a12` from a clean checkout of commit 3a71b18),
-ended with **SIGNOFF FAIL** on one check: in the `shift` mode two buffers of
-the `scan_en` tree drive 16 and 9 pins against a fanout limit of 8. That miss
-stands in `signoff/pending` for the closure. Every other check passed, as did
-the views, the own checks and the hand-off folder.
-
-| figure, run 25 | measured |
-|---|---|
-| synthesized cells | 123,279 (sign-off's count) |
-| setup, worst mode and corner | +0.294 ns (`func`, slow) |
-| hold, worst mode and corner | +0.091 ns (`shift`, fast) |
-| latency beyond the delay, dump to load | 11 cycles and 8,192 cycles on each of the 12 lanes |
-| throughput, `workload` | 48,142 outputs in 48,142 cycles |
-| power, `workload` at the typical corner | 254.3 mW |
-| static IR drop | 0.117% (1.40 mV) |
-| DRC, LVS, router violations | 0, 0, 0 |
-| coverage, mutants, gate-level runs | 100% and 100%; 29 of 30 and 19 of 20; 20 of 20 |
-
-Open for the derivative: the `scan_en` fanout above, its release run, the
-die-area goal in its locked limits once the outline above joins them, and the
-same open points as release 1.0. Two mutants survive its bench (29 of 30 and
-19 of 20): a synchronizer flop without reset, and an FMA input register loaded
-without its valid bit. `make prove-survivors` proves both equivalent. For the
-second, one proof covers the FMA's outputs and another shows that the filter
-engine reads the result only while it is valid (`tb/README.rst`). The
-sign-off count still shows both as survivors, because its own proofs did not
-finish. The `failbits` run, an extra bench that does not count at a release,
-makes one SRAM fail at a time and checks that only its own fail bit rises. CI
-runs both levels side by side in 25 min 37 s (run 26).
+(`build/combining_core_a12/`) and views (`views/combining_core_a12*`). Its
+flow repairs the `scan_en` tree again with `scan_en` free after each round of
+timing repair (`SCAN_ENABLE_REPAIR`), which the ten-antenna level leaves off.
+Every change that it needs in a shared file is behind a setting that the
+ten-antenna level does not give.
 
 <img src="runs/combining_core_a12_routed.png" width="480" alt="routed layout, twelve lanes, 2,715.93 x 1,810.62 um">
 
@@ -201,28 +195,31 @@ Each leg runs the sign-off checks on the sources, the testbench, coverage and
 mutants, the flow at full size from synthesis through detailed routing to the
 GDS, the floorplan, layout, route, pin, utilization and clock checks, the early
 sign-off run on the placed layout, the hand-off views with the view check and
-sign-off's rebuilt check, the equivalence check of the routed netlist, the
-scan-shift and four-state reset simulations of the routed netlist, and the
-own checks' self-tests on their bad inputs (all of them in the ten-antenna
-leg, the floorplan and view checks' in the derivative's). It fails on a router
+sign-off's rebuilt check, the hand-off folder with the check of its SDC,
+the equivalence check of the routed netlist, the scan-shift and four-state
+reset simulations of the routed netlist, and the own checks' self-tests on
+their bad inputs (all of them and the proofs of the equivalent mutants in
+the ten-antenna leg, the floorplan, view and SDC checks' in the
+derivative's). It fails on a router
 DRC violation or negative slack that `signoff/pending` does not list. The
 last lines give each leg's time and largest process, and the machine's peak
 memory.
 
 Every target builds the level that `LEVEL` names: `combining_core`, the
-default and release 1.0, in `build/`, or `combining_core_a12` in
+default, in `build/`, or `combining_core_a12` in
 `build/combining_core_a12/` (for example `make gds LEVEL=combining_core_a12`).
 The paths below are those of the default level.
 
 | target | what it does |
 |---|---|
 | `make gds` | the flow from synthesis to `build/flow/final.{def,v,gds}`; each stage is redone only when the content of its inputs changes |
-| `make views` | LEF abstract, Liberty models and SPEF (slow, typical, fast), pin order table and scan chains in `build/flow/views/` |
-| `make views-commit` | copies the LEF, the slow and fast models and the pin table into `views/` |
-| `make handoff` | the hand-off folder `build/handoff/` with its manifest |
+| `make views` | LEF abstract, functional Liberty models and SPEF (slow, typical, fast), shift-mode models (slow, fast), pin order table and scan chains in `build/flow/views/` |
+| `make views-commit` | copies the LEF, the slow and fast models of both modes and the pin table into `views/` |
+| `make handoff` | the self-contained SDC of both modes at each corner with their check, then the hand-off folder `build/handoff/` with its manifest |
 | `make signoff` | `make gds`, the views, the whole `signoff run` of both modes and every corner, the own checks below, then the hand-off folder; runs outside CI |
 | `make report-scan-enable` | the worst `shift`-mode `scan_en` paths at the slow and fast corners |
 | `make picture` | the placed and routed pictures in `runs/` |
+| `make prove-survivors` | the proofs that the two mutants surviving the derivative's bench are equivalent, each with a self-test that must fail |
 
 The own checks stand for what the sign-off command does not measure, and each
 has a self-test that must see it fail on a bad input:
@@ -235,5 +232,6 @@ has a self-test that must see it fail on a bad input:
 | clock insertion delay and skew at every register and SRAM clock pin | `check-clocks` | `flow/check_clocks.tcl` |
 | pin edge, layer, pitch and order | `check-pins` | `flow/check_pins.py` |
 | router DRC and slack of the routed block against the pending list | `check-route` | `flow/check_route.py` |
-| hand-off models and LEF against the routed block | `check-views` | `flow/check_views.py`, `flow/time_arcs.tcl` |
+| hand-off models of both modes and LEF against the routed block | `check-views` | `flow/check_views.py`, `flow/time_arcs.tcl` |
+| hand-off SDC read alone by OpenSTA, slacks equal to the sign-off SDC's | `check-handoff-sdc` | `flow/check_handoff_sdc.py`, `flow/sdc_timing.tcl` |
 | die 3:2, floorplan utilization, macros, pins and scan chains of the placed block | `check-floorplan` | `flow/check_floorplan.py` |
