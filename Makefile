@@ -255,6 +255,7 @@ include tools/scan_shift.mk
 include flow/checks.mk
 include flow/handoff.mk
 include tools/reset_sim.mk
+include eco/eco.mk
 
 # PARTIAL SIGN-OFF RUNS
 # A sign-off run that leaves checks out ends with SIGNOFF PARTIAL and exit 0,

@@ -1,0 +1,40 @@
+# PATCHED SOURCES
+# ECO 1 changes the RTL, the model and the bench only through eco/eco1.patch,
+# applied to a copy of rtl/, model/ and tb/ in the build folder, so that the
+# frozen sources still rebuild release 1.1. Both levels read the same copy.
+# The copy is redone when the patch or a source it copies changes content.
+ECO = eco1
+ECO_PATCH = eco/$(ECO).patch
+ECO_SRC = build/$(ECO)/src
+ECO_COPIED = $(sort $(wildcard rtl/*.sv model/*.py tb/*.sv))
+ECO_RTL_FILES = $(patsubst $(RTL_DIR)/%,$(ECO_SRC)/rtl/%,$(RTL_FILES))
+
+$(eval $(call stamp,$(ECO_SRC).sum,$(ECO_COPIED) $(ECO_PATCH),))
+
+$(ECO_SRC)/.applied: $(ECO_SRC).sum
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl model tb $(ECO_SRC)/
+	patch -p1 --no-backup-if-mismatch -d $(ECO_SRC) < $(ECO_PATCH)
+	@touch $@
+
+$(ECO_RTL_FILES): $(ECO_SRC)/.applied ;
+
+.PHONY: eco-src eco-vectors
+eco-src: $(ECO_SRC)/.applied
+
+# BENCH VECTORS
+# The bench of each ECO level reads vectors that the patched model writes.
+ECO_VECTORS_combining_core = $(ECO_SRC)/tests/cases/bench
+ECO_VECTORS_combining_core_a12 = $(ECO_SRC)/tests/cases/bench_a12
+ECO_VECTORS = $(ECO_VECTORS_$(LEVEL))
+
+$(ECO_VECTORS)/.written: $(ECO_SRC)/.applied
+	rm -rf $(ECO_VECTORS)
+	mkdir -p $(ECO_VECTORS)
+	cd $(ECO_SRC) && python3 model/gen_vectors.py --antennas $(ANTENNAS) \
+	  --out $(patsubst $(ECO_SRC)/%,%,$(ECO_VECTORS)) > $(CURDIR)/$(ECO_VECTORS).log 2>&1 \
+	  || { tail -20 $(CURDIR)/$(ECO_VECTORS).log; exit 1; }
+	@touch $@
+
+eco-vectors: $(ECO_VECTORS)/.written
