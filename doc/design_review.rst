@@ -467,3 +467,209 @@ cases (F6 to F8). Results are from the release runs 31 and 32.
      - Each figure in the README's tables names the run that gave it.
      - reading
      - done
+
+Functional ECO 1
+================
+
+A review of the plan for functional ECO 1, revision 2 of the filter's
+predicted measurements, gave five cases (E1 to E5). The chosen form of the
+fix was reviewed once more before its RTL patch was written (F1 onwards
+below).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 20 10
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - result
+   * - E1
+     - The Doppler measurement is the difference of two interval means, so
+       a rate correction cd loaded at share a of the interval enters it
+       with weight 1 - (1-a)\ :sup:`2`/2 and the one before with
+       a\ :sup:`2`/2, while the filter predicted d + alpha cd. At L = 14
+       with one correction of 0.01 turn per interval the innovation is
+       0.0037467 turn where a right model gives none, and at L = 21 about
+       cd/2.
+     - high
+     - h_d = d + w1 cd + w0 cd', with the correction cd' loaded in the
+       interval before held in a register of its own (see the specification,
+       Predicted measurement, and F2 below).
+     - tracking test at L = 14 and 21, 10 and 12 lanes, and the bench run
+       ``rates``
+     - open
+   * - E2
+     - ``RUN`` cleared and set again puts the new run's first dump 4,000
+       cycles after an accepted dump at L = 14. It is refused, the load
+       falls 4,192 cycles into the next interval, and the next accepted
+       dump predicts with alpha = 0: an error of 0.2565 c[k] on every
+       lane.
+     - medium
+     - A flag records whether a load was pending at the refused dump. If
+       so, the next accepted dump takes no lane and no Doppler measurement,
+       and the Doppler measurement after it is skipped too (see F6 and F7
+       below).
+     - bench run ``restart``
+     - open
+   * - E3
+     - The alpha fraction bits and the ``ID`` bits 8 and 9 get new fan-in
+       cones from a fresh synthesis, whose gate names do not match, so the
+       released gates of those cones are removed. The frozen placement
+       check counts a removed start cell as a failure.
+     - medium
+     - The ECO stage writes every removed or moved start cell into the
+       exception list of the frozen check, with one reason, and the ECO's
+       own goals bound the cells added, removed and moved.
+     - sign-off's frozen check and goals of each ECO level
+     - open
+   * - E4
+     - The share is exact only when every output is taken. A lane at delay
+       255 with one sample of ``ch_valid`` low early in the interval takes
+       7,947 of 16,128 outputs from before the correction, a share of
+       0.49275 against 0.50067.
+     - low
+     - Stated in the specification with these figures. An exact share over
+       gaps would need a division.
+     - the specification
+     - stated
+   * - E5
+     - CI took 41 min 07 s in release 1.1 against the 30-minute aim, and
+       the ECO adds a synthesis, an incremental route and an equivalence
+       proof to each leg.
+     - low
+     - The proofs of the surviving mutants move from CI to ``make
+       signoff``, and each leg's ECO stage is timed.
+     - CI record of release 1.2
+     - open
+
+The review of the chosen form read the requirements, the specification's new
+sections and the patch plan, which then used one Doppler weight, 1/2 + a, on
+the last rate correction alone. It gave eleven cases (F1 to F11). F2 changed
+the form to the two-term prediction that the specification now gives.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 20 10
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - result
+   * - F1
+     - Lane k is measured against the sum of the other lanes, so before the
+       load its phase also carries the other lanes' corrections. With equal
+       amplitudes, M lanes in the mask and corrections that sum to zero, the
+       pre-load part carries c[k] M/(M-1), and the prediction misses
+       alpha c[k]/(M-1): 0.0556 c[k] at L = 14 and M = 10. In the loop it
+       acts as a gain of M/(M-1), so with two lanes and a gain near 1 the
+       lanes swap the sign of their errors at every update until P shrinks.
+     - medium
+     - None in ECO 1. The term belongs to the measurement model, whose H is a
+       unit vector in revision 1 too, and changing it changes every lane
+       measurement. It biases no estimate in steady tracking, where the
+       corrections are zero-mean. Stated in the specification's open items
+       with its size.
+     - tracking test (lane phase bias and mean lane innovation)
+     - open
+   * - F2
+     - With the one-weight form, acquisition from 0.05 turn per interval at
+       L = 14 in a two-state model of the Doppler loop gives a false innovation of -0.0063 turn at the next update,
+       peaks of 0.0179 turn later, a false rate of 7.5e-4 turn per interval
+       squared, and 38 to 60 intervals to a residual below 10\ :sup:`-5`
+       turn per interval, against one interval for the two-term form. L = 15
+       needs 27 to 31 intervals and L = 16 needs 15 to 16.
+     - medium
+     - The two-term form h_d = d + w1 cd + w0 cd', with the register for
+       cd', two weight tables and a second prediction issue in a free slot
+       of the Doppler measurement.
+     - tracking test at L = 14 and 21, and the bench run ``rates``
+     - open
+   * - F3
+     - A ``DUMP_LOG2`` change while ``RUN`` stays 1 gives one update the new
+       L for an interval of the old length: from 14 to 21 an error of
+       0.4968 c[k] on every lane and of about half of cd.
+     - medium
+     - None. The interface lets software change ``DUMP_LOG2`` only while
+       ``RUN`` is 0 and says what a change while ``RUN`` is 1 does.
+     - the interface specification
+     - stated
+   * - F4
+     - Lanes outside the mask get neither correction, so a lane left out of
+       the mask during a Doppler ramp comes back with another NCO rate than
+       the others.
+     - medium
+     - None in ECO 1, because the load of every NCO keeps its revision 1
+       behavior. Stated in the specification's open items.
+     - the specification
+     - open
+   * - F5
+     - A load reaches the accumulators 11 edges after its strobe. A dump
+       refused 1 to 10 cycles after the strobe counts no pending load, and
+       the next accepted dump then predicts with alpha = 0 while 10 or fewer
+       outputs carried the old correction, an error of at most 6.1e-4 c[k]
+       at L = 14. An accepted first dump of a run in those cycles leaves the
+       same outputs in the next interval.
+     - low
+     - None. Stated as a limit in the specification.
+     - the specification
+     - stated
+   * - F6
+     - With the pending flag set by any running load timer, software that
+       restarts ``RUN`` after every second dump makes each accepted dump
+       follow a refused one whose pending load had an empty mask, so no
+       measurement is ever taken and tracking stalls.
+     - low
+     - The flag is set only when the pending load's mask is not empty, so
+       an update after a load that carried nothing measures as before.
+     - bench run ``restart``
+     - open
+   * - F7
+     - The Doppler error term of the plan, w0 (cd' - cd), assumed that cd'
+       was loaded in the interval before. After a broken interval the last
+       load fell before it, and after an empty mask nothing was loaded.
+     - low
+     - cd' is booked as 0 by an update whose interval was broken, and an
+       empty mask books cd = 0, so cd' is 0 one update later.
+     - bench run ``restart``
+     - open
+   * - F8
+     - The triangle of the Doppler measurement was described from the center
+       of interval m-1 to the center of interval m, which would give w1 = 1.
+       It runs from the start of interval m-1 to the end of interval m.
+     - low
+     - Specification corrected.
+     - reading
+     - done
+   * - F9
+     - After a dump refused with a load pending, ``MEAS_MASK`` reads 0, no
+       NCO word is loaded, the state shows c[k] = 0 and cd = 0, and that
+       update and the next are shorter than in revision 1.
+     - low
+     - These are the fix's own outcomes. The interface specification and
+       the integration notes list them.
+     - bench run ``restart``
+     - open
+   * - F10
+     - The plan's figure of 0.0037467 turn for E1 takes alpha = a. With
+       revision 1's alpha of 1/2 the innovation of a single correction of
+       0.01 turn is 0.0037534 turn.
+     - low
+     - Figure noted. The tracking test gives revision 1's own figures.
+     - reading
+     - done
+   * - F11
+     - An initialisation clears c[k], cd and cd' but does not cancel a
+       pending load, so the first update after it can predict with no
+       correction while its interval holds part of the old one
+       (0.50067 c[k] at L = 14).
+     - low
+     - None. The initialisation restarts the filter from P0, so the next
+       update takes that measurement nearly as it is and corrects it at the
+       update after. Stated in the specification.
+     - the specification
+     - stated

@@ -464,7 +464,7 @@ Byte addresses, word access only. Reset values are those after ``rst_n``.
    * - 0x000
      - ``ID``
      - RO
-     - 0x43430100 + N (0x4343010A at N = 10, 0x4343010C at N = 12)
+     - 0x43430200 + N (0x4343020A at N = 10, 0x4343020C at N = 12), 0x43430100 + N in revision 1
    * - 0x004
      - ``CONTROL``
      - RW

@@ -18,6 +18,12 @@ that follows N is given for both configurations (see `Antenna count`_).
 Physical figures (cells, area, timing, clock trees, scan bands) are those of
 release 1.0 and its runs, unless they are marked otherwise.
 
+The block has two revisions, which ``ID`` tells apart. Revision 1 is the RTL of
+releases 1.0 and 1.1. Revision 2 is revision 1 with functional ECO 1, which
+corrects the filter's predicted measurements (see `Predicted measurement`_ and
+`Accepted dumps`_) and is built as an ECO on each level's release 1.1 layout.
+This document describes revision 2 and says where revision 1 differs.
+
 Two clocks run the block. The compute clock ``clk`` (6.45 ns, 155 MHz) runs
 everything except the AHB slave, which runs on the fabric clock ``hclk``
 (20 ns, 50 MHz). The two are asynchronous. The ports, the registers and the
@@ -709,6 +715,17 @@ z_d = wrap16(theta(m) - theta(m-1)) in units of 2\ :sup:`-16` turn (see
 `CORDIC`_). The measurement is taken when the sum qualified, the previous sum
 phase is valid, and the interval is not broken by an ignored dump.
 
+Because theta is the mean phase of an interval, z_d is the residual common
+frequency weighted by a triangle that rises from the start of interval m-1 to
+1 at the dump between the two intervals and falls to the end of interval m,
+with an area of one interval. For a frequency that changes linearly it is the
+frequency at that dump. A rate correction that is removed at share a of an
+interval (see `Predicted measurement`_) still acts before that point, so the
+correction loaded in interval m adds w1 = 1 - (1-a)\ :sup:`2`/2 of itself to
+z_d, and the one loaded in interval m-1 adds w0 = a\ :sup:`2`/2. A common step
+of the lane phases at the loads moves theta too, by -(1-a) p(m) - a p(m-1) for
+steps p(m) and p(m-1) loaded in intervals m and m-1.
+
 
 Filter
 ======
@@ -741,6 +758,9 @@ the number of covariance words, (N+2)(N+3)/2.
      - FP32, word w(i,j) = i S - i(i-1)/2 + (j-i) for j >= i
    * - c[k], correction loaded into lane k at the previous load, and cd,
        the Doppler correction
+     - flops
+     - FP32
+   * - cd', the Doppler correction of the load before
      - flops
      - FP32
    * - previous sum phase and its valid bit
@@ -788,10 +808,34 @@ bit, the five noise terms and L = ``DUMP_LOG2``, because the dump registers are
 only promised from cycle c+1 on. The same edge sets ``MEAS_MASK`` and the load
 mask.
 
-A dump that is not accepted changes nothing but a flag that marks the next
-interval as broken. The next accepted dump then predicts with alpha = 0, since
-no correction of its own fell in its interval, takes no Doppler measurement,
-since the previous sum phase is two intervals old, and clears the flag.
+A dump that is not accepted changes only two flags. The first marks the next
+interval as broken. The second records whether a load with corrections was
+pending at the ignored dump, that is whether the load timer of the last
+accepted dump was still running or its load strobe was high in that cycle,
+and the mask of that load was not empty. Both hold until the next accepted
+dump, which clears the first, and a later ignored dump rewrites the second.
+
+* If no load was pending at the last ignored dump, the load fell before the
+  broken interval began. The next accepted dump predicts with alpha = 0 and
+  takes no Doppler measurement, since the previous sum phase is two
+  intervals old.
+* If a load was pending, it falls inside the broken interval at a point that
+  the filter does not know. The next accepted dump then takes no lane and no
+  Doppler measurement. Its mask is empty, so ``MEAS_MASK`` reads 0, nothing is
+  staged or loaded, and the booking gives c[k] = 0 and cd = 0 with d kept.
+  The prediction still runs. The sum phase that it converts is stored as not
+  valid, so the update after it takes no Doppler measurement either, because
+  that measurement would span the broken interval. Such an update is shorter
+  than one with measurements, and so is the Doppler-free update after it.
+
+This happens, for example, when ``RUN`` is cleared and set again to change
+``DUMP_LOG2`` and the first dump of the new run comes before the pending load.
+In revision 1 the second case predicted with alpha = 0 as well. In the design
+review's case E2, a first dump 4,000 cycles after an accepted dump
+at L = 14, the load fell 4,192 cycles into the broken interval, so 4,203 of
+its 16,384 outputs came from before the correction, and every lane took an
+error of 0.2565 c[k].
+
 ``FILTER_EN`` going low during an update stops neither the update nor its load.
 
 The update is a prediction, then one measurement for each lane of the mask in
@@ -827,7 +871,8 @@ R = ``R_PHASE``, m = 0 for the Doppler with R = ``R_DOPPLER``) the steps are:
 
 #. col[i] = P(i,m) for every i, all read before any write of this
    measurement,
-#. h = alpha x c_m + x_m, with c_m = c[k] or cd,
+#. h = alpha x c[k] + x[2+k] for lane k, or for the Doppler h = w1 x cd + d
+   and then h = w0 x cd' + h,
 #. s = P(m,m) x 1 + R, and the reciprocal seed r and the stored variance s'
    from s,
 #. y = h x (-1) + z,
@@ -855,22 +900,112 @@ of s from 10\ :sup:`-35` to 10\ :sup:`35` in the model.
 Predicted measurement
 ---------------------
 
-A dump interval of T = 2\ :sup:`L` cycles contains the previous load, which
-happened 8,192 cycles after its start. Before the load the lane's phase still
-carried the correction c[k] that the load then removed, so the measured phase
-is the average over the interval, not the residual after the load. The filter
-predicts each measurement as that average:
+A dump interval of T = 2\ :sup:`L` outputs contains the previous load. The
+load happens 8,192 cycles after the interval's first dump, and its correction
+reaches the accumulators 11 edges later (see `Dump timing`_), so the first
+8,203 outputs of the interval still carry the correction c[k] that the load
+then removes. The measured lane phase is the mean over the interval, not the
+residual after the load, and the filter predicts it as that mean:
 
-   h_k = x[2+k] + alpha c[k],   h_d = d + alpha cd,   alpha = 2\ :sup:`13 - L`
+   h_k = x[2+k] + alpha c[k],   alpha = a = 8,203 x 2\ :sup:`-L`
 
-where alpha is the part of the interval before the load (1/2 at the shortest
-interval, 1/256 at the longest). alpha is exact in FP32. Without this term a
+where a is the share of the interval before the load (0.50067 at L = 14,
+0.0039115 at L = 21). 8,203 has 14 significant bits, so alpha is exact in
+FP32, with exponent 140 - L and fraction 0x2C00. Without this term a
 correction already applied would be measured again and applied twice.
 
-alpha counts 8,192 outputs before the correction, while the interval holds
-8,203 of them, because a correction loaded at edge c+8192 reaches the
-accumulators eleven edges later (see `Dump timing`_). The filter leaves out
-the eleven extra outputs, a relative error of 11/8,192 in the correction term.
+The Doppler measurement spans two intervals and holds the rate corrections of
+both loads with the weights w1 and w0 of `Sum accumulator and Doppler
+measurement`_. The filter predicts it with both:
+
+   h_d = d + w1 cd + w0 cd'
+
+where cd is the rate correction of the last update, loaded in this interval,
+and cd' the one loaded in the interval before. cd' is 0 when that interval was
+broken, since its load then fell before the interval began, and after an
+initialisation. w1 and w0 are not exact in FP32 and are rounded to nearest.
+
+.. list-table:: Shares and weights in FP32
+   :header-rows: 1
+   :widths: 10 18 18 18 36
+
+   * - L
+     - alpha = a
+     - w1
+     - w0
+     - values
+   * - 14
+     - 0x3F002C00
+     - 0x3F6015FC
+     - 0x3E00580F
+     - a = 0.50067, w1 = 0.87534, w0 = 0.12534
+   * - 15
+     - 0x3E802C00
+     - 0x3F38107F
+     - 0x3D00580F
+     - a = 0.25034, w1 = 0.71900, w0 = 0.031334
+   * - 16
+     - 0x3E002C00
+     - 0x3F1E09A0
+     - 0x3C00580F
+     - a = 0.12517, w1 = 0.61733, w0 = 0.0078335
+   * - 17
+     - 0x3D802C00
+     - 0x3F0F8528
+     - 0x3B00580F
+     - a = 0.062584, w1 = 0.56063, w0 = 0.0019584
+   * - 18
+     - 0x3D002C00
+     - 0x3F07E2AA
+     - 0x3A00580F
+     - a = 0.031292, w1 = 0.53080, w0 = 4.8959e-4
+   * - 19
+     - 0x3C802C00
+     - 0x3F03F95A
+     - 0x3900580F
+     - a = 0.015646, w1 = 0.51552, w0 = 1.2240e-4
+   * - 20
+     - 0x3C002C00
+     - 0x3F01FEAF
+     - 0x3800580F
+     - a = 0.0078230, w1 = 0.50779, w0 = 3.0600e-5
+   * - 21
+     - 0x3B802C00
+     - 0x3F00FFD8
+     - 0x3700580F
+     - a = 0.0039115, w1 = 0.50390, w0 = 7.6499e-6
+
+w0 keeps the fraction 0x00580F, and its exponent is 152 - 2L. The common
+phase step of the lane corrections is left out of h_d. Each lane is measured
+against the sum of the other lanes, so with lanes of equal amplitude the lane
+measurements, and the corrections that the filter derives from them, sum to
+zero, and the step only adds noise.
+
+We chose this form from the tracking test below and from the size of the
+change. A form with one weight, beta = w1 + w0 = 1/2 + a applied to cd alone,
+is exact in FP32 and needs no state, but it is wrong by w0 (cd' - cd) whenever
+the two corrections differ. In acquisition from a common Doppler of 0.05 turn
+per interval at L = 14 that error is at its largest, and the one-weight form
+took 38 to 60 intervals to bring the residual below 10\ :sup:`-5` turn per
+interval where the two-term form took one, in a two-state model of the Doppler
+loop (design review, F2). The two-term
+form costs the register for cd', the weight tables and one more FMA issue in
+the Doppler measurement, which fits a free issue slot, so the update's length
+is unchanged (see `Microcode schedule`_).
+
+In revision 1, alpha was 2\ :sup:`13-L` for both kinds, counting 8,192 outputs
+before the correction, and h_d was d + alpha cd. At L = 21 that predicted d
+where the measurement is about d + cd/2, a false innovation of about half of
+each rate correction.
+
+The share is exact only when every output of the interval is taken. A gap in
+``ch_valid`` early in the interval, or a delay commit before the load, moves
+it. For example, a lane at delay 255 with one sample of ``ch_valid`` low early
+in an interval at L = 14 loses 256 outputs before the correction, and the
+accumulator takes 7,947 of 16,128 outputs from before the load. The true share
+is then 0.49275 against alpha = 0.50067, an error of 0.0079 c[k]. An exact
+share over gaps would need a division in the update, and the filter does not
+try it.
 
 NCO words and corrections
 -------------------------
@@ -889,6 +1024,8 @@ half a turn or more loads as the largest correction of its sign.
 
 The correction is then booked in the state:
 
+* cd' = cd from before this booking, or 0 if the update's interval was
+  broken,
 * for lanes of the mask, c[k] = x[2+k] and x[2+k] = 0,
 * for the other lanes, c[k] = 0,
 * if the mask is not empty, cd = d and d = 0, otherwise cd = 0 and d is kept.
@@ -1044,6 +1181,13 @@ other, so one port serves both, and the state updates use the FMA slots between
 the covariance operations. A dependent FMA operation starts 7 cycles after its
 producer. The next measurement starts after the last write, because its column
 reads need the whole updated matrix.
+
+A lane measurement issues its prediction in measurement cycle 0 and its
+innovation in cycle 7. The Doppler measurement issues the first term of its
+prediction in cycle 0, the second term in cycle 7 and the innovation in cycle
+14, which is a free issue slot between the Newton steps (cycles 9 and 16). The
+innovation is first read by the state updates after cycle 45, so the Doppler
+measurement keeps the length of a lane measurement.
 
 .. list-table:: Cycles of one measurement
    :header-rows: 1
@@ -1877,8 +2021,27 @@ synthesized counts, because the layout adds them behind the clock tree.
 Open items
 ==========
 
-* The predicted measurement counts 8,192 outputs before each correction, while
-  the interval holds 8,203 of them. RTL and model agree on 8,192.
+* The predicted measurements assume that every output of the interval was
+  taken (see `Predicted measurement`_), and the Doppler prediction leaves out
+  the common step of the lane corrections.
+* A lane's prediction leaves out the other lanes' corrections in its
+  reference. With M lanes of equal amplitude in the mask and corrections that
+  sum to zero, the interval before the load carries c[k] M/(M-1), so the
+  prediction misses alpha c[k]/(M-1), 0.0556 c[k] at L = 14 and M = 10. In
+  the loop this is a gain of M/(M-1) on the lane corrections, which biases no
+  estimate in steady tracking.
+* Lanes outside the mask get neither correction, so a lane that stays out of
+  the mask while the common Doppler changes returns with another NCO rate
+  than the others.
+* A load reaches the accumulators 11 edges after its strobe. A dump ignored 1
+  to 10 cycles after the strobe counts no pending load, so the next accepted
+  dump predicts with alpha = 0 while up to 10 outputs of its interval carried
+  the old correction (at most 6.1e-4 c[k] at L = 14). An accepted first dump
+  of a run in those cycles leaves the same outputs in the next interval.
+* An initialisation clears c[k], cd and cd' but does not cancel a pending
+  load, so the first update after it may take its measurements with part of
+  the old correction in them (0.50067 c[k] at L = 14). It starts from P0 and
+  takes them nearly as they are, and the update after it corrects them.
 * The bench catches the bridge request synchronizer's missing reset only
   with an ``rst_n`` pulse between two ``clk`` edges in test mode, far shorter
   than the minimum reset. With every reset of legal length the mutant changes
