@@ -256,6 +256,7 @@ include flow/checks.mk
 include flow/handoff.mk
 include tools/reset_sim.mk
 include eco/eco.mk
+include tests/tracking/tracking.mk
 
 # PARTIAL SIGN-OFF RUNS
 # A sign-off run that leaves checks out ends with SIGNOFF PARTIAL and exit 0,
