@@ -315,7 +315,9 @@ CI_SELFTESTS_combining_core = check-route-selftest floorplan-selftest scan-stitc
   checks-selftest check-views-selftest check-handoff-sdc-selftest prove-survivors
 CI_SELFTESTS_combining_core_a12 = floorplan-selftest check-views-selftest check-handoff-sdc-selftest
 
+# The legs share the patched sources, so the copy is made once ahead of them.
 ci:
+	$(MAKE) eco-src
 	bash .ci/legs.sh $(CI_DIR) $(CI_PARALLEL_CORES) $(CI_PARALLEL_MEMORY_GB) $(CI_LEVELS)
 
 ci-leg:

@@ -15,7 +15,7 @@ $(ECO_SRC)/.applied: $(ECO_SRC).sum
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
 	cp -r rtl model tb $(ECO_SRC)/
-	patch -p1 --no-backup-if-mismatch -d $(ECO_SRC) < $(ECO_PATCH)
+	patch -p1 --forward --no-backup-if-mismatch -d $(ECO_SRC) < $(ECO_PATCH)
 	@touch $@
 
 $(ECO_RTL_FILES): $(ECO_SRC)/.applied ;

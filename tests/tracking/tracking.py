@@ -1,47 +1,7 @@
 #!/usr/bin/env python3
-"""Closed-loop tracking test of the filter model against a carrier of known Doppler.
-
-The dumps come from the carrier, the NCO words that the model stages and the
-noise, never from the filter's own prediction. All lanes carry one carrier
-with equal amplitude and a phase offset each. Every NCO starts at rate 0, so
-the lanes differ only by their offsets and their loaded phase words. Each
-load reaches the accumulators after exactly 8,203 outputs of its interval.
-Signal sums are closed forms over 64 chunks of each load piece, with the
-quadratic phase term kept to second order inside a chunk. Noise is white and
-complex per lane and output. It is drawn at the accumulator level as Gaussian
-sums with the covariance that per-output noise gives, correlators and sum
-accumulator alike, and the noise-by-noise products of the correlators are
-taken as Gaussian (central limit theorem, at least 16,384 products). The
-reference is the exact sum of the other lanes without its 8-bit rounding.
-R_PHASE and R_DOPPLER are the phase variances that this noise gives, plus the
-CORDIC's rounding. The carrier's Doppler, rate and lane offsets take random
-walk steps at every interval start with the variances Q_DOPPLER, Q_RATE and
-Q_PHASE, and Q_DOPPLER also holds the rounding of the rate word (LSB^2 / 12,
-with an LSB of 2^(L-32) turn per interval).
-
-Truths, after update m (estimates are read from the booked corrections):
-  d     residual common frequency at the first output of interval m with the
-        rate of the load in interval m, turns per interval
-  rate  carrier frequency change per interval, turns per interval squared
-  x[k]  arg of lane k against the sum of the other lanes after that load
-
-Bounds. Innovations of a consistent filter are white with the variance s that
-the model itself forms (P + R), so the mean of M innovations has variance
-sum(s) / M^2. The estimation error is correlated in time, and the variance of
-its mean over the window is (1/M^2) sum_ij Cov(e_i, e_j) with
-Cov(e_i, e_j) = Phi_i ... Phi_(j+1) P_j, where Phi is the error transition of
-one update, (I - K H) over the measurements in order, times F, all from a
-float64 run of the same filter equations with the same Q, R and masks. Every
-mean must lie within K_SIGMA standard deviations.
-
-The filter books the unrounded d as the rate correction, while the NCO loads
-the rounded rate word. With a mean rounding error u (loaded minus booked,
-measured over the window), the loop settles with a rate bias of -u and a d
-bias of (1/2 + 8,203 / 2^L) u. Both are taken out before the check and
-printed as notes. At L = 21 the noise does not dither the word enough for u
-to vanish.
-"""
+"""Closed-loop tracking test of the filter model against a carrier of known Doppler."""
 import argparse
+import contextlib
 import math
 import os
 import sys
@@ -64,6 +24,17 @@ CARRIER = {14: (0.02, 0.01), 21: (0.02, 0.004)}
 UPDATES = 800
 SETTLE = 100
 
+# acquisition from a common Doppler, checked from the update after the first Doppler update
+ACQUISITION = {14: (0.05, 0.01), 15: (0.05, 0.01), 16: (0.05, 0.01)}
+ACQUISITION_UPDATES = 40
+ACQUISITION_FIRST = 3
+ACQUISITION_SEEDS = 16
+
+# noise-free acquisition of the study, without rate and with the lanes aligned
+QUIET_DOPPLER = 0.05
+QUIET_UPDATES = 120
+QUIET_RESIDUAL = 1e-5
+
 
 def load_model(folder):
     folder = os.path.abspath(folder)
@@ -73,6 +44,37 @@ def load_model(folder):
     from model import fp32
     from model import filter as kalman
     return fp32, kalman
+
+
+def shares(dump_log2):
+    """(a, w1, w0) of the Doppler measurement in float64."""
+    share = LOAD_OUTPUTS / (1 << dump_log2)
+    return share, 1 - (1 - share) ** 2 / 2, share ** 2 / 2
+
+
+def one_weight_bits(fp32, dump_log2):
+    """1/2 + 8,203 / 2^L in FP32, exact for L = 14 to 21."""
+    if dump_log2 == 14:
+        bits = 0x3F801600
+    else:
+        bits = (126 << 23) | (LOAD_OUTPUTS << (24 - dump_log2))
+    if fp32.from_bits(bits) != 0.5 + LOAD_OUTPUTS / (1 << dump_log2):
+        sys.exit(f"FAIL  one-weight word {bits:#010x} is not exact at L = {dump_log2}")
+    return bits
+
+
+@contextlib.contextmanager
+def one_weight(kalman, fp32):
+    """The Doppler prediction d + (1/2 + a) cd, set through the model's own weight functions."""
+    if not (hasattr(kalman, "rate_weight_bits") and hasattr(kalman, "previous_weight_bits")):
+        sys.exit("FAIL  the one-weight form needs a model with both Doppler weights")
+    saved = kalman.rate_weight_bits, kalman.previous_weight_bits
+    kalman.rate_weight_bits = lambda dump_log2: one_weight_bits(fp32, dump_log2)
+    kalman.previous_weight_bits = lambda dump_log2: 0
+    try:
+        yield
+    finally:
+        kalman.rate_weight_bits, kalman.previous_weight_bits = saved
 
 
 class Recorder:
@@ -149,14 +151,13 @@ class Carrier:
 class Loop:
     """The NCOs, the accumulators and the filter model over consecutive intervals."""
 
-    def __init__(self, kalman, fp32, lanes, dump_log2, seed, variant=False):
+    def __init__(self, kalman, fp32, lanes, dump_log2, seed, carrier, noisy=True, aligned=False):
         self.kalman = kalman
         self.fp32 = fp32
         self.lanes = lanes
         self.dump_log2 = dump_log2
         self.outputs = 1 << dump_log2
         self.generator = np.random.default_rng(seed)
-        self.variant = variant
         r_phase, r_doppler, self.sigma2 = noise_terms(lanes, dump_log2)
 
         # random walk of the carrier, small against the measurement noise
@@ -170,8 +171,14 @@ class Loop:
         self.noise = {name: fp32.from_bits(self.config[name])
                       for name in ("q_doppler", "q_rate", "q_phase", "r_phase", "r_doppler")}
 
-        doppler, rate = CARRIER[dump_log2]
-        offsets = self.generator.uniform(-0.2, 0.2, lanes)
+        # the filter keeps its noise terms when the carrier has none
+        self.walk = self.truth_q
+        if not noisy:
+            self.sigma2 = 0.0
+            self.walk = (0.0, 0.0, 0.0)
+
+        doppler, rate = carrier
+        offsets = np.zeros(lanes) if aligned else self.generator.uniform(-0.2, 0.2, lanes)
         self.carrier = Carrier(self.generator, lanes, dump_log2, doppler, rate, offsets)
         self.nco_phase = 0                          # common NCO phase at the interval start
         self.nco_rate = 0
@@ -192,17 +199,17 @@ class Loop:
 
         self.model.schedule = cached
         self.recorder = Recorder(fp32)
-        self.previous_correction = 0
-        if variant:
-            self.variant_weights()
 
-    def variant_weights(self):
-        """Weights of the two rate corrections in the Doppler measurement, FP32."""
-        share = LOAD_OUTPUTS / self.outputs
-        self.w1 = self.fp32.to_bits(1 - (1 - share) ** 2 / 2)
-        self.w0 = self.fp32.to_bits(share ** 2 / 2)
-        if not hasattr(self.kalman, "beta_bits"):
-            sys.exit("FAIL  the study variant needs a model with the Doppler weight beta")
+    def step(self):
+        """One interval and its update: (truth, estimate, innovations, measured states)."""
+        dumps, truth = self.interval()
+        innovations, estimate, meas_mask = self.update(dumps)
+        measured = [state for state, _, _ in innovations]
+        expected = [2 + k for k in range(self.lanes)] + ([0] if meas_mask >> self.lanes & 1 else [])
+        if measured != expected:
+            sys.exit(f"FAIL  measurements {measured} against the mask {meas_mask:#x}")
+        self.carrier.advance(self.generator, *self.walk)
+        return truth, estimate, innovations, measured
 
     # ONE INTERVAL
 
@@ -235,6 +242,7 @@ class Loop:
         amplitude = AMPLITUDE
         correlators = np.zeros(lanes, complex)
         total = 0j
+        signal = 0j
         for piece in range(2):
             count = counts[piece]
             lane_phasors = np.exp(2j * np.pi * offsets[piece])
@@ -247,6 +255,7 @@ class Loop:
             correlators += count * amplitude ** 2 * lane_phasors * np.conj(others)
             correlators += amplitude * (lane_phasors * np.conj(rotated.sum() - rotated) + np.conj(others) * rotated)
             total += amplitude * coherent[piece] * common + sums.sum()
+            signal += amplitude * coherent[piece] * common
         products = np.zeros((lanes, lanes), complex)
         upper = np.triu_indices(lanes, 1)
         products[upper] = complex_normal(generator, outputs * (2 * sigma2) ** 2, len(upper[0]))
@@ -255,7 +264,9 @@ class Loop:
 
         # truths after the load of this interval
         truth = {"d": (carrier.frequency + signed32(rate_after) * scale) * outputs,
-                 "rate": carrier.curvature * outputs ** 2}
+                 "rate": carrier.curvature * outputs ** 2,
+                 "sum phase": np.angle(signal) / (2 * np.pi),
+                 "rate correction": -signed32(rate_word) * 2.0 ** (self.dump_log2 - 32)}
         phasors = np.exp(2j * np.pi * offsets[1])
         relative = phasors * np.conj(phasors.sum() - phasors)
         truth["x"] = np.angle(relative) / (2 * np.pi)
@@ -275,20 +286,10 @@ class Loop:
         recorder = self.recorder
         recorder.results = []
         kalman.fp32 = recorder
-        saved_beta = getattr(kalman, "beta_bits", None)
-        if self.variant:
-            model.corrections[1] = fp32.fma(self.w0, self.previous_correction, 0x80000000)
-            kalman.beta_bits = lambda dump_log2: self.w1
-            model.schedule = self.variant_schedule(model.schedule)
-        self.previous_correction = model.corrections[0]
         try:
             result = model.update(dumps, (1 << self.lanes) - 1, self.config)
         finally:
             kalman.fp32 = recorder.module
-            if saved_beta is not None:
-                kalman.beta_bits = saved_beta
-            if self.variant:
-                model.schedule = model.schedule.inner
 
         # innovations and their variances, in measurement order
         fma_ops = [op for op in result["schedule"].ops if op.kind == "fma"]
@@ -315,25 +316,6 @@ class Loop:
         self.pending = (phase_words, rate_word)
         estimate["rounding"] = -signed32(rate_word) * 2.0 ** (self.dump_log2 - 32) - estimate["d"]
         return innovations, estimate, result["meas_mask"]
-
-    def variant_schedule(self, schedule_function):
-        """The Doppler prediction as w0 cd_prev + d, then w1 cd + that."""
-        def variant(lane_mask=None, doppler=True):
-            schedule = schedule_function(lane_mask, doppler)
-            if not doppler:
-                return schedule
-            copy = type(schedule)(schedule.states)
-            copy.end = schedule.end
-            for op in schedule.ops:
-                detail = op.detail
-                if op.kind == "fma" and detail["destination"] == ("H",) and detail["b"] == ("corr", 0):
-                    copy.fma(op.cycle, ("one",), ("corr", 1), ("x", 0), ("H",))
-                    copy.fma(op.cycle, ("beta",), ("corr", 0), ("H",), ("H",))
-                else:
-                    copy.ops.append(op)
-            return copy
-        variant.inner = schedule_function
-        return variant
 
 
 # BOUNDS
@@ -375,34 +357,62 @@ def linear_analysis(noise, lanes, measured_lists, p0, settle):
     return np.diag(accumulated) / count ** 2, posteriors[-1]
 
 
-def run(kalman, fp32, lanes, dump_log2, updates, settle, seed, variant=False):
-    loop = Loop(kalman, fp32, lanes, dump_log2, seed, variant)
-    history = []
-    for _ in range(updates):
-        dumps, truth = loop.interval()
-        innovations, estimate, meas_mask = loop.update(dumps)
-        measured = [state for state, _, _ in innovations]
-        expected = [2 + k for k in range(lanes)] + ([0] if meas_mask >> lanes & 1 else [])
-        if measured != expected:
-            sys.exit(f"FAIL  measurements {measured} against the mask {meas_mask:#x}")
-        history.append((truth, estimate, innovations))
-        loop.carrier.advance(loop.generator, *loop.truth_q)
+def doppler_reference(noise, p0, dump_log2, history):
+    """What a correct model gives in the Doppler loop: (innovation, d error, posterior P00) per update.
+
+    The float64 filter of d and rate starts from the carrier's own Doppler and
+    rate, sees the part of each Doppler measurement that its prediction leaves
+    out (common step of the lane loads, interval mean against its triangle)
+    and carries the rate word rounding from each update to the next. Lanes
+    measure no part of d and rate, so they are left out.
+    """
+    _, w1, w0 = shares(dump_log2)
+    transition = np.array([[1.0, 1.0], [0.0, 1.0]])
+    process = np.diag([noise["q_doppler"], noise["q_rate"]])
+    covariance = np.diag([p0[0], p0[1]])
+    error = None
+    rows = []
+    for index, (truth, estimate, _, measured) in enumerate(history):
+        covariance = transition @ covariance @ transition.T + process
+        if 0 not in measured:
+            rows.append(None)
+            continue
+        if index == 0:
+            sys.exit("FAIL  a Doppler measurement at the first update")
+        if error is None:
+            error = np.array([truth["d"], truth["rate"]])
+        before = history[index - 1][0]
+        measurement = (truth["sum phase"] - before["sum phase"] + 0.5) % 1.0 - 0.5
+        unmodeled = (measurement - truth["d"] - w1 * truth["rate correction"]
+                     - w0 * before["rate correction"])
+        innovation = error[0] + unmodeled
+        gain = covariance[:, 0] / (covariance[0, 0] + noise["r_doppler"])
+        error = error - gain * innovation
+        covariance = covariance - np.outer(gain, covariance[0])
+        rows.append((innovation, -error[0], covariance[0, 0]))
+        error = transition @ error
+        error[0] -= estimate["rounding"]
+    return rows
+
+
+def run_steady(kalman, fp32, lanes, dump_log2, updates, settle, seed):
+    loop = Loop(kalman, fp32, lanes, dump_log2, seed, CARRIER[dump_log2])
+    history = [loop.step() for _ in range(updates)]
 
     window = history[settle:]
     count = len(window)
-    errors = {"d": np.array([e["d"] - t["d"] for t, e, _ in window]),
-              "rate": np.array([e["rate"] - t["rate"] for t, e, _ in window]),
-              "x": np.array([e["x"] - t["x"] for t, e, _ in window])}
+    errors = {"d": np.array([e["d"] - t["d"] for t, e, _, _ in window]),
+              "rate": np.array([e["rate"] - t["rate"] for t, e, _, _ in window]),
+              "x": np.array([e["x"] - t["x"] for t, e, _, _ in window])}
     errors["x"] = (errors["x"] + 0.5) % 1.0 - 0.5
-    mean_variance, final = linear_analysis(loop.noise, lanes, [[s for s, _, _ in h[2]] for h in history],
-                                       loop.p0, settle)
+    mean_variance, final = linear_analysis(loop.noise, lanes, [h[3] for h in history], loop.p0, settle)
     figures = []
 
     def check(name, mean, deviation):
         bound = K_SIGMA * deviation
         figures.append((name, mean, bound, abs(mean) / bound))
 
-    rounding = np.mean([e["rounding"] for _, e, _ in window])
+    rounding = np.mean([e["rounding"] for _, e, _, _ in window])
     weight = 0.5 + LOAD_OUTPUTS / (1 << dump_log2)
     check("d bias less rounding", errors["d"].mean() - weight * rounding, math.sqrt(mean_variance[0]))
     check("rate bias less rounding", errors["rate"].mean() + rounding, math.sqrt(mean_variance[1]))
@@ -411,7 +421,7 @@ def run(kalman, fp32, lanes, dump_log2, updates, settle, seed, variant=False):
     check(f"lane bias (worst, lane {worst})", lane_bias[worst], math.sqrt(mean_variance[2 + worst]))
 
     by_state = {}
-    for _, _, innovations in window:
+    for _, _, innovations, _ in window:
         for state, value, variance in innovations:
             by_state.setdefault(state, []).append((value, variance))
     doppler = np.array(by_state.get(0, [(math.nan, math.nan)]))
@@ -424,61 +434,221 @@ def run(kalman, fp32, lanes, dump_log2, updates, settle, seed, variant=False):
     ratio, k, mean, bound = max(ratios)
     figures.append((f"lane innovation (worst, lane {k})", mean, bound, ratio))
     lane_innovations = np.array([value for k in range(lanes) for value in by_state[2 + k]])
-    figures.append(("d bias (rate word rounding)", errors["d"].mean(), weight * rounding, None))
-    figures.append(("rate bias (rate word rounding)", errors["rate"].mean(), -rounding, None))
+    figures.append(("d bias (rate word rounding)", f"mean {errors['d'].mean(): .4e}  expect {weight * rounding: .4e}",
+                    None, None))
+    figures.append(("rate bias (rate word rounding)", f"mean {errors['rate'].mean(): .4e}  expect {-rounding: .4e}",
+                    None, None))
     spread = {"d error": (errors["d"].std(), math.sqrt(final[0, 0])),
               "rate error": (errors["rate"].std(), math.sqrt(final[1, 1])),
               "lane error": (errors["x"].std(), math.sqrt(np.mean(np.diag(final)[2:]))),
               "Doppler innovation": (doppler[:, 0].std(), math.sqrt(doppler[:, 1].mean())),
               "lane innovation": (lane_innovations[:, 0].std(), math.sqrt(lane_innovations[:, 1].mean()))}
-    return figures, count, spread
+    return f"{count} updates after {settle}", figures, spread
+
+
+def run_acquisition(kalman, fp32, lanes, dump_log2, seeds):
+    """Seeds that start from the same Doppler and rate, against a correct model's transient."""
+    updates = range(ACQUISITION_FIRST - 1, ACQUISITION_UPDATES)
+    innovation_deviation = []
+    error_deviation = []
+    normalized = []
+    expected_normalized = []
+    errors = []
+    expected_errors = []
+    final = None
+    for seed in seeds:
+        loop = Loop(kalman, fp32, lanes, dump_log2, seed, ACQUISITION[dump_log2])
+        history = [loop.step() for _ in range(ACQUISITION_UPDATES)]
+        reference = doppler_reference(loop.noise, loop.p0, dump_log2, history)
+        rows = {"y": [], "y_ref": [], "s": [], "error": [], "error_ref": [], "p": []}
+        for index in updates:
+            truth, estimate, innovations, _ = history[index]
+            doppler = [(value, variance) for state, value, variance in innovations if state == 0]
+            if not doppler or reference[index] is None:
+                sys.exit(f"FAIL  no Doppler measurement at update {index + 1}")
+            value, variance = doppler[0]
+            expected, expected_error, posterior = reference[index]
+            rows["y"].append(value)
+            rows["y_ref"].append(expected)
+            rows["s"].append(variance)
+            rows["error"].append(estimate["d"] - truth["d"])
+            rows["error_ref"].append(expected_error)
+            rows["p"].append(posterior)
+        rows = {name: np.array(values) for name, values in rows.items()}
+        innovation_deviation.append((rows["y"] - rows["y_ref"]) / np.sqrt(rows["s"]))
+        error_deviation.append((rows["error"] - rows["error_ref"]) / np.sqrt(rows["p"]))
+        normalized.append(np.abs(rows["y"]) / np.sqrt(rows["s"]))
+        expected_normalized.append(np.abs(rows["y_ref"]) / np.sqrt(rows["s"]))
+        errors.append(rows["error"])
+        expected_errors.append(rows["error_ref"])
+        final = rows["p"][-1]
+
+    count = len(seeds)
+    bound = K_SIGMA / math.sqrt(count)
+    figures = []
+    for name, deviations in (("acquisition innovation", innovation_deviation),
+                             ("acquisition d error", error_deviation)):
+        mean = np.mean(deviations, axis=0)
+        worst = int(np.argmax(np.abs(mean)))
+        figures.append((f"{name} (update {worst + ACQUISITION_FIRST})", mean[worst], bound,
+                        abs(mean[worst]) / bound))
+
+    # figures without a bound: largest normalized innovation, and when the mean d error settles
+    normalized = np.array(normalized)
+    expected_normalized = np.array(expected_normalized)
+    run, index = np.unravel_index(np.argmax(normalized), normalized.shape)
+    figures.append(("largest |y| / sqrt(s)", f"{normalized[run, index]:.2f} at update {index + ACQUISITION_FIRST}, "
+                    f"reference {expected_normalized.max():.2f}", None, None))
+    threshold = K_SIGMA * math.sqrt(final / count)
+    measured = settled(np.mean(errors, axis=0), threshold)
+    expected = settled(np.mean(expected_errors, axis=0), threshold)
+    figures.append((f"mean d error below {threshold:.1e}", f"from update {measured}, reference {expected}", None, None))
+    return f"{count} seeds from {ACQUISITION[dump_log2][0]:g} turn per interval", figures, None
+
+
+def settled(errors, threshold, first=ACQUISITION_FIRST):
+    """First update from which every |error| stays below threshold."""
+    above = np.nonzero(np.abs(errors) >= threshold)[0]
+    if len(above) == 0:
+        return str(first)
+    if above[-1] == len(errors) - 1:
+        return "none"
+    return str(above[-1] + 1 + first)
+
+
+def run_quiet(kalman, fp32, lanes, dump_log2, seed):
+    """Noise-free acquisition with the lanes aligned: the Doppler loop alone."""
+    loop = Loop(kalman, fp32, lanes, dump_log2, seed, (QUIET_DOPPLER, 0.0), noisy=False, aligned=True)
+    history = [loop.step() for _ in range(QUIET_UPDATES)]
+    innovations = []
+    for _, _, values, _ in history:
+        doppler = [value for state, value, _ in values if state == 0]
+        innovations.append(doppler[0] if doppler else math.nan)
+    innovations = np.array(innovations)
+    rates = np.array([abs(e["rate"] - t["rate"]) for t, e, _, _ in history])
+    errors = np.array([e["d"] - t["d"] for t, e, _, _ in history])
+    later = int(np.nanargmax(np.abs(innovations[3:40]))) + 3
+    return {"y(3)": innovations[2], "peak": innovations[later], "peak update": later + 1,
+            "false rate": rates[4:40].max(), "residual": settled(errors, QUIET_RESIDUAL, first=1)}
+
+
+# REPORT
+
+def verdict(ratio):
+    return "PASS" if ratio <= 1 else "FAIL"
+
+
+def print_figures(figures, study=None):
+    for index, (name, mean, bound, ratio) in enumerate(figures):
+        if ratio is None:
+            line = f"  note  {name:38s} {mean}"
+        else:
+            line = f"  {verdict(ratio)}  {name:38s} mean {mean: .4e}  bound {bound:.4e}  ratio {ratio:6.2f}"
+        if study is not None:
+            other_name, other, _, other_ratio = study[index]
+            if other_ratio is None:
+                line += f"  | one weight {other}"
+            else:
+                where = other_name[len(other_name.split(" (")[0]):]
+                line += f"  | one weight {other: .4e}  ratio {other_ratio:6.2f} {verdict(other_ratio)}{where}"
+        print(line)
 
 
 def main():
     parser = argparse.ArgumentParser(description="Closed-loop tracking test of the filter model.")
     parser.add_argument("--model", required=True, help="folder of the model package")
+    parser.add_argument("--runs", nargs="+", choices=("steady", "acquisition"), default=["steady", "acquisition"])
     parser.add_argument("--lanes", type=int, nargs="+", default=[10, 12])
     parser.add_argument("--log2", type=int, nargs="+", default=[14, 21])
     parser.add_argument("--updates", type=int, default=UPDATES)
     parser.add_argument("--settle", type=int, default=SETTLE)
+    parser.add_argument("--acquisition-lanes", type=int, nargs="+", default=[10])
+    parser.add_argument("--acquisition-log2", type=int, nargs="+", default=sorted(ACQUISITION))
+    parser.add_argument("--seeds", type=int, default=ACQUISITION_SEEDS, help="acquisition runs per L and N")
     parser.add_argument("--seed", type=int, default=5)
+    parser.add_argument("--one-weight", action="store_true",
+                        help="test the model with the Doppler prediction d + (1/2 + a) cd")
     parser.add_argument("--study", action="store_true",
-                        help="Doppler prediction with both rate corrections at their own weights (a study)")
-    parser.add_argument("--expect-failure", metavar="CHECK",
-                        help="succeed only if CHECK fails by the clear factor in every run")
+                        help="print the figures of the one-weight form beside the model's")
+    parser.add_argument("--expect-failure", metavar="CHECK", action="append", default=[],
+                        help="succeed only if CHECK fails by the clear factor in every run that has it")
     args = parser.parse_args()
     fp32, kalman = load_model(args.model)
+    if args.one_weight and args.study:
+        sys.exit("FAIL  --study already compares with the one-weight form")
+    for dump_log2 in args.acquisition_log2 if "acquisition" in args.runs else []:
+        if dump_log2 not in ACQUISITION:
+            sys.exit(f"FAIL  no acquisition carrier at L = {dump_log2}")
+
+    def form():
+        return one_weight(kalman, fp32) if args.one_weight else contextlib.nullcontext()
+
+    jobs = []
+    if "steady" in args.runs:
+        for dump_log2 in args.log2:
+            for lanes in args.lanes:
+                seed = args.seed * 1000 + dump_log2 * 16 + lanes
+                jobs.append((dump_log2, lanes, run_steady, (args.updates, args.settle, seed)))
+    if "acquisition" in args.runs:
+        for dump_log2 in args.acquisition_log2:
+            for lanes in args.acquisition_lanes:
+                seeds = [args.seed * 100000 + dump_log2 * 1000 + lanes * 50 + index for index in range(args.seeds)]
+                jobs.append((dump_log2, lanes, run_acquisition, (seeds,)))
 
     failures = {}
-    runs = 0
-    for dump_log2 in args.log2:
-        for lanes in args.lanes:
-            started = time.time()
-            figures, count, spread = run(kalman, fp32, lanes, dump_log2, args.updates, args.settle,
-                                         args.seed * 1000 + dump_log2 * 16 + lanes, args.study)
-            runs += 1
-            print(f"L = {dump_log2}, N = {lanes}: {count} updates after {args.settle}, "
-                  f"{time.time() - started:.1f} s")
-            for name, mean, bound, ratio in figures:
-                if ratio is None:
-                    print(f"  note  {name:34s} mean {mean: .4e}  expect {bound: .4e}")
-                    continue
-                verdict = "PASS" if ratio <= 1 else "FAIL"
-                print(f"  {verdict}  {name:34s} mean {mean: .4e}  bound {bound:.4e}  ratio {ratio:6.2f}")
-                if ratio > 1:
-                    failures.setdefault(name.split(" (")[0], []).append(ratio)
-            for name, (measured, model) in spread.items():
-                print(f"  spread {name:20s} {measured:.3e}, model {model:.3e}")
+    evaluated = {}
+    for dump_log2, lanes, function, extra in jobs:
+        started = time.time()
+        with form():
+            title, figures, spread = function(kalman, fp32, lanes, dump_log2, *extra)
+        study = None
+        if args.study:
+            with one_weight(kalman, fp32):
+                _, study, study_spread = function(kalman, fp32, lanes, dump_log2, *extra)
+        print(f"L = {dump_log2}, N = {lanes}: {title}, {time.time() - started:.1f} s")
+        print_figures(figures, study)
+        for name, (measured, model) in (spread or {}).items():
+            line = f"  spread {name:20s} {measured:.3e}, model {model:.3e}"
+            if study is not None:
+                line += f"  | one weight {study_spread[name][0]:.3e}"
+            print(line)
+        for name, _, _, ratio in figures:
+            if ratio is None:
+                continue
+            check = name.split(" (")[0]
+            evaluated[check] = evaluated.get(check, 0) + 1
+            if ratio > 1:
+                failures.setdefault(check, []).append(ratio)
+
+    if args.study:
+        print(f"Noise-free acquisition from {QUIET_DOPPLER:g} turn per interval without rate, lanes aligned, "
+              f"N = {args.acquisition_lanes[0]}")
+        print("  L   form          y(3)         largest |y| from update 4   |rate error| from 5"
+              f"   |d error| < {QUIET_RESIDUAL:g} from update")
+        for dump_log2 in args.acquisition_log2:
+            seed = args.seed * 1000 + dump_log2
+            model = run_quiet(kalman, fp32, args.acquisition_lanes[0], dump_log2, seed)
+            with one_weight(kalman, fp32):
+                study = run_quiet(kalman, fp32, args.acquisition_lanes[0], dump_log2, seed)
+            for label, figures in (("model", model), ("one weight", study)):
+                print(f"  {dump_log2}  {label:10s}  {figures['y(3)']: .4e}   {figures['peak']: .4e} (update "
+                      f"{figures['peak update']:2d})     {figures['false rate']:.3e}             "
+                      f"{figures['residual']}")
 
     if args.expect_failure:
-        ratios = failures.get(args.expect_failure, [])
-        clear = [ratio for ratio in ratios if ratio >= CLEAR_FACTOR]
-        print(f"{args.expect_failure}: above {CLEAR_FACTOR:g} times its bound in {len(clear)} of {runs} runs")
-        return 0 if len(clear) == runs else 1
+        status = 0
+        for check in args.expect_failure:
+            ratios = failures.get(check, [])
+            clear = [ratio for ratio in ratios if ratio >= CLEAR_FACTOR]
+            runs = evaluated.get(check, 0)
+            print(f"{check}: above {CLEAR_FACTOR:g} times its bound in {len(clear)} of {runs} runs")
+            if runs == 0 or len(clear) != runs:
+                status = 1
+        return status
     if failures:
         print("FAIL  " + ", ".join(f"{name} in {len(ratios)} runs" for name, ratios in failures.items()))
         return 1
-    print(f"PASS  every mean within {K_SIGMA:g} sigma in {runs} runs")
+    print(f"PASS  every check within its bound in {len(jobs)} runs")
     return 0
 
 
