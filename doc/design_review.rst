@@ -582,7 +582,11 @@ the form to the two-term prediction that the specification now gives.
        peaks of 0.0179 turn later, a false rate of 7.5e-4 turn per interval
        squared, and 38 to 60 intervals to a residual below 10\ :sup:`-5`
        turn per interval, against one interval for the two-term form. L = 15
-       needs 27 to 31 intervals and L = 16 needs 15 to 16.
+       needs 27 to 31 intervals and L = 16 needs 15 to 16. The tracking test
+       with the block's microcode gave -0.0063 turn, 0.019 turn, 7.6e-4 and
+       update 58 against update 11 at L = 14 (the two-term form also books a
+       rate from the prior's correlation of d and rate at the first Doppler
+       update, so it is not there at once).
      - medium
      - The two-term form h_d = d + w1 cd + w0 cd', with the register for
        cd', two weight tables and a second prediction issue in a free slot

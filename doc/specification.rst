@@ -979,16 +979,24 @@ w0 keeps the fraction 0x00580F, and its exponent is 152 - 2L. The common
 phase step of the lane corrections is left out of h_d. Each lane is measured
 against the sum of the other lanes, so with lanes of equal amplitude the lane
 measurements, and the corrections that the filter derives from them, sum to
-zero, and the step only adds noise.
+zero, and in steady tracking the step only adds noise. In acquisition the
+first large lane corrections do move the sum phase, and the sum's amplitude
+grows inside that interval as the lanes align. Together they put up to
+0.0063 turn at L = 14 into the Doppler measurements of the second and third
+update, which the tracking test allows for.
 
 We chose this form from the tracking test below and from the size of the
 change. A form with one weight, beta = w1 + w0 = 1/2 + a applied to cd alone,
 is exact in FP32 and needs no state, but it is wrong by w0 (cd' - cd) whenever
-the two corrections differ. In acquisition from a common Doppler of 0.05 turn
-per interval at L = 14 that error is at its largest, and the one-weight form
-took 38 to 60 intervals to bring the residual below 10\ :sup:`-5` turn per
-interval where the two-term form took one, in a two-state model of the Doppler
-loop (design review, F2). The two-term
+the two corrections differ. It tracks as well as the two-term form in steady
+state, where the corrections are equal. In acquisition the error is at its
+largest, because cd holds the first Doppler estimate and cd' is still 0. From
+a common Doppler of 0.05 turn per interval at L = 14, without noise, the
+one-weight form gives a false innovation of -0.0063 turn at the third update
+and a peak of 0.019 turn at the fourth, books a false rate of 7.6e-4 turn per
+interval squared, and keeps a residual above 10\ :sup:`-5` turn per interval
+until update 58, where the two-term form gets there by update 11 (see
+`Tracking test`_). The two-term
 form costs the register for cd', the weight tables and one more FMA issue in
 the Doppler measurement, which fits a free issue slot, so the update's length
 is unchanged (see `Microcode schedule`_).
@@ -1006,6 +1014,118 @@ accumulator takes 7,947 of 16,128 outputs from before the load. The true share
 is then 0.49275 against alpha = 0.50067, an error of 0.0079 c[k]. An exact
 share over gaps would need a division in the update, and the filter does not
 try it.
+
+Tracking test
+-------------
+
+The tracking test (``make tracking``) runs the filter model's own microcode in
+a closed loop. A simulated carrier gives the dumps, and the NCO words that the
+model stages are loaded back into the simulated NCOs after 8,203 outputs of
+the next interval, so no dump comes from the filter's own prediction. It checks
+steady tracking at L = 14 and 21 with 10 and 12 lanes, and acquisition at
+L = 14, 15 and 16 with 10 lanes. ``make tracking-selftest`` runs it on release
+1.1's model and on this model with one Doppler weight, and passes only when
+those fail by at least twice their bounds. The figures rest on the simulated
+carrier, so they are estimates of the block's behavior, not measurements.
+
+All lanes carry one carrier with equal amplitude (64 rotator LSBs per output)
+and a phase offset each, at an SNR of -10 dB per lane and output. The signal
+sums are closed forms over 64 chunks of each load piece. Noise is white and
+complex per lane and output, drawn at the accumulator level as Gaussian sums
+with the covariance that per-output noise gives. The reference of each lane is
+the exact sum of the other lanes, without its 8-bit rounding. ``R_PHASE`` and
+``R_DOPPLER`` are the phase variances that this noise gives, plus the
+CORDIC's rounding. The carrier's Doppler, rate and lane offsets take random
+walk steps at each interval with variances of 0.02\ :sup:`2` ``R_DOPPLER``,
+0.002\ :sup:`2` ``R_DOPPLER`` and 0.05\ :sup:`2` ``R_PHASE``, which the filter
+gets as its Q terms, and ``Q_DOPPLER`` also holds the rate word's rounding.
+
+.. list-table:: Truths after update m
+   :header-rows: 1
+   :widths: 14 62 24
+
+   * - state
+     - truth
+     - unit
+   * - d
+     - residual common frequency at the first output of interval m, with the
+       NCO rate of the load in interval m
+     - turn per interval
+   * - rate
+     - change of the carrier frequency per interval
+     - turn per interval squared
+   * - x[2+k]
+     - arg of lane k against the sum of the other lanes after that load
+     - turn
+
+A steady run takes 800 updates and checks the last 700 (M). Innovations of a
+consistent filter are white with the variance s = P + R that the model forms,
+so the mean of M innovations has the variance sum(s)/M\ :sup:`2`. The
+estimation errors are correlated in time, and the variance of their mean is
+(1/M\ :sup:`2`) sum Cov(e_i, e_j), with Cov(e_i, e_j) = Phi_i ... Phi_(j+1) P_j
+for i > j. Phi is the error transition of one update, (I - K H) over the
+measurements in order, times F, taken from a float64 run of the same filter
+equations with the same Q, R and masks. Every mean must lie within five of its
+standard deviations.
+
+The filter books the unrounded d as the rate correction, while the NCO loads
+the rounded rate word. With a mean rounding error u, loaded minus booked, the
+loop settles with a d bias of (1/2 + a) u and a rate bias of -u. The test
+takes both out before its checks and prints them. At L = 21 the noise does not
+dither the rate word (one LSB is 4.9e-4 turn per interval), and the d bias
+from it is -1.4e-5 turn per interval in both the test and its prediction.
+
+Acquisition starts 16 seeds from a common Doppler of 0.05 turn per interval.
+A bound on the innovation alone does not hold there even for a correct model,
+because the first lane loads move the sum phase (see `Predicted
+measurement`_), and a correct model reaches 7.6 sqrt(s) at update 4 at
+L = 14. The test therefore compares the model with a float64 filter of d and
+the rate alone on the same carrier, which takes as its measurement error the
+part of the noise-free Doppler measurement that the two-term prediction leaves
+out. For a correct model the difference of the innovations, in units of
+sqrt(s), and of the d errors, in units of the reference's sqrt(P00), comes from
+the noise alone, so its mean over 16 seeds must stay within 5/sqrt(16) = 1.25
+at every update from 3 to 40.
+
+.. list-table:: Tracking test, ratio of the largest mean to its bound
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - check
+     - revision 2
+     - one weight
+     - release 1.1
+   * - d bias, steady, L = 14, N = 10 and 12
+     - 0.11, 0.10
+     - within 0.005 of revision 2
+     - 15.4, 16.7
+   * - d bias, steady, L = 21, N = 10 and 12
+     - 0.07, 0.01
+     - within 0.005 of revision 2
+     - 84.8, 94.0
+   * - worst other steady check (lane bias)
+     - 0.57
+     -
+     - 0.50
+   * - acquisition innovation and d error, L = 14
+     - 0.46, 0.21
+     - 6.23, 4.94
+     - 8.67, 16.30
+   * - acquisition innovation and d error, L = 15
+     - 0.48, 0.50
+     - 1.57, 1.23
+     - 15.08, 26.46
+   * - acquisition innovation and d error, L = 16
+     - 0.53, 0.29
+     - 0.75, 0.72
+     - 22.58, 38.17
+
+Release 1.1 tracks with a d bias of about half the rate, 5.0e-3 turn per
+interval at L = 14 and 2.0e-3 at L = 21, while its innovations stay near zero
+mean, because the rate state absorbs the error. The one-weight form is caught
+only at L = 14, since w0 is 0.031 at L = 15 and 0.0078 at L = 16. The test
+measures every lane at every update and never refuses a dump, so the pending
+flag and cd' after a broken interval are covered by the bench alone.
 
 NCO words and corrections
 -------------------------
