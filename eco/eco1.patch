@@ -191,6 +191,255 @@ index b137e01..320c421 100644
          schedule = result["schedule"]
          origin = cycle + SCHEDULE_OFFSET
          self.timer_last = cycle + LOAD_DELAY - 1
+diff --git a/model/gen_vectors.py b/model/gen_vectors.py
+index 43b01a2..782d2c9 100644
+--- a/model/gen_vectors.py
++++ b/model/gen_vectors.py
+@@ -98,7 +98,7 @@ def COV(w):
+ def set_antennas(count, output_dir=None):
+     """Sets every constant that follows the lane count, and the folder the files go to."""
+     global ANTENNAS, STATES, COV_WORDS, ALL_LANES, SRAMS, SRAM_FAILS, SCRATCH, OUTPUT_DIR, HEADER
+-    global LATER_TESTS
++    global LATER_TESTS, ID_VALUE
+     ANTENNAS = count
+     # The schedules of release 1.0 at the default count stay as they were signed off, so the
+     # tests added since then run at other counts only.
+@@ -112,6 +112,8 @@ def set_antennas(count, output_dir=None):
+     SRAM_FAILS = ((1 << (SRAMS + 1)) - 1) << 16
+     # NCO_PHASE of the last lane, a shadow that nothing uses without a commit
+     SCRATCH = NCO_PHASE(ANTENNAS - 1)
++    # for the reads in segments that the model does not run
++    ID_VALUE = CombiningCore(antennas=count).read(ID)
+     if count == DEFAULT_ANTENNAS:
+         folder = 'bench'
+         command = 'model/gen_vectors.py'
+@@ -771,11 +773,11 @@ def filter_setup(cursor, dump_log2=14, ref_shift=5):
+         cursor.write(addr, value)
+ 
+ 
+-def tones(segment, cycle, phases, rate=0, amplitude=128, noise=2, rates=None, seed=1):
++def tones(segment, cycle, phases, rate=0, amplitude=128, noise=2, rates=None, seed=1, accel=0):
+     for k in range(ANTENNAS):
+         lane_rate = rates[k] if rates is not None else rate
+-        segment.tone(cycle, k, phase=phases[k], rate=lane_rate, amplitude=amplitude, noise=noise,
+-                     seed=seed * 97 + k + 1)
++        segment.tone(cycle, k, phase=phases[k], rate=lane_rate, accel=accel, amplitude=amplitude,
++                     noise=noise, seed=seed * 97 + k + 1)
+ 
+ 
+ def reset_values(segment, cursor, full):
+@@ -962,7 +964,7 @@ def run_resets():
+     # both resets together in mid-traffic and mid-read
+     end = middle + 1200
+     seg.end_with_reset(end, RESET_BOTH, flags=RESET_OVERLAP, offset_ps=70000,
+-                       during=Record(READ, end, [ID, 0x43430100 + ANTENNAS, MASK32, 0]))
++                       during=Record(READ, end, [ID, ID_VALUE, MASK32, 0]))
+ 
+     # after both resets: every delay at 255 and an epoch right after
+     seg = run.segment()
+@@ -1368,13 +1370,15 @@ def aligned_phases(offsets, extra, delays, epoch):
+     return [(turns(o) + e * (d - epoch)) & MASK32 for o, e, d in zip(offsets, extra, delays)]
+ 
+ 
+-def tracking_setup(seg, offsets, residuals, common, extra, seed):
++def tracking_setup(seg, offsets, residuals, common, extra, seed, accel=0, settings=()):
+     """Returns the run epoch and each lane's tone phase at cycle 0."""
+     delays = [2 * k + 3 for k in range(ANTENNAS)]
+     seg.valid(0, 1)
+     seg.read_retry(IMMEDIATE, ID)
+     cursor = Cursor(seg, 20)
+     filter_setup(cursor, 14)
++    for addr, value in settings:
++        cursor.write(addr, value)
+     lane_setup(cursor, delays, rates=[-e & MASK32 for e in extra],
+                phases=[turns(-o + r) for o, r in zip(offsets, residuals)])
+     cursor.write(CONTROL, FILTER_INIT)
+@@ -1382,7 +1386,8 @@ def tracking_setup(seg, offsets, residuals, common, extra, seed):
+     cursor.write(CONTROL, COMMIT)
+     epoch = seg.epoch(cursor.skip(300))
+     phases = aligned_phases(offsets, extra, delays, epoch)
+-    tones(seg, 0, phases, noise=3, seed=seed, rates=[(common + e) & MASK32 for e in extra])
++    tones(seg, 0, phases, noise=3, seed=seed, rates=[(common + e) & MASK32 for e in extra],
++          accel=accel)
+ 
+     # lanes enabled at the commit join the measurements only after a whole interval
+     cursor.skip(100)
+@@ -1535,6 +1540,124 @@ def run_doppler():
+     return run
+ 
+ 
++def run_rates():
++    run = Run('rates')
++    seg = run.segment()
++    offsets = lane_phases(101, 0.5)
++    residuals = lane_phases(102, 0.05)
++    doppler = turns(0.05) // INTERVAL
++    extra = lane_rates(103)
++    # An acceleration of one rate step per cycle is 1/16 turn per interval squared at
++    # DUMP_LOG2 = 14, the smallest Doppler rate the stimulus can give. P0_RATE is raised so that
++    # the filter takes it up within the run.
++    run_epoch, _ = tracking_setup(seg, offsets, residuals, doppler, extra, seed=19, accel=1,
++                                  settings=[(P0_RATE, fp32(1e-2))])
++    dumps = [dump_cycle(run_epoch, n) for n in range(6)]
++    for dump in dumps[:5]:
++        cursor = after_update(seg, dump)
++        for i, j in ((0, 0), (0, 1), (1, 1)):
++            cursor.read(COV(cov_word(i, j)))
++
++    # The sixth update takes L = 21 after an interval of 2^14 cycles, because the filter samples
++    # DUMP_LOG2 at the dump for the interval just ended. The timer then counts 2^21 cycles, so
++    # the run is restarted at 14, with FILTER_EN low and the first dump in the cycle of the load
++    # strobe. That dump is refused with the load pending, so the next update measures nothing.
++    seg.write(dumps[5] - 1500, DUMP_LOG2, 21)
++    seg.read(dumps[5] + 300, DUMP_STAMP, slot=1)
++    cursor = Cursor(seg, dumps[5] + 5000)
++    cursor.write(CONTROL, 0)
++    cursor.write(DUMP_LOG2, 14)
++    cursor.write(CONTROL, RUN)
++    load = dumps[5] + 8192
++    seg.epoch(load - 2)
++    cursor = Cursor(seg, load + 300)
++    loads = [seg.read(cursor.take(), LOAD_STAMP(k), slot=2 + k) for k in range(ANTENNAS)]
++    seg.update_latency(cursor.take(10), 1, 2)
++    cursor.read(MEAS_MASK)
++    for k in range(ANTENNAS):
++        cursor.read(NCO_RATE_ACTIVE(k))
++    for i in range(STATES):
++        cursor.read(STATE(i))
++    for i, j in ((0, 0), (0, 1), (1, 1)):
++        cursor.read(COV(cov_word(i, j)))
++    refused = cursor.read(DUMP_STAMP)
++    cursor.read(UPDATE_COUNT)
++    cursor.read(DUMP_LOG2)
++    cursor.write(CONTROL, RUN | FILTER_EN)
++    cursor = after_update(seg, load + INTERVAL)
++    cursor.read(UPDATE_COUNT)
++    seg.end_run(cursor.skip(100))
++
++    def refused_at_load():
++        if refused.args[1] != loads[0].args[1]:
++            raise ScheduleError('rates: the first dump of the new run is not in the load cycle')
++
++    run.checks.append(refused_at_load)
++    return run
++
++
++def run_restart():
++    run = Run('restart')
++    seg = run.segment()
++    offsets = lane_phases(111, 0.5)
++    residuals = lane_phases(112, 0.05)
++    doppler = turns(0.05) // INTERVAL
++    extra = lane_rates(113)
++    run_epoch, _ = tracking_setup(seg, offsets, residuals, doppler, extra, seed=21)
++    first = dump_cycle(run_epoch, 0)
++
++    def new_run(cycle, load):
++        """A new run whose first dump comes before the load of the last update."""
++        cursor = Cursor(seg, cycle)
++        cursor.write(CONTROL, FILTER_EN)
++        cursor.write(CONTROL, RUN | FILTER_EN)
++        refused = seg.epoch(cursor.skip(250)) + 2
++        if refused >= load:
++            raise ScheduleError('restart: the first dump of a new run falls after the load')
++        cursor = Cursor(seg, refused + 300)
++        cursor.read(DUMP_STAMP)
++        cursor.read(UPDATE_COUNT)
++        return refused
++
++    # The first update of a run has an empty mask, so its pending load carries no correction
++    # and the refused dump leaves the rule of a broken interval with alpha = 0.
++    refused = new_run(first + 1000, first + 8192)
++    dumps = [refused + n * INTERVAL for n in (1, 2)]
++    after_update(seg, dumps[0])
++
++    # A new run whose first dump comes before the load of an update that measured every lane.
++    # The load falls inside the next interval, so the next update must measure nothing. The
++    # refused dump moves DUMP_STAMP, so the stamp of this update is read before it.
++    seg.read(dumps[1] + 300, DUMP_STAMP, slot=1)
++    refused = new_run(dumps[1] + 4000, dumps[1] + 8192)
++    cursor = Cursor(seg, dumps[1] + 8192 + 300)
++    for k in range(ANTENNAS):
++        seg.read(cursor.take(), LOAD_STAMP(k), slot=2 + k)
++    seg.update_latency(cursor.take(10), 1, 2)
++    cursor.read(MEAS_MASK)
++    for k in range(ANTENNAS):
++        cursor.read(NCO_RATE_ACTIVE(k))
++    for i in range(STATES):
++        cursor.read(STATE(i))
++    accepted = [refused + n * INTERVAL for n in (1, 2)]
++    for dump in accepted:
++        cursor = after_update(seg, dump)
++        cursor.read(UPDATE_COUNT)
++
++    # A dump refused with FILTER_EN low, long after the last load. The update after it must
++    # also drop the rate correction booked before the break from the next Doppler prediction.
++    cursor.write(CONTROL, RUN)
++    ignored = accepted[1] + INTERVAL
++    cursor = Cursor(seg, ignored + 300)
++    cursor.read(DUMP_STAMP)
++    cursor.read(UPDATE_COUNT)
++    cursor.write(CONTROL, RUN | FILTER_EN)
++    for n in (1, 2):
++        cursor = after_update(seg, ignored + n * INTERVAL)
++    seg.end_run(cursor.skip(100))
++    return run
++
++
+ def run_extremes():
+     run = Run('extremes')
+     seg = run.segment()
+@@ -1620,12 +1743,12 @@ def run_testmode():
+ 
+     # bist_start is ignored with test_mode high and not remembered after it falls
+     seg = run.segment(checked=False)
+-    seg.read_retry(IMMEDIATE, ID).args[1] = 0x43430100 + ANTENNAS
++    seg.read_retry(IMMEDIATE, ID).args[1] = ID_VALUE
+     cursor = Cursor(seg, 20)
+     seg.test_mode(cursor.take(10), 1)
+     cursor.write(SCRATCH, 0x13579BDF)
+     cursor.read(SCRATCH, expect=0x13579BDF)
+-    cursor.read(ID, expect=0x43430100 + ANTENNAS)
++    cursor.read(ID, expect=ID_VALUE)
+     seg.bist(cursor.take(40), BIST_START, 0)
+     seg.bist(cursor.take(1500), BIST_WATCH, 1400)
+     cursor.read(STATUS, mask=busy_bits, expect=0)
+@@ -1637,7 +1760,7 @@ def run_testmode():
+     seg.test_mode(cursor.take(10), 1)
+     seg.end_with_reset(cursor.take(), RESET_CLK)
+     seg = run.segment(checked=False)
+-    seg.read_retry(IMMEDIATE, ID).args[1] = 0x43430100 + ANTENNAS
++    seg.read_retry(IMMEDIATE, ID).args[1] = ID_VALUE
+     cursor = Cursor(seg, 20)
+     cursor.read(SCRATCH, expect=0)
+     cursor.read(STATUS, mask=busy_bits | INIT_NEEDED | SRAM_FAILS, expect=INIT_NEEDED)
+@@ -1677,7 +1800,7 @@ def run_testmode():
+         # a new segment, because the bench runs behind the schedule after the tests above
+         seg.end_with_reset(cursor.take(), RESET_CLK)
+         seg = run.segment(checked=False)
+-        seg.read_retry(IMMEDIATE, ID).args[1] = 0x43430100 + ANTENNAS
++        seg.read_retry(IMMEDIATE, ID).args[1] = ID_VALUE
+         cursor = Cursor(seg, 20)
+         for parity in (0, 1):
+             seg.test_mode(cursor.take(10), 0)
+@@ -1701,7 +1824,7 @@ def run_testmode():
+ def run_failbits():
+     run = Run('failbits')
+     seg = run.segment(checked=False)
+-    seg.read_retry(IMMEDIATE, ID).args[1] = 0x43430100 + ANTENNAS
++    seg.read_retry(IMMEDIATE, ID).args[1] = ID_VALUE
+     cursor = Cursor(seg, 20)
+ 
+     # one SRAM at a time with a stuck bit, at a different word, bit and value in each, must set
+@@ -1742,6 +1865,8 @@ RUNS = {
+     'doppler': run_doppler,
+     'extremes': run_extremes,
+     'testmode': run_testmode,
++    'rates': run_rates,
++    'restart': run_restart,
+     'failbits': run_failbits,
+ }
+ 
 diff --git a/rtl/control_regs.sv b/rtl/control_regs.sv
 index 6e0fa3b..3a41dfc 100644
 --- a/rtl/control_regs.sv
@@ -458,3 +707,56 @@ index 62d0339..65e60fc 100644
            end
            9'd9, 9'd23: begin
              next_fma_en = 1'b1;
+diff --git a/tb/combining_core_tb.sv b/tb/combining_core_tb.sv
+index 089286f..e9757bf 100644
+--- a/tb/combining_core_tb.sv
++++ b/tb/combining_core_tb.sv
+@@ -2,13 +2,15 @@
+ 
+ module combining_core_tb;
+ 
++  // vectors of the patched model, read from the project root
++  localparam string GENERATOR = "build/eco1/src/model/gen_vectors.py ";
+ `ifdef TB_A12
+   localparam int ANTENNAS = 12;                 // combining_core_a12
+-  localparam string DATA = "tests/cases/bench_a12/";
++  localparam string DATA = "build/eco1/src/tests/cases/bench_a12/";
+   localparam string GENERATOR_OPTIONS = "--antennas 12 ";
+ `else
+   localparam int ANTENNAS = 10;                 // the top's default, and the schedules'
+-  localparam string DATA = "tests/cases/bench/";
++  localparam string DATA = "build/eco1/src/tests/cases/bench/";
+   localparam string GENERATOR_OPTIONS = "";
+ `endif
+   localparam int SCHEDULE_WORDS = 1 << 17;
+@@ -1325,7 +1327,7 @@ module combining_core_tb;
+     $readmemh({DATA, "tone_table.hex"}, tone_table);
+     $readmemh({DATA, test_name, ".hex"}, schedule);
+     board.run_name = test_name;
+-    board.generator_options = GENERATOR_OPTIONS;
++    board.generator = {GENERATOR, GENERATOR_OPTIONS};
+     board.load({DATA, test_name, "_expect.hex"});
+     end_record = find_end();
+     if (end_record < 0) begin
+diff --git a/tb/output_scoreboard.sv b/tb/output_scoreboard.sv
+index 517cdbe..563850c 100644
+--- a/tb/output_scoreboard.sv
++++ b/tb/output_scoreboard.sv
+@@ -22,7 +22,7 @@ module output_scoreboard #(
+   logic        history_valid [0:HISTORY-1];
+ 
+   string run_name;
+-  string generator_options;
++  string generator;
+   int errors = 0;
+   int mismatches;
+   int mode;
+@@ -124,7 +124,7 @@ module output_scoreboard #(
+       for (int cycle = first; cycle <= last; cycle++)
+         $display("  output %0d: dm_valid %0d dm_sample %08x", cycle, sample_valid(cycle),
+                  sample_at(cycle));
+-      $display("  expected: python3 model/gen_vectors.py %s--show %s %0d %0d %0d", generator_options,
++      $display("  expected: python3 %s--show %s %0d %0d %0d", generator,
+                run_name, segment, first, last);
+     end
+   endtask
