@@ -257,6 +257,7 @@ include flow/handoff.mk
 include tools/reset_sim.mk
 include eco/eco.mk
 include tests/tracking/tracking.mk
+include flow/eco.mk
 
 # PARTIAL SIGN-OFF RUNS
 # A sign-off run that leaves checks out ends with SIGNOFF PARTIAL and exit 0,

@@ -1,0 +1,61 @@
+import os
+import re
+
+import pya
+
+# DIE AND CELL PLACES
+# The ECO's cells are found by name in the final DEF. The picture of the
+# layout shows the die with an equal margin of pixels on every side, so the
+# scale and the margin follow from the image size and the die size.
+def_lines = open(os.environ["DEF_IN"]).read()
+units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", def_lines).group(1))
+die = [int(value) for value in re.search(r"DIEAREA \( (\d+) (\d+) \) \( (\d+) (\d+) \)", def_lines).groups()]
+die_width = (die[2] - die[0]) / units
+die_height = (die[3] - die[1]) / units
+
+marked = {line.split()[0] for line in open(os.environ["ECO_CELLS"]) if line.strip()}
+places = []
+for match in re.finditer(r"^\s*- (\S+) \S+ .*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", def_lines, re.MULTILINE):
+    if match.group(1) in marked:
+        places.append((int(match.group(2)) / units, int(match.group(3)) / units))
+
+image = pya.PixelBuffer.read_png(os.environ["IMAGE_IN"])
+width = image.width()
+height = image.height()
+scale = (width - height) / (die_width - die_height)
+margin = (width - die_width * scale) / 2
+
+# MARKERS
+# A hollow square around each ECO cell, and the die outline to show that the
+# markers line up with the layout.
+marker = 0xFFFF1010
+yellow = 0xFFFFE000
+
+
+def draw_box(left, bottom, right, top, colour, thickness):
+    for x in range(max(left, 0), min(right, width - 1) + 1):
+        for offset in range(thickness):
+            for y in (bottom - offset, top + offset):
+                if 0 <= y < height:
+                    image.set_pixel(x, y, colour)
+    for y in range(max(top, 0), min(bottom, height - 1) + 1):
+        for offset in range(thickness):
+            for x in (left - offset, right + offset):
+                if 0 <= x < width:
+                    image.set_pixel(x, y, colour)
+
+
+def pixel(x_um, y_um):
+    return round(margin + x_um * scale), round(height - 1 - margin - y_um * scale)
+
+
+left, bottom = pixel(0, 0)
+right, top = pixel(die_width, die_height)
+draw_box(left, bottom, right, top, yellow, 1)
+half = 9
+for x_um, y_um in places:
+    x, y = pixel(x_um, y_um)
+    draw_box(x - half, y + half, x + half, y - half, marker, 3)
+
+image.write_png(os.environ["IMAGE_OUT"])
+print(f"marked {len(places)} of {len(marked)} ECO cells on {os.environ['IMAGE_OUT']}")
