@@ -258,6 +258,7 @@ include tools/reset_sim.mk
 include eco/eco.mk
 include tests/tracking/tracking.mk
 include flow/eco.mk
+include tools/eco_equiv.mk
 
 # PARTIAL SIGN-OFF RUNS
 # A sign-off run that leaves checks out ends with SIGNOFF PARTIAL and exit 0,

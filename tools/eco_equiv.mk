@@ -1,0 +1,14 @@
+# ECO EQUIVALENCE
+# eqcheck proves the ECO's routed netlist against a reference that gatesyn
+# writes from the patched RTL, guided by the inner stages of the patched
+# synthesis, with the job of tools/equiv.mk. The netlists are named by their
+# full paths and marked old, so that the call neither remakes them nor reads
+# the frozen synthesis stamp, which the patched RTL list would rewrite.
+ECO_EQUIV_DIR = $(ECO_DIR)/equiv
+
+.PHONY: eco-equiv
+eco-equiv: $(ECO_NETLIST) $(ECO_FINAL_NETLIST)
+	@mkdir -p $(ECO_EQUIV_DIR)/in
+	$(MAKE) equiv RTL_FILES="$(ECO_RTL_FILES)" NETLIST=$(CURDIR)/$(ECO_NETLIST) \
+	  EQUIV_NETLIST=$(CURDIR)/$(ECO_FINAL_NETLIST) EQUIV_STAGES=$(ECO_SYNTH_DIR)/stages EQUIV_DIR=$(ECO_EQUIV_DIR) \
+	  -o $(CURDIR)/$(ECO_NETLIST) -o $(CURDIR)/$(ECO_FINAL_NETLIST)
