@@ -268,7 +268,7 @@ SIGNOFF_DIR = $(BUILD_DIR)/signoff
 
 define signoff_partial
 	@mkdir -p $(SIGNOFF_DIR)
-	signoff run $(SIGNOFF_CONFIG) $(1) --out $(SIGNOFF_DIR)/$(2) > $(SIGNOFF_DIR)/$(2).log 2>&1; \
+	signoff run $(or $(3),$(SIGNOFF_CONFIG)) $(1) --out $(SIGNOFF_DIR)/$(2) > $(SIGNOFF_DIR)/$(2).log 2>&1; \
 	  status=$$?; cat $(SIGNOFF_DIR)/$(2).log; \
 	  [ $$status -eq 0 ] && grep '^SIGNOFF ' $(SIGNOFF_DIR)/$(2).log | tail -1 | grep -q '^SIGNOFF PARTIAL'
 endef
@@ -286,51 +286,97 @@ OWN_CHECKS = scan-shift check-reset check-utilization check-clocks check-pins ch
 OWN_CHECK_FILES = RESET_NETLIST=$(FINAL_NETLIST) UTILIZATION_DEF=$(FINAL_DEF) PINS_DEF=$(FINAL_DEF) \
   CLOCKS_DB=$(FINAL_DB) SHIFT_NETLIST=$(FINAL_NETLIST)
 SIGNOFF_STEPS = views $(DESIGN_NAME) own_checks handoff
+# Files that the steps must take as they are, never remade (make's -o is not
+# handed down to the steps' own make calls, so each call gets it).
+LAYOUT_OLD ?=
 
-signoff: $(FINAL_GDS)
+.PHONY: signoff signoff-start signoff-layout
+signoff-layout:
 	@mkdir -p $(SIGNOFF_DIR)
 	@rm -f $(foreach step,$(SIGNOFF_STEPS),$(SIGNOFF_DIR)/$(step).status)
-	-$(MAKE) views; echo $$? > $(SIGNOFF_DIR)/views.status
+	-$(MAKE) views $(LAYOUT_OLD); echo $$? > $(SIGNOFF_DIR)/views.status
 	-signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR)/$(DESIGN_NAME) \
 	  > $(SIGNOFF_DIR)/$(DESIGN_NAME).log 2>&1; echo $$? > $(SIGNOFF_DIR)/$(DESIGN_NAME).status
 	@grep -E '^(PASS|FAIL|ERROR|N/A) |^ +(fail|error|note)|^SIGNOFF' $(SIGNOFF_DIR)/$(DESIGN_NAME).log
-	-$(MAKE) -k $(OWN_CHECKS) $(OWN_CHECK_FILES); echo $$? > $(SIGNOFF_DIR)/own_checks.status
-	-$(MAKE) handoff; echo $$? > $(SIGNOFF_DIR)/handoff.status
+	-$(MAKE) -k $(OWN_CHECKS) $(OWN_CHECK_FILES) $(LAYOUT_OLD); echo $$? > $(SIGNOFF_DIR)/own_checks.status
+	-$(MAKE) handoff $(LAYOUT_OLD); echo $$? > $(SIGNOFF_DIR)/handoff.status
 	@echo "views exit $$(cat $(SIGNOFF_DIR)/views.status), signoff exit $$(cat $(SIGNOFF_DIR)/$(DESIGN_NAME).status)," \
 	  "own checks exit $$(cat $(SIGNOFF_DIR)/own_checks.status), hand-off exit $$(cat $(SIGNOFF_DIR)/handoff.status)"
 	@for step in $(SIGNOFF_STEPS); do [ "$$(cat $(SIGNOFF_DIR)/$$step.status)" = 0 ] || exit 1; done
 
+# Release 1.1: the frozen level's routed layout.
+signoff-start: $(FINAL_GDS)
+	$(MAKE) signoff-layout
+
+# Revision 2, the level that make signoff signs off: the start database is
+# built, the ECO is applied, and every step above runs on the ECO's layout
+# with its own configuration, views, checks and hand-off folder, all under
+# the ECO folder. The proofs of the equivalent mutants and the tracking test
+# with its self-test follow.
+ECO_SIGNOFF_DIR = $(ECO_DIR)/signoff
+ECO_SIGNOFF_FILES = $(eco_files) LAYOUT_OLD="$(foreach file,$(ECO_FINAL_FILES),-o $(CURDIR)/$(file))" SIGNOFF_CONFIG=signoff/$(DESIGN_NAME)_$(ECO).toml SIGNOFF_DIR=$(ECO_SIGNOFF_DIR) \
+  VIEWS_DIR=$(ECO_VIEWS_DIR) CHECKS_DIR=$(ECO_DIR)/checks SCAN_SHIFT_DIR=$(ECO_DIR)/scan \
+  HANDOFF_DIR=$(ECO_DIR)/handoff HANDOFF_SDC_DIR=$(ECO_FLOW_DIR)/handoff_sdc \
+  COMMITTED_LIB_slow=$(COMMITTED_DIR)/$(DESIGN_NAME)_$(ECO)_slow.lib \
+  COMMITTED_LIB_fast=$(COMMITTED_DIR)/$(DESIGN_NAME)_$(ECO)_fast.lib \
+  COMMITTED_SHIFT_LIB_slow=$(COMMITTED_DIR)/$(DESIGN_NAME)_$(ECO)_shift_slow.lib \
+  COMMITTED_SHIFT_LIB_fast=$(COMMITTED_DIR)/$(DESIGN_NAME)_$(ECO)_shift_fast.lib
+ECO_EXTRA_CHECKS = prove-survivors tracking tracking-selftest
+
+signoff: $(FINAL_GDS) $(ECO_FINAL_FILES) $(ECO_VECTORS)/.written
+	@mkdir -p $(ECO_SIGNOFF_DIR)
+	@rm -f $(ECO_SIGNOFF_DIR)/layout.status $(ECO_SIGNOFF_DIR)/extra_checks.status
+	-$(MAKE) signoff-layout $(ECO_SIGNOFF_FILES); echo $$? > $(ECO_SIGNOFF_DIR)/layout.status
+	-$(MAKE) -k $(ECO_EXTRA_CHECKS); echo $$? > $(ECO_SIGNOFF_DIR)/extra_checks.status
+	@echo "$(ECO) sign-off steps exit $$(cat $(ECO_SIGNOFF_DIR)/layout.status)," \
+	  "survivor proofs and tracking test exit $$(cat $(ECO_SIGNOFF_DIR)/extra_checks.status)"
+	@for step in layout extra_checks; do [ "$$(cat $(ECO_SIGNOFF_DIR)/$$step.status)" = 0 ] || exit 1; done
+
 # CONTINUOUS INTEGRATION
-# Each level's leg runs the function checks, the flow to GDS, the layout
-# checks, the early run on the placed layout, the views with their check,
-# the rebuilt check, the hand-off folder with its SDC check, equivalence of
-# the routed netlist, the own checks' self-tests and, in the ten-antenna
-# leg, the proofs of the equivalent mutants. Both legs run side by
-# side when the machine holds their thread counts (eight and four) and
-# memory, else one after the other.
+# Each level's leg runs the function checks of revision 2 on the patched
+# copy, the frozen flow to GDS with the check that it gives release 1.1's
+# netlists byte for byte, the layout checks and the early run on the placed
+# layout, then the ECO stage, the equivalence of the ECO's netlist with the
+# patched RTL, the ECO layout's views with their check, the rebuilt check,
+# the hand-off folder with its SDC check, the shift and reset simulations of
+# the ECO's netlist and the own checks' self-tests. The ten-antenna leg also
+# runs the tracking test and the ECO stage's empty-patch check. The proofs of
+# the equivalent mutants run in make signoff. Both legs run side by side when
+# the machine holds their thread counts (eight and four) and memory, else one
+# after the other.
 CI_JOBS ?= 6
 CI_DIR = build/ci
 CI_LEVELS = combining_core combining_core_a12
 CI_PARALLEL_CORES = 12
 CI_PARALLEL_MEMORY_GB = 32
+CI_ECO_CONFIG = signoff/$(DESIGN_NAME)_$(ECO).toml
 CI_SELFTESTS_combining_core = check-route-selftest floorplan-selftest scan-stitch-selftest scan-shift-selftest \
-  checks-selftest check-views-selftest check-handoff-sdc-selftest prove-survivors
+  checks-selftest check-views-selftest check-handoff-sdc-selftest
 CI_SELFTESTS_combining_core_a12 = floorplan-selftest check-views-selftest check-handoff-sdc-selftest
+CI_ECO_TESTS_combining_core = eco-synth-selftest tracking tracking-selftest
+CI_ECO_TESTS_combining_core_a12 =
+ECO_OWN_CHECK_FILES = RESET_NETLIST=$(CURDIR)/$(ECO_FINAL_NETLIST) SHIFT_NETLIST=$(CURDIR)/$(ECO_FINAL_NETLIST)
 
 # The legs share the patched sources, so the copy is made once ahead of them.
 ci:
 	$(MAKE) eco-src
 	bash .ci/legs.sh $(CI_DIR) $(CI_PARALLEL_CORES) $(CI_PARALLEL_MEMORY_GB) $(CI_LEVELS)
 
+# The ECO's sign-off configuration includes what the ECO stage writes, so
+# the function checks of revision 2 follow that stage.
 ci-leg:
-	$(call signoff_partial,--only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants -j $(CI_JOBS),ci_function)
 	$(MAKE) gds
+	$(MAKE) check-release
 	$(MAKE) check-floorplan check-layout check-route
 	$(MAKE) check-pins check-utilization check-clocks $(OWN_CHECK_FILES)
 	$(call signoff_partial,--early $(PLACED_DEF),ci_early)
-	$(MAKE) views check-views
-	$(call signoff_partial,--only rebuilt,ci_rebuilt)
-	$(MAKE) handoff
-	$(MAKE) equiv EQUIV_NETLIST=$(FINAL_NETLIST)
-	$(MAKE) scan-shift check-reset $(OWN_CHECK_FILES)
-	$(MAKE) $(CI_SELFTESTS_$(LEVEL))
+	$(MAKE) eco-gds
+	$(MAKE) eco-vectors
+	$(call signoff_partial,--only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants -j $(CI_JOBS),ci_function,$(CI_ECO_CONFIG))
+	$(MAKE) eco-equiv
+	$(MAKE) views check-views $(ECO_SIGNOFF_FILES)
+	$(call signoff_partial,--only rebuilt,ci_rebuilt,$(CI_ECO_CONFIG))
+	$(MAKE) handoff $(ECO_SIGNOFF_FILES)
+	$(MAKE) scan-shift check-reset $(ECO_SIGNOFF_FILES) $(ECO_OWN_CHECK_FILES)
+	$(MAKE) $(CI_SELFTESTS_$(LEVEL)) $(ECO_SIGNOFF_FILES) $(ECO_OWN_CHECK_FILES)
+	$(MAKE) $(CI_ECO_TESTS_$(LEVEL))

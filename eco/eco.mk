@@ -38,3 +38,16 @@ $(ECO_VECTORS)/.written: $(ECO_SRC)/.applied
 	@touch $@
 
 eco-vectors: $(ECO_VECTORS)/.written
+
+# RELEASE 1.1 REBUILT
+# The frozen sources must still give release 1.1's synthesized and routed
+# netlists byte for byte, which the ECO starts from. The hashes are those of
+# the rebuilt release; the ten-antenna routed netlist's equals the release
+# run's hand-off netlist.
+RELEASE_HASHES = eco/release_1_1.sha256
+
+.PHONY: check-release
+check-release: $(NETLIST) $(FINAL_NETLIST)
+	grep -F -e ' $(NETLIST)' -e ' $(FINAL_NETLIST)' $(RELEASE_HASHES) > $(BUILD_DIR)/release_1_1.sha256
+	@[ $$(wc -l < $(BUILD_DIR)/release_1_1.sha256) -eq 2 ] || { echo "check-release: no hashes for $(LEVEL)"; exit 1; }
+	sha256sum -c $(BUILD_DIR)/release_1_1.sha256

@@ -168,8 +168,8 @@ HANDOFF_DIR = $(BUILD_DIR)/handoff
 
 handoff: views $(FINAL_GDS) $(FINAL_NETLIST)
 	rm -rf $(HANDOFF_DIR)
-	$(MAKE) -j $(HANDOFF_SDC_JOBS) handoff-sdc
-	$(MAKE) -k -j $(HANDOFF_SDC_JOBS) check-handoff-sdc
+	$(MAKE) -j $(HANDOFF_SDC_JOBS) handoff-sdc $(LAYOUT_OLD)
+	$(MAKE) -k -j $(HANDOFF_SDC_JOBS) check-handoff-sdc $(LAYOUT_OLD)
 	@mkdir -p $(HANDOFF_DIR)
 	cp -p $(FINAL_GDS) $(HANDOFF_DIR)/$(DESIGN_NAME).gds
 	cp -p $(FINAL_NETLIST) $(HANDOFF_DIR)/$(DESIGN_NAME).v
