@@ -215,11 +215,20 @@ check-route-selftest:
 # Each file's selftest task runs a mutant that does change an output and must
 # fail. The proofs run from tests/formal because the files they read are named
 # from there.
+FORMAL_DIR ?= tests/formal
+FORMAL_OUT ?= build/formal
+
 prove-survivors:
-	@mkdir -p build/formal
-	cd tests/formal && sby -f -j 3 --prefix ../../build/formal/start_sync start_sync.sby
-	cd tests/formal && sby -f -j 3 --prefix ../../build/formal/fma_operand fma_operand.sby
-	cd tests/formal && sby -f -j 3 --prefix ../../build/formal/filter_result filter_result.sby
+	@mkdir -p $(FORMAL_OUT)
+	cd $(FORMAL_DIR) && sby -f -j 3 --prefix $(CURDIR)/$(FORMAL_OUT)/start_sync start_sync.sby
+	cd $(FORMAL_DIR) && sby -f -j 3 --prefix $(CURDIR)/$(FORMAL_OUT)/fma_operand fma_operand.sby
+	cd $(FORMAL_DIR) && sby -f -j 3 --prefix $(CURDIR)/$(FORMAL_OUT)/filter_result filter_result.sby
+
+# The same proofs on the patched copy, whose miter lists the registers that
+# revision 2 adds. Its files read the patched RTL, two folders up as in the
+# project. The 12-lane bench of revision 2 leaves the same two survivors.
+prove-survivors-eco: eco-src
+	$(MAKE) prove-survivors FORMAL_DIR=$(ECO_SRC)/tests/formal FORMAL_OUT=build/$(ECO)/formal
 
 # SCAN STITCH FAULTS
 # Each fault is planted in the session ahead of the stitch, which must stop
@@ -311,8 +320,8 @@ signoff-start: $(FINAL_GDS)
 # Revision 2, the level that make signoff signs off: the start database is
 # built, the ECO is applied, and every step above runs on the ECO's layout
 # with its own configuration, views, checks and hand-off folder, all under
-# the ECO folder. The proofs of the equivalent mutants and the tracking test
-# with its self-test follow.
+# the ECO folder. Beside them run the proofs of the mutants that the 12-lane
+# bench leaves (at that level) or the tracking test with its self-test.
 ECO_SIGNOFF_DIR = $(ECO_DIR)/signoff
 ECO_SIGNOFF_FILES = $(eco_files) LAYOUT_OLD="$(foreach file,$(ECO_FINAL_FILES),-o $(CURDIR)/$(file))" SIGNOFF_CONFIG=signoff/$(DESIGN_NAME)_$(ECO).toml SIGNOFF_DIR=$(ECO_SIGNOFF_DIR) \
   VIEWS_DIR=$(ECO_VIEWS_DIR) CHECKS_DIR=$(ECO_DIR)/checks SCAN_SHIFT_DIR=$(ECO_DIR)/scan \
@@ -321,15 +330,18 @@ ECO_SIGNOFF_FILES = $(eco_files) LAYOUT_OLD="$(foreach file,$(ECO_FINAL_FILES),-
   COMMITTED_LIB_fast=$(COMMITTED_DIR)/$(DESIGN_NAME)_$(ECO)_fast.lib \
   COMMITTED_SHIFT_LIB_slow=$(COMMITTED_DIR)/$(DESIGN_NAME)_$(ECO)_shift_slow.lib \
   COMMITTED_SHIFT_LIB_fast=$(COMMITTED_DIR)/$(DESIGN_NAME)_$(ECO)_shift_fast.lib
-ECO_EXTRA_CHECKS = prove-survivors tracking tracking-selftest
+ECO_EXTRA_CHECKS_combining_core = tracking tracking-selftest
+ECO_EXTRA_CHECKS_combining_core_a12 = prove-survivors-eco
 
 signoff: $(FINAL_GDS) $(ECO_FINAL_FILES) $(ECO_VECTORS)/.written
 	@mkdir -p $(ECO_SIGNOFF_DIR)
 	@rm -f $(ECO_SIGNOFF_DIR)/layout.status $(ECO_SIGNOFF_DIR)/extra_checks.status
-	-$(MAKE) signoff-layout $(ECO_SIGNOFF_FILES); echo $$? > $(ECO_SIGNOFF_DIR)/layout.status
-	-$(MAKE) -k $(ECO_EXTRA_CHECKS); echo $$? > $(ECO_SIGNOFF_DIR)/extra_checks.status
+	-{ $(MAKE) -k $(ECO_EXTRA_CHECKS_$(LEVEL)) > $(ECO_SIGNOFF_DIR)/extra_checks.log 2>&1; \
+	  echo $$? > $(ECO_SIGNOFF_DIR)/extra_checks.status; } & extra=$$!; \
+	  $(MAKE) signoff-layout $(ECO_SIGNOFF_FILES); echo $$? > $(ECO_SIGNOFF_DIR)/layout.status; wait $$extra
+	@tail -3 $(ECO_SIGNOFF_DIR)/extra_checks.log
 	@echo "$(ECO) sign-off steps exit $$(cat $(ECO_SIGNOFF_DIR)/layout.status)," \
-	  "survivor proofs and tracking test exit $$(cat $(ECO_SIGNOFF_DIR)/extra_checks.status)"
+	  "$(ECO_EXTRA_CHECKS_$(LEVEL)) exit $$(cat $(ECO_SIGNOFF_DIR)/extra_checks.status)"
 	@for step in layout extra_checks; do [ "$$(cat $(ECO_SIGNOFF_DIR)/$$step.status)" = 0 ] || exit 1; done
 
 # CONTINUOUS INTEGRATION

@@ -1,12 +1,13 @@
 # PATCHED SOURCES
-# ECO 1 changes the RTL, the model and the bench only through eco/eco1.patch,
-# applied to a copy of rtl/, model/ and tb/ in the build folder, so that the
-# frozen sources still rebuild release 1.1. Both levels read the same copy.
+# ECO 1 changes the RTL, the model, the bench and the proofs of the
+# equivalent mutants only through eco/eco1.patch, applied to a copy of rtl/,
+# model/, tb/ and tests/formal/ in the build folder, so that the frozen
+# sources still rebuild release 1.1. Both levels read the same copy.
 # The copy is redone when the patch or a source it copies changes content.
 ECO = eco1
 ECO_PATCH = eco/$(ECO).patch
 ECO_SRC = build/$(ECO)/src
-ECO_COPIED = $(sort $(wildcard rtl/*.sv model/*.py tb/*.sv))
+ECO_COPIED = $(sort $(wildcard rtl/*.sv model/*.py tb/*.sv tests/formal/*))
 ECO_RTL_FILES = $(patsubst $(RTL_DIR)/%,$(ECO_SRC)/rtl/%,$(RTL_FILES))
 
 $(eval $(call stamp,$(ECO_SRC).sum,$(ECO_COPIED) $(ECO_PATCH),))
@@ -15,6 +16,8 @@ $(ECO_SRC)/.applied: $(ECO_SRC).sum
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
 	cp -r rtl model tb $(ECO_SRC)/
+	mkdir -p $(ECO_SRC)/tests
+	cp -r tests/formal $(ECO_SRC)/tests/
 	patch -p1 --forward --no-backup-if-mismatch -d $(ECO_SRC) < $(ECO_PATCH)
 	@touch $@
 

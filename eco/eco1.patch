@@ -760,3 +760,24 @@ index 517cdbe..563850c 100644
                 run_name, segment, first, last);
      end
    endtask
+diff --git a/tests/formal/filter_result_miter.sv b/tests/formal/filter_result_miter.sv
+index cd350f2..07221f0 100644
+--- a/tests/formal/filter_result_miter.sv
++++ b/tests/formal/filter_result_miter.sv
+@@ -134,6 +134,8 @@ module filter_result_miter #(
+     `check(init_busy) \
+     `check(init_running) \
+     `check(broken) \
++    `check(refused_pending) \
++    `check(broken_update) \
+     `check(nco_load_mask) \
+     `check(meas_mask) \
+     `check(sum_ok) \
+@@ -178,6 +180,7 @@ module filter_result_miter #(
+     `check(state) \
+     `check(lane_correction) \
+     `check(doppler_correction) \
++    `check(previous_correction) \
+     `check(sram_men) \
+     `check(sram_wen) \
+     `check(sram_ren) \
