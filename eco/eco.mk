@@ -10,7 +10,11 @@ ECO_SRC = build/$(ECO)/src
 ECO_COPIED = $(sort $(wildcard rtl/*.sv model/*.py tb/*.sv tests/formal/*))
 ECO_RTL_FILES = $(patsubst $(RTL_DIR)/%,$(ECO_SRC)/rtl/%,$(RTL_FILES))
 
-$(eval $(call stamp,$(ECO_SRC).sum,$(ECO_COPIED) $(ECO_PATCH),))
+# Both CI legs check this stamp at once, so each writes its own temporary.
+$(ECO_SRC).sum: $(ECO_COPIED) $(ECO_PATCH) FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(ECO_COPIED) $(ECO_PATCH) > $@.$$$$; \
+	  if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 
 $(ECO_SRC)/.applied: $(ECO_SRC).sum
 	rm -rf $(ECO_SRC)

@@ -30,6 +30,10 @@ ECO_FIGURES = $(ECO_DIR)/figures.txt
 LEF_FILES = $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
 # A new net longer than this, in um, gets a buffer.
 ECO_MAX_WIRE_LENGTH = 150
+# Sign-off read the new paths, which run on long wires, up to 0.45 ns slower
+# than the router's extraction, so the route stage repairs setup at the ECO's
+# endpoints to this slack in ns. The stage itself fails only below zero.
+export ECO_SETUP_MARGIN = 0.55
 
 # RELEASED FILES
 # The release's files are named by their full paths, which no rule of the
@@ -63,7 +67,7 @@ $(eval $(call stamp,$(ECO_FLOW_DIR)/2_place.sum,$(ECO_TRANSFER_DB) $(ECO_NEW_CEL
 $(eval $(call stamp,$(ECO_FLOW_DIR)/3_route.sum,$(ECO_PLACE_DB) $(ECO_EDITS) $(ECO_PLACED_CELLS) $(ECO_TOUCHED_NETS) $(SDC_FILE) flow/load_corners.tcl \
   flow/eco_route.tcl flow/eco_report.tcl,\
   $(LAYOUT_SETTINGS) FAST_LIB_FILES MIN_ROUTING_LAYER MAX_ROUTING_LAYER DIODE_CELL FILL_CELLS RCX_RULES \
-  EXTRACT_TOOL_OPTIONS HOLD_SLACK_MARGIN THREADS))
+  EXTRACT_TOOL_OPTIONS HOLD_SLACK_MARGIN ECO_SETUP_MARGIN THREADS))
 $(eval $(call stamp,$(ECO_FLOW_DIR)/4_final.sum,$(ECO_ROUTE_DB) $(RELEASE_DEF) flow/merge_gds.py flow/eco_frozen.py,\
   TECH_LEF SC_LEF ADDITIONAL_LEFS KLAYOUT_TECH GDS_FILES GDS_ALLOW_EMPTY))
 
@@ -190,3 +194,16 @@ eco-signoff-try: $(ECO_FINAL_FILES)
 	signoff run $(ECO_SIGNOFF_CONFIG) --only frozen,equiv,rtl --out $(ECO_SIGNOFF_OUT) > $(ECO_SIGNOFF_OUT).log 2>&1; \
 	  status=$$?; cat $(ECO_SIGNOFF_OUT).log; \
 	  [ $$status -eq 0 ] && grep '^SIGNOFF ' $(ECO_SIGNOFF_OUT).log | tail -1 | grep -q '^SIGNOFF PARTIAL'
+
+# PICTURE
+# The ECO's layout without wiring, with every cell that the ECO added marked.
+ECO_PICTURE = runs/$(DESIGN_NAME)_$(ECO).png
+
+.PHONY: eco-picture
+eco-picture: $(ECO_PICTURE)
+
+$(ECO_PICTURE): $(ECO_FINAL_DEF) $(ECO_ROUTED_CELLS) flow/eco_picture.tcl flow/eco_picture.py
+	DEF_IN=$(ECO_FINAL_DEF) IMAGE=$(ECO_FLOW_DIR)/cells.png $(PICTURE) flow/eco_picture.tcl > $(ECO_FLOW_DIR)/picture.log 2>&1 \
+	  || { tail -5 $(ECO_FLOW_DIR)/picture.log; exit 1; }
+	DEF_IN=$(ECO_FINAL_DEF) ECO_CELLS=$(ECO_ROUTED_CELLS) IMAGE_IN=$(ECO_FLOW_DIR)/cells.png IMAGE_OUT=$@ \
+	  klayout -zz -r flow/eco_picture.py

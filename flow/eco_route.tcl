@@ -114,11 +114,12 @@ proc route_touched {nets round} {
 }
 
 # ROUNDS
-# Each round routes the touched nets, extracts, and stops once setup and hold
-# meet the frozen flow's margins. Otherwise the new cells and touched nets
-# alone are repaired, every other net and cell being held, and the cells that
-# the repair adds are placed like the new cells. Release 1.1 has no violation
-# of its own, so only the ECO's paths can fail.
+# Each round routes the touched nets, extracts, and stops once setup at the
+# ECO's endpoints meets ECO_SETUP_MARGIN and hold the frozen flow's margin.
+# Otherwise the new cells and touched nets alone are repaired, every other net
+# and cell being held, and the cells that the repair adds are placed like the
+# new cells. Release 1.1 has no violation of its own, so only the ECO's paths
+# can fail.
 proc hold_others {} {
   set touched [dict create]
   foreach net [touched_nets] {
@@ -156,6 +157,27 @@ proc place_new_cells {} {
   filler_placement $::env(FILL_CELLS)
 }
 
+# ECO ENDPOINTS
+set eco_endpoint_pins {}
+foreach rewire $eco_rewires {
+  lassign $rewire kind target pin
+  set inst [$block findInst [string map {[ \\[ ] \\]} $target]]
+  if {$kind eq "pin" && $inst ne "NULL" && ![[$inst getMaster] isBlock]} {
+    lappend eco_endpoint_pins "[$inst getName]/$pin"
+  }
+}
+foreach flop $eco_flops {
+  lappend eco_endpoint_pins "[string map {[ \\[ ] \\]} [lindex $flop 0]]/D"
+}
+
+proc eco_setup_slack {} {
+  set slack 1e9
+  foreach pin $::eco_endpoint_pins {
+    set slack [tcl::mathfunc::min $slack [get_property [get_pins $pin] slack_max]]
+  }
+  return $slack
+}
+
 set rerouted [dict create]
 set repairs 0
 set rounds 3
@@ -166,16 +188,21 @@ for {set round 1} {$round <= $rounds} {incr round} {
   extract_parasitics {*}$::env(EXTRACT_TOOL_OPTIONS) -ext_model_file $::env(RCX_RULES)
   set setup_slack [tcl::mathfunc::min [worst_slack -corner slow -max] [worst_slack -corner fast -max]]
   set hold_slack [tcl::mathfunc::min [worst_slack -corner slow -min] [worst_slack -corner fast -min]]
-  puts [format "ECO round %d: setup worst slack %.3f ns, hold worst slack %.3f ns" $round $setup_slack $hold_slack]
-  if {($setup_slack >= 0 && $hold_slack >= $::env(HOLD_SLACK_MARGIN)) || $round == $rounds} break
+  set eco_slack [eco_setup_slack]
+  puts [format "ECO round %d: setup worst slack %.3f ns (%.3f ns at the ECO's endpoints), hold worst slack %.3f ns" \
+    $round $setup_slack $eco_slack $hold_slack]
+  if {($setup_slack >= 0 && $eco_slack >= $::env(ECO_SETUP_MARGIN) && $hold_slack >= $::env(HOLD_SLACK_MARGIN)) \
+    || $round == $rounds} break
 
   set before [dict create]
   foreach inst [$block getInsts] {
     dict set before [$inst getName] 1
   }
+  # Hold buffers need free sites, which the fillers of the last round took.
+  remove_fillers
   set held [hold_others]
   repair_design
-  repair_timing -setup
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
   foreach object $held {
     $object setDoNotTouch 0
@@ -201,17 +228,6 @@ write_verilog $::env(NETLIST_OUT)
 # REPORTS
 check_antennas -report_file $::env(REPORTS_DIR)/route_antennas.txt
 extract_parasitics {*}$::env(EXTRACT_TOOL_OPTIONS) -ext_model_file $::env(RCX_RULES)
-set eco_endpoint_pins {}
-foreach rewire $eco_rewires {
-  lassign $rewire kind target pin
-  set inst [$block findInst [string map {[ \\[ ] \\]} $target]]
-  if {$kind eq "pin" && $inst ne "NULL" && ![[$inst getMaster] isBlock]} {
-    lappend eco_endpoint_pins "[$inst getName]/$pin"
-  }
-}
-foreach flop $eco_flops {
-  lappend eco_endpoint_pins "[string map {[ \\[ ] \\]} [lindex $flop 0]]/D"
-}
 set stage route
 source flow/eco_report.tcl
 
@@ -229,3 +245,31 @@ puts $summary "unrouted nets $unrouted"
 puts $summary "nets rerouted [dict size $rerouted]"
 puts $summary "repair cells $repairs"
 close $summary
+
+# FAILURES
+# The stage fails on negative slack at either corner, on router violations and
+# on unrouted nets. Its outputs are then renamed with _failed, so that make
+# does not take them for a finished stage.
+set faults {}
+foreach corner {slow fast} {
+  foreach {check kind} {-max setup -min hold} {
+    set slack [worst_slack -corner $corner $check]
+    if {$slack < 0} {
+      lappend faults [format "%s %s worst slack %.3f ns" $corner $kind $slack]
+    }
+  }
+}
+if {$violations > 0} {
+  lappend faults "$violations router DRC violations"
+}
+if {$unrouted > 0} {
+  lappend faults "$unrouted unrouted nets"
+}
+if {[llength $faults]} {
+  foreach name {DB_OUT DEF_OUT NETLIST_OUT} {
+    set path $::env($name)
+    file rename -force $path "[file rootname $path]_failed[file extension $path]"
+  }
+  puts "ECO route failed: [join $faults {, }]"
+  exit 1
+}

@@ -136,8 +136,11 @@ proc nearest_copy {root place {clock 0}} {
   set best_distance 0
   set full NULL
   set full_distance 0
-  foreach net [buffer_tree $root] {
+  set tree [buffer_tree $root]
+  foreach net $tree {
     if {$clock && ![clock_leaf $net]} continue
+    # A port's own net feeds only its input buffer (sign-off's port_buffers).
+    if {[llength [$net getBTerms]] && [llength $tree] > 1} continue
     set origin [net_origin $net]
     if {$origin eq {}} continue
     set step [distance $origin $place]
@@ -323,6 +326,40 @@ for {set round 0} {$round < 30} {incr round} {
   }
   set place $next
 }
+
+# FOLDS
+# A folded register's released path is its long one. Its fold gate goes to
+# the register, and the gate that gives the difference goes between the
+# register and its own released inputs. Placed among their neighbours, both
+# had come 100 to 150 um away and got buffers on those paths.
+set folds [dict create]
+foreach connection $connections {
+  lassign $connection inst pin reference
+  if {[lindex $reference 0] eq "endpoint"} {
+    dict set folds $inst 1
+  }
+}
+foreach rewire $eco_rewires {
+  lassign $rewire kind target pin reference
+  if {$kind ne "pin" || [lindex $reference 0] ne "net"} continue
+  set fold [[driver_of [reference_root $reference]] getInst]
+  if {![dict exists $folds $fold]} continue
+  set register [[find_inst $target] getLocation]
+  dict set place $fold $register
+  foreach iterm [$fold getITerms] {
+    if {![$iterm isInputSignal]} continue
+    foreach connection $connections {
+      lassign $connection inst pin reference
+      if {$inst ne $fold || $pin ne [[$iterm getMTerm] getName] || [lindex $reference 0] ne "net"} continue
+      set source [[driver_of [reference_root $reference]] getInst]
+      if {![dict exists $place $source] || ![dict exists $anchors $source]} continue
+      set points [concat [dict get $anchors $source] [list $register]]
+      dict set place $source [list [expr {[tcl::mathop::+ {*}[lmap p $points {lindex $p 0}]] / [llength $points]}] \
+        [expr {[tcl::mathop::+ {*}[lmap p $points {lindex $p 1}]] / [llength $points]}]]
+    }
+  }
+}
+
 foreach inst $new_cells {
   lassign [dict get $place $inst] x y
   $inst setLocation [expr {int($x)}] [expr {int($y)}]
@@ -331,8 +368,12 @@ foreach inst $new_cells {
 
 # CONNECTIONS
 # Start signals are joined on the copy nearest to the new cell that has room
-# under the fanout limit. A clock joins a leaf of its tree, and where every
-# leaf near it is full a new leaf buffer is hung from the parent net.
+# under the fanout limit. A clock joins a leaf of its tree within 50 um of
+# the flop. Where every such leaf is full, a copy of the nearest leaf's
+# buffer is hung from that leaf's parent, so that the flop gets the latency of
+# its neighbours. The nearest leaf with room anywhere was up to 1 mm away and
+# clocked the first trial's new flops 1.2 ns late.
+set clock_reach [expr {50 * $dbu}]
 set constant_count 0
 proc tie_net {value inst} {
   set master [$::db findMaster [expr {$value ? "sg13g2_tiehi" : "sg13g2_tielo"}]]
@@ -351,17 +392,35 @@ proc tie_net {value inst} {
 set clock_buffers 0
 proc clock_net {root inst} {
   set place [$inst getLocation]
-  set leaf [nearest_copy $root $place 1]
-  if {$leaf eq "NULL"} {
+  set leaves {}
+  foreach net [buffer_tree $root] {
+    if {![clock_leaf $net]} continue
+    set origin [net_origin $net]
+    if {$origin eq {}} continue
+    lappend leaves [list [distance $origin $place] $net]
+  }
+  if {[llength $leaves] == 0} {
     error "ECO: the clock net [$root getName] has no leaf for [$inst getName]"
   }
-  if {[load_count $leaf] < $::max_fanout} {
-    return $leaf
+  set leaves [lsort -real -index 0 $leaves]
+  foreach leaf $leaves {
+    lassign $leaf step net
+    if {$step > $::clock_reach} break
+    if {[load_count $net] < $::max_fanout} {
+      return $net
+    }
   }
-  set buffer [[driver_of $leaf] getInst]
-  set parent [[$buffer findITerm A] getNet]
-  if {[load_count $parent] >= $::max_fanout} {
-    error "ECO: clock leaf [$leaf getName] and its parent [$parent getName] are full"
+
+  set parent NULL
+  foreach leaf $leaves {
+    set buffer [[driver_of [lindex $leaf 1]] getInst]
+    if {![is_buffer $buffer]} continue
+    set parent [[$buffer findITerm A] getNet]
+    if {[load_count $parent] < $::max_fanout} break
+    set parent NULL
+  }
+  if {$parent eq "NULL"} {
+    error "ECO: no clock leaf or parent with room for [$inst getName]"
   }
   set name "$::eco_prefix[string map {\\ {} [ _ ] _} [$inst getName]]_clock_buffer"
   set added [odb::dbInst_create $::block [$buffer getMaster] $name]

@@ -1,3 +1,6 @@
+# Revision 2 is the same block as release 1.1, so it signs off under the
+# level's name, and its main figures are held to the record of that name.
+name = "combining_core_a12"
 include = ["signoff/combining_core_a12.limits.toml", "build/combining_core_a12/eco1/frozen_except.toml",
   "build/combining_core_a12/eco1/cones/goals.toml"]
 design = "design_a12_eco1.json"

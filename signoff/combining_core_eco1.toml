@@ -1,3 +1,6 @@
+# Revision 2 is the same block as release 1.1, so it signs off under the
+# level's name, and its main figures are held to the record of that name.
+name = "combining_core"
 include = ["signoff/combining_core.limits.toml", "build/eco1/frozen_except.toml", "build/eco1/cones/goals.toml"]
 design = "design_eco1.json"
 # Every tool's time-out is doubled, because the block is large.
