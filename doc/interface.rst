@@ -870,8 +870,14 @@ Requests that meet
        words staged before the initialisation
    * - dump while ``FILTER_EN`` is 0, while an initialisation is pending or
        running, or within 8,191 cycles of the last accepted dump
-     - ignored by the filter. The next accepted dump predicts with alpha = 0
-       and takes no Doppler measurement.
+     - ignored by the filter. If a load with a non-empty mask was pending
+       (its 8,192 cycles not yet over, or its load in that cycle), the next
+       accepted dump measures nothing: ``MEAS_MASK`` reads 0, no NCO loads,
+       the state keeps d and books every correction as 0, and the accepted
+       dump after it takes no Doppler measurement. Otherwise the next
+       accepted dump predicts the lanes with alpha = 0 and takes no Doppler
+       measurement. In revision 1 (``ID`` 0x43430100 + N) every case took
+       the second outcome.
    * - ``FILTER_EN`` cleared during an update
      - the update and its load complete
    * - commit against a filter load at the same edge
