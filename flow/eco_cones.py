@@ -868,8 +868,11 @@ def main():
     # LAYOUT BOUNDS
     # Sign-off's frozen figures may exceed the cone comparison's own counts by
     # the buffers, ties and clock buffers that the layout adds and the repair
-    # buffers and diodes that go with the dead gates: twice the count and ten
-    # cells or nets more. No start cell may move.
+    # buffers and diodes that go with the dead gates. The placement buffers
+    # every new wire of over 150 um, and the new cells spread over up to a
+    # quarter of the core, so two buffers are allowed for each added cell.
+    # Removed cells and rerouted nets may be twice the count, and each figure
+    # ten more. No start cell may move.
     nets = set()
     for entry in gates.values():
         nets.update(entry["outputs"].values())
@@ -884,7 +887,7 @@ def main():
     added = len(gate_order) + len(flops)
     removed = len(dead) + len(removed_registers)
     bounds = [
-        ("cells_added", added, 2 * added + 10),
+        ("cells_added", added, 3 * added + 10),
         ("cells_removed", None, 2 * removed + 10),
         ("cells_moved", None, 0),
         ("nets_rerouted", None, 2 * len(nets) + 10),
