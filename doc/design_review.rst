@@ -500,7 +500,7 @@ below).
        Predicted measurement, and F2 below).
      - tracking test at L = 14 and 21, 10 and 12 lanes, and the bench run
        ``rates``
-     - open
+     - passed: d bias 0.01 to 0.11 of its bound in steady tracking and acquisition within 0.53 of its bound, against 15 to 94 times for release 1.1; ``rates`` passes on revision 2 and fails on release 1.1
    * - E2
      - ``RUN`` cleared and set again puts the new run's first dump 4,000
        cycles after an accepted dump at L = 14. It is refused, the load
@@ -513,7 +513,7 @@ below).
        and the Doppler measurement after it is skipped too (see F6 and F7
        below).
      - bench run ``restart``
-     - open
+     - passed: ``restart`` passes on revision 2 at both levels and fails on release 1.1's RTL on ``MEAS_MASK``
    * - E3
      - The alpha fraction bits and the ``ID`` bits 8 and 9 get new fan-in
        cones from a fresh synthesis, whose gate names do not match, so the
@@ -524,7 +524,7 @@ below).
        exception list of the frozen check, with one reason, and the ECO's
        own goals bound the cells added, removed and moved.
      - sign-off's frozen check and goals of each ECO level
-     - open
+     - passed: frozen 7 of 7 with 463 and 457 removed cells and 48 clock sinks listed (runs 36 and 37)
    * - E4
      - The share is exact only when every output is taken. A lane at delay
        255 with one sample of ``ch_valid`` low early in the interval takes
@@ -575,7 +575,7 @@ the form to the two-term prediction that the specification now gives.
        corrections are zero-mean. Stated in the specification's open items
        with its size.
      - tracking test (lane phase bias and mean lane innovation)
-     - open
+     - open, stated
    * - F2
      - With the one-weight form, acquisition from 0.05 turn per interval at
        L = 14 in a two-state model of the Doppler loop gives a false innovation of -0.0063 turn at the next update,
@@ -592,7 +592,7 @@ the form to the two-term prediction that the specification now gives.
        cd', two weight tables and a second prediction issue in a free slot
        of the Doppler measurement.
      - tracking test at L = 14 and 21, and the bench run ``rates``
-     - open
+     - done: acquisition within 0.53 of the bound, the one-weight form 6.23 times at L = 14
    * - F3
      - A ``DUMP_LOG2`` change while ``RUN`` stays 1 gives one update the new
        L for an interval of the old length: from 14 to 21 an error of
@@ -610,7 +610,7 @@ the form to the two-term prediction that the specification now gives.
      - None in ECO 1, because the load of every NCO keeps its revision 1
        behavior. Stated in the specification's open items.
      - the specification
-     - open
+     - open, stated
    * - F5
      - A load reaches the accumulators 11 edges after its strobe. A dump
        refused 1 to 10 cycles after the strobe counts no pending load, and
@@ -631,7 +631,7 @@ the form to the two-term prediction that the specification now gives.
      - The flag is set only when the pending load's mask is not empty, so
        an update after a load that carried nothing measures as before.
      - bench run ``restart``
-     - open
+     - passed: bench run ``restart``
    * - F7
      - The Doppler error term of the plan, w0 (cd' - cd), assumed that cd'
        was loaded in the interval before. After a broken interval the last
@@ -640,7 +640,7 @@ the form to the two-term prediction that the specification now gives.
      - cd' is booked as 0 by an update whose interval was broken, and an
        empty mask books cd = 0, so cd' is 0 one update later.
      - bench run ``restart``
-     - open
+     - passed: bench run ``restart``
    * - F8
      - The triangle of the Doppler measurement was described from the center
        of interval m-1 to the center of interval m, which would give w1 = 1.
@@ -657,7 +657,7 @@ the form to the two-term prediction that the specification now gives.
      - These are the fix's own outcomes. The interface specification and
        the integration notes list them.
      - bench run ``restart``
-     - open
+     - passed: bench run ``restart``
    * - F10
      - The plan's figure of 0.0037467 turn for E1 takes alpha = a. With
        revision 1's alpha of 1/2 the innovation of a single correction of

@@ -1,0 +1,72 @@
+ECO 1
+=====
+
+ECO 1 makes revision 2 of the block from release 1.1 without touching the
+frozen sources. ``eco1.patch`` changes copies of ``rtl/``, ``model/``, ``tb/``
+and ``tests/formal/``, which ``make eco-src`` makes in ``build/eco1/src``, and
+the ECO stage applies the result to each level's release 1.1 routed database.
+``make`` without an ECO target still builds release 1.1 of both levels, and
+``make check-release`` holds its synthesized and routed netlists to the
+hashes in ``release_1_1.sha256``.
+
+The patch changes these files.
+
+========================================  ==================================================
+File                                      Change
+========================================  ==================================================
+``rtl/filter_engine.sv``                  lane share 8,203 x 2^-L, Doppler prediction
+                                          d + w1 cd + w0 cd' with the register for cd',
+                                          the flag of a dump refused with a load pending
+``rtl/filter_sequencer.sv``               the Doppler's second prediction term in
+                                          measurement cycle 7, its innovation in cycle 14
+``rtl/control_regs.sv``                   ``ID`` 0x43430200 + N
+``model/filter.py``                       the same, bit for bit
+``model/combining_core.py``               ``ID``
+``model/gen_vectors.py``                  runs ``rates`` and ``restart``, ``ID`` from the
+                                          model
+``tb/combining_core_tb.sv``,              vectors of the patched model, and its name in
+``tb/output_scoreboard.sv``               the mismatch hint
+``tests/formal/filter_result_miter.sv``    the three registers that revision 2 adds
+========================================  ==================================================
+
+To change the patch, apply it in a scratch worktree, edit the files there
+and write it again with ``git diff rtl model tb tests/formal``.
+
+Targets
+-------
+
+All take ``LEVEL=combining_core_a12`` for the derivative, whose ECO folder is
+``build/combining_core_a12/eco1``.
+
+=========================  ======================================================
+Target                     What it does
+=========================  ======================================================
+``eco-src``                the patched copy of the sources
+``eco-vectors``            the level's bench vectors from the patched model
+``eco-synth``              synthesis of the patched copy with the frozen script
+``eco-cones``              the changed registers, the edit list and the goals
+``eco-transfer``           the edits in the routed database, new scan flops
+``eco-place``              the new cells placed with every start cell locked
+``eco-route``              incremental route, repair, fill; fails on negative
+                           slack, router DRC or an unrouted net
+``eco-gds``                final database, DEF, netlist, GDS, the frozen
+                           exception list and the ECO's figures
+``eco-equiv``              the ECO netlist against the patched RTL
+``eco-views``              views of the ECO layout (``eco-views-commit`` copies
+                           the models to ``views/``)
+``eco-scan-shift``         shift simulation of the ECO netlist's chains
+``eco-picture``            ``runs/LEVEL_eco1.png`` with the ECO's cells marked
+``eco-synth-selftest``     an empty patch must give the release netlist and no
+                           changed register
+``prove-survivors-eco``    the proofs of the two surviving mutants on the
+                           patched RTL
+``tracking``               the closed-loop tracking test of the patched model
+``signoff``                the start database, the ECO and the sign-off of
+                           ``signoff/LEVEL_eco1.toml`` with views, own checks
+                           and hand-off folder
+=========================  ======================================================
+
+``ECO=`` and ``ECO_PATCH=`` give another patch and folder. The patches in
+``tests/cases/eco`` were used to try the stage on a new flop
+(``new_flop.patch``) and a removed one (``removed_flop.patch``), with
+``make eco-gds ECO=ecotest ECO_PATCH=tests/cases/eco/new_flop.patch``.
