@@ -8,11 +8,13 @@ channel on its east edge. It runs on ``clk`` (6.45 ns, 155 MHz) and on the AHB
 clock ``hclk`` (20 ns, 50 MHz), serves ten antennas and contains six SRAM
 macros. The ports and registers are specified in the interface specification
 (Combining core interface, section Ports), and these notes give only what the
-chip needs to place, connect and time the block. They describe release 1.0
-(commit e3c43c4, tag ``v1.0``), which run 21 signed off with the hand-off
-views of the same run. The same block at twelve antennas is a level of its
-own, ``combining_core_a12``, with views of its own. It differs only as
-`Twelve-antenna level`_ describes, and it has not been released.
+chip needs to place, connect and time the block. The sections up to
+`Twelve-antenna level`_ describe the ten-antenna block as release 1.0
+(commit e3c43c4, tag ``v1.0``) signed it off in run 21. The same block at
+twelve antennas is a level of its own, ``combining_core_a12``, with views of
+its own, released in 1.1. Release 1.2 (commit 30cd0a0) is revision 2 of
+both levels, whose changes for the chip `Revision 2`_ gives: outline, pins
+and LEF are unchanged, and the timing models and some figures are new.
 
 Outline
 =======
@@ -868,6 +870,59 @@ Power, clocks and scan
 
 The hand-off SDC's means and reference registers were taken by ``make
 handoff`` in run 31.
+
+Revision 2
+==========
+
+Release 1.2 is revision 2 of both levels: functional ECO 1, which corrects
+how the filter predicts its measurements (interface specification, the
+``ID`` register and the requests that meet, and the specification's
+Predicted measurement and Accepted dumps). It was built as an ECO on each
+level's release 1.1 layout, so nothing changes at the chip's boundary.
+
+* The outline, the pins, the pin order table and the LEF are those of
+  release 1.1, byte for byte (``views/combining_core.lef``,
+  ``views/combining_core_a12.lef`` and both pin tables).
+* The timing models are renewed: ``views/LEVEL_eco1_slow.lib``,
+  ``_fast.lib``, ``_shift_slow.lib`` and ``_shift_fast.lib``, with the
+  typical models, the SPEF and the self-contained SDC in the ECO's hand-off
+  folder (``build/eco1/handoff`` or ``build/combining_core_a12/eco1/handoff``).
+  Their cells keep the level's name.
+* Clocks, port budgets, resets, the memory test and the scan session are
+  unchanged. The ECO adds 38 scan flops at each level, so the chains hold
+  14,575 and 16,774 flops and the longest is 988 (ten antennas, chain 7) and
+  1,138 (twelve antennas, chain 7), a full load of 39.52 us and 45.52 us at
+  40 ns.
+* Software reads ``ID`` = 0x4343020A or 0x4343020C. The NCO corrections
+  differ from revision 1's whenever corrections are being loaded, which is
+  the normal state of tracking. A dump that the filter ignores while a load
+  with corrections is pending now makes the next update measure nothing:
+  ``MEAS_MASK`` reads 0 and no NCO loads, and that update is shorter.
+  Every other register and every latency is unchanged, and the worst update
+  keeps 2,409 and 3,571 cycles.
+
+.. list-table:: Figures of revision 2 (release runs 38 and 39)
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - figure
+     - ``combining_core``
+     - ``combining_core_a12``
+   * - worst setup and hold slack
+     - +0.173 ns, +0.120 ns
+     - +0.029 ns, +0.112 ns
+   * - power, ``workload`` bench, typical corner
+     - 218.0 mW
+     - 255.1 mW
+   * - static IR drop, worst rail
+     - 0.120%
+     - 0.116%
+   * - clock latency and skew (sign-off)
+     - 1.795 ns, 0.202 ns
+     - 1.954 ns, 0.242 ns
+   * - hand-off models against the layout, worst
+     - -8.1 ps (``haddr[3]`` setup, slow)
+     - -3.4 ps (``haddr[3]`` setup, fast)
 
 What was not checked
 ====================

@@ -29,3 +29,9 @@ run,stage,cells,core_area_um2,utilization_pct,wns_ns,tns_ns,hold_ns,overflow,drc
 29,a12 release,139016,4794826,58.8,0.337,0.0,0.099,,0,13_release_1_1.rst
 31,a12 release,139016,4794826,58.8,0.337,0.0,0.099,,0,13_release_1_1.rst
 32,release,119492,4130761,58.6,0.291,0.0,0.120,,0,13_release_1_1.rst
+34,eco sign-off partial,121529,4130761,59.0,0.173,0.0,0.120,,0,14_eco1.rst
+35,a12 eco sign-off partial,140796,4794826,59.1,0.029,0.0,0.112,,0,14_eco1.rst
+36,eco record,121529,4130761,59.0,0.173,0.0,0.120,,0,14_eco1.rst
+37,a12 eco record,140796,4794826,59.1,0.029,0.0,0.112,,0,14_eco1.rst
+38,eco release,121529,4130761,59.0,0.173,0.0,0.120,,0,14_eco1.rst
+39,a12 eco release,140796,4794826,59.1,0.029,0.0,0.112,,0,14_eco1.rst

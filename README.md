@@ -13,44 +13,56 @@ takes the count nearest the estimate, set 10. A site with 12 antennas takes
 the derivative `combining_core_a12`, the same RTL with the parameter at 12
 (seven SRAMs), described below.
 
-<img src="runs/routed.png" width="480" alt="routed layout, ten lanes, 2,523.15 x 1,682.10 um">
+<img src="runs/combining_core_eco1.png" width="480" alt="layout of release 1.2, ten lanes, 2,523.15 x 1,682.10 um, with the cells of functional ECO 1 marked">
 
 ## Status
 
-**Release 1.1** is commit `2c4cdaf` (tag `v1.1`). It holds both levels of the
-block, each signed off from that commit by `make signoff
-SIGNOFF_ARGS=--release` from a clean checkout with nothing pending, and each
-ended with **SIGNOFF PASS** (both modes at the slow, typical and fast
-corners), with every own check and the hand-off folder after it passing.
+**Release 1.2** is commit `30cd0a0`. It holds revision 2 of both levels:
+functional ECO 1, which corrects how the Kalman filter predicts its lane
+and Doppler measurements and steps `ID` to 0x43430200 + N. Each level was
+built from release 1.1's routed database by the scripted ECO (`eco/`) and
+signed off from a clean checkout of that commit by `make signoff
+SIGNOFF_ARGS=--release` with nothing pending, and each ended with **SIGNOFF
+PASS** (both modes at the slow, typical and fast corners, with the frozen
+check of the ECO), with every own check, the hand-off folder, the
+survivor proofs and the tracking test after it passing.
 
-| level | antennas | release run | checks passed | setup | hold | power | IR drop | synthesized cells | placed cells, utilization | die |
+| level | antennas | release run | checks passed | setup | hold | power | IR drop | synthesized cells | placed cells, utilization | cells added, removed by the ECO |
 |---|---|---|---|---|---|---|---|---|---|---|
-| `combining_core` | 10 | run 32 | 31 | +0.291 ns | +0.120 ns | 217.4 mW | 0.120% | 106,532 | 119,492, 58.56% | 2,523.15 x 1,682.10 um |
-| `combining_core_a12` | 12 | run 31 | 31 | +0.337 ns | +0.099 ns | 254.5 mW | 0.116% | 123,279 | 139,016, 58.78% | 2,715.93 x 1,810.62 um |
+| `combining_core` | 10 | run 38 | 32 | +0.173 ns | +0.120 ns | 218.0 mW | 0.120% | 106,961 | 121,529, 58.99% | 2,500, 463 |
+| `combining_core_a12` | 12 | run 39 | 32 | +0.029 ns | +0.112 ns | 255.1 mW | 0.116% | 123,744 | 140,796, 59.11% | 2,237, 457 |
 
-The runs are described in `runs/13_release_1_1.rst`. The ten-antenna block
-is release 1.0's: its synthesized and routed netlists are byte-identical to
-run 21's, and run 32 repeated all 42 figures that run 20 recorded. Release
-1.1 adds to it only hand-off views (shift-mode models and self-contained
-SDC), bench checks and proofs. The derivative's figures are from run 31. Setup and
-hold are the worst over both modes and all corners, power is from the
-`workload` bench at the typical corner, and the cell counts are sign-off's.
+The ECO and its runs are described in `runs/14_eco1.rst`. Pins, outline and
+LEF are release 1.1's, the timing models are renewed
+(`views/*_eco1_*.lib`), and `doc/integration.rst` says what changes for the
+chip. The closed-loop tracking test of the filter model (`make tracking`)
+gives revision 2 a Doppler bias within 0.11 of its bound, where release
+1.1's model is 15 to 94 times over it. The setup margin of the derivative
+fell from +0.337 ns to +0.029 ns on a path that the ECO added
+(`core.filter.refused_pending`, a cone copied over about 700 um).
+
+**Release 1.1** is commit `2c4cdaf` (tag `v1.1`), revision 1 of both levels,
+signed off by runs 32 (`combining_core`) and 31 (`combining_core_a12`), and
+described in `runs/13_release_1_1.rst`. Its setup and hold were +0.291 and
++0.120 ns at ten antennas and +0.337 and +0.099 ns at twelve. `make` still
+builds its databases, and `make check-release` holds their synthesized and
+routed netlists to release 1.1's byte for byte. `make signoff-start` signs
+off that layout.
 
 **Release 1.0** is commit `e3c43c4` (tag `v1.0`), the ten-antenna block
 alone, signed off by run 21 in `runs/11_closure_and_release.rst` with every
-figure of the closure run, run 20 (commit 2c7ebc3), which recorded
-`runs/signoff.csv`.
+figure of the closure run, run 20 (commit 2c7ebc3).
 
 The hand-off views of each level come from its release run (`make signoff`,
-folder `build/handoff/` or `build/combining_core_a12/handoff/`): GDS, LEF
-abstract, functional Liberty models for the slow, typical and fast corners,
-shift-mode models for the slow and fast corners, routed scan netlist, SPEF for
-each corner, self-contained SDC for each mode and corner, scan chains and pin
-order table, with a manifest. The LEF, the slow and fast models of both modes
-and the pin order table are also committed in `views/`, and each release
-run's rebuilt check found them equal to the rebuilt ones. The integration
-notes (`doc/integration.rst`) give what the chip needs to place, connect and
-time either level.
+folder `build/eco1/handoff/` or `build/combining_core_a12/eco1/handoff/`):
+GDS, LEF abstract, functional Liberty models for the slow, typical and fast
+corners, shift-mode models for the slow and fast corners, routed scan
+netlist, SPEF for each corner, self-contained SDC for each mode and corner,
+scan chains and pin order table, with a manifest. The LEF, the pin order
+table and the slow and fast models of both modes are also committed in
+`views/`, and each release run's rebuilt check found them equal to the
+rebuilt ones. The integration notes (`doc/integration.rst`) give what the
+chip needs to place, connect and time either level.
 
 ## RTL freeze
 
@@ -75,64 +87,83 @@ message.
 
 ## Targets and results
 
-Each figure names the run that gave it. Runs 32 and 31 are the release runs
-of the two levels, and the own checks ran after them in the same `make
-signoff`. Per-lane figures and the figures before and after the last changes
-are in `runs/13_release_1_1.rst` and, for the ten-antenna block,
-`runs/11_closure_and_release.rst`.
+Each figure names the run that gave it. Runs 38 and 39 are the release runs
+of revision 2 at the two levels, and the own checks, the hand-off folder,
+the survivor proofs and the tracking test ran after them in the same `make
+signoff`. Release 1.1's figures and the per-lane figures are in
+`runs/13_release_1_1.rst`, and the figures before and after the ECO in
+`runs/14_eco1.rst`.
 
 | target | limit | `combining_core`, 10 antennas | `combining_core_a12`, 12 antennas |
 |---|---|---|---|
-| throughput, `workload` | 1 sample per cycle | 47,222 outputs in 47,222 cycles (run 32) | 48,142 outputs in 48,142 cycles (run 31) |
-| input-to-output latency beyond the delay | 11 cycles on every lane | 11 on each of the 10 lanes (run 32) | 11 on each of the 12 lanes (run 31) |
-| dump to NCO load, every update and lane | exactly 8,192 cycles | 8,192 on each lane (run 32) | 8,192 on each lane (run 31) |
+| throughput, `workload` | 1 sample per cycle | 47,222 outputs in 47,222 cycles (run 38) | 48,142 outputs in 48,142 cycles (run 39) |
+| input-to-output latency beyond the delay | 11 cycles on every lane | 11 on each of the 10 lanes (run 38) | 11 on each of the 12 lanes (run 39) |
+| dump to NCO load, every update and lane | exactly 8,192 cycles | 8,192 on each lane (run 38) | 8,192 on each lane (run 39) |
 | filter update, worst case | below 8,192 cycles | 2,409 cycles (model schedule, an estimate) | 3,571 cycles (model schedule, an estimate) |
-| synthesized cells | planned about 110,000 | 106,532 (run 32; 106,538 in the trial synthesis of the freeze) | 123,279 (run 31; 123,286 at the freeze) |
-| die | 3:2, locked area goal | 4,244,190.6 um2 (run 32) | 4,917,517.2 um2 (run 31) |
-| utilization | 56% at the floorplan | 56.05% at the floorplan (check-floorplan, run 21's layout), 58.56% routed (run 32) | 55.98% at the floorplan (check-floorplan, run 25), 58.78% routed (run 31) |
-| setup, every mode and corner | no negative slack | +0.291 ns `func` slow, +1.443 ns `shift` slow (run 32) | +0.337 ns `func` slow, +1.454 ns `shift` slow (run 31) |
-| hold, every mode and corner | no negative slack | +0.120 ns, fast (run 32) | +0.099 ns, `shift` fast (run 31) |
-| `scan_en` in the `shift` mode | timed at 40% of 40 ns | setup +16.27 ns slow, hold +0.130 ns fast (`make report-scan-enable`, run 21's layout) | setup +14.595 ns slow, hold +0.098 ns fast (`make report-scan-enable`, run 28's layout, which run 31 rebuilt) |
-| fanout, slew and capacitance, both modes | within the cells' limits | none over (run 32) | none over (run 31) |
-| clock latency and skew, sign-off | reported | 1.789 ns, 0.202 ns (run 32) | 1.951 ns, 0.242 ns (run 31) |
-| clock slew at the registers, typical corner | at most 150 ps | 65 ps (run 32) | 63 ps (run 31) |
-| power, `workload` at the typical corner | reported | 217.4 mW (run 32) | 254.5 mW (run 31) |
-| static IR drop | within 3% per rail | 0.120% (run 32) | 0.116%, 1.39 mV (run 31) |
-| DRC (kit deck, extra rules left out), LVS, router | clean | 0, 0, 0 (run 32) | 0, 0, 0 (run 31) |
-| coverage of lines and branches | at least 90% each | 100% and 100% (run 32) | 100% and 100% (run 31) |
-| mutants caught by the bench | at least 85% of 30 and 70% of 20 | 30 of 30, 20 of 20 (run 32) | 29 of 30, 19 of 20 (run 31), the two others proved equivalent by `make prove-survivors` |
-| gate-level runs of the bench | all pass | 20 of 20 (run 32) | 20 of 20 (run 31) |
-| routed netlist equal to the RTL | proved | 69 of 69 outputs; 13,436 of 14,593 register next states proved, the rest over 64 random runs of 20,000 cycles (run 32) | 69 of 69 outputs; 15,431 of 16,792 register next states proved, the rest over 64 random runs of 20,000 cycles (run 31) |
-| scan shift through 16 chains of the routed netlist, own check | every bit in order | 14,537 flops (run 32) | 16,736 flops (run 31) |
-| no unknown output after reset, four-state, own check | none | none (run 32) | none (run 31) |
-| hand-off models against the routed block, own check | within 20 ps | worst -8.0 ps (`haddr[3]` setup, slow, cause in the integration notes), shift arcs within 0.9 ps (run 32) | worst -3.4 ps (`haddr[3]` setup, fast), shift arcs within 2.3 ps (run 31) |
-| hand-off SDC read alone by OpenSTA | slacks of the sign-off SDC | 36 of 36 equal (run 32) | 36 of 36 equal (run 31) |
+| filter tracking, closed loop on the model | mean innovations and biases within 5 sigma | worst 0.57 of its bound, Doppler bias 0.11 and 0.07 at L = 14 and 21, acquisition 0.53 (`make tracking`, run 38, an estimate on a simulated carrier) | Doppler bias 0.10 and 0.01 of its bound (same run) |
+| synthesized cells | planned about 110,000 | 106,961 (run 38; 106,532 in release 1.1) | 123,744 (run 39; 123,279 in release 1.1) |
+| die | 3:2, locked area goal | 4,244,190.6 um2 (run 38) | 4,917,517.2 um2 (run 39) |
+| utilization | 56% at the floorplan | 56.05% at the floorplan (release 1.1's layout), 58.99% routed (run 38) | 55.98% at the floorplan (release 1.1's layout), 59.11% routed (run 39) |
+| ECO: frozen ports, pins, outline, placement and clock tree | unchanged but the listed cells | passed; 2,500 cells added, 463 removed, 0 moved, 5,138 nets rerouted (run 38) | passed; 2,237 added, 457 removed, 0 moved, 4,604 nets rerouted (run 39) |
+| setup, every mode and corner | no negative slack | +0.173 ns `func` slow, +1.304 ns `shift` slow (run 38) | +0.029 ns `func` slow, +1.274 ns `shift` slow (run 39) |
+| hold, every mode and corner | no negative slack | +0.120 ns, fast (run 38) | +0.112 ns, `shift` fast (run 39) |
+| fanout, slew and capacitance, both modes | within the cells' limits | none over (run 38) | none over (run 39) |
+| clock latency and skew, sign-off | reported | 1.795 ns, 0.202 ns (run 38) | 1.954 ns, 0.242 ns (run 39) |
+| clock slew at the registers, typical corner | at most 150 ps | 108 ps, at a new flop of the ECO (run 38) | 86 ps, at a new flop of the ECO (run 39) |
+| power, `workload` at the typical corner | reported | 218.0 mW (run 38) | 255.1 mW (run 39) |
+| static IR drop | within 3% per rail | 0.120%, 1.44 mV (run 38) | 0.116%, 1.39 mV (run 39) |
+| DRC (kit deck, extra rules left out), LVS, router | clean | 0, 0, 0 (run 38) | 0, 0, 0 (run 39) |
+| coverage of lines and branches | at least 90% each | 99.73% and 99.36% (run 38) | 99.73% and 99.36% (run 39) |
+| mutants caught by the bench | at least 85% of 30 and 70% of 20 | 30 of 30, 20 of 20 (run 38) | 29 of 30, 19 of 20 (run 39), the two others proved equivalent by `make prove-survivors-eco` |
+| gate-level runs of the bench | all pass | 24 of 24 (run 38) | 24 of 24 (run 39) |
+| ECO netlist equal to the synthesized patched copy | proved | 6 of 6 (run 38) | 6 of 6 (run 39) |
+| ECO netlist equal to the patched RTL | proved | 69 of 69 outputs; 13,471 of 14,631 register next states proved, the rest over 64 random runs of 20,000 cycles (run 38) | 69 of 69 outputs; 15,469 of 16,830 proved, the rest over random runs (run 39) |
+| scan shift through 16 chains of the ECO netlist, own check | every bit in order | 14,575 flops (run 38) | 16,774 flops (run 39) |
+| no unknown output after reset, four-state, own check | none | none (run 38) | none (run 39) |
+| hand-off models against the ECO layout, own check | within 20 ps | worst -8.1 ps (`haddr[3]` setup, slow, cause in the integration notes), shift arcs within 0.9 ps (run 38) | worst -3.4 ps (`haddr[3]` setup, fast), shift arcs within 2.3 ps (run 39) |
+| hand-off SDC read alone by OpenSTA | slacks of the sign-off SDC | 36 of 36 equal (run 38) | 36 of 36 equal (run 39) |
+| LEF and pin table against release 1.1 | byte for byte | equal (run 38) | equal (run 39) |
 
 ## Closed and open
 
-Closed for release 1.1: the derivative's `scan_en` tree fanout, its die-area
-goal in its locked limits, shift-mode timing models and self-contained SDC
-for both levels, a bench run that makes one SRAM fail at a time, and every
-case of the design review (`doc/design_review.rst`). `signoff/pending` is
-empty.
+Closed for release 1.2: the three faults of the filter's predicted
+measurements (lane share, Doppler prediction, dump refused with a load
+pending), specified, reviewed (cases E1 to E5 and F1 to F11 in
+`doc/design_review.rst`), fixed in the model and the RTL, tested by the
+tracking test and the bench runs `rates` and `restart`, which fail on
+release 1.1, and built as an ECO on both levels' routed databases with
+release 1.1 still rebuilt byte for byte. `signoff/pending` is empty.
 
 Open or not checked, each with its reason in the specification's open items
 and the run records:
 
+- The ECO took the derivative's setup margin from +0.337 ns to +0.029 ns
+  and the ten-antenna block's from +0.291 ns to +0.173 ns, on copied cones
+  behind long wires. The ECO's cone tool folds a change into the old logic
+  only where the difference is a signal of the release netlist, and counting
+  the new registers' outputs would copy fewer cones.
+- The lane prediction leaves out the other lanes' corrections in its
+  reference (a loop gain of M/(M-1)), lanes outside the mask get no rate
+  correction, a dump ignored 1 to 10 cycles after a load counts no pending
+  load, and the share is exact only when every output is taken, all stated
+  in the specification and unchanged from revision 1.
+- The bench takes the Doppler weight of L = 15 to 20 from the table without
+  checking it (the six uncovered lines of coverage), and a 1-ulp error of
+  the L = 21 weight is not caught.
 - The kit's extra DRC rules and density were not run, as at a release of a
   block of over 10,000 cells, and the SRAMs are black boxes in DRC and LVS.
 - IR drop is static with ideal supplies at the block's pins, and power has no
   glitch component, because the workload runs without cell delays.
-- 1,157 registers' next states at ten antennas (run 32) and 1,361 at twelve
-  (run 31) rest on random simulation, not a proof, and equivalence holds only with `scan_en`
-  at 0.
+- 1,160 registers' next states at ten antennas (run 38) and 1,361 at twelve
+  (run 39) rest on random simulation, not a proof, and equivalence holds
+  only with `scan_en` at 0.
 - The shift simulation has no delays and capture is not simulated. No test
   patterns have been generated.
 - Two mutants survive the derivative's bench: a synchronizer flop without
   reset, and an FMA input register loaded without its valid bit. Sign-off's
-  own proofs did not finish on them, and `make prove-survivors` proves both
-  equivalent (`tb/README.rst`), the second by three proofs whose composition
-  is argued rather than proved by a tool.
+  own proofs did not finish on them, and `make prove-survivors-eco` proves
+  both equivalent on the patched RTL (`tb/README.rst`), the second by three
+  proofs whose composition is argued rather than proved by a tool.
 - The `failbits` run, which makes one SRAM fail at a time, is an extra bench
   that reaches into the SRAM models, so it counts for coverage and mutants
   but does not run on the netlists and does not bind at a release.
@@ -170,9 +201,10 @@ ten-antenna level does not give.
 | `rtl/` | SystemVerilog, one module per file, tops `combining_core` and `combining_core_a12` |
 | `model/` | bit-exact Python reference model and the bench's vector generator |
 | `tb/` | self-checking top-level testbench |
-| `tests/` | unit benches (`tests/unit/`), the own checks' benches and fault makers, and their inputs (`tests/cases/`) |
+| `tests/` | unit benches (`tests/unit/`), the closed-loop tracking test (`tests/tracking/`), the survivor proofs (`tests/formal/`), the own checks' benches and fault makers, and their inputs (`tests/cases/`) |
 | `constraints/` | one SDC for each mode, `func` and `shift` |
 | `flow/` | layout scripts from the floorplan to the GDS and the hand-off views, and the own layout checks |
+| `eco/` | the patch of functional ECO 1 (revision 2), its notes, and the hashes of release 1.1's netlists |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools, with their versions (`tools/README.rst`) |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `doc/` | specification, interface, design review and integration notes |
@@ -191,19 +223,20 @@ The test command, which CI runs, is
 
 It runs one leg for each level (`make ci-leg LEVEL=...`), side by side where
 the machine has at least 12 cores and 32 GB free, else one after the other.
-Each leg runs the sign-off checks on the sources, the testbench, coverage and
-mutants, the flow at full size from synthesis through detailed routing to the
-GDS, the floorplan, layout, route, pin, utilization and clock checks, the early
-sign-off run on the placed layout, the hand-off views with the view check and
-sign-off's rebuilt check, the hand-off folder with the check of its SDC,
-the equivalence check of the routed netlist, the scan-shift and four-state
-reset simulations of the routed netlist, and the own checks' self-tests on
-their bad inputs (all of them and the proofs of the equivalent mutants in
-the ten-antenna leg, the floorplan, view and SDC checks' in the
-derivative's). It fails on a router
-DRC violation or negative slack that `signoff/pending` does not list. The
-last lines give each leg's time and largest process, and the machine's peak
-memory.
+Each leg runs the frozen flow at full size from synthesis through detailed
+routing to the GDS with the check that it gives release 1.1's netlists byte
+for byte, the floorplan, layout, route, pin, utilization and clock checks
+and the early sign-off run on the placed layout, then the ECO stage on the
+routed database, the sign-off checks of the patched copy (lock, design,
+testbench, coverage and mutants), the equivalence of the ECO's netlist with
+the patched RTL, the ECO layout's views with the view check and sign-off's
+rebuilt check, the hand-off folder with the check of its SDC, the scan-shift
+and four-state reset simulations of the ECO's netlist, and the own checks'
+self-tests on their bad inputs. The ten-antenna leg also runs the tracking
+test with its self-test and the ECO stage's empty-patch check. It fails on a
+router DRC violation, an unrouted net or negative slack in either the frozen
+flow or the ECO. The last lines give each leg's time and largest process,
+and the machine's peak memory. The survivor proofs run in `make signoff`.
 
 Every target builds the level that `LEVEL` names: `combining_core`, the
 default, in `build/`, or `combining_core_a12` in
@@ -216,10 +249,14 @@ The paths below are those of the default level.
 | `make views` | LEF abstract, functional Liberty models and SPEF (slow, typical, fast), shift-mode models (slow, fast), pin order table and scan chains in `build/flow/views/` |
 | `make views-commit` | copies the LEF, the slow and fast models of both modes and the pin table into `views/` |
 | `make handoff` | the self-contained SDC of both modes at each corner with their check, then the hand-off folder `build/handoff/` with its manifest |
-| `make signoff` | `make gds`, the views, the whole `signoff run` of both modes and every corner, the own checks below, then the hand-off folder; runs outside CI |
+| `make signoff` | `make gds`, the ECO (`make eco-gds`), then on the ECO's layout the views, the whole `signoff run` of `signoff/LEVEL_eco1.toml` in both modes and every corner, the own checks below and the hand-off folder, beside the tracking test (ten antennas) or the survivor proofs (twelve); runs outside CI |
+| `make signoff-start` | the same steps on release 1.1's layout with `signoff/LEVEL.toml` |
+| `make eco-gds` | ECO 1 on the routed database (`eco/README.rst` lists its stages and targets) |
+| `make check-release` | the synthesized and routed netlists of release 1.1 against their hashes |
+| `make tracking`, `make tracking-selftest` | the closed-loop tracking test of the patched model, and its failure on release 1.1's model and on the one-weight Doppler prediction |
 | `make report-scan-enable` | the worst `shift`-mode `scan_en` paths at the slow and fast corners |
 | `make picture` | the placed and routed pictures in `runs/` |
-| `make prove-survivors` | the proofs that the two mutants surviving the derivative's bench are equivalent, each with a self-test that must fail |
+| `make prove-survivors` | the proofs that the two mutants surviving the derivative's bench are equivalent, each with a self-test that must fail (`make prove-survivors-eco` on the patched RTL) |
 
 The own checks stand for what the sign-off command does not measure, and each
 has a self-test that must see it fail on a bad input:
