@@ -64,7 +64,7 @@ for level in "${levels[@]}"; do
 done
 for level in "${levels[@]}"; do
   status=$(cat "$folder/$level.status" 2>/dev/null || echo missing)
-  read -r seconds rss < "$folder/$level.time" 2>/dev/null || { seconds=?; rss=0; }
+  read -r seconds rss < <(tail -n 1 "$folder/$level.time" 2>/dev/null) || { seconds=?; rss=0; }
   printf "CI leg %s: exit %s, %s s, largest process %.1f GB\n" "$level" "$status" "$seconds" "$(echo "$rss" | awk '{print $1 / 1048576}')"
   [ "$status" = 0 ] || failed=1
 done

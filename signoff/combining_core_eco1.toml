@@ -124,12 +124,12 @@ modes = ["shift"]
 reason = "test_mode passes rst_n straight to every clk flop, and the tester holds it inactive while the chains shift"
 
 # MEMORY TEST FAULTS
-# The bench of design.json stays at the ports, so that it also runs on the netlists. This
+# The bench of design_eco1.json stays at the ports, so that it also runs on the netlists. This
 # build of it binds a fault module into every SRAM macro, which holds one bit of the kit
 # model's memory of one SRAM at a time, to tell each SRAM's fail bit from the others.
 [[extra_bench]]
 top = "combining_core_tb"
-files = ["tb/ahb_master.sv", "tb/output_scoreboard.sv", "tb/sram_fault_2p.sv", "tb/sram_fault_1p.sv", "tb/combining_core_tb.sv"]
+files = ["build/eco1/src/tb/ahb_master.sv", "build/eco1/src/tb/output_scoreboard.sv", "build/eco1/src/tb/sram_fault_2p.sv", "build/eco1/src/tb/sram_fault_1p.sv", "build/eco1/src/tb/combining_core_tb.sv"]
 defines = ["TB_FAULTS"]
 timescale = "1ns/1ps"
 plusargs = ["+test=failbits"]
