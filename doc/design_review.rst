@@ -542,8 +542,8 @@ below).
      - low
      - The proofs of the surviving mutants move from CI to ``make
        signoff``, and each leg's ECO stage is timed.
-     - CI record of release 1.2
-     - open
+     - CI record of release 1.2 in the ECO's run record
+     - passed: CI 26 min 53 s with nothing else on the machine, legs 1,394 s and 1,614 s (run 41)
 
 The review of the chosen form read the requirements, the specification's new
 sections and the patch plan, which then used one Doppler weight, 1/2 + a, on

@@ -18,8 +18,14 @@ test), and the design review gives cases E1 to E5 and F1 to F11.
 * Runs 36 and 37 renewed the recorded figures of both levels
   (``make signoff SIGNOFF_ARGS="--record --only ..."``, every check but
   coverage, mutants, equiv and rtl) from a clean checkout.
-* Runs 38 and 39 are the release runs.
-* Run 40 is CI from a clean clone of the release commit.
+* Runs 38 and 39 are the release runs, from 30cd0a0, the release commit.
+* Run 40 was CI from a clean clone of ff4e740, which failed on the memory
+  test fault bench of the ECO configurations (below), fixed in 038b5e5.
+* Run 41 is CI from a clean clone of 038b5e5 with nothing else on the
+  machine.
+* Runs 42 and 43 repeated the release runs from 038b5e5. Run 42 (ten
+  antennas) passed with the same figures as run 38. Run 43 was stopped by
+  the machine's out-of-memory killer and not repeated.
 
 Tracking test
 -------------
@@ -222,6 +228,10 @@ The stage takes about 3 min 30 s at each level with eight or four threads
 s, GDS), and its final DEF and netlist were byte-identical between a run at
 four and at eight threads.
 
+The pictures ``runs/combining_core_eco1.png`` (README) and
+``runs/combining_core_a12_eco1.png`` (below) show each ECO layout without
+wiring, with every cell that the ECO added marked.
+
 .. image:: combining_core_a12_eco1.png
    :width: 480
    :alt: ECO layout of combining_core_a12 with the ECO's cells marked
@@ -318,6 +328,60 @@ The worst clock slew is now at a new flop of the ECO on a copied leaf buffer
 (``filter.previous_correction[15]``, 108 ps against 65 ps in release 1.1),
 within the 150 ps limit. Coverage misses six lines and branches, the
 Doppler weight table's items for L = 15 to 20, which no bench run reaches.
+
+Repeat from 038b5e5
+-------------------
+
+Commit 038b5e5 changes only the ECO configurations' extra bench, which a
+release run does not run, and the CI summary. Both levels were started again
+from clean checkouts of it, side by side. Run 42 ended as run 38 did, with
+every figure of its report equal:
+
+.. code-block:: text
+
+   SIGNOFF PASS combining_core: 32 passed; not applicable: levels, faults
+   views exit 0, signoff exit 0, own checks exit 0, hand-off exit 0
+   eco1 sign-off steps exit 0, tracking tracking-selftest exit 0
+
+Run 43 was killed after its frozen check, 31 minutes in, when the kernel's
+out-of-memory killer took its sign-off process at 13.9 GB, with run 42 on
+the machine beside it (``Out of memory: Killed process 22605 (python3)``).
+The two release runs 38 and 39 had run side by side with largest processes
+of 12.8 and 13.9 GB. Run 43 was not repeated, so the derivative's release
+stands on run 39 from 30cd0a0.
+
+CI
+--
+
+Run 40 (CI from ff4e740) failed after 10 min 46 s in the function checks of
+both legs:
+
+.. code-block:: text
+
+   ERROR coverage     1 of 2 items passed, 40 s
+           error run: run test=failbits of combining_core_tb does not pass: BENCH FAIL
+   ERROR at 387.300 ns: failbits: read of 000 after a reset gave 4343020a, expected 4343010a
+
+The ECO configurations' extra bench, the memory test fault run, still named
+the frozen bench files, whose vectors expect revision 1's ``ID``. A release
+run does not run extra benches, so runs 38 and 39 had not seen it. It now
+names the patched copy (038b5e5), and coverage passed with it at both
+levels.
+
+Run 41 ran ``bash .ci/run`` from a clean clone of 038b5e5 with an empty
+``HOME`` and nothing else on the machine:
+
+.. code-block:: text
+
+   CI leg combining_core: exit 0, 1394.20 s, largest process 2.9 GB
+   CI leg combining_core_a12: exit 0, 1613.53 s, largest process 3.2 GB
+   CI legs side by side: 26 min 53 s in all (aim 30 min), machine memory peak 6.4 GB
+
+That is within the 30-minute aim, against 41 min 12 s for release 1.1 (run
+33). The survivor proofs (about 10 minutes) left CI for ``make signoff``, and
+in each leg the ECO stage took about 2 minutes after the patched synthesis
+(1 min 51 s and 2 min 38 s from the synthesized netlist to the GDS) and the
+ECO's equivalence 82 s and 57 s.
 
 Release 1.1 rebuilt
 -------------------

@@ -35,3 +35,5 @@ run,stage,cells,core_area_um2,utilization_pct,wns_ns,tns_ns,hold_ns,overflow,drc
 37,a12 eco record,140796,4794826,59.1,0.029,0.0,0.112,,0,14_eco1.rst
 38,eco release,121529,4130761,59.0,0.173,0.0,0.120,,0,14_eco1.rst
 39,a12 eco release,140796,4794826,59.1,0.029,0.0,0.112,,0,14_eco1.rst
+42,eco release repeat,121529,4130761,59.0,0.173,0.0,0.120,,0,14_eco1.rst
+43,a12 eco release repeat (killed),,,,,,,,,14_eco1.rst

@@ -17,7 +17,7 @@ the derivative `combining_core_a12`, the same RTL with the parameter at 12
 
 ## Status
 
-**Release 1.2** is commit `30cd0a0`. It holds revision 2 of both levels:
+**Release 1.2** is commit `30cd0a0` (tag `v1.2`). It holds revision 2 of both levels:
 functional ECO 1, which corrects how the Kalman filter predicts its lane
 and Doppler measurements and steps `ID` to 0x43430200 + N. Each level was
 built from release 1.1's routed database by the scripted ECO (`eco/`) and
@@ -32,7 +32,13 @@ survivor proofs and the tracking test after it passing.
 | `combining_core` | 10 | run 38 | 32 | +0.173 ns | +0.120 ns | 218.0 mW | 0.120% | 106,961 | 121,529, 58.99% | 2,500, 463 |
 | `combining_core_a12` | 12 | run 39 | 32 | +0.029 ns | +0.112 ns | 255.1 mW | 0.116% | 123,744 | 140,796, 59.11% | 2,237, 457 |
 
-The ECO and its runs are described in `runs/14_eco1.rst`. Pins, outline and
+The ECO and its runs are described in `runs/14_eco1.rst`. Commit 038b5e5
+after the release corrects the files of the memory test fault bench in the
+ECO configurations, an extra bench that a release run does not run and on
+which CI failed (run 40), and CI passed on it in 26 min 53 s (run 41). Run
+42 repeated the ten-antenna release run from 038b5e5 with the same figures;
+the derivative's repeat, run 43, was killed by the machine's out-of-memory
+killer and not repeated. Pins, outline and
 LEF are release 1.1's, the timing models are renewed
 (`views/*_eco1_*.lib`), and `doc/integration.rst` says what changes for the
 chip. The closed-loop tracking test of the filter model (`make tracking`)
