@@ -12,3 +12,14 @@ eco-equiv: $(ECO_NETLIST) $(ECO_FINAL_NETLIST)
 	$(MAKE) equiv RTL_FILES="$(ECO_RTL_FILES)" NETLIST=$(CURDIR)/$(ECO_NETLIST) \
 	  EQUIV_NETLIST=$(CURDIR)/$(ECO_FINAL_NETLIST) EQUIV_STAGES=$(ECO_SYNTH_DIR)/stages EQUIV_DIR=$(ECO_EQUIV_DIR) \
 	  -o $(CURDIR)/$(ECO_NETLIST) -o $(CURDIR)/$(ECO_FINAL_NETLIST)
+
+# The rev2 layout's netlist against the same reference. Its spare cells drive
+# nothing, so they take no part in the proof.
+REV2_EQUIV_DIR = $(REV2_DIR)/equiv
+
+.PHONY: rev2-equiv
+rev2-equiv: $(ECO_NETLIST) $(REV2_FINAL_NETLIST)
+	@mkdir -p $(REV2_EQUIV_DIR)/in
+	$(MAKE) equiv RTL_FILES="$(ECO_RTL_FILES)" NETLIST=$(CURDIR)/$(ECO_NETLIST) \
+	  EQUIV_NETLIST=$(CURDIR)/$(REV2_FINAL_NETLIST) EQUIV_STAGES=$(ECO_SYNTH_DIR)/stages EQUIV_DIR=$(REV2_EQUIV_DIR) \
+	  -o $(CURDIR)/$(ECO_NETLIST) -o $(CURDIR)/$(REV2_FINAL_NETLIST)

@@ -17,6 +17,7 @@ HALF_PERIOD = 20.0  # ns, both clocks
 REPORT_LIMIT = 20
 
 SCAN_CELL = re.compile(r"^sg13g2_sdf\w+$")
+SPARE_PREFIX = "spare_"  # spare flops, which stay out of the chains
 INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(", re.M)
 PORT = re.compile(r"^\s*(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s*)?([A-Za-z_][\w$]*)\s*;", re.M)
 SIMPLE_NAME = re.compile(r"^[A-Za-z_][\w$]*$")
@@ -99,9 +100,11 @@ def check_chains(chains, ports, cells, clocks):
                 raise ShiftError(f"chain {index}: {flop} is not in the netlist")
             if not SCAN_CELL.match(cell):
                 raise ShiftError(f"chain {index}: {flop} is a {cell}, not a scan flop")
-    unchained = sorted(name for name, cell in cells.items() if SCAN_CELL.match(cell) and name not in owner)
+    unchained = sorted(name for name, cell in cells.items() if SCAN_CELL.match(cell) and name not in owner
+                       and not name.startswith(SPARE_PREFIX))
     if unchained:
         raise ShiftError(f"{len(unchained)} scan flops are in no chain, such as {unchained[0]}")
+    return sum(1 for name, cell in cells.items() if SCAN_CELL.match(cell) and name.startswith(SPARE_PREFIX))
 
 
 def streams(chains, seed):
@@ -244,7 +247,8 @@ def main():
         for name in clocks + list(held):
             if name not in port_names:
                 raise ShiftError(f"{args.top} has no port {name}")
-        check_chains(chains, ports, cells, clocks)
+        spares = check_chains(chains, ports, cells, clocks)
+        print(f"spare flops (prefix {SPARE_PREFIX}) left out of the chain check: {spares}")
         cycles, bits = streams(chains, args.seed)
 
         testbench = os.path.join(args.out, "scan_shift_tb.sv")
