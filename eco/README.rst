@@ -22,11 +22,15 @@ File                                      Change
 ``rtl/control_regs.sv``                   ``ID`` 0x43430200 + N
 ``model/filter.py``                       the same, bit for bit
 ``model/combining_core.py``               ``ID``
-``model/gen_vectors.py``                  runs ``rates`` and ``restart``, ``ID`` from the
+``model/gen_vectors.py``                  runs ``rates`` (with one update at each L from
+                                          14 to 21) and ``restart``, ``ID`` from the
                                           model
 ``tb/combining_core_tb.sv``,              vectors of the patched model, and its name in
 ``tb/output_scoreboard.sv``               the mismatch hint
-``tests/formal/filter_result_miter.sv``    the three registers that revision 2 adds
+``tests/formal/filter_result.sby``,       the filter result proof as one step of the
+``tests/formal/filter_cuts.sv``           engine with every flop cut, which needs no
+                                          list of registers; the two-copy miter
+                                          ``filter_result_miter.sv`` is removed
 ========================================  ==================================================
 
 To change the patch, apply it in a scratch worktree, edit the files there
@@ -61,6 +65,9 @@ Target                     What it does
 ``prove-survivors-eco``    the proofs of the two surviving mutants on the
                            patched RTL
 ``tracking``               the closed-loop tracking test of the patched model
+``weight-faults``          each Doppler weight one ulp up and down in scratch
+                           copies of the patched RTL, each of which must fail
+                           the bench run ``rates``
 ``signoff``                the start database, the ECO and the sign-off of
                            ``signoff/LEVEL_eco1.toml`` with views, own checks
                            and hand-off folder
