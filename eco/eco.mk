@@ -58,3 +58,33 @@ check-release: $(NETLIST) $(FINAL_NETLIST)
 	grep -F -e ' $(NETLIST)' -e ' $(FINAL_NETLIST)' $(RELEASE_HASHES) > $(BUILD_DIR)/release_1_1.sha256
 	@[ $$(wc -l < $(BUILD_DIR)/release_1_1.sha256) -eq 2 ] || { echo "check-release: no hashes for $(LEVEL)"; exit 1; }
 	sha256sum -c $(BUILD_DIR)/release_1_1.sha256
+
+# RELEASE 1.2 REBUILT
+# The ECO stage must still give release 1.2's synthesized and routed netlists
+# byte for byte, which the rev2 step starts from. The hashes are those of
+# release runs 38 and 39.
+RELEASE_1_2_HASHES = eco/release_1_2.sha256
+
+.PHONY: check-release-1-2 check-release-selftest
+check-release-1-2: $(ECO_NETLIST) $(ECO_FINAL_NETLIST)
+	grep -F -e ' $(ECO_NETLIST)' -e ' $(ECO_FINAL_NETLIST)' $(RELEASE_1_2_HASHES) > $(BUILD_DIR)/release_1_2.sha256
+	@[ $$(wc -l < $(BUILD_DIR)/release_1_2.sha256) -eq 2 ] || { echo "check-release-1-2: no hashes for $(LEVEL)"; exit 1; }
+	sha256sum -c $(BUILD_DIR)/release_1_2.sha256
+
+# Each held netlist, with one character changed in a scratch copy, must fail
+# its hash.
+RELEASE_SELFTEST_DIR = $(BUILD_DIR)/release_selftest
+
+check-release-selftest: $(NETLIST) $(FINAL_NETLIST) $(ECO_NETLIST) $(ECO_FINAL_NETLIST)
+	@rm -rf $(RELEASE_SELFTEST_DIR)
+	@status=0; for pair in $(RELEASE_HASHES):$(NETLIST) $(RELEASE_HASHES):$(FINAL_NETLIST) \
+	  $(RELEASE_1_2_HASHES):$(ECO_NETLIST) $(RELEASE_1_2_HASHES):$(ECO_FINAL_NETLIST); do \
+	  hashes=$${pair%%:*}; file=$${pair#*:}; \
+	  mkdir -p $(RELEASE_SELFTEST_DIR)/$$(dirname $$file); \
+	  sed '1s/./X/' $$file > $(RELEASE_SELFTEST_DIR)/$$file; \
+	  grep -F " $$file" $$hashes | sed 's#  #  $(RELEASE_SELFTEST_DIR)/#' > $(RELEASE_SELFTEST_DIR)/hash.txt; \
+	  [ -s $(RELEASE_SELFTEST_DIR)/hash.txt ] || { echo "$$file: no hash in $$hashes, a miss"; status=1; continue; }; \
+	  if sha256sum --quiet -c $(RELEASE_SELFTEST_DIR)/hash.txt > /dev/null 2>&1; then \
+	    echo "$$file with one character changed: passed, a miss"; status=1; \
+	  else echo "$$file with one character changed: failed its hash in $$hashes"; fi; \
+	done; exit $$status
