@@ -224,9 +224,10 @@ prove-survivors:
 	cd $(FORMAL_DIR) && sby -f -j 3 --prefix $(CURDIR)/$(FORMAL_OUT)/fma_operand fma_operand.sby
 	cd $(FORMAL_DIR) && sby -f -j 3 --prefix $(CURDIR)/$(FORMAL_OUT)/filter_result filter_result.sby
 
-# The same proofs on the patched copy, whose miter lists the registers that
-# revision 2 adds. Its files read the patched RTL, two folders up as in the
-# project. The 12-lane bench of revision 2 leaves the same two survivors.
+# The same proofs on the patched copy, whose files read the patched RTL two
+# folders up as in the project. There the filter result proof checks one step
+# of the engine with every flop cut, so it needs no list of registers. The
+# 12-lane bench of revision 2 leaves the same two survivors.
 prove-survivors-eco: eco-src
 	$(MAKE) prove-survivors FORMAL_DIR=$(ECO_SRC)/tests/formal FORMAL_OUT=build/$(ECO)/formal
 
@@ -267,7 +268,11 @@ include tools/reset_sim.mk
 include eco/eco.mk
 include tests/tracking/tracking.mk
 include flow/eco.mk
+include flow/rev2.mk
+include flow/spares.mk
 include tools/eco_equiv.mk
+include tools/bench_sim.mk
+include eco/weight_faults.mk
 
 # PARTIAL SIGN-OFF RUNS
 # A sign-off run that leaves checks out ends with SIGNOFF PARTIAL and exit 0,
@@ -317,11 +322,10 @@ signoff-layout:
 signoff-start: $(FINAL_GDS)
 	$(MAKE) signoff-layout
 
-# Revision 2, the level that make signoff signs off: the start database is
-# built, the ECO is applied, and every step above runs on the ECO's layout
-# with its own configuration, views, checks and hand-off folder, all under
-# the ECO folder. Beside them run the proofs of the mutants that the 12-lane
-# bench leaves (at that level) or the tracking test with its self-test.
+# Release 1.2, revision 2 as ECO 1 fitted it: the start database is built,
+# the ECO is applied, and every step above runs on the ECO's layout with its
+# own configuration, views, checks and hand-off folder, all under the ECO
+# folder.
 ECO_SIGNOFF_DIR = $(ECO_DIR)/signoff
 ECO_SIGNOFF_FILES = $(eco_files) LAYOUT_OLD="$(foreach file,$(ECO_FINAL_FILES),-o $(CURDIR)/$(file))" SIGNOFF_CONFIG=signoff/$(DESIGN_NAME)_$(ECO).toml SIGNOFF_DIR=$(ECO_SIGNOFF_DIR) \
   VIEWS_DIR=$(ECO_VIEWS_DIR) CHECKS_DIR=$(ECO_DIR)/checks SCAN_SHIFT_DIR=$(ECO_DIR)/scan \
@@ -330,42 +334,57 @@ ECO_SIGNOFF_FILES = $(eco_files) LAYOUT_OLD="$(foreach file,$(ECO_FINAL_FILES),-
   COMMITTED_LIB_fast=$(COMMITTED_DIR)/$(DESIGN_NAME)_$(ECO)_fast.lib \
   COMMITTED_SHIFT_LIB_slow=$(COMMITTED_DIR)/$(DESIGN_NAME)_$(ECO)_shift_slow.lib \
   COMMITTED_SHIFT_LIB_fast=$(COMMITTED_DIR)/$(DESIGN_NAME)_$(ECO)_shift_fast.lib
-ECO_EXTRA_CHECKS_combining_core = tracking tracking-selftest
-ECO_EXTRA_CHECKS_combining_core_a12 = prove-survivors-eco
 
-signoff: $(FINAL_GDS) $(ECO_FINAL_FILES) $(ECO_VECTORS)/.written
-	@mkdir -p $(ECO_SIGNOFF_DIR)
-	@rm -f $(ECO_SIGNOFF_DIR)/layout.status $(ECO_SIGNOFF_DIR)/extra_checks.status
-	-{ $(MAKE) -k $(ECO_EXTRA_CHECKS_$(LEVEL)) > $(ECO_SIGNOFF_DIR)/extra_checks.log 2>&1; \
-	  echo $$? > $(ECO_SIGNOFF_DIR)/extra_checks.status; } & extra=$$!; \
-	  $(MAKE) signoff-layout $(ECO_SIGNOFF_FILES); echo $$? > $(ECO_SIGNOFF_DIR)/layout.status; wait $$extra
-	@tail -3 $(ECO_SIGNOFF_DIR)/extra_checks.log
-	@echo "$(ECO) sign-off steps exit $$(cat $(ECO_SIGNOFF_DIR)/layout.status)," \
-	  "$(ECO_EXTRA_CHECKS_$(LEVEL)) exit $$(cat $(ECO_SIGNOFF_DIR)/extra_checks.status)"
-	@for step in layout extra_checks; do [ "$$(cat $(ECO_SIGNOFF_DIR)/$$step.status)" = 0 ] || exit 1; done
+.PHONY: signoff-eco1
+signoff-eco1: $(FINAL_GDS) $(ECO_FINAL_FILES) $(ECO_VECTORS)/.written
+	$(MAKE) signoff-layout $(ECO_SIGNOFF_FILES)
+
+# Revision 2 for the mask set, the level that make signoff signs off: ECO 1
+# is applied to the start database, its cells are placed again with the
+# spare cells, and every step above runs on the rev2 layout, with the spare
+# checks among the own checks and the spare table in the hand-off folder.
+# Then the tracking test (ten antennas) or the proofs of the mutants that the
+# 12-lane bench leaves run, after the sign-off, so that the two never share
+# the machine's memory.
+EXTRA_CHECKS_combining_core = tracking tracking-selftest
+EXTRA_CHECKS_combining_core_a12 = prove-survivors-eco
+
+signoff: $(FINAL_GDS) $(REV2_FINAL_FILES) $(REV2_VIEWS_FRESH) $(ECO_VECTORS)/.written
+	@mkdir -p $(REV2_SIGNOFF_DIR)
+	@rm -f $(REV2_SIGNOFF_DIR)/layout.status $(REV2_SIGNOFF_DIR)/extra_checks.status
+	-$(MAKE) signoff-layout $(REV2_SIGNOFF_FILES) OWN_CHECKS="$(OWN_CHECKS) $(SPARE_CHECKS)"; \
+	  echo $$? > $(REV2_SIGNOFF_DIR)/layout.status
+	-start=$$(date +%s); $(MAKE) -k $(EXTRA_CHECKS_$(LEVEL)) > $(REV2_SIGNOFF_DIR)/extra_checks.log 2>&1; \
+	  echo $$? > $(REV2_SIGNOFF_DIR)/extra_checks.status; \
+	  echo "$(EXTRA_CHECKS_$(LEVEL)) took $$(( $$(date +%s) - start )) s" >> $(REV2_SIGNOFF_DIR)/extra_checks.log
+	@tail -3 $(REV2_SIGNOFF_DIR)/extra_checks.log
+	@echo "$(REV2) sign-off steps exit $$(cat $(REV2_SIGNOFF_DIR)/layout.status)," \
+	  "$(EXTRA_CHECKS_$(LEVEL)) exit $$(cat $(REV2_SIGNOFF_DIR)/extra_checks.status)"
+	@for step in layout extra_checks; do [ "$$(cat $(REV2_SIGNOFF_DIR)/$$step.status)" = 0 ] || exit 1; done
 
 # CONTINUOUS INTEGRATION
-# Each level's leg runs the function checks of revision 2 on the patched
-# copy, the frozen flow to GDS with the check that it gives release 1.1's
-# netlists byte for byte, the layout checks and the early run on the placed
-# layout, then the ECO stage, the equivalence of the ECO's netlist with the
-# patched RTL, the ECO layout's views with their check, the rebuilt check,
-# the hand-off folder with its SDC check, the shift and reset simulations of
-# the ECO's netlist and the own checks' self-tests. The ten-antenna leg also
-# runs the tracking test and the ECO stage's empty-patch check. The proofs of
-# the equivalent mutants run in make signoff. Both legs run side by side when
-# the machine holds their thread counts (eight and four) and memory, else one
-# after the other.
+# Each level's leg runs the frozen flow to GDS with the check that it gives
+# release 1.1's netlists byte for byte, the layout checks and the early run
+# on the placed layout, then the ECO stage held to release 1.2's netlist
+# hashes, and the rev2 stage. On the rev2 layout it runs the function checks
+# of revision 2 on the patched copy, the equivalence of the rev2 netlist with
+# the patched RTL, the views with their check, the rebuilt check, the
+# hand-off folder with its SDC check, the shift and reset simulations, the
+# spare cell checks and the own checks' self-tests. The ten-antenna leg also
+# runs the tracking test, the ECO stage's empty-patch check, the hash check's
+# and the spare check's self-tests. The proofs of the equivalent mutants run
+# in make signoff. Both legs run side by side when the machine holds their
+# thread counts (eight and four) and memory, else one after the other.
 CI_JOBS ?= 6
 CI_DIR = build/ci
 CI_LEVELS = combining_core combining_core_a12
 CI_PARALLEL_CORES = 12
 CI_PARALLEL_MEMORY_GB = 32
-CI_ECO_CONFIG = signoff/$(DESIGN_NAME)_$(ECO).toml
+CI_REV2_CONFIG = signoff/$(DESIGN_NAME)_$(REV2).toml
 CI_SELFTESTS_combining_core = check-route-selftest floorplan-selftest scan-stitch-selftest scan-shift-selftest \
-  checks-selftest check-views-selftest check-handoff-sdc-selftest
+  checks-selftest check-views-selftest check-handoff-sdc-selftest check-spares-selftest
 CI_SELFTESTS_combining_core_a12 = floorplan-selftest check-views-selftest check-handoff-sdc-selftest
-CI_ECO_TESTS_combining_core = eco-synth-selftest tracking tracking-selftest
+CI_ECO_TESTS_combining_core = eco-synth-selftest check-release-selftest tracking tracking-selftest
 CI_ECO_TESTS_combining_core_a12 =
 ECO_OWN_CHECK_FILES = RESET_NETLIST=$(CURDIR)/$(ECO_FINAL_NETLIST) SHIFT_NETLIST=$(CURDIR)/$(ECO_FINAL_NETLIST)
 
@@ -374,7 +393,7 @@ ci:
 	$(MAKE) eco-src
 	bash .ci/legs.sh $(CI_DIR) $(CI_PARALLEL_CORES) $(CI_PARALLEL_MEMORY_GB) $(CI_LEVELS)
 
-# The ECO's sign-off configuration includes what the ECO stage writes, so
+# The rev2 sign-off configuration includes what the rev2 stage writes, so
 # the function checks of revision 2 follow that stage.
 ci-leg:
 	$(MAKE) gds
@@ -383,12 +402,15 @@ ci-leg:
 	$(MAKE) check-pins check-utilization check-clocks $(OWN_CHECK_FILES)
 	$(call signoff_partial,--early $(PLACED_DEF),ci_early)
 	$(MAKE) eco-gds
+	$(MAKE) check-release-1-2
+	$(MAKE) rev2-gds $(REV2_VIEWS_FRESH)
 	$(MAKE) eco-vectors
-	$(call signoff_partial,--only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants -j $(CI_JOBS),ci_function,$(CI_ECO_CONFIG))
-	$(MAKE) eco-equiv
-	$(MAKE) views check-views $(ECO_SIGNOFF_FILES)
-	$(call signoff_partial,--only rebuilt,ci_rebuilt,$(CI_ECO_CONFIG))
-	$(MAKE) handoff $(ECO_SIGNOFF_FILES)
-	$(MAKE) scan-shift check-reset $(ECO_SIGNOFF_FILES) $(ECO_OWN_CHECK_FILES)
-	$(MAKE) $(CI_SELFTESTS_$(LEVEL)) $(ECO_SIGNOFF_FILES) $(ECO_OWN_CHECK_FILES)
+	$(call signoff_partial,--only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants -j $(CI_JOBS),ci_function,$(CI_REV2_CONFIG))
+	$(MAKE) rev2-equiv
+	$(MAKE) views check-views $(REV2_SIGNOFF_FILES)
+	$(call signoff_partial,--only rebuilt,ci_rebuilt,$(CI_REV2_CONFIG))
+	$(MAKE) handoff $(REV2_SIGNOFF_FILES)
+	$(MAKE) scan-shift check-reset $(REV2_SIGNOFF_FILES) $(REV2_OWN_CHECK_FILES)
+	$(MAKE) check-spares
+	$(MAKE) $(CI_SELFTESTS_$(LEVEL)) $(REV2_SIGNOFF_FILES) $(REV2_OWN_CHECK_FILES)
 	$(MAKE) $(CI_ECO_TESTS_$(LEVEL))

@@ -95,3 +95,14 @@ export KLAYOUT_TECH = $(PLATFORM_DIR)/sg13g2.lyt
 export GDS_FILES = $(KIT_DIR)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
                    $(foreach cell,$(SRAM_CELLS),$(KIT_DIR)/sg13g2_sram/gds/$(cell).gds)
 export GDS_ALLOW_EMPTY = RM_IHPSG13_[12]P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+
+# SPARE CELLS
+# Groups that the plan sizes for the rows of this level.
+# Nets of the rev2 layout that its ECO stage routes again, each with its
+# reason.
+REV2_REROUTE_NETS = flow/rev2_reroute.txt
+# The level of the clock tree below the port at which the spare flops' own
+# tree hangs. At the fourth level the spare flops were clocked within the
+# functional flops' arrivals.
+SPARE_CLOCK_LEVEL = 4
+export SPARE_GROUPS_PLANNED = 90

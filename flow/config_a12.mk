@@ -38,3 +38,15 @@ CI_JOBS = 4
 # netlist, and the floorplan check holds the utilization to 56% on it.
 export CORE_AREA = 17.28 11.34 2699.04 1799.28
 export DIE_AREA = 0 0 2715.93 1810.62
+
+# SPARE CELLS
+# Groups that the plan sizes for the rows of this level.
+# Nets of the rev2 layout that its ECO stage routes again, each with its
+# reason.
+REV2_REROUTE_NETS = flow/rev2_reroute_a12.txt
+# The level of the clock tree below the port at which the spare flops' own
+# tree hangs. At the fourth level the spare tree, deeper at this size,
+# clocked its flops up to 0.24 ns after the latest functional flop (run 48),
+# so it hangs one level higher.
+SPARE_CLOCK_LEVEL = 3
+export SPARE_GROUPS_PLANNED = 105

@@ -52,6 +52,8 @@ def main():
     parser.add_argument("--level", required=True)
     parser.add_argument("--except", dest="except_out", required=True)
     parser.add_argument("--figures", required=True)
+    parser.add_argument("--clock-cells", default=r"_clock_buffer$", help="regular expression of added clock tree cells")
+    parser.add_argument("--reason", default=None)
     args = parser.parse_args()
 
     start_cells, start_nets = read_def(args.start)
@@ -84,7 +86,7 @@ def main():
     # A new flop is a new sink of the clock tree, and a new leaf buffer a new
     # cell of it, which sign-off's clock_tree item counts as changes.
     names += sorted(name for name in added if re.match(r"sg13g2_s?df", final_cells[name][0])
-                    or name.endswith("_clock_buffer"))
+                    or re.search(args.clock_cells, name))
     with open(args.except_out, "w") as fragment:
         fragment.write(f"# Written by flow/eco_frozen.py: the start cells that {args.eco} removes or moves "
                        f"at {args.level}, and its new clock sinks.\n")
@@ -93,9 +95,10 @@ def main():
         for name in names:
             fragment.write(f"  '{name}',\n")
         fragment.write("]\n")
-        fragment.write(f'reason = "{args.eco} removes the gates of the changed cones that drive nothing any more, '
-                       f'with their repair buffers and antenna diodes, and clocks its new flops from '
-                       f'leaves of the tree"\n')
+        reason = args.reason or (f"{args.eco} removes the gates of the changed cones that drive nothing any more, "
+                                 f"with their repair buffers and antenna diodes, and clocks its new flops from "
+                                 f"leaves of the tree")
+        fragment.write(f'reason = "{reason}"\n')
 
     logic_added = [name for name in added if not name.startswith("FILLER_")]
     logic_removed = [name for name in removed if not name.startswith("FILLER_")]

@@ -165,6 +165,8 @@ check-handoff-sdc-selftest:
 # only if that run started after the views were written, as the signoff
 # target orders it.
 HANDOFF_DIR = $(BUILD_DIR)/handoff
+# Files that a layout step adds to its folder, such as the spare-cell table.
+HANDOFF_EXTRA ?=
 
 handoff: views $(FINAL_GDS) $(FINAL_NETLIST)
 	rm -rf $(HANDOFF_DIR)
@@ -174,6 +176,7 @@ handoff: views $(FINAL_GDS) $(FINAL_NETLIST)
 	cp -p $(FINAL_GDS) $(HANDOFF_DIR)/$(DESIGN_NAME).gds
 	cp -p $(FINAL_NETLIST) $(HANDOFF_DIR)/$(DESIGN_NAME).v
 	cp -p $(VIEW_FILES) $(HANDOFF_SDC_FILES) $(HANDOFF_DIR)/
+	$(if $(HANDOFF_EXTRA),cp -p $(HANDOFF_EXTRA) $(HANDOFF_DIR)/)
 	python3 flow/manifest.py $(HANDOFF_DIR) $(SIGNOFF_DIR) $(DESIGN_NAME)
 
 # COMMITTED VIEWS

@@ -11,6 +11,8 @@ PASSING = [
     (re.compile(r"sg13g2_s?lgcp_\w+"), "CLK", "GCLK", 0),
 ]
 SCAN_FLOP = re.compile(r"sg13g2_sdf\w+")
+# Spare flops stay out of the chains, and are left out of this check by their prefix.
+SPARE_PREFIX = "spare_"
 OUTPUTS = {"X", "Y", "Q", "Q_N", "GCLK", "L_HI", "L_LO"}
 
 
@@ -173,9 +175,12 @@ def main():
     cells, loads, drivers, ports = read_netlist(sys.argv[1])
     chains, faults = trace(cells, loads, drivers, ports)
     chained = {flop for *_, flops in chains for flop in flops}
-    unchained = sorted(name for name, (master, _) in cells.items() if SCAN_FLOP.fullmatch(master) and name not in chained)
+    unchained = sorted(name for name, (master, _) in cells.items() if SCAN_FLOP.fullmatch(master) and name not in chained
+                       and not name.startswith(SPARE_PREFIX))
     if unchained:
         faults.append(f"{len(unchained)} scan flops are in no chain, such as {unchained[0]}")
+    spares = sum(1 for name, (master, _) in cells.items() if SCAN_FLOP.fullmatch(master) and name.startswith(SPARE_PREFIX))
+    print(f"spare flops (prefix {SPARE_PREFIX}) left out of the chain check: {spares}")
 
     # STITCH FILE
     stitch = read_stitch(sys.argv[2])
