@@ -340,7 +340,8 @@ signoff-eco1: $(FINAL_GDS) $(ECO_FINAL_FILES) $(ECO_VECTORS)/.written
 	$(MAKE) signoff-layout $(ECO_SIGNOFF_FILES)
 
 # Revision 2 for the mask set, the level that make signoff signs off: ECO 1
-# is applied to the start database, its cells are placed again with the
+# is applied to the start database (the rev2 stage names the ECO's database
+# by full path, so it is a prerequisite here), its cells are placed again with the
 # spare cells, and every step above runs on the rev2 layout, with the spare
 # checks among the own checks and the spare table in the hand-off folder.
 # Then the tracking test (ten antennas) or the proofs of the mutants that the
@@ -349,7 +350,7 @@ signoff-eco1: $(FINAL_GDS) $(ECO_FINAL_FILES) $(ECO_VECTORS)/.written
 EXTRA_CHECKS_combining_core = tracking tracking-selftest
 EXTRA_CHECKS_combining_core_a12 = prove-survivors-eco
 
-signoff: $(FINAL_GDS) $(REV2_FINAL_FILES) $(REV2_VIEWS_FRESH) $(ECO_VECTORS)/.written
+signoff: $(FINAL_GDS) $(ECO_FINAL_FILES) $(REV2_FINAL_FILES) $(REV2_VIEWS_FRESH) $(ECO_VECTORS)/.written
 	@mkdir -p $(REV2_SIGNOFF_DIR)
 	@rm -f $(REV2_SIGNOFF_DIR)/layout.status $(REV2_SIGNOFF_DIR)/extra_checks.status
 	-$(MAKE) signoff-layout $(REV2_SIGNOFF_FILES) OWN_CHECKS="$(OWN_CHECKS) $(SPARE_CHECKS)"; \
