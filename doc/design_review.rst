@@ -677,3 +677,108 @@ the form to the two-term prediction that the specification now gives.
        update after. Stated in the specification.
      - the specification
      - stated
+
+Revision 2 for the mask set
+===========================
+
+A reading of release 1.2 as a hand-off for a mask set gave five findings
+(R1 to R5), and the review of the plan for revision 2 for the mask set gave
+four cases (G1 to G4). Results are from the rev2 runs of the run record
+"Revision 2 for the mask set and release 1.3".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 20 10
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - result
+   * - R1
+     - ECO 1's copied cones were fitted around release 1.1's cells, behind
+       about 1,570 and 1,310 wire buffers, and took the worst setup slack
+       from +0.291 to +0.173 ns (ten antennas) and from +0.337 to +0.029 ns
+       (twelve). Its new flops saw 108 and 86 ps of clock slew, against 65 ps
+       in release 1.1.
+     - high
+     - The rev2 stage places, clocks, repairs and routes ECO 1's cells again
+       in release 1.2's database, with release 1.1's cells locked, and
+       buffers weak release drivers on the paths that lost slack.
+     - sign-off's timing and frozen checks of the rev2 layouts, the stage's
+       endpoint comparison with release 1.1, and the clock report at ECO 1's
+       flops
+     - missed by 24.9 and 16.4 ps on release 1.1's own worst paths (+0.266 and +0.321 ns, runs 54 and 52); wire and repair buffers 740 and 683 (from 1,579 and 1,318), clock slew at the ECO's flops 63 and 69 ps at the slow corner (from 155 and 129)
+   * - R2
+     - Neither level had a spare cell, so any later fix needed every mask.
+     - high
+     - Spare groups in the free rows of both levels (G1, G2, G4).
+     - the spare check and its self-test, the spare goals, and the trial
+       metal-only change
+     - passed: 132 and 169 groups, 3,361 and 4,311 spare cells, reach 186 and 192 um (runs 51 and 52); the trial passed frozen, equiv and timing (run 50)
+   * - R3
+     - The release commit's own CI failed (run 40) on the memory test fault
+       bench of the ECO configurations, which a release run does not run.
+     - medium
+     - The release commit is one that a CI run from a clean clone passed.
+     - CI from a clean clone of the release commit
+     - passed at ten antennas: CI from a clean clone of the release commit fdfb199 (run 56) and alone from aa7037a in 30 min 52 s (run 53); the derivative's release run was killed for memory (run 55) and is open
+   * - R4
+     - The bench read the Doppler weight table only at L = 14 and 21 (six
+       uncovered lines), and a 1-ulp error of the L = 21 weight passed.
+     - medium
+     - The run ``rates`` ends with one short run for each L from 14 to 21,
+       set up so that the weighted update shows w1 and w0 at full precision.
+     - ``make weight-faults``: each of the 32 items one ulp up and down in a
+       scratch copy must fail ``rates``; line and branch coverage
+     - passed: 32 of 32 caught at ten lanes and 32 of 32 at twelve, against 3 and 2 before the sweep; lines and branches 100% at both levels (runs 51 and 52)
+   * - R5
+     - The derivative's ``make signoff`` exited 2, because the survivor proof
+       ``filter_result`` reached its 1,500 s time-out in a release run beside
+       the sign-off (alone it passed in 20 min 45 s).
+     - medium
+     - The proof checks one step of the engine with every flop cut, and the
+       proofs run after the sign-off run, not beside it.
+     - ``make prove-survivors-eco`` with its self-tests, in ``make signoff``
+     - passed: the three proofs and their self-tests in 20 s; make signoff exit 0 at both levels (runs 54, and 52 at twelve antennas)
+   * - G1
+     - A spare flop with a tied clock is an unclocked register pin, and a
+       metal-only fix that needs a flop at the filter finds every leaf near
+       it full.
+     - high
+     - Spare flops clocked from the tree; every leaf that revision 2 adds or
+       changes over the filter and the control block keeps at least four
+       free sinks; new ECO flops take a leaf with room within 50 um or a new
+       leaf buffer on a parent within 100 um; the trial uses a spare flop.
+     - the timing checks of the rev2 sign-off, the spare check's count of
+       free sinks, the trial metal-only change
+     - passed: spare flops on a tree of their own below one new buffer; 46 and 55 changed leaves over the two blocks keep at least 4 free sinks; 16 and 17 new leaf buffers for the ECO's flops; timing passed (runs 54, and 52 at twelve antennas) and the trial's spare flop timed (run 50)
+   * - G2
+     - About 1% of the cells does not give a 150 um reach, and the SRAM
+       column splits the grid.
+     - medium
+     - Reach measured as routed length within the rows that a wire can
+       cross; a grid of about 200 um; each SRAM channel with groups of its
+       own.
+     - the spare check's reach over every open row site, and the group and
+       cell counts as sign-off goals
+     - passed on a 250 um grid: 132 and 169 groups within the goals of 90 to 180 and 105 to 210, 2.71% and 2.98% of the cells, reach 186 and 192 um (runs 51 and 52)
+   * - G3
+     - Two release runs side by side ran out of memory, and CI would pass 30
+       minutes with a second layout step.
+     - medium
+     - The release runs go one after the other unless the machine's free
+       memory covers both measured peaks; CI builds ECO 1 only as far as its
+       netlist hashes and runs views, hand-off and scan checks on the rev2
+       layouts alone.
+     - the release runs' record with the machine's peak memory, and one CI
+       run timed alone
+     - missed: CI took 30 min 52 s alone (run 53, legs 1,753 s and 1,847 s, peak 6.3 GB); the release runs went side by side as free memory allowed, but a CI run beside them took the machine to 46 GB and the derivative's run was killed (run 55), not repeated
+   * - G4
+     - One tie cell for a group of about 43 inputs breaks the fanout limit of
+       eight.
+     - low
+     - A tie cell drives at most eight inputs and stands beside them.
+     - the spare check and sign-off's electrical check
+     - passed: 6 to 10 tie cells a group, at most 8 inputs each, farthest load 19.8 and 19.9 um; electrical check passed (runs 54, and 52 at twelve antennas)

@@ -15,6 +15,9 @@ twelve antennas is a level of its own, ``combining_core_a12``, with views of
 its own, released in 1.1. Release 1.2 (commit 30cd0a0) is revision 2 of
 both levels, whose changes for the chip `Revision 2`_ gives: outline, pins
 and LEF are unchanged, and the timing models and some figures are new.
+Release 1.3 is revision 2 of both levels for the mask set, with ECO 1's
+cells placed again and spare cells for later metal-only fixes (`Release
+1.3`_ and `Spare cells`_).
 
 Outline
 =======
@@ -923,6 +926,172 @@ level's release 1.1 layout, so nothing changes at the chip's boundary.
    * - hand-off models against the layout, worst
      - -8.1 ps (``haddr[3]`` setup, slow)
      - -3.4 ps (``haddr[3]`` setup, fast)
+
+Release 1.3
+===========
+
+Release 1.3 is the same revision 2 as release 1.2, built again from release
+1.1's routed database for the mask set: ECO 1's cells are placed, clocked,
+repaired and routed again, release 1.1's cells and clock tree stay where
+they were, and spare cells fill part of the free rows. For the chip:
+
+* Function, ports, pins, the pin order table, the outline, the LEF and
+  ``ID`` are release 1.2's. The LEF and both pin tables are still release
+  1.1's, byte for byte.
+* The timing models are renewed once more: ``views/LEVEL_rev2_slow.lib``,
+  ``_fast.lib``, ``_shift_slow.lib`` and ``_shift_fast.lib``, with the
+  typical models, the SPEF and the self-contained SDC in the rev2 hand-off
+  folder (``build/rev2/handoff`` or ``build/combining_core_a12/rev2/handoff``),
+  which also holds the spare table.
+* The scan chains are release 1.2's, flop for flop. The spare flops are in
+  no chain.
+* The spare cells add leakage and clock load but no timing path.
+
+.. list-table:: Figures of release 1.3 (release run 54 at ten antennas, run 52 at twelve)
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - figure
+     - ``combining_core``
+     - ``combining_core_a12``
+   * - worst setup and hold slack
+     - +0.266 ns, +0.120 ns
+     - +0.321 ns, +0.122 ns
+   * - power, ``workload`` bench, typical corner
+     - 223.2 mW (218.0 in release 1.2; the spare cells and their tree add to it)
+     - 261.5 mW (255.1)
+   * - static IR drop, worst rail
+     - 0.120%
+     - 0.128%
+   * - clock latency and skew (sign-off)
+     - 1.798 ns, 0.261 ns
+     - 1.973 ns, 0.407 ns
+   * - clock slew at the registers, typical corner
+     - 65.3 ps
+     - 63.3 ps
+
+Spare cells
+===========
+
+Both levels carry groups of spare cells over the standard-cell rows from
+release 1.3, so that a later fix can be made in the metal and via layers
+alone. Every input of a spare cell is tied, every output is open, and the two
+flops of each group are clocked. The cells are in the netlist and in the
+hand-off views.
+
+Groups
+------
+
+A group holds 18 gates and flops and six to ten tie cells, 25 cells on
+average, placed as one cluster within 30 um of its grid point. Its mix follows the cell types of ECO 1's
+copied cones, in which AOI22 (191 of 873 gates), INV (93), AOI21 (88), NAND2
+(77), NOR2 (74 and 71 NOR2B), OAI21 (55) and NAND4 (50) led.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 50
+
+   * - cell
+     - in a group
+     - inputs
+   * - ``sg13g2_sdfrbpq_1``
+     - 2
+     - D, SCD and SCE tied low, RESET_B tied high, CLK on the spare clock tree
+   * - ``sg13g2_inv_1``, ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_a21oi_1``
+     - 2 each
+     - tied
+   * - ``sg13g2_buf_2``, ``sg13g2_and2_1``, ``sg13g2_or2_1``, ``sg13g2_xor2_1``,
+       ``sg13g2_mux2_1``, ``sg13g2_o21ai_1``, ``sg13g2_a22oi_1``,
+       ``sg13g2_dlygate4sd3_1``
+     - 1 each
+     - tied
+   * - ``sg13g2_tiehi``, ``sg13g2_tielo``
+     - 6 to 10
+     - a tie-high beside each flop, tie-lows for the rest; each drives at
+       most eight inputs, all within 20 um
+
+Groups stand on a staggered grid of 250 um over the rows, with the pitch over
+the square root of two over the filter engine and the control block, and each
+channel between delay SRAMs has groups of its own. Every open row site lies
+within 200 um of routed length of a group, measured around the SRAMs, which
+block Metal1 to Metal4.
+
+.. list-table:: Spare cells of release 1.3 (spare check of the release layouts)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - ``combining_core``
+     - ``combining_core_a12``
+   * - groups, of them in SRAM channels
+     - 132, 20 in 5 channels
+     - 169, 28 in 7 channels
+   * - spare cells, of them tie cells and flops
+     - 3,361, 985 and 264
+     - 4,311, 1,269 and 338
+   * - share of the placed cells
+     - 2.71%
+     - 2.98%
+   * - largest distance of an open row site to a group
+     - 186 um
+     - 192 um
+   * - spare clock tree, hung at the level below the port
+     - 134 cells, fourth level
+     - 155 cells, third level
+   * - free sinks on the clock leaves over the filter engine and the control
+       block
+     - 370 on 983 leaves
+     - 588 on 1,126 leaves
+
+Names and table
+---------------
+
+Every spare cell is named ``spare_<group>_<kind>_<index>``, for example
+``spare_017_nand2_0``. Its tie cells are ``spare_<group>_tielow_<index>`` and
+``spare_<group>_tiehigh_<index>``, driving the nets
+``spare_<group>_low_<index>`` and ``spare_<group>_high_<index>``. The spare
+flops are clocked by a tree of their own, whose root ``spare_clock_root``
+hangs on a net of the block's ``clk`` tree and whose cells are named
+``clkbuf_*_spare_clock``; its cells are no spares. The hand-off folder holds
+the spare table (``spare_cells.csv``), one row per spare cell with its
+cell type, group and the position of its placement origin in um. The spare
+gates are dont_touch in the database, and the flops are not, so that the
+tree could reach them.
+
+Using a spare cell
+------------------
+
+A metal-only fix takes its cells from the group nearest the logic it
+changes, and keeps to one group where it can.
+
+* An input to be used is cut from its tie net and routed to its new driver.
+  The tie cell keeps its other loads.
+* An input that the fix leaves unused must hold the value that lets the used
+  inputs through, high for a NAND or AND input and low for a NOR or OR input.
+  Where its tie has the wrong level, the input moves to the nearest tie of
+  the other level that drives fewer than eight inputs.
+* The output is open, so it is routed to the new loads only.
+* A spare flop used as a functional register gets its D and Q routed, and
+  its RESET_B moves from the tie-high to the reset net of neighbouring flops
+  of ``clk``. Its clock stays on the spare tree, which is of ``clk``; a
+  register of ``hclk`` needs a change of its clock net too. Over the filter
+  engine and the control block every leaf of the ``clk`` tree that revision
+  2 added or changed keeps at least four free sinks, so a flop can also move
+  to such a leaf in metal alone.
+* A spare flop stays out of the scan chains unless the fix also stitches it
+  in, which changes the chain file and the test patterns. Otherwise it is
+  listed as an unscanned register with the fix.
+* The delay cell serves a hold repair, and the buffer a long wire.
+* After the fix, the cells that it used are taken out of the spare list,
+  since the spare check fails on any listed cell whose output is connected
+  or whose input has left its tie net, and the layout is signed off again in
+  full.
+
+A trial of such a change on a copy of the ten-antenna layout spliced one
+group's two inverters, as a buffer pair, into a functional net and joined
+that group's first flop's D to the net, routed only the changed nets, and
+passed sign-off's frozen check with the base layers kept, its equivalence
+check and its timing checks (``make rev2-trial``, run 50).
 
 What was not checked
 ====================

@@ -2181,3 +2181,9 @@ Open items
   composition is argued rather than proved by a tool.
 * The run that makes one SRAM fail at a time reaches into the SRAM models,
   so it is an extra bench that does not run on the netlists.
+* Revision 2's layouts for the mask set leave release 1.1's own worst path
+  24.9 ps (ten antennas) and 16.4 ps (twelve) slower than release 1.1 did,
+  against the plan that no path revision 2 touches be worse than release
+  1.1's worst.
+* The spare cells have been used only in one trial change; a fix that uses
+  a spare flop must also move its reset and decide its scan.

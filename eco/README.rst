@@ -42,36 +42,45 @@ Targets
 All take ``LEVEL=combining_core_a12`` for the derivative, whose ECO folder is
 ``build/combining_core_a12/eco1``.
 
-=========================  ======================================================
-Target                     What it does
-=========================  ======================================================
-``eco-src``                the patched copy of the sources
-``eco-vectors``            the level's bench vectors from the patched model
-``eco-synth``              synthesis of the patched copy with the frozen script
-``eco-cones``              the changed registers, the edit list and the goals
-``eco-transfer``           the edits in the routed database, new scan flops
-``eco-place``              the new cells placed with every start cell locked
-``eco-route``              incremental route, repair, fill; fails on negative
-                           slack, router DRC or an unrouted net
-``eco-gds``                final database, DEF, netlist, GDS, the frozen
-                           exception list and the ECO's figures
-``eco-equiv``              the ECO netlist against the patched RTL
-``eco-views``              views of the ECO layout (``eco-views-commit`` copies
-                           the models to ``views/``)
-``eco-scan-shift``         shift simulation of the ECO netlist's chains
-``eco-picture``            ``runs/LEVEL_eco1.png`` with the ECO's cells marked
-``eco-synth-selftest``     an empty patch must give the release netlist and no
-                           changed register
-``prove-survivors-eco``    the proofs of the two surviving mutants on the
-                           patched RTL
-``tracking``               the closed-loop tracking test of the patched model
-``weight-faults``          each Doppler weight one ulp up and down in scratch
-                           copies of the patched RTL, each of which must fail
-                           the bench run ``rates``
-``signoff``                the start database, the ECO and the sign-off of
-                           ``signoff/LEVEL_eco1.toml`` with views, own checks
-                           and hand-off folder
-=========================  ======================================================
+============================  ======================================================
+Target                        What it does
+============================  ======================================================
+``eco-src``                   the patched copy of the sources
+``eco-vectors``               the level's bench vectors from the patched model
+``eco-synth``                 synthesis of the patched copy with the frozen script
+``eco-cones``                 the changed registers, the edit list and the goals
+``eco-transfer``              the edits in the routed database, new scan flops
+``eco-place``                 the new cells placed with every start cell locked
+``eco-route``                 incremental route, repair, fill; fails on negative
+                              slack, router DRC or an unrouted net
+``eco-gds``                   final database, DEF, netlist, GDS, the frozen
+                              exception list and the ECO's figures
+``eco-equiv``                 the ECO netlist against the patched RTL
+``eco-views``                 views of the ECO layout (``eco-views-commit`` copies
+                              the models to ``views/``)
+``eco-scan-shift``            shift simulation of the ECO netlist's chains
+``eco-picture``               ``runs/LEVEL_eco1.png`` with the ECO's cells marked
+``eco-synth-selftest``        an empty patch must give the release netlist and no
+                              changed register
+``prove-survivors-eco``       the proofs of the two surviving mutants on the
+                              patched RTL
+``tracking``                  the closed-loop tracking test of the patched model
+``weight-faults``             each Doppler weight one ulp up and down in scratch
+                              copies of the patched RTL, each of which must fail
+                              the bench run ``rates``
+``check-release-1-2``         the ECO's synthesized and routed netlists against
+                              the hashes of release 1.2 (``eco/release_1_2.sha256``)
+``check-release-selftest``    each of the four held netlists of releases 1.1 and
+                              1.2, one character changed, must fail its hash
+``signoff-eco1``              the start database, the ECO and the sign-off of
+                              ``signoff/LEVEL_eco1.toml`` with views, own checks
+                              and hand-off folder (release 1.2)
+============================  ======================================================
+
+From release 1.3, ``make signoff`` signs off the rev2 layout, which the rev2
+stage (``flow/rev2.mk``) builds from the ECO's routed database: ECO 1's cells
+placed again and spare cells added (the run record "Revision 2 for the mask
+set and release 1.3").
 
 ``ECO=`` and ``ECO_PATCH=`` give another patch and folder. The patches in
 ``tests/cases/eco`` were used to try the stage on a new flop

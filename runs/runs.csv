@@ -37,3 +37,16 @@ run,stage,cells,core_area_um2,utilization_pct,wns_ns,tns_ns,hold_ns,overflow,drc
 39,a12 eco release,140796,4794826,59.1,0.029,0.0,0.112,,0,14_eco1.rst
 42,eco release repeat,121529,4130761,59.0,0.173,0.0,0.120,,0,14_eco1.rst
 43,a12 eco release repeat (killed),,,,,,,,,14_eco1.rst
+44,rev2 sign-off partial,,4130761,,0.097,0.0,0.120,,,15_rev2.rst
+45,a12 rev2 sign-off partial,,4794826,,0.315,0.0,0.113,,,15_rev2.rst
+46,rev2 sign-off partial after reroute,,4130761,,0.097,0.0,0.120,,,15_rev2.rst
+47,rev2 sign-off partial with wire buffers,,4130761,,0.268,0.0,0.120,,,15_rev2.rst
+48,a12 rev2 sign-off partial with wire buffers,,4794826,,0.328,0.0,0.113,,,15_rev2.rst
+49,a12 rev2 sign-off partial spare tree level 3,,4794826,,0.326,0.0,0.122,,,15_rev2.rst
+50,rev2 trial metal-only change,,4130761,,0.266,0.0,0.088,,,15_rev2.rst
+51,rev2 record,124218,4130761,60.0,0.266,0.0,0.120,,0,15_rev2.rst
+52,a12 rev2 record,144642,4794826,60.3,0.321,0.0,0.122,,0,15_rev2.rst
+53,ci rev2,,,,,,,,,15_rev2.rst
+54,rev2 release,124218,4130761,60.0,0.266,0.0,0.120,,0,15_rev2.rst
+55,a12 rev2 release (killed),,,,,,,,,15_rev2.rst
+56,ci rev2 release commit,,,,,,,,,15_rev2.rst

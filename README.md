@@ -13,9 +13,49 @@ takes the count nearest the estimate, set 10. A site with 12 antennas takes
 the derivative `combining_core_a12`, the same RTL with the parameter at 12
 (seven SRAMs), described below.
 
-<img src="runs/combining_core_eco1.png" width="480" alt="layout of release 1.2, ten lanes, 2,523.15 x 1,682.10 um, with the cells of functional ECO 1 marked">
+<img src="runs/combining_core_rev2.png" width="480" alt="layout of release 1.3, ten lanes, 2,523.15 x 1,682.10 um, with the cells of functional ECO 1 marked in red and the spare groups in cyan">
 
 ## Status
+
+**Release 1.3** is commit `fdfb199`, released at ten antennas; the
+derivative's release run is still to be repeated (below). It holds revision 2 of both levels for
+the mask set: the same RTL, function, ports, pins, pin order, outline, LEF and
+`ID` as release 1.2, built again from release 1.1's routed database by the
+rev2 stage (`flow/rev2.mk`). ECO 1's cells are placed, clocked, repaired and
+routed as a flow would, release 1.1's cells and clock tree stay where they
+were, and groups of spare cells in the free rows serve later metal-only fixes
+(`doc/integration.rst`, Spare cells). The ten-antenna level was signed off
+from a clean checkout of that commit by `make signoff SIGNOFF_ARGS=--release`
+with nothing pending (run 54): **SIGNOFF PASS** in 31 checks, with the views, every own check with the spare check, the hand-off folder with the spare table and the tracking test after it passing. The derivative's release run from the
+same checkout (run 55) was killed by the machine's out-of-memory killer 20
+minutes in, with every check passed until then, because a CI run went beside
+the two release runs and the machine's memory reached 45.7 GB; it was not
+repeated. The derivative's full `make signoff SIGNOFF_ARGS=--record` on the
+same layout (run 52, whose routed netlist the clean CI build gave byte for
+byte) ended with SIGNOFF PASS in 31 checks and every step passing, and its
+figures are those in the table.
+
+| level | antennas | release run | checks passed | setup | hold | power | IR drop | synthesized cells | placed cells, utilization | spare groups, cells |
+|---|---|---|---|---|---|---|---|---|---|---|
+| `combining_core` | 10 | run 54 | 31 | +0.266 ns | +0.120 ns | 223.2 mW | 0.120% | 106,961 | 124,218, 60.03% | 132, 3,361 |
+| `combining_core_a12` | 12 | run 52 (record; release run 55 killed) | 31 | +0.321 ns | +0.122 ns | 261.5 mW | 0.128% | 123,744 | 144,642, 60.30% | 169, 4,311 |
+
+The rev2 stage and its runs are described in `runs/15_rev2.rst`. Against
+release 1.2 it cut the wire and repair buffers on the ECO's nets from 1,579
+and 1,318 to 740 and 683 and the clock slew at the ECO's flops from 155 and
+129 ps to 63 and 69 ps (slow corner), and it brought the worst setup
+slack back from +0.173 and +0.029 ns to +0.266 and +0.321 ns. The target that no
+path revision 2 touched be worse than release 1.1's worst (+0.291 and +0.337
+ns) is missed by 24.9 and 16.4 ps, each on release 1.1's own worst path, as
+the run record says. The timing models are renewed (`views/*_rev2_*.lib`),
+and a trial metal-only change with one spare group passed sign-off's frozen
+check with the base layers kept, its equivalence and its timing (run 50). CI
+passed from a clean clone of the release commit (run 56, beside the release
+runs), and alone in 30 min 52 s from aa7037a, which differs from it only in
+the prerequisites of `make signoff` (run 53). `make
+signoff-eco1` still signs off release 1.2's layout, and `make
+check-release-1-2` holds the ECO stage to release 1.2's netlists byte for
+byte.
 
 **Release 1.2** is commit `30cd0a0` (tag `v1.2`). It holds revision 2 of both levels:
 functional ECO 1, which corrects how the Kalman filter predicts its lane
@@ -60,11 +100,11 @@ alone, signed off by run 21 in `runs/11_closure_and_release.rst` with every
 figure of the closure run, run 20 (commit 2c7ebc3).
 
 The hand-off views of each level come from its release run (`make signoff`,
-folder `build/eco1/handoff/` or `build/combining_core_a12/eco1/handoff/`):
+folder `build/rev2/handoff/` or `build/combining_core_a12/rev2/handoff/`):
 GDS, LEF abstract, functional Liberty models for the slow, typical and fast
 corners, shift-mode models for the slow and fast corners, routed scan
 netlist, SPEF for each corner, self-contained SDC for each mode and corner,
-scan chains and pin order table, with a manifest. The LEF, the pin order
+scan chains, pin order table and the spare table, with a manifest. The LEF, the pin order
 table and the slow and fast models of both modes are also committed in
 `views/`, and each release run's rebuilt check found them equal to the
 rebuilt ones. The integration notes (`doc/integration.rst`) give what the
@@ -93,75 +133,87 @@ message.
 
 ## Targets and results
 
-Each figure names the run that gave it. Runs 38 and 39 are the release runs
-of revision 2 at the two levels, and the own checks, the hand-off folder,
-the survivor proofs and the tracking test ran after them in the same `make
+Each figure names the run that gave it. Run 54 is the release run of release
+1.3 at ten antennas, and run 52 the derivative's full `make signoff
+SIGNOFF_ARGS=--record` on the same layout as its release (its release run,
+run 55, was killed for memory); the own checks, the hand-off folder, the
+survivor proofs and the tracking test ran after them in the same `make
 signoff`. Release 1.1's figures and the per-lane figures are in
-`runs/13_release_1_1.rst`, and the figures before and after the ECO in
-`runs/14_eco1.rst`.
+`runs/13_release_1_1.rst`, release 1.2's in `runs/14_eco1.rst`, and the
+figures before and after the rev2 stage in `runs/15_rev2.rst`.
 
 | target | limit | `combining_core`, 10 antennas | `combining_core_a12`, 12 antennas |
 |---|---|---|---|
-| throughput, `workload` | 1 sample per cycle | 47,222 outputs in 47,222 cycles (run 38) | 48,142 outputs in 48,142 cycles (run 39) |
-| input-to-output latency beyond the delay | 11 cycles on every lane | 11 on each of the 10 lanes (run 38) | 11 on each of the 12 lanes (run 39) |
-| dump to NCO load, every update and lane | exactly 8,192 cycles | 8,192 on each lane (run 38) | 8,192 on each lane (run 39) |
+| throughput, `workload` | 1 sample per cycle | 47,222 outputs in 47,222 cycles (run 54) | 48,142 outputs in 48,142 cycles (run 52) |
+| input-to-output latency beyond the delay | 11 cycles on every lane | 11 on each of the 10 lanes (run 54) | 11 on each of the 12 lanes (run 52) |
+| dump to NCO load, every update and lane | exactly 8,192 cycles | 8,192 on each lane (run 54) | 8,192 on each lane (run 52) |
 | filter update, worst case | below 8,192 cycles | 2,409 cycles (model schedule, an estimate) | 3,571 cycles (model schedule, an estimate) |
-| filter tracking, closed loop on the model | mean innovations and biases within 5 sigma | worst 0.57 of its bound, Doppler bias 0.11 and 0.07 at L = 14 and 21, acquisition 0.53 (`make tracking`, run 38, an estimate on a simulated carrier) | Doppler bias 0.10 and 0.01 of its bound (same run) |
-| synthesized cells | planned about 110,000 | 106,961 (run 38; 106,532 in release 1.1) | 123,744 (run 39; 123,279 in release 1.1) |
-| die | 3:2, locked area goal | 4,244,190.6 um2 (run 38) | 4,917,517.2 um2 (run 39) |
-| utilization | 56% at the floorplan | 56.05% at the floorplan (release 1.1's layout), 58.99% routed (run 38) | 55.98% at the floorplan (release 1.1's layout), 59.11% routed (run 39) |
-| ECO: frozen ports, pins, outline, placement and clock tree | unchanged but the listed cells | passed; 2,500 cells added, 463 removed, 0 moved, 5,138 nets rerouted (run 38) | passed; 2,237 added, 457 removed, 0 moved, 4,604 nets rerouted (run 39) |
-| setup, every mode and corner | no negative slack | +0.173 ns `func` slow, +1.304 ns `shift` slow (run 38) | +0.029 ns `func` slow, +1.274 ns `shift` slow (run 39) |
-| hold, every mode and corner | no negative slack | +0.120 ns, fast (run 38) | +0.112 ns, `shift` fast (run 39) |
-| fanout, slew and capacitance, both modes | within the cells' limits | none over (run 38) | none over (run 39) |
-| clock latency and skew, sign-off | reported | 1.795 ns, 0.202 ns (run 38) | 1.954 ns, 0.242 ns (run 39) |
-| clock slew at the registers, typical corner | at most 150 ps | 108 ps, at a new flop of the ECO (run 38) | 86 ps, at a new flop of the ECO (run 39) |
-| power, `workload` at the typical corner | reported | 218.0 mW (run 38) | 255.1 mW (run 39) |
-| static IR drop | within 3% per rail | 0.120%, 1.44 mV (run 38) | 0.116%, 1.39 mV (run 39) |
-| DRC (kit deck, extra rules left out), LVS, router | clean | 0, 0, 0 (run 38) | 0, 0, 0 (run 39) |
-| coverage of lines and branches | at least 90% each | 99.73% and 99.36% (run 38) | 99.73% and 99.36% (run 39) |
-| mutants caught by the bench | at least 85% of 30 and 70% of 20 | 30 of 30, 20 of 20 (run 38) | 29 of 30, 19 of 20 (run 39), the two others proved equivalent by `make prove-survivors-eco` |
-| gate-level runs of the bench | all pass | 24 of 24 (run 38) | 24 of 24 (run 39) |
-| ECO netlist equal to the synthesized patched copy | proved | 6 of 6 (run 38) | 6 of 6 (run 39) |
-| ECO netlist equal to the patched RTL | proved | 69 of 69 outputs; 13,471 of 14,631 register next states proved, the rest over 64 random runs of 20,000 cycles (run 38) | 69 of 69 outputs; 15,469 of 16,830 proved, the rest over random runs (run 39) |
-| scan shift through 16 chains of the ECO netlist, own check | every bit in order | 14,575 flops (run 38) | 16,774 flops (run 39) |
-| no unknown output after reset, four-state, own check | none | none (run 38) | none (run 39) |
-| hand-off models against the ECO layout, own check | within 20 ps | worst -8.1 ps (`haddr[3]` setup, slow, cause in the integration notes), shift arcs within 0.9 ps (run 38) | worst -3.4 ps (`haddr[3]` setup, fast), shift arcs within 2.3 ps (run 39) |
-| hand-off SDC read alone by OpenSTA | slacks of the sign-off SDC | 36 of 36 equal (run 38) | 36 of 36 equal (run 39) |
-| LEF and pin table against release 1.1 | byte for byte | equal (run 38) | equal (run 39) |
+| filter tracking, closed loop on the model | mean innovations and biases within 5 sigma | worst 0.57 of its bound, Doppler bias 0.11 and 0.07 at L = 14 and 21, acquisition 0.53 (`make tracking`, run 54, an estimate on a simulated carrier) | Doppler bias 0.10 and 0.01 of its bound (same run) |
+| synthesized cells | planned about 110,000 | 106,961 (run 54; 106,532 in release 1.1) | 123,744 (run 52; 123,279 in release 1.1) |
+| die | 3:2, locked area goal | 4,244,190.6 um2 (run 54) | 4,917,517.2 um2 (run 52) |
+| utilization | 56% at the floorplan | 56.05% at the floorplan (release 1.1's layout), 60.03% routed with the spare cells (run 54) | 55.98% at the floorplan (release 1.1's layout), 60.30% routed (run 52) |
+| revision 2: frozen ports, pins, outline, placement and clock tree of release 1.1 | unchanged but the listed cells | passed; 5,189 cells added (3,361 spares), 463 removed, 0 moved, 6,635 nets rerouted (run 54) | passed; 6,083 added (4,311 spares), 457 removed, 0 moved, 6,868 nets rerouted (run 52) |
+| spare cells | groups near 90 and 105, about 2% of the cells, reach 200 um | 132 groups, 3,361 cells, 2.71%, reach 186 um (run 54) | 169 groups, 4,311 cells, 2.98%, reach 192 um (run 52) |
+| setup, every mode and corner | no negative slack | +0.266 ns `func` slow, +1.389 ns `shift` slow (run 54) | +0.321 ns `func` slow, +1.423 ns `shift` slow (run 52) |
+| hold, every mode and corner | no negative slack | +0.120 ns, fast (run 54) | +0.122 ns, fast (run 52) |
+| fanout, slew and capacitance, both modes | within the cells' limits | none over (run 54) | none over (run 52) |
+| clock latency and skew, sign-off | reported | 1.798 ns, 0.261 ns (run 54) | 1.973 ns, 0.407 ns (run 52) |
+| clock slew at the registers, typical corner | at most 150 ps | 65.3 ps (run 54) | 63.3 ps (run 52) |
+| power, `workload` at the typical corner | reported | 223.2 mW (run 54) | 261.5 mW (run 52) |
+| static IR drop | within 3% per rail | 0.120%, 1.45 mV (run 54) | 0.128%, 1.53 mV (run 52) |
+| DRC (kit deck, extra rules left out), LVS, router | clean | 0, 0, 0 (run 54) | 0, 0, 0 (run 52) |
+| coverage of lines and branches | at least 90% each | 100% and 100% (run 54) | 100% and 100% (run 52) |
+| Doppler weight table, each item one ulp up and down | every change caught | 32 of 32 (`make weight-faults`) | 32 of 32 (`make weight-faults`) |
+| mutants caught by the bench | at least 85% of 30 and 70% of 20 | 30 of 30, 20 of 20 (run 54) | 29 of 30, 19 of 20 (run 52), the two others proved equivalent by `make prove-survivors-eco` in 20 s |
+| gate-level runs of the bench | all pass | 24 of 24 (run 54) | 24 of 24 (run 52) |
+| rev2 netlist equal to the synthesized patched copy | proved | 6 of 6 (run 54) | 6 of 6 (run 52) |
+| rev2 netlist equal to the patched RTL | proved | 69 of 69 outputs; 13,471 of 14,631 register next states proved, the rest over 64 random runs of 20,000 cycles (run 54) | 69 of 69 outputs; 15,469 of 16,830 proved, the rest over random runs (run 52) |
+| scan shift through 16 chains of the rev2 netlist, own check | every bit in order | 14,575 flops, 264 spare flops left out by name (run 54) | 16,774 flops, 338 spare flops left out (run 52) |
+| no unknown output after reset, four-state, own check | none | none (run 54) | none (run 52) |
+| hand-off models against the rev2 layout, own check | within 20 ps | worst -8.1 ps (`haddr[3]` setup, slow, as in release 1.2), shift arcs within 0.9 ps (run 54) | worst -3.4 ps (`haddr[3]` setup, fast), shift arcs within 2.3 ps (run 52) |
+| hand-off SDC read alone by OpenSTA | slacks of the sign-off SDC | 36 of 36 equal (run 54) | 36 of 36 equal (run 52) |
+| LEF and pin table against release 1.1 | byte for byte | equal (run 54) | equal (run 52) |
 
 ## Closed and open
 
+Closed for release 1.3: the ECO's cells placed again as a flow would
+(buffers, clock slew and the setup margins above), spare cells at both levels
+with their own check, self-test, goals, hand-off table and a trial metal-only
+change, a CI that passed from a clean clone of the release commit, the
+Doppler weight table checked at every L (each of its 32 items one ulp off
+fails the bench), and a survivor proof that takes 20 s in place of its time-out.
+The design review's cases R1 to R5 and G1 to G4 give each with its run.
 Closed for release 1.2: the three faults of the filter's predicted
 measurements (lane share, Doppler prediction, dump refused with a load
 pending), specified, reviewed (cases E1 to E5 and F1 to F11 in
 `doc/design_review.rst`), fixed in the model and the RTL, tested by the
 tracking test and the bench runs `rates` and `restart`, which fail on
-release 1.1, and built as an ECO on both levels' routed databases with
-release 1.1 still rebuilt byte for byte. `signoff/pending` is empty.
+release 1.1. `signoff/pending` is empty.
 
 Open or not checked, each with its reason in the specification's open items
 and the run records:
 
-- The ECO took the derivative's setup margin from +0.337 ns to +0.029 ns
-  and the ten-antenna block's from +0.291 ns to +0.173 ns, on copied cones
-  behind long wires. The ECO's cone tool folds a change into the old logic
-  only where the difference is a signal of the release netlist, and counting
-  the new registers' outputs would copy fewer cones.
+- Release 1.1's own worst path is 24.9 ps slower at ten antennas and 16.4 ps
+  at twelve than in release 1.1 (and `q_cos[16]` beside it at twelve is
+  below +0.337 ns too), so the target that no path revision 2 touched be
+  worse than release 1.1's worst is missed there. At ten antennas the cause
+  is a load that ECO 1 adds on the NCO load strobe's net, the load on the
+  clock tree and the coupling of new wires; at twelve it was not traced
+  (`runs/15_rev2.rst`).
+- The spare cells were used once, in the trial change; no fix has yet been
+  made with them, the spare flops are in no scan chain, and the spare tree
+  hangs one level higher at twelve antennas than at ten.
 - The lane prediction leaves out the other lanes' corrections in its
   reference (a loop gain of M/(M-1)), lanes outside the mask get no rate
   correction, a dump ignored 1 to 10 cycles after a load counts no pending
   load, and the share is exact only when every output is taken, all stated
   in the specification and unchanged from revision 1.
-- The bench takes the Doppler weight of L = 15 to 20 from the table without
-  checking it (the six uncovered lines of coverage), and a 1-ulp error of
-  the L = 21 weight is not caught.
 - The kit's extra DRC rules and density were not run, as at a release of a
   block of over 10,000 cells, and the SRAMs are black boxes in DRC and LVS.
 - IR drop is static with ideal supplies at the block's pins, and power has no
   glitch component, because the workload runs without cell delays.
-- 1,160 registers' next states at ten antennas (run 38) and 1,361 at twelve
-  (run 39) rest on random simulation, not a proof, and equivalence holds
+- 1,160 registers' next states at ten antennas (run 54) and 1,361 at twelve
+  (run 52) rest on random simulation, not a proof, and equivalence holds
   only with `scan_en` at 0.
 - The shift simulation has no delays and capture is not simulated. No test
   patterns have been generated.
@@ -233,16 +285,20 @@ Each leg runs the frozen flow at full size from synthesis through detailed
 routing to the GDS with the check that it gives release 1.1's netlists byte
 for byte, the floorplan, layout, route, pin, utilization and clock checks
 and the early sign-off run on the placed layout, then the ECO stage on the
-routed database, the sign-off checks of the patched copy (lock, design,
-testbench, coverage and mutants), the equivalence of the ECO's netlist with
-the patched RTL, the ECO layout's views with the view check and sign-off's
+routed database with the check that it gives release 1.2's netlists byte for
+byte, and the rev2 stage (ECO 1's cells placed again, spare cells, route).
+On the rev2 layout it runs the sign-off checks of the patched copy (lock,
+design, testbench, coverage and mutants), the equivalence of the rev2
+netlist with the patched RTL, the views with the view check and sign-off's
 rebuilt check, the hand-off folder with the check of its SDC, the scan-shift
-and four-state reset simulations of the ECO's netlist, and the own checks'
+and four-state reset simulations, the spare cell check, and the own checks'
 self-tests on their bad inputs. The ten-antenna leg also runs the tracking
-test with its self-test and the ECO stage's empty-patch check. It fails on a
-router DRC violation, an unrouted net or negative slack in either the frozen
-flow or the ECO. The last lines give each leg's time and largest process,
-and the machine's peak memory. The survivor proofs run in `make signoff`.
+test with its self-test, the ECO stage's empty-patch check, and the
+self-tests of the release hash check and of the spare cell check. It fails
+on a router DRC violation, an unrouted net or negative slack in the frozen
+flow, the ECO or the rev2 stage. The last lines give each leg's time and
+largest process, and the machine's peak memory. The survivor proofs run in
+`make signoff`.
 
 Every target builds the level that `LEVEL` names: `combining_core`, the
 default, in `build/`, or `combining_core_a12` in
@@ -255,11 +311,17 @@ The paths below are those of the default level.
 | `make views` | LEF abstract, functional Liberty models and SPEF (slow, typical, fast), shift-mode models (slow, fast), pin order table and scan chains in `build/flow/views/` |
 | `make views-commit` | copies the LEF, the slow and fast models of both modes and the pin table into `views/` |
 | `make handoff` | the self-contained SDC of both modes at each corner with their check, then the hand-off folder `build/handoff/` with its manifest |
-| `make signoff` | `make gds`, the ECO (`make eco-gds`), then on the ECO's layout the views, the whole `signoff run` of `signoff/LEVEL_eco1.toml` in both modes and every corner, the own checks below and the hand-off folder, beside the tracking test (ten antennas) or the survivor proofs (twelve); runs outside CI |
+| `make signoff` | `make gds`, the ECO, the rev2 stage (`make rev2-gds`), then on the rev2 layout the views, the whole `signoff run` of `signoff/LEVEL_rev2.toml` in both modes and every corner, the own checks below with the spare cell check, and the hand-off folder with the spare table, then the tracking test (ten antennas) or the survivor proofs (twelve); runs outside CI |
+| `make signoff-eco1` | the same steps on release 1.2's layout with `signoff/LEVEL_eco1.toml` |
+| `make rev2-gds` | the rev2 stage: ECO 1's cells placed, clocked, repaired and routed again on release 1.2's database, the spare cells, the scripted reroute of the nets in `flow/rev2_reroute*.txt`, the frozen list, goals, spare table and GDS in `build/rev2/flow/` |
+| `make rev2-views-commit`, `make rev2-equiv`, `make rev2-clock-report`, `make rev2-picture` | the rev2 layout's timing models into `views/`, its netlist against the patched RTL, the clock at ECO 1's flops in releases 1.2 and 1.3, and `runs/LEVEL_rev2.png` |
+| `make rev2-trial`, `make rev2-trial-signoff` | the trial metal-only change with one spare group on a copy of the rev2 layout, and its sign-off run (`signoff/combining_core_rev2_trial.toml`: frozen with the base layers kept, equivalence, timing) |
+| `make check-release-1-2`, `make check-release-selftest` | the ECO's synthesized and routed netlists against release 1.2's hashes, and the failure of each of the four held netlists with one character changed |
 | `make signoff-start` | the same steps on release 1.1's layout with `signoff/LEVEL.toml` |
 | `make eco-gds` | ECO 1 on the routed database (`eco/README.rst` lists its stages and targets) |
 | `make check-release` | the synthesized and routed netlists of release 1.1 against their hashes |
 | `make tracking`, `make tracking-selftest` | the closed-loop tracking test of the patched model, and its failure on release 1.1's model and on the one-weight Doppler prediction |
+| `make weight-faults` | each of the 32 Doppler weight-table items (w1 and w0 for L = 14 to 21) one ulp up and one down in scratch copies of the patched RTL, each of which must fail the bench run `rates` |
 | `make report-scan-enable` | the worst `shift`-mode `scan_en` paths at the slow and fast corners |
 | `make picture` | the placed and routed pictures in `runs/` |
 | `make prove-survivors` | the proofs that the two mutants surviving the derivative's bench are equivalent, each with a self-test that must fail (`make prove-survivors-eco` on the patched RTL) |
@@ -278,3 +340,4 @@ has a self-test that must see it fail on a bad input:
 | hand-off models of both modes and LEF against the routed block | `check-views` | `flow/check_views.py`, `flow/time_arcs.tcl` |
 | hand-off SDC read alone by OpenSTA, slacks equal to the sign-off SDC's | `check-handoff-sdc` | `flow/check_handoff_sdc.py`, `flow/sdc_timing.tcl` |
 | die 3:2, floorplan utilization, macros, pins and scan chains of the placed block | `check-floorplan` | `flow/check_floorplan.py` |
+| spare groups and their contents, ties, reach over the rows, free sinks on the clock leaves, spare flops out of the chains | `check-spares` | `flow/check_spares.py` |
