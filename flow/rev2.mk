@@ -269,3 +269,31 @@ $(REV2_PICTURE): $(REV2_FINAL_DEF) $(REV2_ROUTED_CELLS) $(REV2_SPARE_LIST) flow/
 	  || { tail -5 $(REV2_FLOW_DIR)/picture.log; exit 1; }
 	DEF_IN=$(REV2_FINAL_DEF) ECO_CELLS=$(REV2_ROUTED_CELLS) SPARE_LIST=$(REV2_SPARE_LIST) IMAGE_IN=$(REV2_FLOW_DIR)/cells.png \
 	  IMAGE_OUT=$@ klayout -zz -r flow/rev2_picture.py
+
+# WORST PATH AGAINST RELEASE 1.1
+# Release 1.1's layout is timed by sign-off's timing group alone, in a folder
+# of its own, and the path to the level's worst endpoint is compared stage by
+# stage with the one in the rev2 sign-off run's setup report (make signoff
+# first). The table gives each stage's delay and load before and after. The
+# wires beside the path's nets whose load grew are then listed in both
+# layouts.
+TRACE_ENDPOINT_combining_core = lanes[1].oscillator.phase[31]
+TRACE_ENDPOINT_combining_core_a12 = core.lanes[11].rotate.q_cos[17]
+TRACE_NETS_combining_core = 'clknet_3_5_0_clock_root20978' '_011426_'
+TRACE_NETS_combining_core_a12 = 'clknet_3_6__f__000497_' 'core.pairs\[5\].align.sample_b\[2\]' '_096394_'
+TRACE_OUT = $(BUILD_DIR)/signoff/trace_release_1_1
+TRACE_REPORT = timing/func/slow_1p08V_125C/setup.rpt
+REV2_PATH_TRACE = $(REV2_DIR)/worst_path_trace.txt
+
+.PHONY: rev2-path-trace
+rev2-path-trace: $(FINAL_GDS)
+	@test -f $(REV2_SIGNOFF_DIR)/$(DESIGN_NAME)/$(TRACE_REPORT) || { echo "no rev2 sign-off run: make signoff first"; exit 1; }
+	@mkdir -p $(dir $(TRACE_OUT))
+	signoff run $(SIGNOFF_CONFIG) --only timing -j 4 --out $(TRACE_OUT) > $(TRACE_OUT).log 2>&1; status=$$?; tail -2 $(TRACE_OUT).log; \
+	  [ $$status -eq 0 ] && grep '^SIGNOFF ' $(TRACE_OUT).log | tail -1 | grep -q '^SIGNOFF PARTIAL'
+	python3 flow/path_diff.py $(TRACE_OUT)/$(TRACE_REPORT) $(REV2_SIGNOFF_DIR)/$(DESIGN_NAME)/$(TRACE_REPORT) \
+	  '$(TRACE_ENDPOINT_$(DESIGN_NAME))' > $(REV2_PATH_TRACE)
+	@tail -4 $(REV2_PATH_TRACE)
+	python3 flow/wire_neighbours.py $(FINAL_DEF) $(TRACE_NETS_$(DESIGN_NAME)) > $(REV2_DIR)/worst_path_wires_release_1_1.txt
+	python3 flow/wire_neighbours.py $(REV2_FINAL_DEF) $(TRACE_NETS_$(DESIGN_NAME)) > $(REV2_DIR)/worst_path_wires_rev2.txt
+	@grep -v '^   x ' $(REV2_DIR)/worst_path_wires_rev2.txt
