@@ -709,7 +709,7 @@ four cases (G1 to G4). Results are from the rev2 runs of the run record
      - sign-off's timing and frozen checks of the rev2 layouts, the stage's
        endpoint comparison with release 1.1, and the clock report at ECO 1's
        flops
-     - missed by 24.9 and 16.4 ps on release 1.1's own worst paths (+0.266 and +0.321 ns, runs 54 and 52); wire and repair buffers 740 and 683 (from 1,579 and 1,318), clock slew at the ECO's flops 63 and 69 ps at the slow corner (from 155 and 129)
+     - missed by 24.9 and 16.4 ps on release 1.1's own worst paths (+0.266 and +0.321 ns, runs 54 and 57), lost to load on release 1.1's held wires: new wires crossing the launch clock's trunk, ECO 1's read of the NCO strobe's net at ten antennas, and spare wiring beside two data nets at twelve (run 58); wire and repair buffers 740 and 683 (from 1,579 and 1,318), clock slew at the ECO's flops 63 and 69 ps at the slow corner (from 155 and 129)
    * - R2
      - Neither level had a spare cell, so any later fix needed every mask.
      - high
@@ -723,7 +723,7 @@ four cases (G1 to G4). Results are from the rev2 runs of the run record
      - medium
      - The release commit is one that a CI run from a clean clone passed.
      - CI from a clean clone of the release commit
-     - passed at ten antennas: CI from a clean clone of the release commit fdfb199 (run 56) and alone from aa7037a in 30 min 52 s (run 53); the derivative's release run was killed for memory (run 55) and is open
+     - passed: CI from a clean clone of the release commit fdfb199 (run 56) and alone from aa7037a in 30 min 52 s (run 53); release runs from fdfb199 at both levels (runs 54 and 57; the derivative's first, run 55, was killed for memory)
    * - R4
      - The bench read the Doppler weight table only at L = 14 and 21 (six
        uncovered lines), and a 1-ulp error of the L = 21 weight passed.
@@ -741,7 +741,7 @@ four cases (G1 to G4). Results are from the rev2 runs of the run record
      - The proof checks one step of the engine with every flop cut, and the
        proofs run after the sign-off run, not beside it.
      - ``make prove-survivors-eco`` with its self-tests, in ``make signoff``
-     - passed: the three proofs and their self-tests in 20 s; make signoff exit 0 at both levels (runs 54, and 52 at twelve antennas)
+     - passed: the three proofs and their self-tests in 20 s (25 s in run 57); make signoff exit 0 at both levels (runs 54 and 57)
    * - G1
      - A spare flop with a tied clock is an unclocked register pin, and a
        metal-only fix that needs a flop at the filter finds every leaf near
@@ -753,7 +753,7 @@ four cases (G1 to G4). Results are from the rev2 runs of the run record
        leaf buffer on a parent within 100 um; the trial uses a spare flop.
      - the timing checks of the rev2 sign-off, the spare check's count of
        free sinks, the trial metal-only change
-     - passed: spare flops on a tree of their own below one new buffer; 46 and 55 changed leaves over the two blocks keep at least 4 free sinks; 16 and 17 new leaf buffers for the ECO's flops; timing passed (runs 54, and 52 at twelve antennas) and the trial's spare flop timed (run 50)
+     - passed: spare flops on a tree of their own below one new buffer; 46 and 55 changed leaves over the two blocks keep at least 4 free sinks; 16 and 17 new leaf buffers for the ECO's flops; timing passed (runs 54 and 57) and the trial's spare flop timed (run 50)
    * - G2
      - About 1% of the cells does not give a 150 um reach, and the SRAM
        column splits the grid.
@@ -774,11 +774,11 @@ four cases (G1 to G4). Results are from the rev2 runs of the run record
        layouts alone.
      - the release runs' record with the machine's peak memory, and one CI
        run timed alone
-     - missed: CI took 30 min 52 s alone (run 53, legs 1,753 s and 1,847 s, peak 6.3 GB); the release runs went side by side as free memory allowed, but a CI run beside them took the machine to 46 GB and the derivative's run was killed (run 55), not repeated
+     - missed: CI took 30 min 52 s alone (run 53, legs 1,753 s and 1,847 s, peak 6.3 GB); the release runs went side by side on their largest processes' peaks, and with a CI run beside them the machine reached 46 GB and the derivative's run was killed (run 55); repeated without the other level (run 57), its processes reached 27.9 GB together (largest 14.8 GB), so the two go one after the other
    * - G4
      - One tie cell for a group of about 43 inputs breaks the fanout limit of
        eight.
      - low
      - A tie cell drives at most eight inputs and stands beside them.
      - the spare check and sign-off's electrical check
-     - passed: 6 to 10 tie cells a group, at most 8 inputs each, farthest load 19.8 and 19.9 um; electrical check passed (runs 54, and 52 at twelve antennas)
+     - passed: 6 to 10 tie cells a group, at most 8 inputs each, farthest load 19.8 and 19.9 um; electrical check passed (runs 54 and 57)

@@ -947,7 +947,7 @@ they were, and spare cells fill part of the free rows. For the chip:
   no chain.
 * The spare cells add leakage and clock load but no timing path.
 
-.. list-table:: Figures of release 1.3 (release run 54 at ten antennas, run 52 at twelve)
+.. list-table:: Figures of release 1.3 (release runs 54 at ten antennas and 57 at twelve)
    :header-rows: 1
    :widths: 34 33 33
 

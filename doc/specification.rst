@@ -2184,6 +2184,9 @@ Open items
 * Revision 2's layouts for the mask set leave release 1.1's own worst path
   24.9 ps (ten antennas) and 16.4 ps (twelve) slower than release 1.1 did,
   against the plan that no path revision 2 touches be worse than release
-  1.1's worst.
+  1.1's worst. The loss is load on release 1.1's held wires: new wires
+  crossing the launch clock's trunk at both levels, ECO 1's read of the NCO
+  load strobe's net at ten antennas, and spare wiring beside two data nets
+  at twelve.
 * The spare cells have been used only in one trial change; a fix that uses
   a spare flop must also move its reset and decide its scan.

@@ -36,6 +36,11 @@ plan's faults (G1 to G4) with their runs.
 * Run 53 is CI from a clean clone of aa7037a, timed alone.
 * Runs 54 and 55 are the release runs, from fdfb199, the release commit,
   and run 56 is CI from a clean clone of it, run beside them.
+* Run 57 is the derivative's release run from fdfb199, repeated without
+  the other level and without CI.
+* Run 58 times release 1.1's layout of each level with sign-off's timing
+  group alone and compares its worst path with the release layouts'
+  (``make rev2-path-trace``).
 
 The rev2 stage
 --------------
@@ -192,13 +197,101 @@ attempt give the ten-antenna figures below; the derivative followed.
        layout, run 51, see above); the bus read paths are above +0.38 ns
 
 The target is missed at both levels in the release layouts, by 24.9 ps at
-ten antennas and by 16.4 ps at twelve (runs 51 and 52), each on release
-1.1's own worst path. At ten antennas revision 2 touches it through a load
-on one of its nets, its launch clock's tree and the coupling of new wires.
-At twelve antennas the path's cells are release 1.1's; where its 16.4 ps
-went was not traced stage by stage. The first build of the rev2 stage without spares and
-the two abandoned attempts were made before the record of this release was
-kept, and their figures other than the sign-off slack above were not kept.
+ten antennas and by 16.4 ps at twelve (runs 54 and 57, equal to runs 51
+and 52), each on release 1.1's own worst path. The first build of the rev2
+stage without spares and the two abandoned attempts were made before the
+record of this release was kept, and their figures other than the sign-off
+slack above were not kept.
+
+Where the worst paths lost their slack
+--------------------------------------
+
+Run 58 (``make rev2-path-trace``) times release 1.1's layout of each level
+with sign-off's own timing group, in a folder of its own (SIGNOFF PARTIAL,
+8 passed; +0.291 and +0.337 ns, as release 1.1 signed off), and compares the
+path to the worst endpoint stage by stage with the setup report of the
+rev2 sign-off run (``flow/path_diff.py``). ``flow/wire_neighbours.py`` then
+lists, in both routed DEFs, the wires that run beside each net whose load
+grew (same layer, within 0.7 um) and those that cross it on the layers
+above and below. Of the nets read by their sinks and wires in both
+databases (the clock nets from the third level down to the launch leaf, the
+launch flop's net and the nets whose load grew), all keep their driver,
+sinks and routed length, except ``_011426_`` at ten antennas, which ECO 1
+reads, and the launch leaf's net there, rerouted 2 um shorter; at twelve
+antennas ``_096394_`` keeps its length but the router moved its shape. The
+loss is load that revision 2 put on release 1.1's wires.
+
+.. list-table:: Release 1.1's worst path, release 1.1 against the release
+   layout, slow corner, sign-off's extraction (run 58)
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - part
+     - ten antennas, ``filter.nco_load`` to ``lanes[1].oscillator.phase[31]``
+     - twelve antennas, ``core.pairs[5].align.sample_b[2]`` to
+       ``core.lanes[11].rotate.q_cos[17]``
+   * - launch clock
+     - +8.8 ps: ``clknet_3_5_0_clock_root20978``, a 1,042 um trunk of the
+       third level, gains 7.3 fF (169.0 to 176.3 fF) from 144 more crossing
+       wires of 130 nets (1,191 to 1,335 crossings), +2.1 ps there and
+       +2.9 ps at the next buffer by its slew; the levels below gain 1 to
+       1.6 fF each
+     - +4.7 ps: ``clknet_3_6__f__000497_`` (700 um) gains 3.0 fF from 12
+       more crossings (279 to 291), +1.8 ps there and +1.5 ps at the leaf
+   * - data
+     - +17.3 ps: 9.4 ps at ``_103389_`` (inverter) and the ``inv_8`` after
+       it, whose net ``_011426_`` ECO 1 reads through a new ``buf_1``
+       (3.4 to 7.1 um, 21.2 to 24.0 fF); 2.8 ps at ``_158731_``; the rest
+       under 1.3 ps a stage
+     - +13.0 ps: 2.2 ps at the launch flop, whose net runs 11.5 um beside
+       the spare flops' clock net ``clknet_5_2__f_spare_clock`` (+1.0 fF);
+       6.9 ps at ``_202903_`` and 2.3 ps at the next stage, whose net
+       ``_096394_`` the router moved and which now runs 4.7 um beside the
+       spare tie net ``spare_004_low_5`` (+0.65 fF); the rest under 1 ps a
+       stage
+   * - capture clock
+     - +1.1 ps (later, in the path's favour)
+     - +1.8 ps (later, in the path's favour)
+   * - slack
+     - +0.2908 to +0.2659 ns, -24.9 ps
+     - +0.3371 to +0.3207 ns, -16.4 ps
+
+The totals of ``build/rev2/worst_path_trace.txt`` and its derivative's
+twin, and the wires beside the grown nets in the release layouts (run 58):
+
+.. code-block:: text
+
+   ten antennas
+   total launch: 1.9046 -> 1.9134 ns, change +8.8 ps
+   total data: 5.4647 -> 5.4820 ns, change +17.3 ps
+   total capture: 1.7003 -> 1.7014 ns, change +1.1 ps
+   slack: 0.2908 -> 0.2659 ns, change -24.9 ps
+   NET clknet_3_5_0_clock_root20978 routed 1042.0 um, segments 9
+      crossings on adjacent layers: 1335 by 1187 nets   (release 1.1: 1191 by 1057)
+   NET _011426_ routed 7.1 um, segments 4               (release 1.1: 3.4 um, 1)
+
+   twelve antennas
+   total launch: 2.1420 -> 2.1467 ns, change +4.7 ps
+   total data: 5.3360 -> 5.3490 ns, change +13.0 ps
+   total capture: 1.8319 -> 1.8337 ns, change +1.8 ps
+   slack: 0.3371 -> 0.3207 ns, change -16.4 ps
+   NET core.pairs\[5\].align.sample_b\[2\] routed 318.9 um, segments 12
+      clknet_5_2__f_spare_clock 11.5 um                 (release 1.1: none)
+   NET _096394_ routed 25.4 um, segments 7              (release 1.1: 5 segments)
+      spare_004_low_5 4.7 um                            (release 1.1: none)
+
+What limits the ten-antenna path is mostly not on the path: its launch
+clock's trunk is held where release 1.1 routed it, and ECO 1's new nets
+cross it wherever the copied cones sit on both sides of it; the load that
+ECO 1 puts on the strobe's inverted net costs 9.4 ps of the 24.9. Moving
+that read to the ``inv_8`` output, with an inverter of its own, would
+recover at most those 9.4 ps, and the target would still be missed by about
+15 ps. At twelve antennas 11.4 ps of the 16.4 ps come from spare wiring
+beside two of the path's nets: the rev2 stage routes the spare tie nets and
+the spare clock tree with no keep-out from release 1.1's critical nets.
+Rerouting those two nets away would leave about 5 ps, from the trunk's new
+crossings. Neither was tried, because a new layout needs new record and
+release runs; both are listed below.
 
 Clock at the ECO's flops
 ------------------------
@@ -519,12 +612,74 @@ start by the release runs' own sampler, and the kernel's out-of-memory
 killer ended the derivative's sign-off run (run 55) 20 minutes in, after
 21 checks had passed (rebuilt, design, size, bench, placement, structure,
 grid, antenna, coverage, equiv, parasitics, electrical, corners, slack,
-crossings, macros, frozen, exceptions, constrained, clocks, sdc). Run 55
-was not repeated in this session. The derivative's layout is that of run 52,
-whose full ``make signoff --record`` passed (SIGNOFF PASS, 31 checks, every
-step exit 0), and whose routed netlist the clean CI build gave byte for
-byte; at a release it still needs its own release run, alone or beside the
-other level only.
+crossings, macros, frozen, exceptions, constrained, clocks, sdc).
+
+Run 57 repeated the derivative's release run from a new clean clone of
+fdfb199 (``make eco-src``, then ``make signoff LEVEL=combining_core_a12
+SIGNOFF_ARGS=--release``), with no other release run and no CI on the
+machine. It ended with SIGNOFF PASS in 31 checks and every step exit 0, in
+1 h 8 min 3 s (4,083 s) from the clone. Its routed netlist and DEF equal
+run 52's byte for byte, and of the 182 figures in its report only the RTL
+simulation's time differs from run 52's (40.6 s against 40.5 s). Its largest
+process took 14.8 GB (``/usr/bin/time``), and its processes together 27.9 GB
+at most, sampled every 5 s from 3 minutes in. The machine's sampler, which
+counts all memory above the start, is no measure of this run: run 58's two
+timing runs went beside it, with two scans of the routed DEFs (the first
+form of ``flow/wire_neighbours.py``, which held every segment in memory),
+and the kernel's out-of-memory killer ended one of those scans at 14.9 GB,
+23 minutes in, and the other was stopped; no process of run 57 was ended,
+and the scans were rewritten to stream the DEF. One release run thus takes
+up to about 28 GB of the machine's 47 GB (summed resident memory, which
+counts shared pages once for each process), so the two levels' release runs
+go one after the other; the measured
+peaks of 12.8 and 13.9 GB that let runs 54 and 55 go side by side were each
+one process only.
+
+Run 57, twelve antennas:
+
+.. code-block:: text
+
+   N/A   lock         there is no ../shared/lock, so nothing was compared
+   PASS  rebuilt      6 of 6 items passed, 2 s
+   PASS  design       14 of 14 items passed, 3 s
+   PASS  size         2 of 2 items passed, 32 s
+   PASS  bench        16 of 16 items passed, 73 s
+   PASS  placement    3 of 3 items passed, 77 s
+   PASS  structure    7 of 7 items passed, 115 s
+   PASS  grid         7 of 7 items passed, 123 s
+   PASS  antenna      1 of 1 items passed, 168 s
+   PASS  macros       11 of 11 items passed, 331 s
+   PASS  equiv        6 of 6 items passed, 347 s
+   PASS  crossings    11 of 11 items passed, 348 s
+   PASS  parasitics   3 of 3 items passed, 479 s
+   PASS  electrical   19 of 19 items passed, 480 s
+   PASS  corners      12 of 12 items passed, 487 s
+   PASS  slack        42 of 42 items passed, 503 s
+   PASS  coverage     9 of 9 items passed, 532 s
+   PASS  frozen       7 of 7 items passed, 674 s
+   PASS  constrained  19 of 19 items passed, 982 s
+   PASS  clocks       16 of 16 items passed, 983 s
+   PASS  exceptions   3 of 3 items passed, 983 s
+   PASS  sdc          23 of 23 items passed, 983 s
+   PASS  power        4 of 4 items passed, 1676 s
+   PASS  drc          3 of 3 items passed, 1684 s
+   PASS  lvs          11 of 11 items passed, 1805 s
+   PASS  routing      6 of 6 items passed, 2105 s
+   PASS  ir           2 of 2 items passed, 2129 s
+   PASS  rtl          7 of 7 items passed, 2597 s
+   PASS  gatesim      24 of 24 items passed, 2782 s
+   PASS  mutants      2 of 2 items passed, 2926 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        16 of 16 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       48 of 48 items passed, 0 s
+   SIGNOFF PASS combining_core_a12: 31 passed; not applicable: lock, levels, faults
+   views exit 0, signoff exit 0, own checks exit 0, hand-off exit 0
+   prove-survivors-eco took 25 s
+   rev2 sign-off steps exit 0, prove-survivors-eco exit 0
+
+Its hand-off manifest names commit fdfb199 (worktree clean), the sign-off
+run's folder and its verdict.
 
 Run 54, ten antennas:
 
@@ -579,7 +734,21 @@ What failed or went unchecked
 
 * The timing target is missed at both levels, by 24.9 ps and 16.4 ps, each on
   release 1.1's own worst path; the attempts and what limits the path are
-  above.
+  above (run 58).
+* The rev2 stage routes the spare tie nets and the spare flops' clock tree
+  with no keep-out from release 1.1's critical nets; at twelve antennas
+  they cost its worst path 11.4 ps (run 58). ECO 1 reads the ten-antenna
+  NCO load strobe's inverted net at its weak inverter, not after the
+  ``inv_8``, which costs 9.4 ps. Neither was changed in release 1.3, and
+  with both changed, the trace leaves the target missed by about 15 ps at
+  ten antennas and 5 ps at twelve.
+* Run 57 went without the other level and without CI, but run 58 and two
+  DEF scans ran beside it, so the machine's memory peak during it is not
+  known; its own processes' peak is.
+* ``flow/path_diff.py`` and ``flow/wire_neighbours.py`` are reports, not
+  checks; each was seen to stop with an error on a name that is not in its
+  input, and the neighbour list counts only parallel runs within 0.7 um and
+  crossings on adjacent layers, not the extracted coupling capacitance.
 * The first build of the rev2 stage without spares, the buffering of the
   ECO's new loads apart and the double spacing of the new nets were tried in
   builds whose figures, other than the sign-off slack given above, were not

@@ -17,28 +17,26 @@ the derivative `combining_core_a12`, the same RTL with the parameter at 12
 
 ## Status
 
-**Release 1.3** is commit `fdfb199`, released at ten antennas; the
-derivative's release run is still to be repeated (below). It holds revision 2 of both levels for
+**Release 1.3** is commit `fdfb199`, released at both levels. It holds revision 2 of both levels for
 the mask set: the same RTL, function, ports, pins, pin order, outline, LEF and
 `ID` as release 1.2, built again from release 1.1's routed database by the
 rev2 stage (`flow/rev2.mk`). ECO 1's cells are placed, clocked, repaired and
 routed as a flow would, release 1.1's cells and clock tree stay where they
 were, and groups of spare cells in the free rows serve later metal-only fixes
-(`doc/integration.rst`, Spare cells). The ten-antenna level was signed off
-from a clean checkout of that commit by `make signoff SIGNOFF_ARGS=--release`
-with nothing pending (run 54): **SIGNOFF PASS** in 31 checks, with the views, every own check with the spare check, the hand-off folder with the spare table and the tracking test after it passing. The derivative's release run from the
-same checkout (run 55) was killed by the machine's out-of-memory killer 20
-minutes in, with every check passed until then, because a CI run went beside
-the two release runs and the machine's memory reached 45.7 GB; it was not
-repeated. The derivative's full `make signoff SIGNOFF_ARGS=--record` on the
-same layout (run 52, whose routed netlist the clean CI build gave byte for
-byte) ended with SIGNOFF PASS in 31 checks and every step passing, and its
-figures are those in the table.
+(`doc/integration.rst`, Spare cells). Each level was signed off from a clean
+checkout of that commit by `make signoff SIGNOFF_ARGS=--release` with nothing
+pending (run 54 at ten antennas, run 57 at twelve): **SIGNOFF PASS** in 31
+checks, with the views, every own check with the spare check, the hand-off
+folder with the spare table and, after it, the tracking test (ten
+antennas) or the survivor proofs (twelve) passing. The derivative's first release run (run 55) was killed by
+the machine's out-of-memory killer with a CI run beside it; run 57 repeated
+it one level at a time, and its figures equal those of its record run
+(run 52) in every item but one simulation time.
 
 | level | antennas | release run | checks passed | setup | hold | power | IR drop | synthesized cells | placed cells, utilization | spare groups, cells |
 |---|---|---|---|---|---|---|---|---|---|---|
 | `combining_core` | 10 | run 54 | 31 | +0.266 ns | +0.120 ns | 223.2 mW | 0.120% | 106,961 | 124,218, 60.03% | 132, 3,361 |
-| `combining_core_a12` | 12 | run 52 (record; release run 55 killed) | 31 | +0.321 ns | +0.122 ns | 261.5 mW | 0.128% | 123,744 | 144,642, 60.30% | 169, 4,311 |
+| `combining_core_a12` | 12 | run 57 | 31 | +0.321 ns | +0.122 ns | 261.5 mW | 0.128% | 123,744 | 144,642, 60.30% | 169, 4,311 |
 
 The rev2 stage and its runs are described in `runs/15_rev2.rst`. Against
 release 1.2 it cut the wire and repair buffers on the ECO's nets from 1,579
@@ -133,46 +131,44 @@ message.
 
 ## Targets and results
 
-Each figure names the run that gave it. Run 54 is the release run of release
-1.3 at ten antennas, and run 52 the derivative's full `make signoff
-SIGNOFF_ARGS=--record` on the same layout as its release (its release run,
-run 55, was killed for memory); the own checks, the hand-off folder, the
-survivor proofs and the tracking test ran after them in the same `make
-signoff`. Release 1.1's figures and the per-lane figures are in
+Each figure names the run that gave it. Runs 54 and 57 are the release runs
+of release 1.3 at ten and twelve antennas; the own checks, the hand-off
+folder, the survivor proofs and the tracking test ran after them in the same
+`make signoff`. Release 1.1's figures and the per-lane figures are in
 `runs/13_release_1_1.rst`, release 1.2's in `runs/14_eco1.rst`, and the
 figures before and after the rev2 stage in `runs/15_rev2.rst`.
 
 | target | limit | `combining_core`, 10 antennas | `combining_core_a12`, 12 antennas |
 |---|---|---|---|
-| throughput, `workload` | 1 sample per cycle | 47,222 outputs in 47,222 cycles (run 54) | 48,142 outputs in 48,142 cycles (run 52) |
-| input-to-output latency beyond the delay | 11 cycles on every lane | 11 on each of the 10 lanes (run 54) | 11 on each of the 12 lanes (run 52) |
-| dump to NCO load, every update and lane | exactly 8,192 cycles | 8,192 on each lane (run 54) | 8,192 on each lane (run 52) |
+| throughput, `workload` | 1 sample per cycle | 47,222 outputs in 47,222 cycles (run 54) | 48,142 outputs in 48,142 cycles (run 57) |
+| input-to-output latency beyond the delay | 11 cycles on every lane | 11 on each of the 10 lanes (run 54) | 11 on each of the 12 lanes (run 57) |
+| dump to NCO load, every update and lane | exactly 8,192 cycles | 8,192 on each lane (run 54) | 8,192 on each lane (run 57) |
 | filter update, worst case | below 8,192 cycles | 2,409 cycles (model schedule, an estimate) | 3,571 cycles (model schedule, an estimate) |
 | filter tracking, closed loop on the model | mean innovations and biases within 5 sigma | worst 0.57 of its bound, Doppler bias 0.11 and 0.07 at L = 14 and 21, acquisition 0.53 (`make tracking`, run 54, an estimate on a simulated carrier) | Doppler bias 0.10 and 0.01 of its bound (same run) |
-| synthesized cells | planned about 110,000 | 106,961 (run 54; 106,532 in release 1.1) | 123,744 (run 52; 123,279 in release 1.1) |
-| die | 3:2, locked area goal | 4,244,190.6 um2 (run 54) | 4,917,517.2 um2 (run 52) |
-| utilization | 56% at the floorplan | 56.05% at the floorplan (release 1.1's layout), 60.03% routed with the spare cells (run 54) | 55.98% at the floorplan (release 1.1's layout), 60.30% routed (run 52) |
-| revision 2: frozen ports, pins, outline, placement and clock tree of release 1.1 | unchanged but the listed cells | passed; 5,189 cells added (3,361 spares), 463 removed, 0 moved, 6,635 nets rerouted (run 54) | passed; 6,083 added (4,311 spares), 457 removed, 0 moved, 6,868 nets rerouted (run 52) |
-| spare cells | groups near 90 and 105, about 2% of the cells, reach 200 um | 132 groups, 3,361 cells, 2.71%, reach 186 um (run 54) | 169 groups, 4,311 cells, 2.98%, reach 192 um (run 52) |
-| setup, every mode and corner | no negative slack | +0.266 ns `func` slow, +1.389 ns `shift` slow (run 54) | +0.321 ns `func` slow, +1.423 ns `shift` slow (run 52) |
-| hold, every mode and corner | no negative slack | +0.120 ns, fast (run 54) | +0.122 ns, fast (run 52) |
-| fanout, slew and capacitance, both modes | within the cells' limits | none over (run 54) | none over (run 52) |
-| clock latency and skew, sign-off | reported | 1.798 ns, 0.261 ns (run 54) | 1.973 ns, 0.407 ns (run 52) |
-| clock slew at the registers, typical corner | at most 150 ps | 65.3 ps (run 54) | 63.3 ps (run 52) |
-| power, `workload` at the typical corner | reported | 223.2 mW (run 54) | 261.5 mW (run 52) |
-| static IR drop | within 3% per rail | 0.120%, 1.45 mV (run 54) | 0.128%, 1.53 mV (run 52) |
-| DRC (kit deck, extra rules left out), LVS, router | clean | 0, 0, 0 (run 54) | 0, 0, 0 (run 52) |
-| coverage of lines and branches | at least 90% each | 100% and 100% (run 54) | 100% and 100% (run 52) |
+| synthesized cells | planned about 110,000 | 106,961 (run 54; 106,532 in release 1.1) | 123,744 (run 57; 123,279 in release 1.1) |
+| die | 3:2, locked area goal | 4,244,190.6 um2 (run 54) | 4,917,517.2 um2 (run 57) |
+| utilization | 56% at the floorplan | 56.05% at the floorplan (release 1.1's layout), 60.03% routed with the spare cells (run 54) | 55.98% at the floorplan (release 1.1's layout), 60.30% routed (run 57) |
+| revision 2: frozen ports, pins, outline, placement and clock tree of release 1.1 | unchanged but the listed cells | passed; 5,189 cells added (3,361 spares), 463 removed, 0 moved, 6,635 nets rerouted (run 54) | passed; 6,083 added (4,311 spares), 457 removed, 0 moved, 6,868 nets rerouted (run 57) |
+| spare cells | groups near 90 and 105, about 2% of the cells, reach 200 um | 132 groups, 3,361 cells, 2.71%, reach 186 um (run 54) | 169 groups, 4,311 cells, 2.98%, reach 192 um (run 57) |
+| setup, every mode and corner | no negative slack | +0.266 ns `func` slow, +1.389 ns `shift` slow (run 54) | +0.321 ns `func` slow, +1.423 ns `shift` slow (run 57) |
+| hold, every mode and corner | no negative slack | +0.120 ns, fast (run 54) | +0.122 ns, fast (run 57) |
+| fanout, slew and capacitance, both modes | within the cells' limits | none over (run 54) | none over (run 57) |
+| clock latency and skew, sign-off | reported | 1.798 ns, 0.261 ns (run 54) | 1.973 ns, 0.407 ns (run 57) |
+| clock slew at the registers, typical corner | at most 150 ps | 65.3 ps (run 54) | 63.3 ps (run 57) |
+| power, `workload` at the typical corner | reported | 223.2 mW (run 54) | 261.5 mW (run 57) |
+| static IR drop | within 3% per rail | 0.120%, 1.45 mV (run 54) | 0.128%, 1.53 mV (run 57) |
+| DRC (kit deck, extra rules left out), LVS, router | clean | 0, 0, 0 (run 54) | 0, 0, 0 (run 57) |
+| coverage of lines and branches | at least 90% each | 100% and 100% (run 54) | 100% and 100% (run 57) |
 | Doppler weight table, each item one ulp up and down | every change caught | 32 of 32 (`make weight-faults`) | 32 of 32 (`make weight-faults`) |
-| mutants caught by the bench | at least 85% of 30 and 70% of 20 | 30 of 30, 20 of 20 (run 54) | 29 of 30, 19 of 20 (run 52), the two others proved equivalent by `make prove-survivors-eco` in 20 s |
-| gate-level runs of the bench | all pass | 24 of 24 (run 54) | 24 of 24 (run 52) |
-| rev2 netlist equal to the synthesized patched copy | proved | 6 of 6 (run 54) | 6 of 6 (run 52) |
-| rev2 netlist equal to the patched RTL | proved | 69 of 69 outputs; 13,471 of 14,631 register next states proved, the rest over 64 random runs of 20,000 cycles (run 54) | 69 of 69 outputs; 15,469 of 16,830 proved, the rest over random runs (run 52) |
-| scan shift through 16 chains of the rev2 netlist, own check | every bit in order | 14,575 flops, 264 spare flops left out by name (run 54) | 16,774 flops, 338 spare flops left out (run 52) |
-| no unknown output after reset, four-state, own check | none | none (run 54) | none (run 52) |
-| hand-off models against the rev2 layout, own check | within 20 ps | worst -8.1 ps (`haddr[3]` setup, slow, as in release 1.2), shift arcs within 0.9 ps (run 54) | worst -3.4 ps (`haddr[3]` setup, fast), shift arcs within 2.3 ps (run 52) |
-| hand-off SDC read alone by OpenSTA | slacks of the sign-off SDC | 36 of 36 equal (run 54) | 36 of 36 equal (run 52) |
-| LEF and pin table against release 1.1 | byte for byte | equal (run 54) | equal (run 52) |
+| mutants caught by the bench | at least 85% of 30 and 70% of 20 | 30 of 30, 20 of 20 (run 54) | 29 of 30, 19 of 20 (run 57), the two others proved equivalent by `make prove-survivors-eco` in 20 s |
+| gate-level runs of the bench | all pass | 24 of 24 (run 54) | 24 of 24 (run 57) |
+| rev2 netlist equal to the synthesized patched copy | proved | 6 of 6 (run 54) | 6 of 6 (run 57) |
+| rev2 netlist equal to the patched RTL | proved | 69 of 69 outputs; 13,471 of 14,631 register next states proved, the rest over 64 random runs of 20,000 cycles (run 54) | 69 of 69 outputs; 15,469 of 16,830 proved, the rest over random runs (run 57) |
+| scan shift through 16 chains of the rev2 netlist, own check | every bit in order | 14,575 flops, 264 spare flops left out by name (run 54) | 16,774 flops, 338 spare flops left out (run 57) |
+| no unknown output after reset, four-state, own check | none | none (run 54) | none (run 57) |
+| hand-off models against the rev2 layout, own check | within 20 ps | worst -8.1 ps (`haddr[3]` setup, slow, as in release 1.2), shift arcs within 0.9 ps (run 54) | worst -3.4 ps (`haddr[3]` setup, fast), shift arcs within 2.3 ps (run 57) |
+| hand-off SDC read alone by OpenSTA | slacks of the sign-off SDC | 36 of 36 equal (run 54) | 36 of 36 equal (run 57) |
+| LEF and pin table against release 1.1 | byte for byte | equal (run 54) | equal (run 57) |
 
 ## Closed and open
 
@@ -196,10 +192,14 @@ and the run records:
 - Release 1.1's own worst path is 24.9 ps slower at ten antennas and 16.4 ps
   at twelve than in release 1.1 (and `q_cos[16]` beside it at twelve is
   below +0.337 ns too), so the target that no path revision 2 touched be
-  worse than release 1.1's worst is missed there. At ten antennas the cause
-  is a load that ECO 1 adds on the NCO load strobe's net, the load on the
-  clock tree and the coupling of new wires; at twelve it was not traced
-  (`runs/15_rev2.rst`).
+  worse than release 1.1's worst is missed there. Sign-off's own timing of
+  both layouts, compared stage by stage (`make rev2-path-trace`, run 58),
+  puts it on loads that revision 2 adds to release 1.1's held wires: at ten
+  antennas 8.8 ps in the launch clock, whose level-3 trunk gains 7.3 fF from
+  144 more crossing wires, and 9.4 ps at the NCO load strobe's inverted net,
+  which ECO 1 reads; at twelve antennas 4.7 ps in the launch clock and
+  11.4 ps at two data nets beside which the spare clock tree and a spare tie
+  net now run (`runs/15_rev2.rst`).
 - The spare cells were used once, in the trial change; no fix has yet been
   made with them, the spare flops are in no scan chain, and the spare tree
   hangs one level higher at twelve antennas than at ten.
@@ -213,7 +213,7 @@ and the run records:
 - IR drop is static with ideal supplies at the block's pins, and power has no
   glitch component, because the workload runs without cell delays.
 - 1,160 registers' next states at ten antennas (run 54) and 1,361 at twelve
-  (run 52) rest on random simulation, not a proof, and equivalence holds
+  (run 57) rest on random simulation, not a proof, and equivalence holds
   only with `scan_en` at 0.
 - The shift simulation has no delays and capture is not simulated. No test
   patterns have been generated.
@@ -315,6 +315,7 @@ The paths below are those of the default level.
 | `make signoff-eco1` | the same steps on release 1.2's layout with `signoff/LEVEL_eco1.toml` |
 | `make rev2-gds` | the rev2 stage: ECO 1's cells placed, clocked, repaired and routed again on release 1.2's database, the spare cells, the scripted reroute of the nets in `flow/rev2_reroute*.txt`, the frozen list, goals, spare table and GDS in `build/rev2/flow/` |
 | `make rev2-views-commit`, `make rev2-equiv`, `make rev2-clock-report`, `make rev2-picture` | the rev2 layout's timing models into `views/`, its netlist against the patched RTL, the clock at ECO 1's flops in releases 1.2 and 1.3, and `runs/LEVEL_rev2.png` |
+| `make rev2-path-trace` | after `make signoff`: release 1.1's layout timed by sign-off's timing group alone, its worst path compared stage by stage with the rev2 sign-off run's, and the wires beside the nets whose load grew (about 12 minutes a level) |
 | `make rev2-trial`, `make rev2-trial-signoff` | the trial metal-only change with one spare group on a copy of the rev2 layout, and its sign-off run (`signoff/combining_core_rev2_trial.toml`: frozen with the base layers kept, equivalence, timing) |
 | `make check-release-1-2`, `make check-release-selftest` | the ECO's synthesized and routed netlists against release 1.2's hashes, and the failure of each of the four held netlists with one character changed |
 | `make signoff-start` | the same steps on release 1.1's layout with `signoff/LEVEL.toml` |
