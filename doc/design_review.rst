@@ -774,7 +774,7 @@ four cases (G1 to G4). Results are from the rev2 runs of the run record
        layouts alone.
      - the release runs' record with the machine's peak memory, and one CI
        run timed alone
-     - missed: CI took 30 min 52 s alone (run 53, legs 1,753 s and 1,847 s, peak 6.3 GB); the release runs went side by side on their largest processes' peaks, and with a CI run beside them the machine reached 46 GB and the derivative's run was killed (run 55); repeated without the other level (run 57), its processes reached 27.9 GB together (largest 14.8 GB), so the two go one after the other
+     - missed: CI took 30 min 52 s alone (run 53, legs 1,753 s and 1,847 s, peak 6.3 GB) and 34 min 44 s alone (run 59); the release runs went side by side on their largest processes' peaks, and with a CI run beside them the machine reached 46 GB and the derivative's run was killed (run 55); repeated without the other level (run 57), its processes reached 27.9 GB together (largest 14.8 GB), so the two go one after the other
    * - G4
      - One tie cell for a group of about 43 inputs breaks the fanout limit of
        eight.

@@ -41,6 +41,7 @@ plan's faults (G1 to G4) with their runs.
 * Run 58 times release 1.1's layout of each level with sign-off's timing
   group alone and compares its worst path with the release layouts'
   (``make rev2-path-trace``).
+* Run 59 is CI from a clean clone of beb680a, timed alone.
 
 The rev2 stage
 --------------
@@ -591,6 +592,13 @@ rev2 layouts. The ten-antenna leg adds the spare check's self-test, whose 18
 planted faults each failed with their own message, and the release hash
 self-test, which failed each of the four held netlists with one character
 changed. The legs are 47 s longer than the 30-minute aim.
+
+Run 59, CI from a clean clone of beb680a (documents and the trace target
+after the release commit), with nothing else on the machine, passed in
+34 min 44 s (2,084 s; legs 1,965 s and 2,079 s, 34 min 39 s side by side,
+machine memory peak 6.5 GB). The same legs thus took between 30 min 47 s
+and 34 min 39 s alone on this machine; the aim of 30 minutes is missed in
+both.
 
 Release runs
 ------------

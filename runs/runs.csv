@@ -52,3 +52,4 @@ run,stage,cells,core_area_um2,utilization_pct,wns_ns,tns_ns,hold_ns,overflow,drc
 56,ci rev2 release commit,,,,,,,,,15_rev2.rst
 57,a12 rev2 release,144642,4794826,60.3,0.321,0.0,0.122,,0,15_rev2.rst
 58,worst paths of release 1.1 against rev2,,,,,,,,,15_rev2.rst
+59,ci rev2 after release,,,,,,,,,15_rev2.rst

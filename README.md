@@ -50,7 +50,8 @@ and a trial metal-only change with one spare group passed sign-off's frozen
 check with the base layers kept, its equivalence and its timing (run 50). CI
 passed from a clean clone of the release commit (run 56, beside the release
 runs), and alone in 30 min 52 s from aa7037a, which differs from it only in
-the prerequisites of `make signoff` (run 53). `make
+the prerequisites of `make signoff` (run 53), and in 34 min 44 s from
+beb680a (run 59), over the 30-minute aim both times. `make
 signoff-eco1` still signs off release 1.2's layout, and `make
 check-release-1-2` holds the ECO stage to release 1.2's netlists byte for
 byte.
