@@ -201,6 +201,10 @@ and the run records:
   which ECO 1 reads; at twelve antennas 4.7 ps in the launch clock and
   11.4 ps at two data nets beside which the spare clock tree and a spare tie
   net now run (`runs/15_rev2.rst`).
+- CI takes 30 min 52 s to 34 min 44 s alone (runs 53 and 59), over the aim
+  of 30 minutes.
+- The rev2 stage routes spare wiring with no keep-out from release 1.1's
+  critical nets, which costs the derivative's worst path 11.4 ps (run 58).
 - The spare cells were used once, in the trial change; no fix has yet been
   made with them, the spare flops are in no scan chain, and the spare tree
   hangs one level higher at twelve antennas than at ten.
