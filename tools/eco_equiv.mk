@@ -23,3 +23,15 @@ rev2-equiv: $(ECO_NETLIST) $(REV2_FINAL_NETLIST)
 	$(MAKE) equiv RTL_FILES="$(ECO_RTL_FILES)" NETLIST=$(CURDIR)/$(ECO_NETLIST) \
 	  EQUIV_NETLIST=$(CURDIR)/$(REV2_FINAL_NETLIST) EQUIV_STAGES=$(ECO_SYNTH_DIR)/stages EQUIV_DIR=$(REV2_EQUIV_DIR) \
 	  -o $(CURDIR)/$(ECO_NETLIST) -o $(CURDIR)/$(REV2_FINAL_NETLIST)
+
+# The rev3 layout's netlist against a reference that gatesyn writes from the
+# twice-patched RTL, guided by the inner stages of its synthesis. The used
+# spare gates take part in the proof, the free ones drive nothing.
+REV3_EQUIV_DIR = $(REV3_DIR)/equiv
+
+.PHONY: rev3-equiv
+rev3-equiv: $(REV3_NETLIST) $(REV3_FINAL_NETLIST)
+	@mkdir -p $(REV3_EQUIV_DIR)/in
+	$(MAKE) equiv RTL_FILES="$(REV3_RTL_FILES)" NETLIST=$(CURDIR)/$(REV3_NETLIST) \
+	  EQUIV_NETLIST=$(CURDIR)/$(REV3_FINAL_NETLIST) EQUIV_STAGES=$(REV3_SYNTH_DIR)/stages EQUIV_DIR=$(REV3_EQUIV_DIR) \
+	  -o $(CURDIR)/$(REV3_NETLIST) -o $(CURDIR)/$(REV3_FINAL_NETLIST)
