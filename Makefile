@@ -269,6 +269,7 @@ include eco/eco.mk
 include tests/tracking/tracking.mk
 include flow/eco.mk
 include flow/rev2.mk
+include flow/rev3.mk
 include flow/spares.mk
 include tools/eco_equiv.mk
 include tools/bench_sim.mk
@@ -339,63 +340,77 @@ ECO_SIGNOFF_FILES = $(eco_files) LAYOUT_OLD="$(foreach file,$(ECO_FINAL_FILES),-
 signoff-eco1: $(FINAL_GDS) $(ECO_FINAL_FILES) $(ECO_VECTORS)/.written
 	$(MAKE) signoff-layout $(ECO_SIGNOFF_FILES)
 
-# Revision 2 for the mask set, the level that make signoff signs off: ECO 1
-# is applied to the start database (the rev2 stage names the ECO's database
-# by full path, so it is a prerequisite here), its cells are placed again with the
-# spare cells, and every step above runs on the rev2 layout, with the spare
-# checks among the own checks and the spare table in the hand-off folder.
-# Then the tracking test (ten antennas) or the proofs of the mutants that the
-# 12-lane bench leaves run, after the sign-off, so that the two never share
-# the machine's memory.
-EXTRA_CHECKS_combining_core = tracking tracking-selftest
-EXTRA_CHECKS_combining_core_a12 = prove-survivors-eco
+# Revision 2 for the mask set (release 1.3): ECO 1 applied to the start
+# database, its cells placed again with the spare cells, and every step above
+# on the rev2 layout, with the spare checks among the own checks and the spare
+# table in the hand-off folder.
+.PHONY: signoff-rev2
+signoff-rev2: $(FINAL_GDS) $(ECO_FINAL_FILES) $(REV2_FINAL_FILES) $(REV2_VIEWS_FRESH) $(ECO_VECTORS)/.written
+	$(MAKE) signoff-layout $(REV2_SIGNOFF_FILES) OWN_CHECKS="$(OWN_CHECKS) $(SPARE_CHECKS)"
 
-signoff: $(FINAL_GDS) $(ECO_FINAL_FILES) $(REV2_FINAL_FILES) $(REV2_VIEWS_FRESH) $(ECO_VECTORS)/.written
-	@mkdir -p $(REV2_SIGNOFF_DIR)
-	@rm -f $(REV2_SIGNOFF_DIR)/layout.status $(REV2_SIGNOFF_DIR)/extra_checks.status
-	-$(MAKE) signoff-layout $(REV2_SIGNOFF_FILES) OWN_CHECKS="$(OWN_CHECKS) $(SPARE_CHECKS)"; \
-	  echo $$? > $(REV2_SIGNOFF_DIR)/layout.status
-	-start=$$(date +%s); $(MAKE) -k $(EXTRA_CHECKS_$(LEVEL)) > $(REV2_SIGNOFF_DIR)/extra_checks.log 2>&1; \
-	  echo $$? > $(REV2_SIGNOFF_DIR)/extra_checks.status; \
-	  echo "$(EXTRA_CHECKS_$(LEVEL)) took $$(( $$(date +%s) - start )) s" >> $(REV2_SIGNOFF_DIR)/extra_checks.log
-	@tail -3 $(REV2_SIGNOFF_DIR)/extra_checks.log
-	@echo "$(REV2) sign-off steps exit $$(cat $(REV2_SIGNOFF_DIR)/layout.status)," \
-	  "$(EXTRA_CHECKS_$(LEVEL)) exit $$(cat $(REV2_SIGNOFF_DIR)/extra_checks.status)"
-	@for step in layout extra_checks; do [ "$$(cat $(REV2_SIGNOFF_DIR)/$$step.status)" = 0 ] || exit 1; done
+# Revision 3, the level that make signoff signs off: ECO 2 made in metal on
+# release 1.3's layout (the rev3 stage names the rev2 database by full path,
+# so the rev2 files are prerequisites here), and every step above on the rev3
+# layout, with the spare checks counting the used spares. Then the self-tests
+# of the view and hand-off SDC checks on the views just written, and the
+# tracking test (ten antennas) or the proofs of the mutants that the 12-lane
+# bench leaves, after the sign-off, so that the two never share the
+# machine's memory.
+EXTRA_CHECKS_combining_core = tracking tracking-selftest
+EXTRA_CHECKS_combining_core_a12 = prove-survivors-rev3
+VIEW_SELFTESTS = check-views-selftest check-handoff-sdc-selftest
+
+signoff: $(FINAL_GDS) $(ECO_FINAL_FILES) $(REV2_FINAL_FILES) $(REV3_FINAL_FILES) $(REV3_VIEWS_FRESH) $(REV3_VECTORS)/.written
+	@mkdir -p $(REV3_SIGNOFF_DIR)
+	@rm -f $(REV3_SIGNOFF_DIR)/layout.status $(REV3_SIGNOFF_DIR)/view_selftests.status $(REV3_SIGNOFF_DIR)/extra_checks.status
+	-$(MAKE) signoff-layout $(REV3_SIGNOFF_FILES) OWN_CHECKS="$(OWN_CHECKS) $(SPARE_CHECKS)"; \
+	  echo $$? > $(REV3_SIGNOFF_DIR)/layout.status
+	-$(MAKE) -k $(VIEW_SELFTESTS) $(REV3_SIGNOFF_FILES) $(REV3_OWN_CHECK_FILES) > $(REV3_SIGNOFF_DIR)/view_selftests.log 2>&1; \
+	  echo $$? > $(REV3_SIGNOFF_DIR)/view_selftests.status
+	@tail -3 $(REV3_SIGNOFF_DIR)/view_selftests.log
+	-start=$$(date +%s); $(MAKE) -k $(EXTRA_CHECKS_$(LEVEL)) > $(REV3_SIGNOFF_DIR)/extra_checks.log 2>&1; \
+	  echo $$? > $(REV3_SIGNOFF_DIR)/extra_checks.status; \
+	  echo "$(EXTRA_CHECKS_$(LEVEL)) took $$(( $$(date +%s) - start )) s" >> $(REV3_SIGNOFF_DIR)/extra_checks.log
+	@tail -3 $(REV3_SIGNOFF_DIR)/extra_checks.log
+	@echo "$(REV3) sign-off steps exit $$(cat $(REV3_SIGNOFF_DIR)/layout.status)," \
+	  "$(VIEW_SELFTESTS) exit $$(cat $(REV3_SIGNOFF_DIR)/view_selftests.status)," \
+	  "$(EXTRA_CHECKS_$(LEVEL)) exit $$(cat $(REV3_SIGNOFF_DIR)/extra_checks.status)"
+	@for step in layout view_selftests extra_checks; do [ "$$(cat $(REV3_SIGNOFF_DIR)/$$step.status)" = 0 ] || exit 1; done
 
 # CONTINUOUS INTEGRATION
 # Each level's leg runs the frozen flow to GDS with the check that it gives
 # release 1.1's netlists byte for byte, the layout checks and the early run
 # on the placed layout, then the ECO stage held to release 1.2's netlist
-# hashes, and the rev2 stage. On the rev2 layout it runs the function checks
-# of revision 2 on the patched copy, the equivalence of the rev2 netlist with
-# the patched RTL, the views with their check, the rebuilt check, the
-# hand-off folder with its SDC check, the shift and reset simulations, the
-# spare cell checks and the own checks' self-tests. The ten-antenna leg also
-# runs the tracking test, the ECO stage's empty-patch check, the hash check's
-# and the spare check's self-tests. The proofs of the equivalent mutants run
-# in make signoff. Both legs run side by side when the machine holds their
-# thread counts (eight and four) and memory, else one after the other.
+# hashes, the rev2 stage held to release 1.3's, and the rev3 stage. On the
+# rev3 layout it runs the function checks of revision 3 on the twice-patched
+# copy, the equivalence of the rev3 netlist with that RTL, the shift and
+# reset simulations and the spare checks, and the own checks' self-tests.
+# The ten-antenna leg also runs the tracking test, the ECO stage's
+# empty-patch check, the hash check's and the spare check's self-tests. The
+# views, the hand-off folder with its SDC check, their self-tests and the
+# proofs of the equivalent mutants run in make signoff. Both legs run side by
+# side when the machine holds their thread counts (eight and four) and
+# memory, else one after the other.
 CI_JOBS ?= 6
 CI_DIR = build/ci
 CI_LEVELS = combining_core combining_core_a12
 CI_PARALLEL_CORES = 12
 CI_PARALLEL_MEMORY_GB = 32
-CI_REV2_CONFIG = signoff/$(DESIGN_NAME)_$(REV2).toml
+CI_REV3_CONFIG = signoff/$(DESIGN_NAME)_$(REV3).toml
 CI_SELFTESTS_combining_core = check-route-selftest floorplan-selftest scan-stitch-selftest scan-shift-selftest \
-  checks-selftest check-views-selftest check-handoff-sdc-selftest check-spares-selftest
-CI_SELFTESTS_combining_core_a12 = floorplan-selftest check-views-selftest check-handoff-sdc-selftest
+  checks-selftest check-spares-selftest check-spares-used-selftest
+CI_SELFTESTS_combining_core_a12 = floorplan-selftest
 CI_ECO_TESTS_combining_core = eco-synth-selftest check-release-selftest tracking tracking-selftest
 CI_ECO_TESTS_combining_core_a12 =
-ECO_OWN_CHECK_FILES = RESET_NETLIST=$(CURDIR)/$(ECO_FINAL_NETLIST) SHIFT_NETLIST=$(CURDIR)/$(ECO_FINAL_NETLIST)
 
-# The legs share the patched sources, so the copy is made once ahead of them.
+# The legs share the patched sources, so the copies are made once ahead of
+# them.
 ci:
-	$(MAKE) eco-src
+	$(MAKE) eco-src rev3-src
 	bash .ci/legs.sh $(CI_DIR) $(CI_PARALLEL_CORES) $(CI_PARALLEL_MEMORY_GB) $(CI_LEVELS)
 
-# The rev2 sign-off configuration includes what the rev2 stage writes, so
-# the function checks of revision 2 follow that stage.
+# The rev3 sign-off configuration includes what the rev3 stage writes, so
+# the function checks of revision 3 follow that stage.
 ci-leg:
 	$(MAKE) gds
 	$(MAKE) check-release
@@ -404,14 +419,12 @@ ci-leg:
 	$(call signoff_partial,--early $(PLACED_DEF),ci_early)
 	$(MAKE) eco-gds
 	$(MAKE) check-release-1-2
-	$(MAKE) rev2-gds $(REV2_VIEWS_FRESH)
-	$(MAKE) eco-vectors
-	$(call signoff_partial,--only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants -j $(CI_JOBS),ci_function,$(CI_REV2_CONFIG))
-	$(MAKE) rev2-equiv
-	$(MAKE) views check-views $(REV2_SIGNOFF_FILES)
-	$(call signoff_partial,--only rebuilt,ci_rebuilt,$(CI_REV2_CONFIG))
-	$(MAKE) handoff $(REV2_SIGNOFF_FILES)
-	$(MAKE) scan-shift check-reset $(REV2_SIGNOFF_FILES) $(REV2_OWN_CHECK_FILES)
-	$(MAKE) check-spares
-	$(MAKE) $(CI_SELFTESTS_$(LEVEL)) $(REV2_SIGNOFF_FILES) $(REV2_OWN_CHECK_FILES)
+	$(MAKE) rev2-gds
+	$(MAKE) check-release-1-3
+	$(MAKE) rev3-gds rev3-vectors
+	$(call signoff_partial,--only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants -j $(CI_JOBS),ci_function,$(CI_REV3_CONFIG))
+	$(MAKE) rev3-equiv
+	$(MAKE) scan-shift check-reset $(REV3_SIGNOFF_FILES) $(REV3_OWN_CHECK_FILES)
+	$(MAKE) check-spares $(REV3_SIGNOFF_FILES)
+	$(MAKE) $(CI_SELFTESTS_$(LEVEL)) $(REV3_SIGNOFF_FILES) $(REV3_OWN_CHECK_FILES)
 	$(MAKE) $(CI_ECO_TESTS_$(LEVEL))

@@ -10,20 +10,24 @@ ECO_SRC = build/$(ECO)/src
 ECO_COPIED = $(sort $(wildcard rtl/*.sv model/*.py tb/*.sv tests/formal/*))
 ECO_RTL_FILES = $(patsubst $(RTL_DIR)/%,$(ECO_SRC)/rtl/%,$(RTL_FILES))
 
-# Both CI legs check this stamp at once, so each writes its own temporary.
-$(ECO_SRC).sum: $(ECO_COPIED) $(ECO_PATCH) FORCE
-	@mkdir -p $(@D)
-	@sha256sum $(ECO_COPIED) $(ECO_PATCH) > $@.$$$$; \
-	  if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
+# A copy takes its patches in order. Both CI legs check its stamp at once,
+# so each writes its own temporary.
+define patched_copy
+$(1).sum: $$(ECO_COPIED) $(2) FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $$(ECO_COPIED) $(2) > $$@.$$$$$$$$; \
+	  if cmp -s $$@.$$$$$$$$ $$@; then rm $$@.$$$$$$$$; else mv $$@.$$$$$$$$ $$@; fi
 
-$(ECO_SRC)/.applied: $(ECO_SRC).sum
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r rtl model tb $(ECO_SRC)/
-	mkdir -p $(ECO_SRC)/tests
-	cp -r tests/formal $(ECO_SRC)/tests/
-	patch -p1 --forward --no-backup-if-mismatch -d $(ECO_SRC) < $(ECO_PATCH)
-	@touch $@
+$(1)/.applied: $(1).sum
+	rm -rf $(1)
+	mkdir -p $(1)
+	cp -r rtl model tb $(1)/
+	mkdir -p $(1)/tests
+	cp -r tests/formal $(1)/tests/
+	for patch in $(2); do patch -p1 --forward --no-backup-if-mismatch -d $(1) < $$$$patch || exit 1; done
+	@touch $$@
+endef
+$(eval $(call patched_copy,$(ECO_SRC),$(ECO_PATCH)))
 
 $(ECO_RTL_FILES): $(ECO_SRC)/.applied ;
 
@@ -36,13 +40,16 @@ ECO_VECTORS_combining_core = $(ECO_SRC)/tests/cases/bench
 ECO_VECTORS_combining_core_a12 = $(ECO_SRC)/tests/cases/bench_a12
 ECO_VECTORS = $(ECO_VECTORS_$(LEVEL))
 
-$(ECO_VECTORS)/.written: $(ECO_SRC)/.applied
-	rm -rf $(ECO_VECTORS)
-	mkdir -p $(ECO_VECTORS)
-	cd $(ECO_SRC) && python3 model/gen_vectors.py --antennas $(ANTENNAS) \
-	  --out $(patsubst $(ECO_SRC)/%,%,$(ECO_VECTORS)) > $(CURDIR)/$(ECO_VECTORS).log 2>&1 \
-	  || { tail -20 $(CURDIR)/$(ECO_VECTORS).log; exit 1; }
-	@touch $@
+define bench_vectors
+$(2)/.written: $(1)/.applied
+	rm -rf $(2)
+	mkdir -p $(2)
+	cd $(1) && python3 model/gen_vectors.py --antennas $$(ANTENNAS) \
+	  --out $(patsubst $(1)/%,%,$(2)) > $$(CURDIR)/$(2).log 2>&1 \
+	  || { tail -20 $$(CURDIR)/$(2).log; exit 1; }
+	@touch $$@
+endef
+$(eval $(call bench_vectors,$(ECO_SRC),$(ECO_VECTORS)))
 
 eco-vectors: $(ECO_VECTORS)/.written
 
@@ -78,7 +85,8 @@ RELEASE_SELFTEST_DIR = $(BUILD_DIR)/release_selftest
 check-release-selftest: $(NETLIST) $(FINAL_NETLIST) $(ECO_NETLIST) $(ECO_FINAL_NETLIST)
 	@rm -rf $(RELEASE_SELFTEST_DIR)
 	@status=0; for pair in $(RELEASE_HASHES):$(NETLIST) $(RELEASE_HASHES):$(FINAL_NETLIST) \
-	  $(RELEASE_1_2_HASHES):$(ECO_NETLIST) $(RELEASE_1_2_HASHES):$(ECO_FINAL_NETLIST); do \
+	  $(RELEASE_1_2_HASHES):$(ECO_NETLIST) $(RELEASE_1_2_HASHES):$(ECO_FINAL_NETLIST) \
+	  $(RELEASE_1_3_HASHES):$(REV2_FINAL_NETLIST); do \
 	  hashes=$${pair%%:*}; file=$${pair#*:}; \
 	  mkdir -p $(RELEASE_SELFTEST_DIR)/$$(dirname $$file); \
 	  sed '1s/./X/' $$file > $(RELEASE_SELFTEST_DIR)/$$file; \

@@ -265,6 +265,23 @@ def read_list(path):
     return regions, channels, groups, cells
 
 
+def read_used(path, listed):
+    used = {}
+    if path is None:
+        return used
+    with open_file(path) as used_file:
+        for number, line in enumerate(used_file, 1):
+            words = line.split()
+            if not words or words[0].startswith("#"):
+                continue
+            if len(words) < 3:
+                raise CheckError(f"{path}:{number}: cannot read the line: {line.strip()[:80]}")
+            if words[0] not in listed:
+                raise CheckError(f"{path}:{number}: used spare {words[0]} is not in the spare list")
+            used[words[0]] = words[2]
+    return used
+
+
 def read_chains(path):
     flops = {}
     current = None
@@ -406,6 +423,7 @@ def check(args):
     diode = setting("DIODE_CELL")
     regions, channels, groups, listed = read_list(args.list)
     chains = read_chains(args.chains)
+    used = read_used(args.used, listed)
     design = read_def(args.def_file)
     release = read_def(args.release_def, lambda use: use == "CLOCK")
     for name, (master, _, _) in list(design.components.items()) + list(release.components.items()):
@@ -474,6 +492,11 @@ def check(args):
             master = masters[design.components[name][0]]
             if master.name in TIES:
                 continue
+            # A used spare is judged by its own edit's checks, and only its output is checked here.
+            if name in used:
+                if not any((name, pin) in design.pin_nets for pin in master.outputs()):
+                    failures.append(f"used spare {name} drives nothing")
+                continue
             for pin in master.outputs():
                 if (name, pin) in design.pin_nets:
                     failures.append(f"output {name} {pin} is connected to {design.pin_nets[name, pin]}")
@@ -527,6 +550,11 @@ def check(args):
                                  if kind_of(design.components[name][0]) == "other")
     print(f"groups {len(groups)}: " + ", ".join(f"{kind_counts[kind]} {kind}" for kind, _ in KINDS)
           + f", {kind_counts['tie']} tie" + "".join(f", {count} {master}" for master, count in sorted(others.items())))
+    if used:
+        free = collections.Counter(kind_of(design.components[name][0]) for name in listed
+                                   if name in design.components and name not in used)
+        print(f"spares used: {len(used)} ({', '.join(f'{count} {kind}' for kind, count in sorted(collections.Counter(used.values()).items()))}); "
+              f"free: " + ", ".join(f"{free[kind]} {kind}" for kind, _ in KINDS))
     print(f"tie cells per group {min(ties_per_group)} to {max(ties_per_group)}, largest fanout "
           f"{max(tie_loads.values(), default=0)} (limit {TIE_FANOUT}), farthest load {worst_tie:.1f} um "
           f"({' to '.join(worst_tie_pair or ())}, limit {TIE_REACH:g} um)")
@@ -581,6 +609,7 @@ def check(args):
 
 def table(args):
     _, _, groups, listed = read_list(args.list)
+    used = read_used(args.used, listed)
     design = read_def(args.def_file, lambda use: False)
     rows = []
     for name, (master, group, _, _) in sorted(listed.items()):
@@ -589,12 +618,12 @@ def table(args):
         placed_master, x, y = design.components[name]
         if placed_master != master:
             raise CheckError(f"{name} is a {placed_master} in the DEF and a {master} in the list")
-        rows.append((name, master, group, f"{x:.2f}", f"{y:.2f}"))
+        rows.append((name, master, group, f"{x:.2f}", f"{y:.2f}") + ((used.get(name, "free"),) if args.used else ()))
     with open(args.out, "w", newline="") as table_file:
         writer = csv.writer(table_file)
-        writer.writerow(("name", "cell", "group", "x_um", "y_um"))
+        writer.writerow(("name", "cell", "group", "x_um", "y_um") + (("use",) if args.used else ()))
         writer.writerows(rows)
-    print(f"spare table: {len(rows)} cells in {len(groups)} groups, {args.out}")
+    print(f"spare table: {len(rows)} cells in {len(groups)} groups, {len(used)} used, {args.out}")
     return 0
 
 
@@ -606,10 +635,12 @@ def main():
     checking.add_argument("--list", required=True)
     checking.add_argument("--chains", required=True)
     checking.add_argument("--release-def", required=True)
+    checking.add_argument("--used")
     tabling = modes.add_parser("table")
     tabling.add_argument("--def", dest="def_file", required=True)
     tabling.add_argument("--list", required=True)
     tabling.add_argument("--out", required=True)
+    tabling.add_argument("--used")
     args = parser.parse_args()
     try:
         return check(args) if args.mode == "check" else table(args)

@@ -220,6 +220,7 @@ PAIR_CANDIDATES = 400
 PAIR_TRIALS = 20
 SIGNATURE_SEEDS = (0, 1)
 VERIFY_SEEDS = (2, 3, 4, 5)
+COVER_CHOICES = 6
 
 
 # The patterns come in blocks, and in each block but the first few a leaf is
@@ -453,6 +454,7 @@ def main():
     parser.add_argument("--layout", required=True)
     parser.add_argument("--prefix", default="eco1_")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--cover", action="store_true")
     args = parser.parse_args()
 
     masters = read_lef(args.lef.split())
@@ -692,7 +694,55 @@ def main():
                 gate_order.append(name)
                 ref = ("net", name + "_net")
             return FOLD_GATES[kind], ref
+        if args.cover and kind != "flip":
+            found = cover(key, delta, kind, new_value)
+            if found is not None:
+                return found
         return pair(key, delta, kind)
+
+    # With --cover, a set may also take a net that holds the difference and
+    # stays inside the patched next state, and a clear one that holds the
+    # difference and stays outside it: one gate where a pair takes two.
+    def cover(key, delta, kind, new_value):
+        candidates = []
+        for cones, netlist, side in ((lay, routed, "release"), (new, patched, "patched")):
+            values = cones.cone_values(lay_points[key] if side == "release" else new_points[key][1], functions)
+            for net, value in values.items():
+                driver = netlist.driver.get(net)
+                if driver is None or (side == "release" and net in tainted):
+                    continue
+                if driver[0] == "cell" and TRANSPARENT.match(function(netlist.cells[driver[1]]["master"])):
+                    continue
+                for inverted in (False, True):
+                    oriented = value ^ mask if inverted else value
+                    outside = oriented & ~new_value & mask if kind == "set" else oriented & new_value
+                    if oriented & delta == delta and outside == 0:
+                        candidates.append((inverted, side != "release", oriented.bit_count(), side, net))
+        # Every net that holds, up to COVER_CHOICES of one polarity, is
+        # offered, and the layout takes the one nearest its spare.
+        # A net of the patched cone is offered only where the layout holds it
+        # already, at a register, port or macro pin, so that no gate is
+        # copied for a choice that the layout may not take.
+        choices = []
+        for inverted, _, _, side, net in sorted(candidates):
+            if side == "patched" and new.leaf(net) is None:
+                continue
+            if choices and inverted != choices[0][0]:
+                break
+            if fold_holds(key, kind, [(side, net, inverted)]):
+                choices.append((inverted, side, net))
+                if len(choices) == COVER_CHOICES:
+                    break
+        if not choices:
+            return None
+        refs = [operand_reference(side, net) for _, side, net in choices]
+        ref = refs[0] if len(refs) == 1 else ("any",) + tuple(refs)
+        if choices[0][0]:
+            name = args.prefix + "invert_" + re.sub(r"[^\w]", "_", "_".join(str(part) for part in key[1:])).strip("_")
+            gates[name] = {"master": "sg13g2_inv_1", "inputs": [("A", ref)], "outputs": {"Y": name + "_net"}}
+            gate_order.append(name)
+            ref = ("net", name + "_net")
+        return FOLD_GATES[kind], ref
 
     # A difference that no net holds may still be the AND of two nets of the
     # two cones, either of them inverted: the new gate and a select, say.
@@ -827,6 +877,8 @@ def main():
     os.makedirs(args.out, exist_ok=True)
 
     def ref_text(ref):
+        if ref[0] == "any":
+            return "{any " + " ".join(tcl_list(list(choice)) for choice in ref[1:]) + "}"
         return tcl_list(list(ref))
 
     with open(os.path.join(args.out, "edits.tcl"), "w") as edits:

@@ -16,8 +16,14 @@ die = [int(value) for value in re.search(r"DIEAREA \( (\d+) (\d+) \) \( (\d+) (\
 die_width = (die[2] - die[0]) / units
 die_height = (die[3] - die[1]) / units
 
-eco_cells = {line.split()[0] for line in open(os.environ["ECO_CELLS"])
-             if line.strip() and not line.startswith("spare_") and "spare_clock" not in line}
+eco_cells = set()
+if os.environ.get("ECO_CELLS"):
+    eco_cells = {line.split()[0] for line in open(os.environ["ECO_CELLS"])
+                 if line.strip() and not line.startswith("spare_") and "spare_clock" not in line}
+# The rev3 picture marks the spare cells that the metal-only change uses.
+used_spares = set()
+if os.environ.get("USED_SPARES"):
+    used_spares = {line.split()[0] for line in open(os.environ["USED_SPARES"]) if line.strip() and not line.startswith("#")}
 groups = []
 for line in open(os.environ["SPARE_LIST"]):
     words = line.split()
@@ -26,9 +32,14 @@ for line in open(os.environ["SPARE_LIST"]):
 if not groups:
     raise SystemExit(f"rev2_picture.py: no group in {os.environ['SPARE_LIST']}")
 places = []
+used_places = []
 for match in re.finditer(r"^\s*- (\S+) \S+ .*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", def_lines, re.MULTILINE):
     if match.group(1) in eco_cells:
         places.append((int(match.group(2)) / units, int(match.group(3)) / units))
+    if match.group(1) in used_spares:
+        used_places.append((int(match.group(2)) / units, int(match.group(3)) / units))
+if len(used_places) != len(used_spares):
+    raise SystemExit(f"rev2_picture.py: {len(used_spares) - len(used_places)} used spares are not in the DEF")
 
 image = pya.PixelBuffer.read_png(os.environ["IMAGE_IN"])
 width = image.width()
@@ -38,11 +49,12 @@ margin = (width - die_width * scale) / 2
 
 # MARKERS
 # A red hollow square around each ECO cell, a cyan one around each spare
-# group, and the die outline to show that the markers line up with the
-# layout.
+# group, a larger magenta one around each used spare, and the die outline to
+# show that the markers line up with the layout.
 red = 0xFFFF1010
 cyan = 0xFF10E0FF
 yellow = 0xFFFFE000
+magenta = 0xFFFF20FF
 
 
 def draw_box(left, bottom, right, top, colour, thickness):
@@ -71,6 +83,10 @@ for x_um, y_um in places:
 for x_um, y_um in groups:
     x, y = pixel(x_um, y_um)
     draw_box(x - 9, y + 9, x + 9, y - 9, cyan, 3)
+for x_um, y_um in used_places:
+    x, y = pixel(x_um, y_um)
+    draw_box(x - 16, y + 16, x + 16, y - 16, magenta, 4)
 
 image.write_png(os.environ["IMAGE_OUT"])
-print(f"marked {len(places)} of {len(eco_cells)} ECO cells and {len(groups)} spare groups on {os.environ['IMAGE_OUT']}")
+print(f"marked {len(places)} of {len(eco_cells)} ECO cells, {len(groups)} spare groups and {len(used_places)} used spares "
+      f"on {os.environ['IMAGE_OUT']}")

@@ -1,0 +1,366 @@
+# METAL-ONLY EDIT
+# Each gate of the edit list is mapped onto a free spare cell of the same
+# function, the nearest first, its inputs leave their tie nets and its output
+# takes the new net. The changed nets alone are routed again with every cell
+# locked, so that only metal and via layers change.
+set ::clock_tree_built 1
+source flow/load_corners.tcl
+set_propagated_clock [all_clocks]
+source $::env(ECO_EDITS)
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set reach [expr {$::env(SPARE_REACH) * $dbu}]
+file mkdir $::env(REPORTS_DIR)
+
+proc fail {message} {
+  puts "Metal-only edit failed: $message"
+  exit 1
+}
+
+proc odb_name {name} {
+  string map {[ \\[ ] \\]} $name
+}
+
+proc find_inst {name} {
+  set inst [$::block findInst [odb_name $name]]
+  if {$inst eq "NULL"} {
+    set inst [$::block findInst $name]
+  }
+  if {$inst eq "NULL"} {
+    fail "no instance $name in the routed database"
+  }
+  return $inst
+}
+
+proc cell_function {master} {
+  regsub {_[0-9]+$} $master {} function
+  return $function
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+if {[llength $eco_flops] || [llength $eco_removed_flops]} {
+  fail "the edit adds or removes registers, which a spare-gate edit does not cover"
+}
+
+# FREE SPARES
+# A spare is free while its output drives nothing.
+set free [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![regexp {^(spare_[0-9]+)_[a-z0-9]+_[0-9]+$} $name -> group]} continue
+  set master [[$inst getMaster] getName]
+  if {[string match *tie* $master]} continue
+  set used 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      set used 1
+    }
+  }
+  if {!$used} {
+    dict lappend free [cell_function $master] $inst
+  }
+}
+puts "Free spares: [join [lmap function [lsort [dict keys $free]] {
+  format {%d %s} [llength [dict get $free $function]] [string map {sg13g2_ {}} $function]
+}] {, }]"
+
+# REFERENCES
+set new_nets [dict create]
+proc reference_net {reference} {
+  lassign $reference kind name pin
+  switch $kind {
+    net {
+      if {![dict exists $::new_nets $name]} {
+        dict set ::new_nets $name [odb::dbNet_create $::block [odb_name $name]]
+      }
+      return [dict get $::new_nets $name]
+    }
+    pin - endpoint {
+      set iterm [[find_inst $name] findITerm $pin]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        fail "$name/$pin has no net"
+      }
+      return [$iterm getNet]
+    }
+  }
+  fail "reference $reference is of no kind that spare gates take"
+}
+
+# What a spare must reach: each input net at its nearest pin, where the new
+# wire can join it, and each load that the output takes.
+proc net_points {net} {
+  lmap iterm [$net getITerms] {centre [$iterm getInst]}
+}
+
+# An input of the edit may offer several nets of the same function.
+proc reference_options {reference} {
+  if {[lindex $reference 0] eq "any"} {
+    return [lmap choice [lrange $reference 1 end] {reference_net $choice}]
+  }
+  list [reference_net $reference]
+}
+
+proc gate_targets {gate} {
+  lassign $gate name master inputs outputs
+  set sources {}
+  foreach {pin reference} $inputs {
+    if {[lindex $reference 0] in {pin endpoint any}} {
+      lappend sources [lmap net [reference_options $reference] {net_points $net}]
+    }
+  }
+  set loads {}
+  foreach {pin net_name} $outputs {
+    foreach rewire $::eco_rewires {
+      lassign $rewire kind target target_pin reference
+      if {$reference eq [list net $net_name]} {
+        lappend loads [centre [find_inst $target]]
+      }
+    }
+  }
+  list $sources $loads
+}
+
+proc distance {x y point} {
+  expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}
+}
+
+proc nearest {x y points} {
+  set least {}
+  foreach point $points {
+    set value [distance $x $y $point]
+    if {$least eq {} || $value < $least} {
+      set least $value
+    }
+  }
+  return $least
+}
+
+# MAPPING
+set changed [dict create]
+set used_spares {}
+set locked {}
+proc rewire {iterm net} {
+  set inst [$iterm getInst]
+  set kept [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  set old [$iterm getNet]
+  if {$old ne "NULL"} {
+    dict set ::changed [$old getName] $old
+    $iterm disconnect
+  }
+  $iterm connect $net
+  dict set ::changed [$net getName] $net
+  $inst setDoNotTouch $kept
+}
+
+foreach gate $eco_gates {
+  lassign $gate name master inputs outputs
+  set function [cell_function $master]
+  if {![dict exists $free $function] || [llength [dict get $free $function]] == 0} {
+    fail "no free spare for $name ($master)"
+  }
+  lassign [gate_targets $gate] sources loads
+  if {[llength $loads] == 0} {
+    fail "$name drives no load in the layout"
+  }
+  set best {}
+  foreach spare [dict get $free $function] {
+    lassign [centre $spare] x y
+    set far 0
+    foreach point $loads {
+      set far [expr {max($far, [distance $x $y $point])}]
+    }
+    if {$far > $reach} continue
+    set cost $far
+    foreach options $sources {
+      set cost [expr {$cost + [tcl::mathfunc::min {*}[lmap points $options {nearest $x $y $points}]]}]
+    }
+    if {$best eq {} || $cost < [lindex $best 0]} {
+      set best [list $cost $far $spare]
+    }
+  }
+  if {$best eq {}} {
+    fail "no free $function within $::env(SPARE_REACH) um of the loads of $name"
+  }
+  lassign $best cost far spare
+  dict set free $function [lsearch -all -inline -not -exact [dict get $free $function] $spare]
+  regexp {^(spare_[0-9]+)_} [$spare getName] -> group
+
+  set spare_master [$spare getMaster]
+  lassign [centre $spare] x y
+  foreach {pin reference} $inputs {
+    set iterm [$spare findITerm $pin]
+    if {$iterm eq "NULL"} {
+      fail "[$spare getName] has no pin $pin"
+    }
+    set chosen {}
+    foreach net [reference_options $reference] {
+      set distance [nearest $x $y [net_points $net]]
+      if {$chosen eq {} || $distance < [lindex $chosen 0]} {
+        set chosen [list $distance $net]
+      }
+    }
+    rewire $iterm [lindex $chosen 1]
+  }
+  foreach {pin net_name} $outputs {
+    set iterm [$spare findITerm $pin]
+    if {$iterm eq "NULL"} {
+      fail "[$spare getName] has no pin $pin"
+    }
+    rewire $iterm [reference_net [list net $net_name]]
+  }
+  lappend used_spares [list [$spare getName] $group [string map {sg13g2_ {}} $function] $name \
+    [format %.1f [expr {$far / double($dbu)}]] [format %.1f [expr {$cost / double($dbu)}]]]
+  puts [format "Spare %s (%s) takes %s, %.1f um from its load, %.1f um of new wire at least" [$spare getName] $group $name \
+    [expr {$far / double($dbu)}] [expr {$cost / double($dbu)}]]
+}
+
+foreach rewire $eco_rewires {
+  lassign $rewire kind target pin reference
+  if {$kind ne "pin"} {
+    fail "rewire of $kind $target: only cell pins are rewired here"
+  }
+  set iterm [[find_inst $target] findITerm $pin]
+  rewire $iterm [reference_net $reference]
+  puts "Rewired $target/$pin to [[$iterm getNet] getName]"
+}
+
+# ROUTE
+# Every cell is locked while the changed nets are routed, and given back its
+# own status before the database is written.
+foreach inst [$block getInsts] {
+  lappend locked $inst [$inst getPlacementStatus]
+  $inst setPlacementStatus LOCKED
+}
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.1
+set_global_routing_layer_adjustment Metal5 0.15
+global_route -start_incremental
+foreach net [dict values $changed] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $net
+    $inst setDoNotTouch $kept
+  }
+}
+global_route -end_incremental -allow_congestion -verbose \
+  -congestion_report_file $::env(REPORTS_DIR)/edit_congestion.rpt
+detailed_route -output_drc $::env(REPORTS_DIR)/edit_drc.rpt -verbose 1
+foreach {inst status} $locked {
+  $inst setPlacementStatus $status
+}
+global_connect
+
+# ROUTED LENGTHS
+proc wire_length {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return 0
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set length 0
+  set last {}
+  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
+      $odb::dbWireDecoder_VWIRE]} {
+      set last {}
+    } elseif {$op in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+      set point [lrange [$decoder getPoint] 0 1]
+      if {$last ne {}} {
+        set length [expr {$length + abs([lindex $point 0] - [lindex $last 0]) + abs([lindex $point 1] - [lindex $last 1])}]
+      }
+      set last $point
+    }
+  }
+  return [expr {$length / double($::dbu)}]
+}
+
+# CHECKS
+set faults {}
+set violations 0
+if {[file exists $::env(REPORTS_DIR)/edit_drc.rpt]} {
+  set violations [regexp -all -line {^\s*violation type} [exec cat $::env(REPORTS_DIR)/edit_drc.rpt]]
+}
+if {$violations > 0} {
+  lappend faults "$violations router DRC violations"
+}
+foreach net [dict values $changed] {
+  if {[$net getWire] eq "NULL" && [llength [$net getITerms]] > 1} {
+    lappend faults "[$net getName] is unrouted"
+  }
+}
+check_antennas -report_file $::env(REPORTS_DIR)/edit_antennas.txt
+set antenna_faults {}
+if {[file exists $::env(REPORTS_DIR)/edit_antennas.txt]} {
+  foreach line [split [exec cat $::env(REPORTS_DIR)/edit_antennas.txt] "\n"] {
+    if {[regexp {^\s*Net:?\s+(\S+)} $line -> net_name] && [dict exists $changed $net_name]} {
+      lappend antenna_faults $net_name
+    }
+  }
+}
+if {[llength $antenna_faults]} {
+  lappend faults "antenna ratio broken on [join [lsort -unique $antenna_faults] {, }]"
+}
+
+# TIMING THROUGH THE USED SPARES
+extract_parasitics {*}$::env(EXTRACT_TOOL_OPTIONS) -ext_model_file $::env(RCX_RULES)
+set table [open $::env(USED_SPARES) w]
+puts $table "# Written by flow/rev3_edit.tcl: spare, group, function, edit gate, distance to its load (um), least new wire (um), routed length of its nets (um), setup slack at the slow corner, hold slack at the fast corner (ns)."
+foreach entry $used_spares {
+  lassign $entry spare_name group function gate far least
+  set spare [$block findInst $spare_name]
+  set length 0
+  set nets {}
+  foreach iterm [$spare getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    set length [expr {$length + [wire_length $net]}]
+  }
+  set output [lindex [lmap iterm [$spare getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getMTerm] : [continue]}}] 0]
+  set pin [get_pins $spare_name/[$output getName]]
+  report_checks -path_delay max -corner slow -through $pin -format full_clock_expanded -digits 3 \
+    >> $::env(REPORTS_DIR)/edit_paths.txt
+  report_checks -path_delay min -corner fast -through $pin -format full_clock_expanded -digits 3 \
+    >> $::env(REPORTS_DIR)/edit_paths.txt
+  set setup [format %.3f [get_property [find_timing_paths -through $pin -path_delay max -corner slow] slack]]
+  set hold [format %.3f [get_property [find_timing_paths -through $pin -path_delay min -corner fast] slack]]
+  puts $table [format "%s %s %s %s %s %s %.1f %s %s" $spare_name $group $function $gate $far $least $length $setup $hold]
+}
+close $table
+exec cat $::env(USED_SPARES) >@ stdout
+
+foreach corner {slow fast} {
+  foreach {check kind} {-max setup -min hold} {
+    set slack [worst_slack -corner $corner $check]
+    puts [format "Worst %s slack at the %s corner %.3f ns" $kind $corner $slack]
+    if {$slack < 0} {
+      lappend faults [format "%s %s worst slack %.3f ns" $corner $kind $slack]
+    }
+  }
+}
+
+write_db $::env(DB_OUT)
+write_def $::env(DEF_OUT)
+write_verilog $::env(NETLIST_OUT)
+if {[llength $faults]} {
+  foreach name {DB_OUT DEF_OUT NETLIST_OUT} {
+    set path $::env($name)
+    file rename -force $path "[file rootname $path]_failed[file extension $path]"
+  }
+  fail [join $faults {, }]
+}
+puts "Metal-only edit: [llength $used_spares] spares used, [dict size $changed] nets routed again, router DRC violations 0"
