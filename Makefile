@@ -266,10 +266,10 @@ include flow/checks.mk
 include flow/handoff.mk
 include tools/reset_sim.mk
 include eco/eco.mk
-include tests/tracking/tracking.mk
 include flow/eco.mk
 include flow/rev2.mk
 include flow/rev3.mk
+include tests/tracking/tracking.mk
 include flow/spares.mk
 include tools/eco_equiv.mk
 include tools/bench_sim.mk
@@ -378,19 +378,20 @@ signoff: $(FINAL_GDS) $(ECO_FINAL_FILES) $(REV2_FINAL_FILES) $(REV3_FINAL_FILES)
 	@for step in layout view_selftests extra_checks; do [ "$$(cat $(REV3_SIGNOFF_DIR)/$$step.status)" = 0 ] || exit 1; done
 
 # CONTINUOUS INTEGRATION
-# Each level's leg runs the frozen flow to GDS with the check that it gives
-# release 1.1's netlists byte for byte, the layout checks and the early run
-# on the placed layout, then the ECO stage held to release 1.2's netlist
-# hashes, the rev2 stage held to release 1.3's, and the rev3 stage. On the
-# rev3 layout it runs the function checks of revision 3 on the twice-patched
-# copy, the equivalence of the rev3 netlist with that RTL, the shift and
-# reset simulations and the spare checks, and the own checks' self-tests.
-# The ten-antenna leg also runs the tracking test, the ECO stage's
-# empty-patch check, the hash check's and the spare check's self-tests. The
-# views, the hand-off folder with its SDC check, their self-tests and the
-# proofs of the equivalent mutants run in make signoff. Both legs run side by
-# side when the machine holds their thread counts (eight and four) and
-# memory, else one after the other.
+# Each level's leg runs two parts side by side. The layout part runs the
+# frozen flow to GDS with the check that it gives release 1.1's netlists byte
+# for byte, the layout checks and the early run on the placed layout, then
+# the ECO stage held to release 1.2's netlist hashes, the rev2 stage held to
+# release 1.3's, and the rev3 stage, and on the rev3 layout the equivalence
+# of its netlist with the twice-patched RTL, the shift and reset simulations,
+# the spare checks and the own checks' self-tests. The function part runs
+# sign-off's function checks of revision 3 on the twice-patched copy, which
+# need no layout. The ten-antenna leg also runs the tracking test, the ECO
+# stage's empty-patch check, the hash check's and the spare check's
+# self-tests. The views, the hand-off folder with its SDC check, their
+# self-tests and the proofs of the equivalent mutants run in make signoff.
+# Both legs run side by side when the machine holds their thread counts
+# (eight and four) and memory, else one after the other.
 CI_JOBS ?= 6
 CI_DIR = build/ci
 CI_LEVELS = combining_core combining_core_a12
@@ -402,6 +403,8 @@ CI_SELFTESTS_combining_core = check-route-selftest floorplan-selftest scan-stitc
 CI_SELFTESTS_combining_core_a12 = floorplan-selftest
 CI_ECO_TESTS_combining_core = eco-synth-selftest check-release-selftest tracking tracking-selftest
 CI_ECO_TESTS_combining_core_a12 =
+# The layout part's steps run one at a time, whatever job count the leg has.
+LEG_MAKE = $(MAKE) -j1
 
 # The legs share the patched sources, so the copies are made once ahead of
 # them.
@@ -409,22 +412,27 @@ ci:
 	$(MAKE) eco-src rev3-src
 	bash .ci/legs.sh $(CI_DIR) $(CI_PARALLEL_CORES) $(CI_PARALLEL_MEMORY_GB) $(CI_LEVELS)
 
-# The rev3 sign-off configuration includes what the rev3 stage writes, so
-# the function checks of revision 3 follow that stage.
+.PHONY: ci-function ci-layout
 ci-leg:
-	$(MAKE) gds
-	$(MAKE) check-release
-	$(MAKE) check-floorplan check-layout check-route
-	$(MAKE) check-pins check-utilization check-clocks $(OWN_CHECK_FILES)
-	$(call signoff_partial,--early $(PLACED_DEF),ci_early)
-	$(MAKE) eco-gds
-	$(MAKE) check-release-1-2
-	$(MAKE) rev2-gds
-	$(MAKE) check-release-1-3
-	$(MAKE) rev3-gds rev3-vectors
+	$(MAKE) rev3-vectors
+	$(MAKE) -j2 --output-sync=recurse ci-function ci-layout
+
+ci-function:
 	$(call signoff_partial,--only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants -j $(CI_JOBS),ci_function,$(CI_REV3_CONFIG))
-	$(MAKE) rev3-equiv
-	$(MAKE) scan-shift check-reset $(REV3_SIGNOFF_FILES) $(REV3_OWN_CHECK_FILES)
-	$(MAKE) check-spares $(REV3_SIGNOFF_FILES)
-	$(MAKE) $(CI_SELFTESTS_$(LEVEL)) $(REV3_SIGNOFF_FILES) $(REV3_OWN_CHECK_FILES)
-	$(MAKE) $(CI_ECO_TESTS_$(LEVEL))
+
+ci-layout:
+	$(LEG_MAKE) gds
+	$(LEG_MAKE) check-release
+	$(LEG_MAKE) check-floorplan check-layout check-route
+	$(LEG_MAKE) check-pins check-utilization check-clocks $(OWN_CHECK_FILES)
+	$(call signoff_partial,--early $(PLACED_DEF),ci_early)
+	$(LEG_MAKE) eco-gds
+	$(LEG_MAKE) check-release-1-2
+	$(LEG_MAKE) rev2-gds
+	$(LEG_MAKE) check-release-1-3
+	$(LEG_MAKE) rev3-gds
+	$(LEG_MAKE) rev3-equiv
+	$(LEG_MAKE) scan-shift check-reset $(REV3_SIGNOFF_FILES) $(REV3_OWN_CHECK_FILES)
+	$(LEG_MAKE) check-spares $(REV3_SIGNOFF_FILES)
+	$(LEG_MAKE) $(CI_SELFTESTS_$(LEVEL)) $(REV3_SIGNOFF_FILES) $(REV3_OWN_CHECK_FILES)
+	$(LEG_MAKE) $(CI_ECO_TESTS_$(LEVEL))

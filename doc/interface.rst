@@ -464,7 +464,8 @@ Byte addresses, word access only. Reset values are those after ``rst_n``.
    * - 0x000
      - ``ID``
      - RO
-     - 0x43430200 + N (0x4343020A at N = 10, 0x4343020C at N = 12), 0x43430100 + N in revision 1
+     - 0x43430300 + N (0x4343030A at N = 10, 0x4343030C at N = 12), 0x43430200 + N in revision 2,
+       0x43430100 + N in revision 1
    * - 0x004
      - ``CONTROL``
      - RW
@@ -730,7 +731,8 @@ CONTROL
      - ``FILTER_INIT``
      - writing 1 requests an initialisation of the filter. Reads 1 from the
        write until the initialisation has started, and while it runs. Writing
-       0 has no effect.
+       0 has no effect. The next accepted dump after the initialisation
+       measures nothing.
 
 STATUS
 ------
@@ -864,10 +866,17 @@ Requests that meet
        load.
    * - ``FILTER_INIT`` written while an update runs
      - the initialisation starts in the first cycle after the update. A
-       second request while one is pending or running is merged with it.
-   * - initialisation against a load still pending
+       second request while one is pending or running is merged with it,
+       except in its last busy cycle, where it starts a new initialisation.
+   * - initialisation against a load
      - the load still takes place at its dump plus 8,192 cycles, with the
-       words staged before the initialisation
+       words staged before the initialisation. Wherever the initialisation
+       starts in the interval, before, at or after the load, the next
+       accepted dump measures nothing: ``MEAS_MASK`` reads 0, no NCO loads and
+       every correction is booked as 0. The accepted dump after it measures
+       the lanes but takes no Doppler measurement. In revision 2 (``ID``
+       0x43430200 + N) the first update after an initialisation measured as
+       usual, with part of the old correction in its interval.
    * - dump while ``FILTER_EN`` is 0, while an initialisation is pending or
        running, or within 8,191 cycles of the last accepted dump
      - ignored by the filter. If a load with a non-empty mask was pending
@@ -877,7 +886,10 @@ Requests that meet
        dump after it takes no Doppler measurement. Otherwise the next
        accepted dump predicts the lanes with alpha = 0 and takes no Doppler
        measurement. In revision 1 (``ID`` 0x43430100 + N) every case took
-       the second outcome.
+       the second outcome. A dump refused from the ``FILTER_INIT`` request to
+       the initialisation's start leaves the initialisation's outcome. One
+       refused while the initialisation runs gives its own outcome, by the
+       load pending at that dump.
    * - ``FILTER_EN`` cleared during an update
      - the update and its load complete
    * - commit against a filter load at the same edge

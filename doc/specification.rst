@@ -18,11 +18,14 @@ that follows N is given for both configurations (see `Antenna count`_).
 Physical figures (cells, area, timing, clock trees, scan bands) are those of
 release 1.0 and its runs, unless they are marked otherwise.
 
-The block has two revisions, which ``ID`` tells apart. Revision 1 is the RTL of
-releases 1.0 and 1.1. Revision 2 is revision 1 with functional ECO 1, which
+The block has three revisions, which ``ID`` tells apart. Revision 1 is the RTL
+of releases 1.0 and 1.1. Revision 2 is revision 1 with functional ECO 1, which
 corrects the filter's predicted measurements (see `Predicted measurement`_ and
 `Accepted dumps`_) and is built as an ECO on each level's release 1.1 layout.
-This document describes revision 2 and says where revision 1 differs.
+Revision 3 is revision 2 with functional ECO 2, which makes every
+initialisation mark its interval as broken with a load pending (see
+`Initialisation`_). This document describes revision 3 and says where the
+earlier revisions differ.
 
 Two clocks run the block. The compute clock ``clk`` (6.45 ns, 155 MHz) runs
 everything except the AHB slave, which runs on the fabric clock ``hclk``
@@ -690,7 +693,9 @@ because the first interval also holds outputs from before the commit.
 The filter takes the qualified bits as the mask of its update, and the same
 mask selects the lanes whose NCOs load the corrections, so a correction never
 goes to a lane that was not measured. ``MEAS_MASK`` shows the mask of the last
-accepted dump, with bit N set when the Doppler measurement was taken.
+accepted dump, with bit N set when the Doppler measurement was taken. It reads
+0 after an update that measures nothing, which follows a dump refused with a
+load pending and every initialisation (see `Accepted dumps`_).
 
 
 Sum accumulator and Doppler measurement
@@ -814,6 +819,7 @@ pending at the ignored dump, that is whether the load timer of the last
 accepted dump was still running or its load strobe was high in that cycle,
 and the mask of that load was not empty. Both hold until the next accepted
 dump, which clears the first, and a later ignored dump rewrites the second.
+The start of an initialisation sets both (see `Initialisation`_).
 
 * If no load was pending at the last ignored dump, the load fell before the
   broken interval began. The next accepted dump predicts with alpha = 0 and
@@ -1020,13 +1026,15 @@ Tracking test
 
 The tracking test (``make tracking``) runs the filter model's own microcode in
 a closed loop. A simulated carrier gives the dumps, and the NCO words that the
-model stages are loaded back into the simulated NCOs after 8,203 outputs of
-the next interval, so no dump comes from the filter's own prediction. It checks
-steady tracking at L = 14 and 21 with 10 and 12 lanes, and acquisition at
-L = 14, 15 and 16 with 10 lanes. ``make tracking-selftest`` runs it on release
-1.1's model and on this model with one Doppler weight, and passes only when
-those fail by at least twice their bounds. The figures rest on the simulated
-carrier, so they are estimates of the block's behavior, not measurements.
+model stages are loaded back into the simulated NCOs after 8,203 outputs of the
+next interval, so no dump comes from the filter's own prediction. It checks
+steady tracking at L = 14 and 21 with 10 and 12 lanes, acquisition at L = 14,
+15 and 16 with 10 lanes, and initialisations mid-run at L = 14 and 21 with 10
+lanes. ``make tracking-selftest`` runs it on release 1.1's model, on revision
+2's model with one Doppler weight and on revision 2's own model, and passes
+only when those fail by at least twice their bounds. The figures rest on the
+simulated carrier, so they are estimates of the block's behavior, not
+measurements.
 
 All lanes carry one carrier with equal amplitude (64 rotator LSBs per output)
 and a phase offset each, at an SNR of -10 dB per lane and output. The signal
@@ -1123,9 +1131,68 @@ at every update from 3 to 40.
 Release 1.1 tracks with a d bias of about half the rate, 5.0e-3 turn per
 interval at L = 14 and 2.0e-3 at L = 21, while its innovations stay near zero
 mean, because the rate state absorbs the error. The one-weight form is caught
-only at L = 14, since w0 is 0.031 at L = 15 and 0.0078 at L = 16. The test
-measures every lane at every update and never refuses a dump, so the pending
-flag and cd' after a broken interval are covered by the bench alone.
+only at L = 14, since w0 is 0.031 at L = 15 and 0.0078 at L = 16. The steady
+and acquisition runs never refuse a dump, and in revision 3 only their first
+update, after the start-up initialisation, measures nothing. Their ratios on
+revision 3's model stay at or below 0.60. The pending flag after a refused dump
+and cd' after a broken interval are covered by the bench.
+
+The initialisation runs start like acquisition, from a Doppler of 0.1 turn per
+interval and lane offsets of up to 0.2 turn at L = 14 and 0.05 turn at L = 21.
+``FILTER_INIT`` comes in the interval of the first load that corrects the
+lanes, or of the first load after a Doppler measurement, so that the load
+carries a large c[k] or cd. The request goes through the model's port timing at
+14 offsets from the last dump: eight spread evenly over the interval, one
+during the update, the strobe less 1, the strobe, 1 and 11 cycles after it, and
+40 cycles before the next dump, where the initialisation runs over that dump
+and the dump is refused. Each offset and load takes four seeds, so each L has
+112 initialisations.
+
+After an initialisation the filter starts from x = 0 and P = P0
+(0.05\ :sup:`2`, 0.01\ :sup:`2` and 0.25\ :sup:`2` here). A prediction gives
+P := F P F\ :sup:`T` + Q and moves the error e to F e plus the carrier's random
+step. A measurement of state m gives g = P(:,m) / (P(m,m) + R), P := (I - g H)
+P and e := (I - g H) e + g (n + b), where n is the measurement noise, of
+variance R, and b is what the predicted measurement leaves out. With b = 0 and
+an error at the initialisation inside P0, which a mid-run initialisation easily
+meets, every error stays within the filter's own variance, and we require that
+no e_i exceed 5 sqrt(P_ii) in magnitude. The test computes P in float64 from
+P0, Q and R over the measurements that the model reports, and checks every lane
+error and the d error at the first two accepted updates after each
+initialisation. P0 is far above R, so g is near 1 and P after a measurement is
+near R, and any b shows almost in full against 5 sqrt(R).
+
+In revision 2 the first update after the initialisation measures the lanes with
+c[k] = 0 while the first 8,203 outputs of its interval still carry the old
+correction, so b = alpha c[k]. The update after it takes the Doppler
+measurement with cd' = 0 over an interval that held the old rate correction, so
+b = w0 cd. In revision 3 the first update measures nothing and keeps P near P0,
+and the second measures the lanes over an interval without a load. At L = 21,
+alpha c[k] is at most 2e-4 turn, about half of sqrt(R_PHASE), and w0 cd is
+below 1e-6 turn per interval, so revision 2 passes there and its self-test runs
+at L = 14 alone. The lane offsets are small at L = 21 because a lane is
+measured against the sum of the others (see `Open items`_), so a full
+correction leaves about c[k]/(N-1) of itself. After the refused dump the second
+update meets that remainder with P near R, and offsets of 0.1 turn already gave
+5.0 sqrt(P) there.
+
+.. list-table:: Initialisation runs, largest error over 5 sqrt(P)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - check
+     - revision 3
+     - revision 2
+   * - lane error, L = 14 and 21
+     - 0.62, 0.79
+     - 7.31, 0.71
+   * - d error, L = 14 and 21
+     - 0.51, 0.44
+     - 2.84, 0.58
+
+The figures are from ``make tracking`` on revision 3's model and from
+``tracking.py --runs init`` on revision 2's. The initialisation runs add about
+9 s to the test, which took 53 s in all on this machine.
 
 NCO words and corrections
 -------------------------
@@ -1156,15 +1223,105 @@ not at the load.
 Initialisation
 --------------
 
-A ``FILTER_INIT`` request raises the initialisation's busy flag in the next
-cycle. The initialisation starts in the first cycle g after that in which no
-update runs. At the edge that ends cycle g+1 it clears the state, every
-correction and the valid bit of the previous sum phase, and samples
-``P0_DOPPLER``, ``P0_RATE`` and ``P0_PHASE``. Word w is written in cycle g+4+w
-with the diagonal value or zero, and the busy flag stays high through cycle
-g+3+W. A request while an initialisation is pending or running is merged with
-it. An initialisation does not cancel a pending load, so words staged before it
-still load at their dump plus 8,192 cycles, while c is already 0.
+A ``FILTER_INIT`` request in cycle r raises the initialisation's busy flag in
+cycle r+1. The initialisation starts in the first cycle g from r+1 on in which
+no update runs, which is r+1 on an idle filter and otherwise the cycle after
+the last busy cycle of the running update. At the edge that ends cycle g+1 it
+clears the state, every correction (c[k], cd and cd') and the valid bit of the
+previous sum phase, and samples ``P0_DOPPLER``, ``P0_RATE`` and ``P0_PHASE``.
+Word w is written in cycle g+4+w with the diagonal value or zero, and the busy
+flag stays high through cycle g+3+W.
+
+At the same edge the initialisation sets both flags of `Accepted dumps`_, so
+the interval in which it runs counts as broken with a load pending. The mark
+is needed because an initialisation cancels no load. A load that falls in its
+interval carries words staged before it, and whether it reaches the
+accumulators before or after the start, part of the interval's outputs lack
+the correction and the rest carry it. After an accepted dump the first 8,203
+outputs lack it, and the interval's mean phase is alpha c[k] (0.50067 c[k] at
+L = 14) away from what the filter predicts with c[k] = 0. The mark does not
+depend on where the load stands, so every initialisation is treated alike.
+Cancelling the pending load instead would leave the error for every
+initialisation that starts after the strobe, and would break the fixed load
+latency.
+
+With the mark, the first accepted dump after the initialisation measures
+nothing. It takes no lane and no Doppler measurement, ``MEAS_MASK`` reads 0,
+nothing is staged or loaded, and the booking gives c[k] = 0, cd = 0 and
+cd' = 0. The prediction still runs, and the sum phase that it converts is
+stored as not valid. The second accepted dump measures the lanes of its mask
+with c[k] = 0, which is right because its interval holds no load, and takes
+no Doppler measurement, because the previous sum phase is not valid. The third
+can take the Doppler measurement again, with cd' = 0, which is right for the
+same reason. An initialisation while ``RUN`` is 0, as at start-up, costs no
+measurement, because the first dump of a run is never qualified (see
+`Measurement mask`_).
+
+In the table, c is the last accepted dump before the start, whose load strobe
+comes in cycle c+8192 and whose correction reaches the accumulators at edge
+c+8203 (see `Dump timing`_).
+
+.. list-table:: Initialisation against the load
+   :header-rows: 1
+   :widths: 30 46 24
+
+   * - start (cycle g+1)
+     - load of dump c
+     - next accepted dump
+   * - before the strobe, up to c+8191
+     - strobe and accumulators after the start
+     - measures nothing
+   * - in the strobe's cycle, c+8192
+     - strobe at the edge that clears c, accumulators 11 edges later
+     - measures nothing
+   * - 1 to 11 cycles after the strobe, c+8193 to c+8203
+     - in flight, in the accumulators from edge c+8203
+     - measures nothing
+   * - later in the interval, from c+8204
+     - in the accumulators, after 8,203 outputs of the interval without it
+     - measures nothing
+   * - in an interval without a load (empty load mask, or no accepted dump
+       before it)
+     - none
+     - measures nothing, as the mark does not look at the load
+
+.. list-table:: Initialisation against other requests
+   :header-rows: 1
+   :widths: 36 64
+
+   * - case
+     - outcome
+   * - request during an update, or in the cycle of a dump that is accepted
+     - the update runs to its end first, and the initialisation starts in
+       the cycle after its last busy cycle. The mark falls in that update's
+       interval, where its load will fall.
+   * - second request in cycles r+1 to g+2+W
+     - merged with the pending or running initialisation. Nothing starts
+       again, P0 is not sampled again, and the first mark stands.
+   * - request in cycle g+3+W, the last busy cycle
+     - the busy flag stays high, and a new initialisation starts in cycle
+       g+4+W with its own mark
+   * - dump refused in cycles r to g+1
+     - the dump writes its flags at the edge that ends its cycle, no later
+       than the initialisation's set, which wins. The interval stays marked
+       with a load pending.
+   * - dump refused in cycles g+2 to g+3+W, while the initialisation runs
+     - the dump sets the flags as any refused dump. It starts a new interval,
+       which counts a load as pending only if the load was still pending at
+       the dump, because a load before it falls outside that interval.
+   * - update start in the cycle of the initialisation's set
+     - cannot occur. An update starts in the cycle after a dump accepted with
+       the busy flag low, and the initialisation's set comes in the cycle
+       after one with the busy flag high. Were they to meet, the set would
+       win over the update's clear of the broken flag, because it is written
+       after it.
+
+In revision 2 (``ID`` 0x43430200 + N) an initialisation left both flags as
+they were. The first update after it then predicted no correction over an
+interval that held part of the old one, and the update after it took its
+Doppler measurement with cd' = 0 although the old rate correction had been
+loaded in the interval before, where it counts with w0 (the design review's
+case F11).
 
 FMA
 ---
@@ -1285,7 +1442,8 @@ The CORDIC converts the first measured lane at the start of the update, each
 further lane 8 cycles after the previous measurement starts, and the sum 8
 cycles after the last lane measurement starts (at the start when no lane is
 measured). The sum job runs for every accepted dump, so the previous sum phase
-is always kept, and it is valid only when the sum qualified.
+is always kept. It is valid only when the sum qualified and the update was not
+one that measures nothing (see `Accepted dumps`_).
 
 Microcode schedule
 ------------------
@@ -1466,7 +1624,8 @@ in cycle c+8192, and every lane in the load mask adds its staged words to its
 NCO in that cycle. A staged correction is cleared after each load and when the
 lane's clock starts again, so none is ever applied twice. ``LOAD_STAMP[k]``
 takes the time base of the load strobe for every lane that loads, so
-``LOAD_STAMP[k] - DUMP_STAMP`` is exactly 8,192.
+``LOAD_STAMP[k] - DUMP_STAMP`` is exactly 8,192. Neither a refused dump nor
+an initialisation cancels a load or moves its strobe.
 
 The strobe is registered on the edge that ends cycle c+8191. At N = 10 one
 register (``nco_load``) drives the load of every lane. The derivative sets
@@ -2158,10 +2317,6 @@ Open items
   dump predicts with alpha = 0 while up to 10 outputs of its interval carried
   the old correction (at most 6.1e-4 c[k] at L = 14). An accepted first dump
   of a run in those cycles leaves the same outputs in the next interval.
-* An initialisation clears c[k], cd and cd' but does not cancel a pending
-  load, so the first update after it may take its measurements with part of
-  the old correction in them (0.50067 c[k] at L = 14). It starts from P0 and
-  takes them nearly as they are, and the update after it corrects them.
 * The bench catches the bridge request synchronizer's missing reset only
   with an ``rst_n`` pulse between two ``clk`` edges in test mode, far shorter
   than the minimum reset. With every reset of legal length the mutant changes

@@ -792,8 +792,26 @@ def main():
                 return FOLD_GATES[kind], ("net", name + "_net")
         return None
 
+    # With --cover, an endpoint whose new next state a routed net already
+    # carries, as where a change takes back an earlier one, is rewired to that
+    # net with no gate, once independent patterns agree.
+    carriers = defaultdict(list)
+    for candidate, (kind, *rest) in routed.driver.items():
+        if kind == "cell" and candidate not in tainted and candidate not in lay.weak:
+            carriers[lay.of(candidate)].append(candidate)
+
+    def existing(key):
+        for candidate in carriers.get(new.of(new_points[key][1]), ()):
+            if candidate == lay_points.get(key):
+                continue
+            if all(value_of("release", candidate, seed) == value_of("patched", new_points[key][1], seed)
+                   for seed in VERIFY_SEEDS):
+                return release_reference(candidate)
+        return None
+
     rewires = []
     folded = 0
+    direct = 0
     copied = set()
     for key in changed:
         name, net, _ = new_points[key]
@@ -803,6 +821,11 @@ def main():
             target, pin = key[1], key[2]
         else:
             target, pin = old_registers[key[1]], key[2]
+        carrier = existing(key) if args.cover and key[0] != "port" and pin != "CLK" else None
+        if carrier is not None:
+            rewires.append(("pin", target, pin, carrier))
+            direct += 1
+            continue
         found = difference(key) if key[0] != "port" and pin != "CLK" else None
         if found is None:
             rewires.append(("port" if key[0] == "port" else "pin", target, pin, reference(net)))
@@ -960,6 +983,7 @@ def main():
         f"removed registers {len(removed_registers)}",
         f"gates added {len(gate_order)}",
         f"endpoints folded with a difference net {folded}",
+        f"endpoints rewired to a net that carries their next state {direct}",
         f"release gates shared {len(reused)}",
         f"release gates left without loads {len(dead)}",
     ]

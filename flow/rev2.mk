@@ -279,6 +279,8 @@ $(REV2_PICTURE): $(REV2_FINAL_DEF) $(REV2_ROUTED_CELLS) $(REV2_SPARE_LIST) flow/
 # layouts.
 TRACE_ENDPOINT_combining_core = lanes[1].oscillator.phase[31]
 TRACE_ENDPOINT_combining_core_a12 = core.lanes[11].rotate.q_cos[17]
+TRACE_ENDPOINT_PIN_combining_core = lanes[1].oscillator.phase[31]$$_DFF_PP0_/D
+TRACE_ENDPOINT_PIN_combining_core_a12 = core.lanes[11].rotate.q_cos[17]$$_DFF_PP0_/D
 TRACE_NETS_combining_core = 'clknet_3_5_0_clock_root20978' '_011426_'
 TRACE_NETS_combining_core_a12 = 'clknet_3_6__f__000497_' 'core.pairs\[5\].align.sample_b\[2\]' '_096394_'
 TRACE_OUT = $(BUILD_DIR)/signoff/trace_release_1_1

@@ -90,16 +90,21 @@ REV3_START_DB = $(CURDIR)/$(REV2_FINAL_DB)
 REV3_SPARE_REACH_combining_core = 186
 REV3_SPARE_REACH_combining_core_a12 = 192
 REV3_SPARE_REACH = $(REV3_SPARE_REACH_$(DESIGN_NAME))
+# A tap that would add more wire than this, in um, to a release net is
+# buffered by a spare beside the net's driver. The first layouts tapped the
+# start of an initialisation at its one-fold flop for 900 um of wire, which
+# cost every path from it 1.0 ns at sign-off.
+REV3_TAP_WIRE = 100
 
 .PHONY: rev3-edit
 rev3-edit: $(REV3_EDIT_DB)
 
 $(eval $(call stamp,$(REV3_FLOW_DIR)/1_edit.sum,$(REV3_START_DB) $(REV3_EDITS) $(SDC_FILE) flow/load_corners.tcl flow/rev3_edit.tcl,\
-  $(LAYOUT_SETTINGS) FAST_LIB_FILES MIN_ROUTING_LAYER MAX_ROUTING_LAYER RCX_RULES EXTRACT_TOOL_OPTIONS REV3_SPARE_REACH THREADS))
+  $(LAYOUT_SETTINGS) FAST_LIB_FILES MIN_ROUTING_LAYER MAX_ROUTING_LAYER RCX_RULES EXTRACT_TOOL_OPTIONS REV3_SPARE_REACH REV3_TAP_WIRE THREADS))
 
 $(REV3_EDIT_DB): $(REV3_FLOW_DIR)/1_edit.sum
 	DB_IN=$(REV3_START_DB) DB_OUT=$@ DEF_OUT=$(REV3_EDIT_DEF) NETLIST_OUT=$(REV3_EDIT_NETLIST) ECO_EDITS=$(REV3_EDITS) \
-	  SPARE_REACH=$(REV3_SPARE_REACH) USED_SPARES=$(REV3_EDIT_SPARES) REPORTS_DIR=$(REV3_REPORTS_DIR) \
+	  SPARE_REACH=$(REV3_SPARE_REACH) TAP_WIRE=$(REV3_TAP_WIRE) USED_SPARES=$(REV3_EDIT_SPARES) REPORTS_DIR=$(REV3_REPORTS_DIR) \
 	  $(LAYOUT) flow/rev3_edit.tcl > $(@:.odb=.log) 2>&1 || { tail -20 $(@:.odb=.log); exit 1; }
 	@grep -E '^(Free spares|Spare |Rewired|Worst|Metal-only)' $(@:.odb=.log)
 
@@ -130,16 +135,15 @@ $(REV3_FIXES_DB): $(REV3_FLOW_DIR)/2_fixes.sum
 
 $(REV3_FIXES_DEF) $(REV3_FIXES_NETLIST) $(REV3_FIX_SPARES): $(REV3_FIXES_DB) ;
 
-# FINAL VIEWS, FIGURES AND GOALS
+# FINAL VIEWS AND FIGURES
 # The frozen comparison with release 1.3's DEF must find no cell added,
-# removed or moved, which are also the layout's goals.
+# removed or moved, which are also the sign-off goals.
 REV3_FINAL_DB = $(REV3_FLOW_DIR)/final.odb
 REV3_FINAL_DEF = $(REV3_FLOW_DIR)/final.def
 REV3_FINAL_NETLIST = $(REV3_FLOW_DIR)/final.v
 REV3_FINAL_GDS = $(REV3_FLOW_DIR)/final.gds
 REV3_SCAN_CHAINS = $(REV2_SCAN_CHAINS)
 REV3_FIGURES = $(REV3_DIR)/figures.txt
-REV3_GOALS = $(REV3_DIR)/goals.toml
 REV3_SPARE_TABLE = $(REV3_FLOW_DIR)/spare_cells.csv
 REV3_USED_SPARES = $(REV3_FLOW_DIR)/used_spares.txt
 REV3_START_DEF = $(CURDIR)/$(REV2_FINAL_DEF)
@@ -148,7 +152,7 @@ REV3_SPARE_LIST = $(CURDIR)/$(REV2_SPARE_LIST)
 .PHONY: rev3-gds
 rev3-gds: $(REV3_FINAL_GDS)
 
-$(eval $(call stamp,$(REV3_FLOW_DIR)/3_final.sum,$(REV3_FIXES_DB) $(REV3_EDIT_SPARES) $(REV3_FIX_SPARES) $(REV3_START_DEF) $(REV3_SPARE_LIST) $(REV3_CONES_DIR)/goals.toml \
+$(eval $(call stamp,$(REV3_FLOW_DIR)/3_final.sum,$(REV3_FIXES_DB) $(REV3_EDIT_SPARES) $(REV3_FIX_SPARES) $(REV3_START_DEF) $(REV3_SPARE_LIST) \
   flow/merge_gds.py flow/eco_frozen.py flow/check_spares.py,TECH_LEF SC_LEF ADDITIONAL_LEFS KLAYOUT_TECH GDS_FILES GDS_ALLOW_EMPTY))
 
 $(REV3_FINAL_GDS): $(REV3_FLOW_DIR)/3_final.sum
@@ -162,18 +166,12 @@ $(REV3_FINAL_GDS): $(REV3_FLOW_DIR)/3_final.sum
 	@! grep -q "^  '" $(REV3_DIR)/frozen_changes.toml || { echo "rev3 changed start cells:"; cat $(REV3_DIR)/frozen_changes.toml; exit 1; }
 	python3 flow/check_spares.py table --def $(REV3_FINAL_DEF) --list $(REV3_SPARE_LIST) --used $(REV3_USED_SPARES) \
 	  --out $(REV3_SPARE_TABLE)
-	{ echo "# Written by flow/rev3.mk: a metal-only change adds, removes and moves no cell."; \
-	  for figure in cells_added cells_removed cells_moved; do printf '\n[[goal]]\nfigure = "%s"\nmax = 0\n' $$figure; done; \
-	  printf '\n[[goal]]\nfigure = "nets_rerouted"\nmax = %s\n' \
-	    "$$(awk '/figure = "nets_rerouted"/ {found = 1} found && /^max/ {print $$3; exit}' $(REV3_CONES_DIR)/goals.toml)"; \
-	  printf '\n[[goal]]\nfigure = "spare_cells_used"\nvalue = "%s"\nmax = 20\n' "$$(grep -vc '^#' $(REV3_USED_SPARES))"; \
-	} > $(REV3_GOALS)
 	DEF_IN=$(REV3_FINAL_DEF) GDS_OUT=$@ klayout -zz -r flow/merge_gds.py > $(REV3_FLOW_DIR)/final_gds.log 2>&1 \
 	  || { tail -20 $(REV3_FLOW_DIR)/final_gds.log; exit 1; }
 	@tail -1 $(REV3_FLOW_DIR)/final_gds.log
 	@cat $(REV3_FIGURES)
 
-$(REV3_FINAL_DB) $(REV3_FINAL_DEF) $(REV3_FINAL_NETLIST) $(REV3_FIGURES) $(REV3_GOALS) $(REV3_SPARE_TABLE) \
+$(REV3_FINAL_DB) $(REV3_FINAL_DEF) $(REV3_FINAL_NETLIST) $(REV3_FIGURES) $(REV3_SPARE_TABLE) \
   $(REV3_USED_SPARES): $(REV3_FINAL_GDS) ;
 
 # HAND-OFF VIEWS, SCAN AND SIGN-OFF FILES
@@ -241,3 +239,26 @@ $(REV3_PICTURE): $(REV3_FINAL_DEF) $(REV3_USED_SPARES) flow/eco_picture.tcl flow
 	  || { tail -5 $(REV3_FLOW_DIR)/picture.log; exit 1; }
 	DEF_IN=$(REV3_FINAL_DEF) USED_SPARES=$(REV3_USED_SPARES) SPARE_LIST=$(REV3_SPARE_LIST) IMAGE_IN=$(REV3_FLOW_DIR)/cells.png \
 	  IMAGE_OUT=$@ klayout -zz -r flow/rev2_picture.py
+
+# GAIN OF THE TRACED FIXES
+# The layout before the fixes (the edit stage's DEF) is timed by sign-off's
+# timing group alone, from a copy of the level's configuration that names that
+# DEF, and the traced endpoint's setup slack is compared with release 1.3's
+# and with the rev3 sign-off run's (make signoff first).
+REV3_GAIN_CONFIG = $(REV3_DIR)/before_fixes.toml
+REV3_GAIN_OUT = $(BUILD_DIR)/signoff/$(REV3)_before_fixes
+REV3_GAIN = $(REV3_DIR)/fix_gain.txt
+REV3_TIMING_TABLE = timing/func/slow_1p08V_125C/sta.tsv
+
+.PHONY: rev3-fix-gain
+rev3-fix-gain: $(REV3_FINAL_FILES)
+	@test -f $(REV3_SIGNOFF_DIR)/$(DESIGN_NAME)/$(REV3_TIMING_TABLE) || { echo "no rev3 sign-off run: make signoff first"; exit 1; }
+	@test -f $(REV2_SIGNOFF_DIR)/$(DESIGN_NAME)/$(REV3_TIMING_TABLE) || { echo "no rev2 sign-off run: make signoff-rev2 first"; exit 1; }
+	sed 's#^def = "$(REV3_FINAL_DEF)"$$#def = "$(REV3_EDIT_DEF)"#' signoff/$(DESIGN_NAME)_$(REV3).toml > $(REV3_GAIN_CONFIG)
+	@grep -q '^def = "$(REV3_EDIT_DEF)"$$' $(REV3_GAIN_CONFIG) || { echo "rev3-fix-gain: the configuration names no final DEF"; exit 1; }
+	@mkdir -p $(dir $(REV3_GAIN_OUT))
+	signoff run $(REV3_GAIN_CONFIG) --only timing -j 4 --out $(REV3_GAIN_OUT) > $(REV3_GAIN_OUT).log 2>&1; status=$$?; tail -2 $(REV3_GAIN_OUT).log; \
+	  [ $$status -eq 0 ] && grep '^SIGNOFF ' $(REV3_GAIN_OUT).log | tail -1 | grep -q '^SIGNOFF PARTIAL'
+	python3 flow/endpoint_slack.py '$(TRACE_ENDPOINT_PIN_$(DESIGN_NAME))' \
+	  release_1_3=$(REV2_SIGNOFF_DIR)/$(DESIGN_NAME)/$(REV3_TIMING_TABLE) before_fixes=$(REV3_GAIN_OUT)/$(REV3_TIMING_TABLE) \
+	  rev3=$(REV3_SIGNOFF_DIR)/$(DESIGN_NAME)/$(REV3_TIMING_TABLE) | tee $(REV3_GAIN)

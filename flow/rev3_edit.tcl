@@ -105,11 +105,19 @@ proc reference_options {reference} {
   list [reference_net $reference]
 }
 
+# The endpoint's own net is on the gate's critical path, from its driver
+# through the spare to the load; the other inputs are taps of release nets.
 proc gate_targets {gate} {
   lassign $gate name master inputs outputs
+  set critical {}
   set sources {}
   foreach {pin reference} $inputs {
-    if {[lindex $reference 0] in {pin endpoint any}} {
+    if {[lindex $reference 0] eq "endpoint"} {
+      set driver [driver_of [reference_net $reference]]
+      if {$driver ne "NULL"} {
+        lappend critical [centre [$driver getInst]]
+      }
+    } elseif {[lindex $reference 0] in {pin any}} {
       lappend sources [lmap net [reference_options $reference] {net_points $net}]
     }
   }
@@ -122,7 +130,16 @@ proc gate_targets {gate} {
       }
     }
   }
-  list $sources $loads
+  list $critical $sources $loads
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
 }
 
 proc distance {x y point} {
@@ -141,6 +158,7 @@ proc nearest {x y points} {
 }
 
 # MAPPING
+set tap_pins [dict create]
 set changed [dict create]
 set used_spares {}
 set locked {}
@@ -164,10 +182,13 @@ foreach gate $eco_gates {
   if {![dict exists $free $function] || [llength [dict get $free $function]] == 0} {
     fail "no free spare for $name ($master)"
   }
-  lassign [gate_targets $gate] sources loads
+  lassign [gate_targets $gate] critical sources loads
   if {[llength $loads] == 0} {
     fail "$name drives no load in the layout"
   }
+
+  # The spare that adds the least wire to the critical path comes first,
+  # then the one nearest the taps.
   set best {}
   foreach spare [dict get $free $function] {
     lassign [centre $spare] x y
@@ -176,11 +197,17 @@ foreach gate $eco_gates {
       set far [expr {max($far, [distance $x $y $point])}]
     }
     if {$far > $reach} continue
-    set cost $far
-    foreach options $sources {
-      set cost [expr {$cost + [tcl::mathfunc::min {*}[lmap points $options {nearest $x $y $points}]]}]
+    set detour $far
+    foreach point $critical {
+      set detour [expr {$detour + [distance $x $y $point]}]
     }
-    if {$best eq {} || $cost < [lindex $best 0]} {
+    set taps 0
+    foreach options $sources {
+      set taps [expr {$taps + [tcl::mathfunc::min {*}[lmap points $options {nearest $x $y $points}]]}]
+    }
+    set cost [list [expr {round($detour / $dbu)}] $taps]
+    if {$best eq {} || [lindex $cost 0] < [lindex $best 0 0] ||
+        ([lindex $cost 0] == [lindex $best 0 0] && $taps < [lindex $best 0 1])} {
       set best [list $cost $far $spare]
     }
   }
@@ -188,6 +215,7 @@ foreach gate $eco_gates {
     fail "no free $function within $::env(SPARE_REACH) um of the loads of $name"
   }
   lassign $best cost far spare
+  lassign $cost detour taps
   dict set free $function [lsearch -all -inline -not -exact [dict get $free $function] $spare]
   regexp {^(spare_[0-9]+)_} [$spare getName] -> group
 
@@ -205,7 +233,11 @@ foreach gate $eco_gates {
         set chosen [list $distance $net]
       }
     }
-    rewire $iterm [lindex $chosen 1]
+    lassign $chosen distance net
+    if {[lindex $reference 0] in {pin any}} {
+      dict lappend tap_pins [$net getName] [list $iterm $distance]
+    }
+    rewire $iterm $net
   }
   foreach {pin net_name} $outputs {
     set iterm [$spare findITerm $pin]
@@ -215,9 +247,49 @@ foreach gate $eco_gates {
     rewire $iterm [reference_net [list net $net_name]]
   }
   lappend used_spares [list [$spare getName] $group [string map {sg13g2_ {}} $function] $name \
-    [format %.1f [expr {$far / double($dbu)}]] [format %.1f [expr {$cost / double($dbu)}]]]
-  puts [format "Spare %s (%s) takes %s, %.1f um from its load, %.1f um of new wire at least" [$spare getName] $group $name \
-    [expr {$far / double($dbu)}] [expr {$cost / double($dbu)}]]
+    [format %.1f [expr {$far / double($dbu)}]] $detour]
+  puts [format "Spare %s (%s) takes %s, %.1f um from its load, %d um on its critical path, taps %.1f um away" \
+    [$spare getName] $group $name [expr {$far / double($dbu)}] $detour [expr {$taps / double($dbu)}]]
+}
+
+# BUFFERED TAPS
+# A release net that the taps would lengthen by more than TAP_WIRE um in all
+# takes one spare buffer beside its driver instead, which drives the taps, so
+# that the release paths through that driver see one more pin and a short
+# wire.
+set tap_wire [expr {$::env(TAP_WIRE) * $dbu}]
+foreach net_name [dict keys $tap_pins] {
+  set total [tcl::mathfunc::round [::tcl::mathop::+ 0 {*}[lmap entry [dict get $tap_pins $net_name] {lindex $entry 1}]]]
+  if {$total <= $tap_wire} continue
+  set net [$block findNet $net_name]
+  set driver [driver_of $net]
+  if {$driver eq "NULL"} {
+    fail "tap net $net_name has no driver"
+  }
+  lassign [centre [$driver getInst]] x y
+  set best {}
+  foreach spare [dict get $free sg13g2_buf] {
+    set distance [distance $x $y [centre $spare]]
+    if {$best eq {} || $distance < [lindex $best 0]} {
+      set best [list $distance $spare]
+    }
+  }
+  if {$best eq {}} {
+    fail "no free spare buffer for the taps of $net_name"
+  }
+  lassign $best distance spare
+  dict set free sg13g2_buf [lsearch -all -inline -not -exact [dict get $free sg13g2_buf] $spare]
+  regexp {^(spare_[0-9]+)_} [$spare getName] -> group
+  set tap_net [odb::dbNet_create $block "[$spare getName]_tap"]
+  foreach entry [dict get $tap_pins $net_name] {
+    rewire [lindex $entry 0] $tap_net
+  }
+  rewire [$spare findITerm A] $net
+  rewire [$spare findITerm X] $tap_net
+  lappend used_spares [list [$spare getName] $group buf "tap_[string map {/ _ . _} $net_name]" \
+    [format %.1f [expr {$distance / double($dbu)}]] 0]
+  puts [format "Spare %s (%s) buffers the taps of %s (%.1f um of new wire), %.1f um from its driver" \
+    [$spare getName] $group $net_name [expr {$total / double($dbu)}] [expr {$distance / double($dbu)}]]
 }
 
 foreach rewire $eco_rewires {
@@ -319,9 +391,9 @@ if {[llength $antenna_faults]} {
 # TIMING THROUGH THE USED SPARES
 extract_parasitics {*}$::env(EXTRACT_TOOL_OPTIONS) -ext_model_file $::env(RCX_RULES)
 set table [open $::env(USED_SPARES) w]
-puts $table "# Written by flow/rev3_edit.tcl: spare, group, function, edit gate, distance to its load (um), least new wire (um), routed length of its nets (um), setup slack at the slow corner, hold slack at the fast corner (ns)."
+puts $table "# Written by flow/rev3_edit.tcl: spare, group, function, edit gate, distance to its load (um), wire on its critical path at least (um), routed length of its nets (um), setup slack at the slow corner, hold slack at the fast corner (ns)."
 foreach entry $used_spares {
-  lassign $entry spare_name group function gate far least
+  lassign $entry spare_name group function gate far detour
   set spare [$block findInst $spare_name]
   set length 0
   set nets {}
@@ -338,7 +410,7 @@ foreach entry $used_spares {
     >> $::env(REPORTS_DIR)/edit_paths.txt
   set setup [format %.3f [get_property [find_timing_paths -through $pin -path_delay max -corner slow] slack]]
   set hold [format %.3f [get_property [find_timing_paths -through $pin -path_delay min -corner fast] slack]]
-  puts $table [format "%s %s %s %s %s %s %.1f %s %s" $spare_name $group $function $gate $far $least $length $setup $hold]
+  puts $table [format "%s %s %s %s %s %s %.1f %s %s" $spare_name $group $function $gate $far $detour $length $setup $hold]
 }
 close $table
 exec cat $::env(USED_SPARES) >@ stdout

@@ -4,6 +4,8 @@
 #  reread PIN SOURCE FUNCTION  PIN leaves its net for the output of the
 #                              nearest free spare of FUNCTION, whose input
 #                              joins the net at SOURCE (a pin)
+#  move PIN SOURCE             PIN leaves its net for the net at SOURCE (a
+#                              pin), which must carry the same value
 #  reroute NET [LAYER X0 Y0 X1 Y1]...
 #                              NET loses its wires and is routed again, with
 #                              each box in um kept out of its layer meanwhile
@@ -64,7 +66,7 @@ set file [open $::env(FIXES)]
 foreach line [split [read $file] "\n"] {
   set line [string trim [lindex [split $line "#"] 0]]
   if {$line eq ""} continue
-  if {!(([lindex $line 0] eq "reread" && [llength $line] == 4) ||
+  if {!(([lindex $line 0] eq "reread" && [llength $line] == 4) || ([lindex $line 0] eq "move" && [llength $line] == 3) ||
         ([lindex $line 0] eq "reroute" && [llength $line] >= 2 && ([llength $line] - 2) % 5 == 0))} {
     fail "cannot read the line '$line'"
   }
@@ -91,6 +93,15 @@ foreach fix $fixes {
       }]]
     }
     puts "Fix: [lindex $fix 1] routed again, [expr {([llength $fix] - 2) / 5}] boxes kept out"
+    continue
+  }
+  if {[lindex $fix 0] eq "move"} {
+    lassign $fix kind pin_name source_name
+    set pin [find_iterm $pin_name]
+    set source [[find_iterm $source_name] getNet]
+    set old [[$pin getNet] getName]
+    rewire $pin $source
+    puts "Fix: $pin_name moved from $old to [$source getName]"
     continue
   }
   lassign $fix kind pin_name source_name function

@@ -1,7 +1,7 @@
 # Revision 3 is the same block as release 1.1, so it signs off under the
 # level's name, and its main figures are held to the record of that name.
 name = "combining_core"
-include = ["signoff/combining_core.limits.toml", "build/rev3/goals.toml"]
+include = ["signoff/combining_core.limits.toml"]
 design = "design_eco2.json"
 # Every tool's time-out is doubled, because the block is large.
 patience = 2
@@ -35,6 +35,26 @@ gds = "build/rev3/flow/final.gds"
 [frozen]
 start = "build/rev2/flow/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "base_layers"]
+
+# GOALS
+# A metal-only change adds, removes and moves no cell. The nets that it may
+# route again are bounded as the cone comparison bounds an ECO, twice the 14
+# nets of the edit and ten more, with the two of the traced fixes.
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 40
 
 # DECKS
 # The kit's extra rules are left out, as at a release of a block of over

@@ -35,6 +35,11 @@ QUIET_DOPPLER = 0.05
 QUIET_UPDATES = 120
 QUIET_RESIDUAL = 1e-5
 
+# initialisation mid-run: Doppler, rate and the lane offsets either way at the start
+INIT_CARRIER = {14: (0.1, 0.01, 0.2), 21: (0.1, 0.004, 0.05)}
+INIT_SEEDS = 4               # per offset and position
+INIT_LOAD = 8192             # dump to load strobe, cycles
+
 
 def load_model(folder):
     folder = os.path.abspath(folder)
@@ -151,7 +156,7 @@ class Carrier:
 class Loop:
     """The NCOs, the accumulators and the filter model over consecutive intervals."""
 
-    def __init__(self, kalman, fp32, lanes, dump_log2, seed, carrier, noisy=True, aligned=False):
+    def __init__(self, kalman, fp32, lanes, dump_log2, seed, carrier, noisy=True, aligned=False, spread=0.2):
         self.kalman = kalman
         self.fp32 = fp32
         self.lanes = lanes
@@ -178,7 +183,7 @@ class Loop:
             self.walk = (0.0, 0.0, 0.0)
 
         doppler, rate = carrier
-        offsets = np.zeros(lanes) if aligned else self.generator.uniform(-0.2, 0.2, lanes)
+        offsets = np.zeros(lanes) if aligned else self.generator.uniform(-spread, spread, lanes)
         self.carrier = Carrier(self.generator, lanes, dump_log2, doppler, rate, offsets)
         self.nco_phase = 0                          # common NCO phase at the interval start
         self.nco_rate = 0
@@ -199,16 +204,27 @@ class Loop:
 
         self.model.schedule = cached
         self.recorder = Recorder(fp32)
+        self.engine = None
 
-    def step(self):
-        """One interval and its update: (truth, estimate, innovations, measured states)."""
+    def use_engine(self):
+        """Dumps and inits go through the model's port timing, with cycle numbers."""
+        self.engine = self.kalman.FilterEngine(self.lanes)
+        self.engine.model = self.model
+
+    def step(self, cycle=None):
+        """One interval and its update: (truth, estimate, innovations, measured states), or None
+        for a dump that the engine refuses."""
         dumps, truth = self.interval()
-        innovations, estimate, meas_mask = self.update(dumps)
+        update = self.update(dumps, cycle)
+        self.carrier.advance(self.generator, *self.walk)
+        if update is None:
+            return None
+        innovations, estimate, meas_mask = update
         measured = [state for state, _, _ in innovations]
-        expected = [2 + k for k in range(self.lanes)] + ([0] if meas_mask >> self.lanes & 1 else [])
+        expected = ([2 + k for k in range(self.lanes) if meas_mask >> k & 1]
+                    + ([0] if meas_mask >> self.lanes & 1 else []))
         if measured != expected:
             sys.exit(f"FAIL  measurements {measured} against the mask {meas_mask:#x}")
-        self.carrier.advance(self.generator, *self.walk)
         return truth, estimate, innovations, measured
 
     # ONE INTERVAL
@@ -219,6 +235,7 @@ class Loop:
         lanes = self.lanes
         generator = self.generator
         phase_words, rate_word = self.pending if self.pending else ([0] * lanes, 0)
+        self.pending = None
 
         # load pieces
         before = LOAD_OUTPUTS
@@ -279,7 +296,7 @@ class Loop:
                  "sum": (int(round(total.real)), int(round(total.imag)))}
         return dumps, truth
 
-    def update(self, dumps):
+    def update(self, dumps, cycle=None):
         model = self.model
         fp32 = self.fp32
         kalman = self.kalman
@@ -287,9 +304,14 @@ class Loop:
         recorder.results = []
         kalman.fp32 = recorder
         try:
-            result = model.update(dumps, (1 << self.lanes) - 1, self.config)
+            if self.engine is None:
+                result = model.update(dumps, (1 << self.lanes) - 1, self.config)
+            else:
+                result = self.engine.dump(cycle, 1, dumps, (1 << self.lanes) - 1, self.config)
         finally:
             kalman.fp32 = recorder.module
+        if result is None:
+            return None
 
         # innovations and their variances, in measurement order
         fma_ops = [op for op in result["schedule"].ops if op.kind == "fma"]
@@ -306,15 +328,24 @@ class Loop:
                 variance = value
             elif destination == ("Y",):
                 innovations.append((measured, fp32.from_bits(value), fp32.from_bits(variance)))
-        estimate = {"d": fp32.from_bits(model.corrections[0]), "rate": fp32.from_bits(model.state[1]),
-                    "x": np.array([fp32.from_bits(model.corrections[2 + k]) for k in range(self.lanes)])}
+        # an update with an empty mask books no correction and keeps its estimates in the state
+        load_mask = result["load_mask"]
+        booked = [model.corrections[0] if load_mask else model.state[0]]
+        for k in range(self.lanes):
+            booked.append(model.corrections[2 + k] if load_mask >> k & 1 else model.state[2 + k])
+        estimate = {"d": fp32.from_bits(booked[0]), "rate": fp32.from_bits(model.state[1]),
+                    "x": np.array([fp32.from_bits(value) for value in booked[1:]])}
         lanes_staged = [lane for lane, _, _ in result["staged"]]
-        if lanes_staged != list(range(self.lanes)):
-            sys.exit(f"FAIL  staged lanes {lanes_staged}")
-        rate_word = result["staged"][0][2]
-        phase_words = [phase for _, phase, _ in result["staged"]]
-        self.pending = (phase_words, rate_word)
-        estimate["rounding"] = -signed32(rate_word) * 2.0 ** (self.dump_log2 - 32) - estimate["d"]
+        if lanes_staged != [k for k in range(self.lanes) if load_mask >> k & 1]:
+            sys.exit(f"FAIL  staged lanes {lanes_staged} against the load mask {load_mask:#x}")
+        rate_word = result["staged"][0][2] if lanes_staged else 0
+        phase_words = [0] * self.lanes
+        for lane, phase, _ in result["staged"]:
+            phase_words[lane] = phase
+        self.pending = (phase_words, rate_word) if lanes_staged else None
+        estimate["rounding"] = 0.0
+        if lanes_staged:
+            estimate["rounding"] = -signed32(rate_word) * 2.0 ** (self.dump_log2 - 32) - estimate["d"]
         return innovations, estimate, result["meas_mask"]
 
 
@@ -506,6 +537,70 @@ def run_acquisition(kalman, fp32, lanes, dump_log2, seeds):
     return f"{count} seeds from {ACQUISITION[dump_log2][0]:g} turn per interval", figures, None
 
 
+def init_offsets(dump_log2):
+    """Init request cycles after the last dump: spread over the interval, around the load strobe,
+    during the update, and one whose init runs over the next dump."""
+    interval = 1 << dump_log2
+    spread = {interval * (2 * j + 1) // 16 for j in range(8)}
+    strobe = {INIT_LOAD + offset for offset in (-1, 0, 1, 11)}
+    return sorted(spread | strobe | {1, interval - 40})
+
+
+def run_init(kalman, fp32, lanes, dump_log2, seeds):
+    """Inits in the interval of the first lane load and of the first load after a Doppler
+    measurement, at every offset, with the errors of the next two accepted updates over the
+    variances that the filter derives from P0."""
+    interval = 1 << dump_log2
+    spread = INIT_CARRIER[dump_log2][2]
+    worst = {"lane": (0.0, None), "d": (0.0, None)}
+    squares = {"lane": [], "d": []}
+    for position, measured in (("lane", 2), ("Doppler", 0)):
+        for number, offset in enumerate(init_offsets(dump_log2)):
+            for seed in seeds:
+                seed = seed * 64 + number
+                loop = Loop(kalman, fp32, lanes, dump_log2, seed, INIT_CARRIER[dump_log2][:2], spread=spread)
+                loop.use_engine()
+                update = 0
+                while True:
+                    row = loop.step(update * interval)
+                    update += 1
+                    if row is None or update > 4:
+                        sys.exit(f"FAIL  no {position} measurement in the first {update} dumps")
+                    if measured in row[3]:
+                        break
+                loop.engine.init_request((update - 1) * interval + offset, *(fp32.to_bits(v) for v in loop.p0))
+                rows = []
+                for later in range(update, update + 3):
+                    row = loop.step(later * interval)
+                    if row is not None:
+                        rows.append(row)
+                    if len(rows) == 2:
+                        break
+                if len(rows) < 2:
+                    sys.exit(f"FAIL  fewer than two updates after the init at offset {offset}")
+                for index in (1, 2):
+                    truth, estimate, _, _ = rows[index - 1]
+                    _, covariance = linear_analysis(loop.noise, lanes, [row[3] for row in rows[:index]], loop.p0, 0)
+                    errors = {"lane": (estimate["x"] - truth["x"] + 0.5) % 1.0 - 0.5,
+                              "d": np.array([estimate["d"] - truth["d"]])}
+                    deviations = {"lane": np.sqrt(np.diag(covariance)[2:]), "d": np.sqrt(covariance[:1, 0])}
+                    for name in ("lane", "d"):
+                        normalized = np.abs(errors[name]) / deviations[name]
+                        squares[name] += list(normalized ** 2)
+                        if normalized.max() > worst[name][0]:
+                            worst[name] = (normalized.max(), f"update {index} after the {position} load, "
+                                                             f"offset {offset}, seed {seed}")
+    figures = []
+    for name in ("lane", "d"):
+        value, where = worst[name]
+        figures.append((f"init {name} error ({where})", value, K_SIGMA, value / K_SIGMA, "largest"))
+    for name in ("lane", "d"):
+        figures.append((f"init {name} mean square", f"{np.mean(squares[name]):.3f} over {len(squares[name])} "
+                        f"normalized errors", None, None))
+    count = len(init_offsets(dump_log2))
+    return f"{count} offsets, {len(seeds)} seeds, after the first lane and Doppler loads", figures, None
+
+
 def settled(errors, threshold, first=ACQUISITION_FIRST):
     """First update from which every |error| stays below threshold."""
     above = np.nonzero(np.abs(errors) >= threshold)[0]
@@ -539,13 +634,15 @@ def verdict(ratio):
 
 
 def print_figures(figures, study=None):
-    for index, (name, mean, bound, ratio) in enumerate(figures):
+    for index, figure in enumerate(figures):
+        name, mean, bound, ratio = figure[:4]
+        label = figure[4] if len(figure) > 4 else "mean"
         if ratio is None:
             line = f"  note  {name:38s} {mean}"
         else:
-            line = f"  {verdict(ratio)}  {name:38s} mean {mean: .4e}  bound {bound:.4e}  ratio {ratio:6.2f}"
+            line = f"  {verdict(ratio)}  {name:38s} {label} {mean: .4e}  bound {bound:.4e}  ratio {ratio:6.2f}"
         if study is not None:
-            other_name, other, _, other_ratio = study[index]
+            other_name, other, _, other_ratio = study[index][:4]
             if other_ratio is None:
                 line += f"  | one weight {other}"
             else:
@@ -557,7 +654,8 @@ def print_figures(figures, study=None):
 def main():
     parser = argparse.ArgumentParser(description="Closed-loop tracking test of the filter model.")
     parser.add_argument("--model", required=True, help="folder of the model package")
-    parser.add_argument("--runs", nargs="+", choices=("steady", "acquisition"), default=["steady", "acquisition"])
+    parser.add_argument("--runs", nargs="+", choices=("steady", "acquisition", "init"),
+                        default=["steady", "acquisition", "init"])
     parser.add_argument("--lanes", type=int, nargs="+", default=[10, 12])
     parser.add_argument("--log2", type=int, nargs="+", default=[14, 21])
     parser.add_argument("--updates", type=int, default=UPDATES)
@@ -565,6 +663,9 @@ def main():
     parser.add_argument("--acquisition-lanes", type=int, nargs="+", default=[10])
     parser.add_argument("--acquisition-log2", type=int, nargs="+", default=sorted(ACQUISITION))
     parser.add_argument("--seeds", type=int, default=ACQUISITION_SEEDS, help="acquisition runs per L and N")
+    parser.add_argument("--init-lanes", type=int, nargs="+", default=[10])
+    parser.add_argument("--init-log2", type=int, nargs="+", default=sorted(INIT_CARRIER))
+    parser.add_argument("--init-seeds", type=int, default=INIT_SEEDS, help="init runs per offset and position")
     parser.add_argument("--seed", type=int, default=5)
     parser.add_argument("--one-weight", action="store_true",
                         help="test the model with the Doppler prediction d + (1/2 + a) cd")
@@ -579,6 +680,9 @@ def main():
     for dump_log2 in args.acquisition_log2 if "acquisition" in args.runs else []:
         if dump_log2 not in ACQUISITION:
             sys.exit(f"FAIL  no acquisition carrier at L = {dump_log2}")
+    for dump_log2 in args.init_log2 if "init" in args.runs else []:
+        if dump_log2 not in INIT_CARRIER:
+            sys.exit(f"FAIL  no init carrier at L = {dump_log2}")
 
     def form():
         return one_weight(kalman, fp32) if args.one_weight else contextlib.nullcontext()
@@ -594,6 +698,11 @@ def main():
             for lanes in args.acquisition_lanes:
                 seeds = [args.seed * 100000 + dump_log2 * 1000 + lanes * 50 + index for index in range(args.seeds)]
                 jobs.append((dump_log2, lanes, run_acquisition, (seeds,)))
+    if "init" in args.runs:
+        for dump_log2 in args.init_log2:
+            for lanes in args.init_lanes:
+                seeds = [args.seed * 10000 + dump_log2 * 100 + lanes + 50 * index for index in range(args.init_seeds)]
+                jobs.append((dump_log2, lanes, run_init, (seeds,)))
 
     failures = {}
     evaluated = {}
@@ -612,7 +721,8 @@ def main():
             if study is not None:
                 line += f"  | one weight {study_spread[name][0]:.3e}"
             print(line)
-        for name, _, _, ratio in figures:
+        for figure in figures:
+            name, ratio = figure[0], figure[3]
             if ratio is None:
                 continue
             check = name.split(" (")[0]
