@@ -98,7 +98,7 @@ index 320c421..1ccbe3c 100644
              "init_busy": self.init_busy,
              "port": [(origin + when, kind, word) for when, kind, word in schedule.port_events()],
 diff --git a/model/gen_vectors.py b/model/gen_vectors.py
-index f02805c..9a1365a 100644
+index f02805c..8c86884 100644
 --- a/model/gen_vectors.py
 +++ b/model/gen_vectors.py
 @@ -3,6 +3,7 @@ import argparse
@@ -109,7 +109,15 @@ index f02805c..9a1365a 100644
  import math
  import os
  import random
-@@ -1437,7 +1438,7 @@ def aligned_phases(offsets, extra, delays, epoch):
+@@ -615,6 +616,7 @@ def check_stable(segment, model, stable, cycle):
+ def simulate(segment, verbose=False):
+     model = CombiningCore(antennas=ANTENNAS)
+     if segment.run.trace is not None:
++        segment.trace_start = len(segment.run.trace)
+         trace_filter(model, segment.run.trace)
+     stimulus = Stimulus()
+     stim = sorted(segment.stim, key=lambda r: r.cycle)
+@@ -1437,7 +1439,7 @@ def aligned_phases(offsets, extra, delays, epoch):
      return [(turns(o) + e * (d - epoch)) & MASK32 for o, e, d in zip(offsets, extra, delays)]
  
  
@@ -118,7 +126,7 @@ index f02805c..9a1365a 100644
      """Returns the run epoch and each lane's tone phase at cycle 0."""
      delays = [2 * k + 3 for k in range(ANTENNAS)]
      seg.valid(0, 1)
-@@ -1459,7 +1460,7 @@ def tracking_setup(seg, offsets, residuals, common, extra, seed, accel=0, settin
+@@ -1459,7 +1461,7 @@ def tracking_setup(seg, offsets, residuals, common, extra, seed, accel=0, settin
      # lanes enabled at the commit join the measurements only after a whole interval
      cursor.skip(100)
      cursor.write(CONTROL, RUN | FILTER_EN)
@@ -127,7 +135,16 @@ index f02805c..9a1365a 100644
  
  
  def after_update(seg, dump, lanes=None):
-@@ -1863,6 +1864,130 @@ def run_restart():
+@@ -1803,6 +1805,8 @@ def run_rates():
+ 
+ def run_restart():
+     run = Run('restart')
++    run.trace = []
++    inits_segment(run)
+     seg = run.segment()
+     offsets = lane_phases(111, 0.5)
+     residuals = lane_phases(112, 0.05)
+@@ -1863,6 +1867,129 @@ def run_restart():
      return run
  
  
@@ -174,9 +191,8 @@ index f02805c..9a1365a 100644
 +    return cursor
 +
 +
-+def run_inits():
-+    run = Run('inits')
-+    run.trace = []
++def inits_segment(run):
++    """The first segment of the run restart: initialisations at each offset from a load."""
 +    seg = run.segment()
 +    carrier = (lane_phases(121, 0.5), lane_phases(122, 0.05), turns(0.05) // INTERVAL, lane_rates(123))
 +    control = RUN | FILTER_EN | FILTER_INIT
@@ -196,7 +212,7 @@ index f02805c..9a1365a 100644
 +
 +    run_delay = next((delay for delay in range(300, 700) if placements(delay)), None)
 +    if run_delay is None:
-+        raise ScheduleError('inits: no run epoch places every offset')
++        raise ScheduleError('restart: no run epoch places every offset')
 +    run_epoch, _ = tracking_setup(seg, *carrier, seed=23, run_delay=run_delay)
 +    dumps = [dump_cycle(run_epoch, n) for n in range(16)]
 +    strobes = [dump + LOAD_DELAY for dump in dumps]
@@ -238,27 +254,27 @@ index f02805c..9a1365a 100644
 +    cursor.read(DUMP_STAMP)
 +    cursor.read(UPDATE_COUNT)
 +    cursor = init_reads(seg, restarted[4])
-+    seg.end_run(cursor.skip(100))
++    seg.end_with_reset(cursor.skip(100), RESET_BOTH)
 +
 +    def placed():
-+        inits = [call.cycle for call in run.trace if call.kind == 'init'][1:]
-+        refusals = [call.cycle for call in run.trace if call.kind == 'ignore_dump']
++        calls = run.trace[:run.segments[seg.number + 1].trace_start]
++        inits = [call.cycle for call in calls if call.kind == 'init'][1:]
++        refusals = [call.cycle for call in calls if call.kind == 'ignore_dump']
 +        wanted = [(dumps[2], strobes[2])] + [(strobes[n] - 15, strobes[n]) for n in exact]
 +        wanted += [(strobes[13], dumps[14]), (refused, strobes[15]), (restarted[2], restarted[3])]
 +        if len(inits) != len(wanted) or any(not first <= cycle < last
 +                                             for cycle, (first, last) in zip(inits, wanted)):
-+            raise ScheduleError(f'inits: initialisations at {inits}')
++            raise ScheduleError(f'restart: initialisations at {inits}')
 +        if refusals != [refused, restarted[3]]:
-+            raise ScheduleError(f'inits: dumps refused at {refusals}')
++            raise ScheduleError(f'restart: dumps refused at {refusals}')
 +
 +    run.checks.append(placed)
-+    return run
 +
 +
  def run_extremes():
      run = Run('extremes')
      seg = run.segment()
-@@ -1929,13 +2054,20 @@ def run_extremes():
+@@ -1929,13 +2056,20 @@ def run_extremes():
      for i, j in ((0, 0), (0, 1), (0, 2), (1, 1), (1, 2), (2, 2), (STATES - 1, STATES - 1)):
          cursor.read(COV(cov_word(i, j)))
  
@@ -280,14 +296,6 @@ index f02805c..9a1365a 100644
          for i, j in ((0, 0), (0, 1), (1, 1), (2, 2)):
              cursor.read(COV(cov_word(i, j)))
      seg.end_run(cursor.skip(100))
-@@ -2072,6 +2204,7 @@ RUNS = {
-     'testmode': run_testmode,
-     'rates': run_rates,
-     'restart': run_restart,
-+    'inits': run_inits,
-     'failbits': run_failbits,
- }
- 
 diff --git a/rtl/control_regs.sv b/rtl/control_regs.sv
 index 3a41dfc..d3e748b 100644
 --- a/rtl/control_regs.sv
@@ -320,10 +328,10 @@ index 84de502..1d85eb7 100644
        if (correct) begin
          update_busy <= 1'b0;
 diff --git a/tb/README.rst b/tb/README.rst
-index c703998..b8a7f91 100644
+index c703998..b04107a 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -113,6 +113,14 @@ and ``design_a12_eco1.json`` name the copy, so that
+@@ -113,6 +113,17 @@ and ``design_a12_eco1.json`` name the copy, so that
  ``signoff run signoff/combining_core_eco1.toml --only design,bench`` runs the
  revision 2 bench. The two runs exist only in the patched copy.
  
@@ -331,18 +339,21 @@ index c703998..b8a7f91 100644
 +``eco/eco2.patch``, applied after ``eco/eco1.patch`` to a copy in
 +``build/eco2/src/``. In that copy ``DATA`` names
 +``build/eco2/src/tests/cases/bench/`` (``bench_a12/`` under ``TB_A12``), the
-+model gives ``ID`` = 0x43430300 + N, and the run ``inits`` below is added.
++model gives ``ID`` = 0x43430300 + N, and the run ``restart`` gains a first
++segment of initialisations around a load (below).
 +``make rev3-vectors`` writes the vectors with the twice-patched model
-+(``LEVEL=combining_core_a12`` for 12 lanes). The run exists only in that copy.
++(``LEVEL=combining_core_a12`` for 12 lanes). The segment exists only in that
++copy. It is a segment of ``restart`` rather than a run of its own, because
++sign-off takes at most twelve runs.
 +
  Runs
  ====
  
-@@ -295,6 +303,33 @@ Runs
+@@ -295,6 +306,33 @@ Runs
         update, whose Doppler prediction must leave out the rate correction
         booked before the break. ``MEAS_MASK``, the stamps, ``UPDATE_COUNT``,
         ``NCO_RATE_ACTIVE`` and ``STATE`` are read after every update.
-+   * - ``+test=inits``
++   * - ``+test=restart``, first segment (revision 3)
 +     - Eight initialisations at ``DUMP_LOG2`` = 14, each in the interval of the
 +       load of an accepted update that measured every lane. We count an
 +       initialisation from its first busy cycle g. The first is requested

@@ -244,15 +244,17 @@ $(REV3_PICTURE): $(REV3_FINAL_DEF) $(REV3_USED_SPARES) flow/eco_picture.tcl flow
 # The layout before the fixes (the edit stage's DEF) is timed by sign-off's
 # timing group alone, from a copy of the level's configuration that names that
 # DEF, and the traced endpoint's setup slack is compared with release 1.3's
-# and with the rev3 sign-off run's (make signoff first).
+# and with the rev3 sign-off run's (make signoff first, or REV3_GAIN_AFTER
+# names another run's folder).
 REV3_GAIN_CONFIG = $(REV3_DIR)/before_fixes.toml
 REV3_GAIN_OUT = $(BUILD_DIR)/signoff/$(REV3)_before_fixes
 REV3_GAIN = $(REV3_DIR)/fix_gain.txt
 REV3_TIMING_TABLE = timing/func/slow_1p08V_125C/sta.tsv
+REV3_GAIN_AFTER ?= $(REV3_SIGNOFF_DIR)/$(DESIGN_NAME)
 
 .PHONY: rev3-fix-gain
 rev3-fix-gain: $(REV3_FINAL_FILES)
-	@test -f $(REV3_SIGNOFF_DIR)/$(DESIGN_NAME)/$(REV3_TIMING_TABLE) || { echo "no rev3 sign-off run: make signoff first"; exit 1; }
+	@test -f $(REV3_GAIN_AFTER)/$(REV3_TIMING_TABLE) || { echo "no rev3 sign-off run: make signoff first"; exit 1; }
 	@test -f $(REV2_SIGNOFF_DIR)/$(DESIGN_NAME)/$(REV3_TIMING_TABLE) || { echo "no rev2 sign-off run: make signoff-rev2 first"; exit 1; }
 	sed 's#^def = "$(REV3_FINAL_DEF)"$$#def = "$(REV3_EDIT_DEF)"#' signoff/$(DESIGN_NAME)_$(REV3).toml > $(REV3_GAIN_CONFIG)
 	@grep -q '^def = "$(REV3_EDIT_DEF)"$$' $(REV3_GAIN_CONFIG) || { echo "rev3-fix-gain: the configuration names no final DEF"; exit 1; }
@@ -261,4 +263,26 @@ rev3-fix-gain: $(REV3_FINAL_FILES)
 	  [ $$status -eq 0 ] && grep '^SIGNOFF ' $(REV3_GAIN_OUT).log | tail -1 | grep -q '^SIGNOFF PARTIAL'
 	python3 flow/endpoint_slack.py '$(TRACE_ENDPOINT_PIN_$(DESIGN_NAME))' \
 	  release_1_3=$(REV2_SIGNOFF_DIR)/$(DESIGN_NAME)/$(REV3_TIMING_TABLE) before_fixes=$(REV3_GAIN_OUT)/$(REV3_TIMING_TABLE) \
-	  rev3=$(REV3_SIGNOFF_DIR)/$(DESIGN_NAME)/$(REV3_TIMING_TABLE) | tee $(REV3_GAIN)
+	  rev3=$(REV3_GAIN_AFTER)/$(REV3_TIMING_TABLE) | tee $(REV3_GAIN)
+
+# THE INITIALISATION SEGMENT ON BOTH REVISIONS
+# The bench run restart, whose first segment starts initialisations around a
+# load, must end BENCH PASS on revision 3's RTL with revision 3's bench and
+# vectors, and BENCH FAIL on revision 2's, in which an initialisation leaves
+# the broken and pending flags as they were, with a mismatch on MEAS_MASK
+# (0x028) among its faults.
+REV3_INITS_DIR = $(REV3_DIR)/inits
+REV3_BENCH = $(addprefix $(REV3_SRC)/tb/,ahb_master.sv output_scoreboard.sv combining_core_tb.sv)
+
+.PHONY: rev3-inits-check
+rev3-inits-check: $(REV3_SRC)/.applied $(ECO_SRC)/.applied $(REV3_VECTORS)/.written
+	@mkdir -p $(REV3_INITS_DIR)
+	-$(BENCH_SIM) $(REV3_RTL_FILES) $(REV3_BENCH) +test=restart +period_ns=6.45 > $(REV3_INITS_DIR)/revision_3.log 2>&1
+	-$(BENCH_SIM) $(ECO_RTL_FILES) $(REV3_BENCH) +test=restart +period_ns=6.45 > $(REV3_INITS_DIR)/revision_2.log 2>&1
+	@for revision in 3 2; do echo "revision $$revision: $$(grep -c 'expected' $(REV3_INITS_DIR)/revision_$$revision.log) mismatches," \
+	  "$$(grep -c 'read of 028 gave' $(REV3_INITS_DIR)/revision_$$revision.log) on MEAS_MASK," \
+	  "last line $$(tail -n 1 $(REV3_INITS_DIR)/revision_$$revision.log)"; done
+	@grep -m1 'read of 028 gave' $(REV3_INITS_DIR)/revision_2.log || true
+	@[ "$$(tail -n 1 $(REV3_INITS_DIR)/revision_3.log)" = "BENCH PASS" ] || { echo "restart: revision 3 did not pass"; exit 1; }
+	@[ "$$(tail -n 1 $(REV3_INITS_DIR)/revision_2.log)" = "BENCH FAIL" ] || { echo "restart: revision 2 did not fail"; exit 1; }
+	@grep -q 'read of 028 gave' $(REV3_INITS_DIR)/revision_2.log || { echo "restart: revision 2 failed without a MEAS_MASK mismatch"; exit 1; }
