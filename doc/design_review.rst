@@ -676,7 +676,7 @@ the form to the two-term prediction that the specification now gives.
        update takes that measurement nearly as it is and corrects it at the
        update after. Stated in the specification.
      - the specification
-     - stated
+     - stated; fixed in revision 3 (H1 below)
 
 Revision 2 for the mask set
 ===========================
@@ -782,3 +782,64 @@ four cases (G1 to G4). Results are from the rev2 runs of the run record
      - A tie cell drives at most eight inputs and stands beside them.
      - the spare check and sign-off's electrical check
      - passed: 6 to 10 tie cells a group, at most 8 inputs each, farthest load 19.8 and 19.9 um; electrical check passed (runs 54 and 57)
+
+Metal-only ECO 2 (revision 3)
+=============================
+
+The review of the plan for revision 3 read the requirements, the plan with
+its section on ECO 2, the specification's initialisation and load timing, the
+filter engine and NCO sources with ECO 1's patch, the spare-cell notes and the
+run record of revision 2. It gave three cases (H1 to H3). Results are from the
+runs of the run record "Revision 3, a metal-only ECO, and release 1.4".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 20 10
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - result
+   * - H1
+     - Cancelling a pending load leaves the fault for every initialisation
+       that starts after the strobe. At L = 14 a dump accepted at cycle 0 has
+       its strobe at 8,192, and an initialisation at 10,000 finds no load
+       pending, clears c[k], cd and cd', and the next update predicts no
+       correction for an interval whose outputs from edge 8,203 on carry the
+       old one (0.50067 c[k]). About half of all initialisations start after
+       the strobe, and a cancelled load breaks the fixed 8,192-cycle load.
+     - high
+     - No load is cancelled. Every initialisation sets ``broken`` and
+       ``refused_pending`` at its start, so ECO 1's rule makes the next
+       accepted update measure nothing at every offset, and every update
+       still loads 8,192 cycles after its dump.
+     - the first segment of the bench run ``restart``, on revision 3 and on
+       revision 2 (``make rev3-inits-check``); the tracking test's
+       initialisations across the interval at L = 14 and 21, and its
+       self-test on revision 2's model
+     - passed: revision 3 BENCH PASS and revision 2 BENCH FAIL at both lane counts, revision 2 with ``MEAS_MASK`` reading 0x3ff and 0xfff where 0 is due (run 60); tracking init errors at 0.62 and 0.51 of the bound on revision 3 (L = 14), and 7.31 and 2.84 times the bound on revision 2 (run 61); revision 2 stays inside the bound at L = 21, where the missed term is at most 0.0039 c[k]
+   * - H2
+     - A cancelled load is still counted as pending. After ``RUN`` is cleared
+       and set and the new run's first dump is refused with the load timer
+       running, a cancelling initialisation leaves ``refused_pending`` set,
+       so two later updates lose their measurements although no load fell.
+     - medium
+     - Moot with H1's fix, which sets the flag on purpose and loads every
+       word.
+     - the same segment, with the ``restart`` sequence before one of its
+       initialisations
+     - passed with H1 (run 60)
+   * - H3
+     - The CI plan adds a stage and saves nothing. CI took 30 min 52 s and
+       34 min 44 s alone at release 1.3, and the rev3 step starts from the
+       rev2 routed database, so the rev2 step still runs in full.
+     - medium
+     - The views, the hand-off folder and its SDC check, and their
+       self-tests, move to ``make signoff``. Each leg runs sign-off's
+       function checks beside its layout part, since they need no layout,
+       and each leg is timed alone.
+     - one CI run timed alone, with each leg's time and peak memory
+     - CI_RESULT_TBD
+

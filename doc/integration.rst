@@ -17,7 +17,9 @@ both levels, whose changes for the chip `Revision 2`_ gives: outline, pins
 and LEF are unchanged, and the timing models and some figures are new.
 Release 1.3 is revision 2 of both levels for the mask set, with ECO 1's
 cells placed again and spare cells for later metal-only fixes (`Release
-1.3`_ and `Spare cells`_).
+1.3`_ and `Spare cells`_). Release 1.4 is revision 3, functional ECO 2 made in
+the metal and via layers of release 1.3's layout with three spare cells at
+each level (`Release 1.4`_).
 
 Outline
 =======
@@ -970,6 +972,67 @@ they were, and spare cells fill part of the free rows. For the chip:
      - 65.3 ps
      - 63.3 ps
 
+Release 1.4
+===========
+
+Release 1.4 is revision 3 of both levels: functional ECO 2, with which every
+initialisation marks the interval in which it runs as broken with a load
+pending (specification, Initialisation; interface specification, the
+requests that meet). It is a metal-only change of release 1.3's routed
+layout. Every cell, fill included, stays where release 1.3 placed it, and
+only spare cells, wires and vias change. For the chip:
+
+* Ports, pins, the pin order table, the outline and the LEF are release
+  1.1's, byte for byte, as in releases 1.2 and 1.3.
+* The timing models are renewed: ``views/LEVEL_rev3_slow.lib``,
+  ``_fast.lib``, ``_shift_slow.lib`` and ``_shift_fast.lib``, with the
+  typical models, the SPEF and the self-contained SDC in the rev3 hand-off
+  folder (``build/rev3/handoff`` or ``build/combining_core_a12/rev3/handoff``).
+  Clocks, port budgets, resets, the memory test and the scan chains are
+  release 1.3's.
+* Software reads ``ID`` = 0x4343030A or 0x4343030C. After every
+  initialisation the first accepted update measures nothing (``MEAS_MASK``
+  reads 0, no NCO loads) and the second takes no Doppler measurement. Every
+  load still comes 8,192 cycles after its dump.
+* The spare table in the hand-off folder marks the cells that revision 3
+  uses (column ``use``), and the spare check counts the rest as free.
+
+.. list-table:: Spare cells used by revision 3
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - level
+     - cell
+     - use
+   * - ``combining_core``
+     - ``spare_066_or2_0``
+     - ``filter.broken`` next state, OR the start of an initialisation
+   * -
+     - ``spare_086_or2_0``
+     - ``filter.refused_pending`` next state, OR the same
+   * -
+     - ``spare_078_buf_0``
+     - drives both OR inputs from ``filter.start_init``, 81 um from the flop
+   * - ``combining_core_a12``
+     - ``spare_068_or2_0``
+     - ``core.filter.broken`` next state
+   * -
+     - ``spare_077_or2_0``
+     - ``core.filter.refused_pending`` next state
+   * -
+     - ``spare_079_buf_0``
+     - drives both OR inputs from ``core.filter.start_init``, 59 um from the
+       flop
+
+The ``ID`` step uses no cell. Revision 1 read bit 8 of ``ID`` as 1, and ECO 1
+cleared it with a NOR2B before the read register. Revision 3 sets it again by
+joining the register's input to the net before that gate, whose output now
+drives nothing. Two more metal changes take back costs of release 1.3 on its
+worst paths: at ten antennas a repair buffer reads the load strobe's
+inverted value from an eight-fold inverter instead of the two-fold one on the
+strobe's worst path, and at twelve antennas the spare clock net and one tie
+net are routed away from the worst path's data nets.
+
 Spare cells
 ===========
 
@@ -1082,10 +1145,10 @@ changes, and keeps to one group where it can.
   in, which changes the chain file and the test patterns. Otherwise it is
   listed as an unscanned register with the fix.
 * The delay cell serves a hold repair, and the buffer a long wire.
-* After the fix, the cells that it used are taken out of the spare list,
-  since the spare check fails on any listed cell whose output is connected
-  or whose input has left its tie net, and the layout is signed off again in
-  full.
+* After the fix, the cells that it used are named in a list of used spares
+  beside the layout, which the spare check and the spare table read. The
+  check fails on any other listed cell whose output is connected or whose
+  input has left its tie net, and the layout is signed off again in full.
 
 A trial of such a change on a copy of the ten-antenna layout spliced one
 group's two inverters, as a buffer pair, into a functional net and joined

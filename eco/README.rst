@@ -70,19 +70,89 @@ Target                        What it does
                               the bench run ``rates``
 ``check-release-1-2``         the ECO's synthesized and routed netlists against
                               the hashes of release 1.2 (``eco/release_1_2.sha256``)
-``check-release-selftest``    each of the four held netlists of releases 1.1 and
-                              1.2, one character changed, must fail its hash
+``check-release-selftest``    each of the five held netlists of releases 1.1,
+                              1.2 and 1.3, one character changed, must fail its
+                              hash
 ``signoff-eco1``              the start database, the ECO and the sign-off of
                               ``signoff/LEVEL_eco1.toml`` with views, own checks
                               and hand-off folder (release 1.2)
 ============================  ======================================================
 
-From release 1.3, ``make signoff`` signs off the rev2 layout, which the rev2
-stage (``flow/rev2.mk``) builds from the ECO's routed database: ECO 1's cells
-placed again and spare cells added (the run record "Revision 2 for the mask
-set and release 1.3").
+Release 1.3 is the rev2 layout, which the rev2 stage (``flow/rev2.mk``)
+builds from the ECO's routed database: ECO 1's cells placed again and spare
+cells added (the run record "Revision 2 for the mask set and release 1.3").
+``make signoff-rev2`` signs it off, and ``make check-release-1-3`` holds its
+routed netlists to the hashes of release runs 54 and 57
+(``eco/release_1_3.sha256``).
 
 ``ECO=`` and ``ECO_PATCH=`` give another patch and folder. The patches in
 ``tests/cases/eco`` were used to try the stage on a new flop
 (``new_flop.patch``) and a removed one (``removed_flop.patch``), with
 ``make eco-gds ECO=ecotest ECO_PATCH=tests/cases/eco/new_flop.patch``.
+
+ECO 2
+=====
+
+ECO 2 makes revision 3 from release 1.3 in metal alone. ``eco2.patch`` is
+applied after ``eco1.patch`` to a copy of ``rtl/``, ``model/``, ``tb/`` and
+``tests/formal/`` in ``build/eco2/src`` (``make rev3-src``), which both levels
+read. The frozen sources and ``eco1.patch`` stay as they are.
+
+========================================  ==================================================
+File                                      Change
+========================================  ==================================================
+``rtl/filter_engine.sv``                  ``broken`` and ``refused_pending`` set by the
+                                          start of every initialisation
+``rtl/control_regs.sv``                   ``ID`` 0x43430300 + N
+``model/filter.py``,                      the same, bit for bit: the flags set at the
+``model/combining_core.py``               initialisation's start, which wins over a dump
+                                          refused up to that cycle, and a
+                                          ``FILTER_INIT`` applied after the dump of its
+                                          cycle
+``model/gen_vectors.py``                  a first segment of the run ``restart`` with
+                                          initialisations around a load; ``extremes``
+                                          meets its negative innovation variance one
+                                          update later
+``tb/combining_core_tb.sv``,              vectors from ``build/eco2/src``, and the new
+``tb/README.rst``                         segment
+========================================  ==================================================
+
+To change the patch, make a scratch git work tree from the copy after
+``eco1.patch``, edit it and write the patch again with
+``git diff rtl model tb tests/formal``.
+
+The rev3 stage (``flow/rev3.mk``) takes release 1.3's routed database of
+each level as it is. Its targets take ``LEVEL=combining_core_a12`` as
+above, with the folder ``build/combining_core_a12/rev3``.
+
+============================  ======================================================
+Target                        What it does
+============================  ======================================================
+``rev3-synth``                synthesis of the twice-patched copy with the frozen
+                              script
+``rev3-cones``                the changed registers' next-state cones against the
+                              rev2 routed netlist, written as gate functions on
+                              named nets (``eco_cones.py --cover``)
+``rev3-edit``                 each gate on the nearest free spare of its function,
+                              ties cut, changed nets routed with every cell locked
+                              (``flow/rev3_edit.tcl``)
+``rev3-fixes``                the level's traced fixes (``flow/rev3_fixes.txt``,
+                              ``flow/rev3_fixes_a12.txt``)
+``rev3-gds``                  final files, the frozen comparison (no cell added,
+                              removed or moved), the spare table with the used
+                              cells, GDS
+``rev3-equiv``                the rev3 netlist against the twice-patched RTL
+``rev3-vectors``              the level's bench vectors from the twice-patched model
+``rev3-inits-check``          the run ``restart`` on revision 3's RTL (must pass)
+                              and on revision 2's (must fail on ``MEAS_MASK``)
+``rev3-views-commit``         views of the rev3 layout, models copied to ``views/``
+``rev3-picture``              ``runs/LEVEL_rev3.png`` with the used spares marked
+``rev3-fix-gain``             sign-off timing of the layout before the traced fixes
+                              against release 1.3's and the rev3 run's
+``prove-survivors-rev3``      the proofs of the two surviving mutants on the
+                              twice-patched copy
+``check-release-1-3``         release 1.3's routed netlist against its hash
+============================  ======================================================
+
+From release 1.4, ``make signoff`` signs off the rev3 layout (the run record
+"Revision 3, a metal-only ECO, and release 1.4").
