@@ -56,6 +56,20 @@ max = 0
 figure = "nets_rerouted"
 max = 40
 
+# The spare groups and cells of release 1.3 stay, the used ones among them,
+# within the plan's bounds of release 1.3.
+[[goal]]
+figure = "spare_groups"
+value = "169"
+min = 105
+max = 210
+
+[[goal]]
+figure = "spare_cells"
+value = "4311"
+min = 2100
+max = 6300
+
 # DECKS
 # The kit's extra rules are left out, as at a release of a block of over
 # 10,000 cells. They run on one core and take over an hour at this core area.
