@@ -841,5 +841,5 @@ runs of the run record "Revision 3, a metal-only ECO, and release 1.4".
        function checks beside its layout part, since they need no layout,
        and each leg is timed alone.
      - one CI run timed alone, with each leg's time and peak memory
-     - CI_RESULT_TBD
+     - passed: CI from a clean clone of fd8d6ce alone took 22 min 58 s, legs 1,375 s and 1,104 s side by side, largest processes 2.9 and 3.2 GB, machine peak 7.8 GB (run 66)
 

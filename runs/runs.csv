@@ -53,3 +53,10 @@ run,stage,cells,core_area_um2,utilization_pct,wns_ns,tns_ns,hold_ns,overflow,drc
 57,a12 rev2 release,144642,4794826,60.3,0.321,0.0,0.122,,0,15_rev2.rst
 58,worst paths of release 1.1 against rev2,,,,,,,,,15_rev2.rst
 59,ci rev2 after release,,,,,,,,,15_rev2.rst
+60,inits segment of restart on revisions 3 and 2,,,,,,,,,16_rev3.rst
+61,tracking with initialisations,,,,,,,,,16_rev3.rst
+62,rev3 frozen equiv rtl timing (10 and 12),124218,,,0.277,0.0,0.120,,0,16_rev3.rst
+63,rev3 timing before the traced fixes,,,,0.266,0.0,,,,16_rev3.rst
+64,rev3 function checks (10 and 12),,,,,,,,,16_rev3.rst
+65,rev3 remaining sign-off groups (stopped in gatesim),,,,,,,,0,16_rev3.rst
+66,ci rev3 release commit alone,,,,,,,,,16_rev3.rst
