@@ -1024,6 +1024,29 @@ only spare cells, wires and vias change. For the chip:
      - drives both OR inputs from ``core.filter.start_init``, 59 um from the
        flop
 
+.. list-table:: Figures of release 1.4 (release runs 67 at ten antennas and 68 at twelve)
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - figure
+     - ``combining_core``
+     - ``combining_core_a12``
+   * - worst setup and hold slack
+     - +0.277 ns, +0.120 ns
+     - +0.327 ns, +0.122 ns
+   * - power, ``workload`` bench, typical corner
+     - 223.2 mW
+     - 261.5 mW
+   * - static IR drop, worst rail
+     - 0.120%
+     - 0.128%
+   * - clock latency and skew (sign-off)
+     - 1.798 ns, 0.261 ns
+     - 1.973 ns, 0.407 ns
+   * - hand-off models against the layout, worst
+     - -8.1 ps (``haddr[3]`` setup, slow)
+     - -3.4 ps (``haddr[3]`` setup, fast)
+
 The ``ID`` step uses no cell. Revision 1 read bit 8 of ``ID`` as 1, and ECO 1
 cleared it with a NOR2B before the read register. Revision 3 sets it again by
 joining the register's input to the net before that gate, whose output now

@@ -60,3 +60,5 @@ run,stage,cells,core_area_um2,utilization_pct,wns_ns,tns_ns,hold_ns,overflow,drc
 64,rev3 function checks (10 and 12),,,,,,,,,16_rev3.rst
 65,rev3 remaining sign-off groups (stopped in gatesim),,,,,,,,0,16_rev3.rst
 66,ci rev3 release commit alone,,,,,,,,,16_rev3.rst
+67,rev3 release,124218,4130761,60.03,0.277,0.0,0.120,,0,16_rev3.rst
+68,a12 rev3 release,144642,4794826,60.3,0.327,0.0,0.122,,0,16_rev3.rst
