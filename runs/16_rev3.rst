@@ -396,3 +396,8 @@ What failed or was not checked
 * The offsets of the initialisation segment are exact only at the bench's
   clock periods (6.45 ns and 20 ns), since a ``FILTER_INIT`` write reaches
   the filter 11 to 14 cycles after its slot by the phase of ``hclk``.
+* The rev3 edit and fix scripts repeat the incremental route, the DRC and
+  antenna checks and the failure handling of each other and of the rev2
+  scripts (``duplicates`` lists 11 such pairs against release 1.3's
+  tree). They were left as released rather than merged after the release
+  runs.
