@@ -397,6 +397,7 @@ CI_DIR = build/ci
 CI_LEVELS = combining_core combining_core_a12
 CI_PARALLEL_CORES = 12
 CI_PARALLEL_MEMORY_GB = 32
+CI_DISK_GB = 20
 CI_REV3_CONFIG = signoff/$(DESIGN_NAME)_$(REV3).toml
 CI_SELFTESTS_combining_core = check-route-selftest floorplan-selftest scan-stitch-selftest scan-shift-selftest \
   checks-selftest check-spares-selftest check-spares-used-selftest
@@ -410,7 +411,7 @@ LEG_MAKE = $(MAKE) -j1
 # them.
 ci:
 	$(MAKE) eco-src rev3-src
-	bash .ci/legs.sh $(CI_DIR) $(CI_PARALLEL_CORES) $(CI_PARALLEL_MEMORY_GB) $(CI_LEVELS)
+	bash .ci/legs.sh $(CI_DIR) $(CI_PARALLEL_CORES) $(CI_PARALLEL_MEMORY_GB) $(CI_DISK_GB) $(CI_LEVELS)
 
 .PHONY: ci-function ci-layout
 ci-leg:

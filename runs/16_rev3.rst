@@ -35,6 +35,9 @@ with their runs.
 * Run 66 is CI from a clean clone of fd8d6ce, timed alone.
 * Runs 67 and 68 are the release runs from fd8d6ce, one after the
   other.
+* Run 69 is CI from a clean clone of f9883cf (the release's documents),
+  timed alone, after a CI run of that commit had stopped in synthesis.
+* Run 70 is CI from a clean clone of the commit that adds CI's disk check.
 
 The patch and the bench
 -----------------------
@@ -336,6 +339,20 @@ Against runs 53 and 59 (30 min 52 s and 34 min 44 s), the legs lost their
 views and hand-off steps (about 8 minutes a leg) and their function checks
 (13 to 15 minutes) now overlap the layout part, which gained the rev3 stage,
 its equivalence and the release 1.3 hash check.
+
+A CI run of f9883cf, whose changes from fd8d6ce are documents and pictures
+only, stopped after 277 s: gatesyn ended without its netlist at the first
+leg, and the printed log was cut before the legs' summary. The disk then had
+about 14 GB free, after the release runs' clean checkouts, and both legs
+together write 14 GB under ``build/`` (run 69, sampled every five seconds).
+Run 69, of the same commit with 43 GB free and the release folders deleted,
+passed in 22 min 58 s (legs 1,378 s and 1,125 s, largest processes 2.9 and
+3.2 GB, machine memory peak 7.2 GB). CI now stops before the legs with less
+than 20 GB free under ``build/``, prints its summary and the end of each
+failed leg's log ahead of the whole logs, and samples the disk beside the
+memory. The disk check stopped a run that asked for 100,000 GB before any
+leg began. The cause of the stop rests on the free space seen afterwards,
+since the cut log does not show gatesyn's last message.
 
 Release 1.4 is commit fd8d6ce. From a clean checkout of it, ``make signoff
 SIGNOFF_ARGS=--release`` ran for each level, one after the other, with the
