@@ -432,6 +432,7 @@ ci-layout:
 	$(LEG_MAKE) rev2-gds
 	$(LEG_MAKE) check-release-1-3
 	$(LEG_MAKE) rev3-gds
+	$(LEG_MAKE) check-release-1-4
 	$(LEG_MAKE) rev3-equiv
 	$(LEG_MAKE) scan-shift check-reset $(REV3_SIGNOFF_FILES) $(REV3_OWN_CHECK_FILES)
 	$(LEG_MAKE) check-spares $(REV3_SIGNOFF_FILES)

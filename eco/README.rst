@@ -6,8 +6,8 @@ frozen sources. ``eco1.patch`` changes copies of ``rtl/``, ``model/``, ``tb/``
 and ``tests/formal/``, which ``make eco-src`` makes in ``build/eco1/src``, and
 the ECO stage applies the result to each level's release 1.1 routed database.
 ``make`` without an ECO target still builds release 1.1 of both levels, and
-``make check-release`` holds its synthesized and routed netlists to the
-hashes in ``release_1_1.sha256``.
+``make check-release`` holds its synthesized and routed netlists and its
+routed DEF to the hashes in ``release_1_1.sha256``.
 
 The patch changes these files.
 
@@ -68,11 +68,12 @@ Target                        What it does
 ``weight-faults``             each Doppler weight one ulp up and down in scratch
                               copies of the patched RTL, each of which must fail
                               the bench run ``rates``
-``check-release-1-2``         the ECO's synthesized and routed netlists against
-                              the hashes of release 1.2 (``eco/release_1_2.sha256``)
-``check-release-selftest``    each of the five held netlists of releases 1.1,
-                              1.2 and 1.3, one character changed, must fail its
-                              hash
+``check-release-1-2``         the ECO's synthesized and routed netlists and
+                              routed DEF against the hashes of release 1.2
+                              (``eco/release_1_2.sha256``)
+``check-release-selftest``    each of the eleven held netlists and DEFs of
+                              releases 1.1 to 1.4, one character changed, must
+                              fail its hash
 ``signoff-eco1``              the start database, the ECO and the sign-off of
                               ``signoff/LEVEL_eco1.toml`` with views, own checks
                               and hand-off folder (release 1.2)
@@ -82,8 +83,8 @@ Release 1.3 is the rev2 layout, which the rev2 stage (``flow/rev2.mk``)
 builds from the ECO's routed database: ECO 1's cells placed again and spare
 cells added (the run record "Revision 2 for the mask set and release 1.3").
 ``make signoff-rev2`` signs it off, and ``make check-release-1-3`` holds its
-routed netlists to the hashes of release runs 54 and 57
-(``eco/release_1_3.sha256``).
+routed netlists to the hashes of release runs 54 and 57, and its routed DEFs
+to those of CI run 70 (``eco/release_1_3.sha256``).
 
 ``ECO=`` and ``ECO_PATCH=`` give another patch and folder. The patches in
 ``tests/cases/eco`` were used to try the stage on a new flop
@@ -151,7 +152,11 @@ Target                        What it does
                               against release 1.3's and the rev3 run's
 ``prove-survivors-rev3``      the proofs of the two surviving mutants on the
                               twice-patched copy
-``check-release-1-3``         release 1.3's routed netlist against its hash
+``check-release-1-3``         release 1.3's routed netlist and DEF against their
+                              hashes
+``check-release-1-4``         the rev3 synthesized and routed netlists and routed
+                              DEF against the hashes of release 1.4
+                              (``eco/release_1_4.sha256``, CI run 70)
 ============================  ======================================================
 
 From release 1.4, ``make signoff`` signs off the rev3 layout (the run record

@@ -57,36 +57,39 @@ eco-vectors: $(ECO_VECTORS)/.written
 # The frozen sources must still give release 1.1's synthesized and routed
 # netlists byte for byte, which the ECO starts from. The hashes are those of
 # the rebuilt release; the ten-antenna routed netlist's equals the release
-# run's hand-off netlist.
+# run's hand-off netlist. The routed DEF's hash, held as well since the
+# metal-only releases are judged by their wires, is that of CI run 70, which
+# the working build gave too.
 RELEASE_HASHES = eco/release_1_1.sha256
 
 .PHONY: check-release
-check-release: $(NETLIST) $(FINAL_NETLIST)
-	grep -F -e ' $(NETLIST)' -e ' $(FINAL_NETLIST)' $(RELEASE_HASHES) > $(BUILD_DIR)/release_1_1.sha256
-	@[ $$(wc -l < $(BUILD_DIR)/release_1_1.sha256) -eq 2 ] || { echo "check-release: no hashes for $(LEVEL)"; exit 1; }
+check-release: $(NETLIST) $(FINAL_NETLIST) $(FINAL_DEF)
+	grep -F -e ' $(NETLIST)' -e ' $(FINAL_NETLIST)' -e ' $(FINAL_DEF)' $(RELEASE_HASHES) > $(BUILD_DIR)/release_1_1.sha256
+	@[ $$(wc -l < $(BUILD_DIR)/release_1_1.sha256) -eq 3 ] || { echo "check-release: no hashes for $(LEVEL)"; exit 1; }
 	sha256sum -c $(BUILD_DIR)/release_1_1.sha256
 
 # RELEASE 1.2 REBUILT
 # The ECO stage must still give release 1.2's synthesized and routed netlists
 # byte for byte, which the rev2 step starts from. The hashes are those of
-# release runs 38 and 39.
+# release runs 38 and 39; the routed DEF's is that of CI run 70.
 RELEASE_1_2_HASHES = eco/release_1_2.sha256
 
 .PHONY: check-release-1-2 check-release-selftest
-check-release-1-2: $(ECO_NETLIST) $(ECO_FINAL_NETLIST)
-	grep -F -e ' $(ECO_NETLIST)' -e ' $(ECO_FINAL_NETLIST)' $(RELEASE_1_2_HASHES) > $(BUILD_DIR)/release_1_2.sha256
-	@[ $$(wc -l < $(BUILD_DIR)/release_1_2.sha256) -eq 2 ] || { echo "check-release-1-2: no hashes for $(LEVEL)"; exit 1; }
+check-release-1-2: $(ECO_NETLIST) $(ECO_FINAL_NETLIST) $(ECO_FINAL_DEF)
+	grep -F -e ' $(ECO_NETLIST)' -e ' $(ECO_FINAL_NETLIST)' -e ' $(ECO_FINAL_DEF)' $(RELEASE_1_2_HASHES) > $(BUILD_DIR)/release_1_2.sha256
+	@[ $$(wc -l < $(BUILD_DIR)/release_1_2.sha256) -eq 3 ] || { echo "check-release-1-2: no hashes for $(LEVEL)"; exit 1; }
 	sha256sum -c $(BUILD_DIR)/release_1_2.sha256
 
-# Each held netlist, with one character changed in a scratch copy, must fail
-# its hash.
+# Each held netlist and DEF, with one character changed in a scratch copy,
+# must fail its hash.
 RELEASE_SELFTEST_DIR = $(BUILD_DIR)/release_selftest
 
-check-release-selftest: $(NETLIST) $(FINAL_NETLIST) $(ECO_NETLIST) $(ECO_FINAL_NETLIST)
+check-release-selftest: $(NETLIST) $(FINAL_NETLIST) $(FINAL_DEF) $(ECO_NETLIST) $(ECO_FINAL_NETLIST) $(ECO_FINAL_DEF)
 	@rm -rf $(RELEASE_SELFTEST_DIR)
-	@status=0; for pair in $(RELEASE_HASHES):$(NETLIST) $(RELEASE_HASHES):$(FINAL_NETLIST) \
-	  $(RELEASE_1_2_HASHES):$(ECO_NETLIST) $(RELEASE_1_2_HASHES):$(ECO_FINAL_NETLIST) \
-	  $(RELEASE_1_3_HASHES):$(REV2_FINAL_NETLIST); do \
+	@status=0; for pair in $(RELEASE_HASHES):$(NETLIST) $(RELEASE_HASHES):$(FINAL_NETLIST) $(RELEASE_HASHES):$(FINAL_DEF) \
+	  $(RELEASE_1_2_HASHES):$(ECO_NETLIST) $(RELEASE_1_2_HASHES):$(ECO_FINAL_NETLIST) $(RELEASE_1_2_HASHES):$(ECO_FINAL_DEF) \
+	  $(RELEASE_1_3_HASHES):$(REV2_FINAL_NETLIST) $(RELEASE_1_3_HASHES):$(REV2_FINAL_DEF) \
+	  $(RELEASE_1_4_HASHES):$(REV3_NETLIST) $(RELEASE_1_4_HASHES):$(REV3_FINAL_NETLIST) $(RELEASE_1_4_HASHES):$(REV3_FINAL_DEF); do \
 	  hashes=$${pair%%:*}; file=$${pair#*:}; \
 	  mkdir -p $(RELEASE_SELFTEST_DIR)/$$(dirname $$file); \
 	  sed '1s/./X/' $$file > $(RELEASE_SELFTEST_DIR)/$$file; \

@@ -64,17 +64,32 @@ prove-survivors-rev3: rev3-src
 # RELEASE 1.3 REBUILT
 # The rev2 stage must still give release 1.3's routed netlist byte for byte,
 # which the rev3 step starts from. Its synthesized netlist is release 1.2's.
-# The hashes are those of release runs 54 and 57.
+# The netlists' hashes are those of release runs 54 and 57; the routed DEF's
+# is that of CI run 70.
 RELEASE_1_3_HASHES = eco/release_1_3.sha256
 
 .PHONY: check-release-1-3
-check-release-1-3: $(REV2_FINAL_NETLIST)
-	grep -F -e ' $(REV2_FINAL_NETLIST)' $(RELEASE_1_3_HASHES) > $(BUILD_DIR)/release_1_3.sha256
-	@[ $$(wc -l < $(BUILD_DIR)/release_1_3.sha256) -eq 1 ] || { echo "check-release-1-3: no hash for $(LEVEL)"; exit 1; }
+check-release-1-3: $(REV2_FINAL_NETLIST) $(REV2_FINAL_DEF)
+	grep -F -e ' $(REV2_FINAL_NETLIST)' -e ' $(REV2_FINAL_DEF)' $(RELEASE_1_3_HASHES) > $(BUILD_DIR)/release_1_3.sha256
+	@[ $$(wc -l < $(BUILD_DIR)/release_1_3.sha256) -eq 2 ] || { echo "check-release-1-3: no hashes for $(LEVEL)"; exit 1; }
 	sha256sum -c $(BUILD_DIR)/release_1_3.sha256
 
-# The self-test of the held netlists takes release 1.3's too.
-check-release-selftest: $(REV2_FINAL_NETLIST)
+# The self-test of the held files takes releases 1.3 and 1.4 too.
+check-release-selftest: $(REV2_FINAL_NETLIST) $(REV2_FINAL_DEF) $(REV3_NETLIST) $(REV3_FINAL_NETLIST) $(REV3_FINAL_DEF)
+
+# RELEASE 1.4 REBUILT
+# The rev3 stage must still give release 1.4's synthesized and routed
+# netlists and routed DEF byte for byte, so that a later change of the
+# scripts shows at once if it moves a cell or a wire of the release. The
+# hashes are those of CI run 70 (commit aad8bad, whose rev3 inputs are
+# release 1.4's); the working build that runs 62 to 64 read gave the same.
+RELEASE_1_4_HASHES = eco/release_1_4.sha256
+
+.PHONY: check-release-1-4
+check-release-1-4: $(REV3_NETLIST) $(REV3_FINAL_NETLIST) $(REV3_FINAL_DEF)
+	grep -F -e ' $(REV3_NETLIST)' -e ' $(REV3_FINAL_NETLIST)' -e ' $(REV3_FINAL_DEF)' $(RELEASE_1_4_HASHES) > $(BUILD_DIR)/release_1_4.sha256
+	@[ $$(wc -l < $(BUILD_DIR)/release_1_4.sha256) -eq 3 ] || { echo "check-release-1-4: no hashes for $(LEVEL)"; exit 1; }
+	sha256sum -c $(BUILD_DIR)/release_1_4.sha256
 
 # METAL-ONLY EDIT
 # The spare cells taken are the nearest free ones of each gate's function

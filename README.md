@@ -130,7 +130,7 @@ It runs one leg for each level, side by side where the machine has at least
 12 cores and 32 GB free, else one after the other. It needs 20 GB of free
 disk under `build/` (both legs wrote 14 GB in run 69) and stops before the
 legs with less. Each leg holds the rebuilt
-releases 1.1 to 1.3 to their netlist hashes, runs the rev3 stage and checks
+releases 1.1 to 1.4 to their netlist and DEF hashes, runs the rev3 stage and checks
 the rev3 layout, with sign-off's function checks beside it. Sign-off runs outside CI:
 
     make signoff
