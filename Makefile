@@ -400,7 +400,7 @@ CI_PARALLEL_MEMORY_GB = 32
 CI_DISK_GB = 20
 CI_REV3_CONFIG = signoff/$(DESIGN_NAME)_$(REV3).toml
 CI_SELFTESTS_combining_core = check-route-selftest floorplan-selftest scan-stitch-selftest scan-shift-selftest \
-  checks-selftest check-spares-selftest check-spares-used-selftest
+  checks-selftest check-spares-selftest check-spares-used-selftest eco-lib-selftest
 CI_SELFTESTS_combining_core_a12 = floorplan-selftest
 CI_ECO_TESTS_combining_core = eco-synth-selftest check-release-selftest tracking tracking-selftest
 CI_ECO_TESTS_combining_core_a12 =

@@ -75,7 +75,9 @@ check-release: $(NETLIST) $(FINAL_NETLIST) $(FINAL_DEF)
 RELEASE_1_2_HASHES = eco/release_1_2.sha256
 
 .PHONY: check-release-1-2 check-release-selftest
-check-release-1-2: $(ECO_NETLIST) $(ECO_FINAL_NETLIST) $(ECO_FINAL_DEF)
+# Its files are named in flow/eco.mk, which is read after this one, so their
+# prerequisites are given there.
+check-release-1-2:
 	grep -F -e ' $(ECO_NETLIST)' -e ' $(ECO_FINAL_NETLIST)' -e ' $(ECO_FINAL_DEF)' $(RELEASE_1_2_HASHES) > $(BUILD_DIR)/release_1_2.sha256
 	@[ $$(wc -l < $(BUILD_DIR)/release_1_2.sha256) -eq 3 ] || { echo "check-release-1-2: no hashes for $(LEVEL)"; exit 1; }
 	sha256sum -c $(BUILD_DIR)/release_1_2.sha256
@@ -84,7 +86,7 @@ check-release-1-2: $(ECO_NETLIST) $(ECO_FINAL_NETLIST) $(ECO_FINAL_DEF)
 # must fail its hash.
 RELEASE_SELFTEST_DIR = $(BUILD_DIR)/release_selftest
 
-check-release-selftest: $(NETLIST) $(FINAL_NETLIST) $(FINAL_DEF) $(ECO_NETLIST) $(ECO_FINAL_NETLIST) $(ECO_FINAL_DEF)
+check-release-selftest: $(NETLIST) $(FINAL_NETLIST) $(FINAL_DEF)
 	@rm -rf $(RELEASE_SELFTEST_DIR)
 	@status=0; for pair in $(RELEASE_HASHES):$(NETLIST) $(RELEASE_HASHES):$(FINAL_NETLIST) $(RELEASE_HASHES):$(FINAL_DEF) \
 	  $(RELEASE_1_2_HASHES):$(ECO_NETLIST) $(RELEASE_1_2_HASHES):$(ECO_FINAL_NETLIST) $(RELEASE_1_2_HASHES):$(ECO_FINAL_DEF) \

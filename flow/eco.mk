@@ -62,10 +62,10 @@ $(eval $(call stamp,$(ECO_CONES_DIR)/cones.sum,$(RELEASE_NETLIST) $(ECO_NETLIST)
 $(eval $(call stamp,$(ECO_FLOW_DIR)/1_transfer.sum,$(RELEASE_DB) $(ECO_EDITS) $(RELEASE_SCAN_CHAINS) $(LAYOUT_SCRIPTS) \
   flow/eco_transfer.tcl flow/eco_report.tcl flow/scan_cells.tcl flow/load_corners.tcl,$(LAYOUT_SETTINGS) FAST_LIB_FILES CTS_CLUSTER_SIZE \
   DIODE_CELL RCX_RULES EXTRACT_TOOL_OPTIONS MIN_ROUTING_LAYER MAX_ROUTING_LAYER))
-$(eval $(call stamp,$(ECO_FLOW_DIR)/2_place.sum,$(ECO_TRANSFER_DB) $(ECO_NEW_CELLS) $(LAYOUT_SCRIPTS) flow/eco_place.tcl,\
+$(eval $(call stamp,$(ECO_FLOW_DIR)/2_place.sum,$(ECO_TRANSFER_DB) $(ECO_NEW_CELLS) $(LAYOUT_SCRIPTS) flow/eco_place.tcl flow/eco_lib.tcl,\
   $(LAYOUT_SETTINGS) FILL_CELLS ECO_MAX_WIRE_LENGTH))
 $(eval $(call stamp,$(ECO_FLOW_DIR)/3_route.sum,$(ECO_PLACE_DB) $(ECO_EDITS) $(ECO_PLACED_CELLS) $(ECO_TOUCHED_NETS) $(SDC_FILE) flow/load_corners.tcl \
-  flow/eco_route.tcl flow/eco_report.tcl,\
+  flow/eco_route.tcl flow/eco_report.tcl flow/eco_lib.tcl,\
   $(LAYOUT_SETTINGS) FAST_LIB_FILES MIN_ROUTING_LAYER MAX_ROUTING_LAYER DIODE_CELL FILL_CELLS RCX_RULES \
   EXTRACT_TOOL_OPTIONS HOLD_SLACK_MARGIN ECO_SETUP_MARGIN THREADS))
 $(eval $(call stamp,$(ECO_FLOW_DIR)/4_final.sum,$(ECO_ROUTE_DB) $(RELEASE_DEF) flow/merge_gds.py flow/eco_frozen.py,\
@@ -154,6 +154,10 @@ $(ECO_FINAL_GDS): $(ECO_FLOW_DIR)/4_final.sum
 
 $(ECO_FINAL_DB) $(ECO_FINAL_DEF) $(ECO_FINAL_NETLIST) $(ECO_FROZEN) $(ECO_FIGURES): $(ECO_FINAL_GDS) ;
 
+# The release 1.2 checks of eco/eco.mk, which is read before these names are
+# set, build what they hold from here.
+check-release-1-2 check-release-selftest: $(ECO_NETLIST) $(ECO_FINAL_NETLIST) $(ECO_FINAL_DEF)
+
 # HAND-OFF VIEWS OF THE ECO
 # The views step of the frozen flow runs on the ECO's layout, with the final
 # files and the views folder named anew and marked old, so that none of the
@@ -207,3 +211,10 @@ $(ECO_PICTURE): $(ECO_FINAL_DEF) $(ECO_ROUTED_CELLS) flow/eco_picture.tcl flow/e
 	  || { tail -5 $(ECO_FLOW_DIR)/picture.log; exit 1; }
 	DEF_IN=$(ECO_FINAL_DEF) ECO_CELLS=$(ECO_ROUTED_CELLS) IMAGE_IN=$(ECO_FLOW_DIR)/cells.png IMAGE_OUT=$@ \
 	  klayout -zz -r flow/eco_picture.py
+
+# SELF-TEST OF THE ECO PROCEDURES
+# The report readers of flow/eco_lib.tcl, which every ECO stage uses, count
+# the written cases and stop on a missing report.
+.PHONY: eco-lib-selftest
+eco-lib-selftest:
+	tclsh tests/eco_lib_selftest.tcl $(BUILD_DIR)/eco_lib_selftest

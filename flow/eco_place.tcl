@@ -1,35 +1,18 @@
 source flow/load.tcl
 set block [ord::get_db_block]
 file mkdir $::env(REPORTS_DIR)
+source flow/eco_lib.tcl
+set ::eco_stage "ECO placement"
 
-set file [open $::env(ECO_NEW_CELLS)]
 set new_cells [dict create]
-foreach name [split [string trim [read $file]] \n] {
+foreach name [eco_read_names $::env(ECO_NEW_CELLS)] {
   dict set new_cells $name 1
-}
-close $file
-
-# Only the new cells may move: every start cell is locked around the
-# detailed placement and then given back its status.
-proc place_new_cells {} {
-  set held {}
-  foreach inst [$::block getInsts] {
-    if {[dict exists $::new_cells [$inst getName]]} continue
-    set status [$inst getPlacementStatus]
-    if {$status in {PLACED FIRM}} {
-      lappend held $inst $status
-      $inst setPlacementStatus LOCKED
-    }
-  }
-  detailed_placement
-  foreach {inst status} $held {
-    $inst setPlacementStatus $status
-  }
 }
 
 # NEW CELLS
+# Only the new cells move (eco_place_new_cells).
 remove_fillers
-place_new_cells
+eco_place_new_cells
 
 # BUFFERS ON THE NEW NETS
 # The copied cones come without the repair buffers that their start cells
@@ -44,25 +27,10 @@ foreach name [dict keys $new_cells] {
     }
   }
 }
-set held {}
-foreach net [$block getNets] {
-  if {[dict exists $touched $net] || [$net isDoNotTouch] || [$net isSpecial]} continue
-  $net setDoNotTouch 1
-  lappend held $net
-}
-foreach inst [$block getInsts] {
-  if {[dict exists $new_cells [$inst getName]] || [$inst isDoNotTouch]} continue
-  $inst setDoNotTouch 1
-  lappend held $inst
-}
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] 1
-}
+set held [eco_hold_others $touched $new_cells]
+set before [eco_cell_names]
 repair_design -max_wire_length $::env(ECO_MAX_WIRE_LENGTH)
-foreach object $held {
-  $object setDoNotTouch 0
-}
+eco_release $held
 set buffers 0
 foreach inst [$block getInsts] {
   if {![dict exists $before [$inst getName]]} {
@@ -70,7 +38,7 @@ foreach inst [$block getInsts] {
     incr buffers
   }
 }
-place_new_cells
+eco_place_new_cells
 puts "ECO placement: [dict size $new_cells] new cells, $buffers of them buffers on the new nets"
 
 # FILL

@@ -61,17 +61,17 @@ rev2-route: $(REV2_ROUTE_DB)
 rev2-gds: $(REV2_FINAL_GDS)
 
 $(eval $(call stamp,$(REV2_FLOW_DIR)/1_place.sum,$(REV2_START_DB) $(REV2_ECO_CELLS) $(LAYOUT_SCRIPTS) \
-  $(ECO_EDITS) flow/rev2_place.tcl flow/clock_leaf.tcl flow/spare_cells.tcl,\
+  $(ECO_EDITS) flow/rev2_place.tcl flow/clock_leaf.tcl flow/spare_cells.tcl flow/eco_lib.tcl,\
   $(LAYOUT_SETTINGS) FILL_CELLS PLACE_DENSITY CTS_CLUSTER_SIZE REV2_MAX_WIRE_LENGTH REV2_SETUP_MARGIN SPARE_PITCH \
   SPARE_CLOCK_LEVEL PORT_CLEARANCE THREADS))
 $(eval $(call stamp,$(REV2_FLOW_DIR)/0_baseline.sum,$(RELEASE_DB) $(SDC_FILE) flow/load_corners.tcl flow/rev2_baseline.tcl,\
   $(LAYOUT_SETTINGS) FAST_LIB_FILES RCX_RULES EXTRACT_TOOL_OPTIONS REV2_NEAR_SLACK MIN_ROUTING_LAYER MAX_ROUTING_LAYER))
 $(eval $(call stamp,$(REV2_FLOW_DIR)/2_route.sum,$(REV2_PLACE_DB) $(REV2_BASELINE) $(ECO_EDITS) $(REV2_FREE_CELLS) $(REV2_TOUCHED_NETS) \
-  $(SDC_FILE) flow/load_corners.tcl flow/rev2_route.tcl flow/eco_report.tcl,\
+  $(SDC_FILE) flow/load_corners.tcl flow/rev2_route.tcl flow/eco_report.tcl flow/eco_lib.tcl,\
   $(LAYOUT_SETTINGS) FAST_LIB_FILES MIN_ROUTING_LAYER MAX_ROUTING_LAYER DIODE_CELL FILL_CELLS RCX_RULES \
   EXTRACT_TOOL_OPTIONS HOLD_SLACK_MARGIN REV2_SETUP_MARGIN REV2_NEAR_SLACK REV2_SLACK_LOSS REV2_BUFFER_SLEW REV2_BUFFER_CELL THREADS))
 $(eval $(call stamp,$(REV2_FLOW_DIR)/3_reroute.sum,$(REV2_ROUTE_DB) $(REV2_REROUTE_NETS) $(SDC_FILE) \
-  flow/load_corners.tcl flow/rev2_reroute.tcl,$(LAYOUT_SETTINGS) FAST_LIB_FILES MIN_ROUTING_LAYER MAX_ROUTING_LAYER THREADS))
+  flow/load_corners.tcl flow/rev2_reroute.tcl flow/eco_lib.tcl,$(LAYOUT_SETTINGS) FAST_LIB_FILES MIN_ROUTING_LAYER MAX_ROUTING_LAYER THREADS))
 $(eval $(call stamp,$(REV2_FLOW_DIR)/4_final.sum,$(REV2_REROUTE_DB) $(REV2_SPARE_LIST) $(RELEASE_DEF) flow/merge_gds.py flow/eco_frozen.py \
   flow/check_spares.py flow/rev2_goals.py $(ECO_CONES_DIR)/goals.toml,\
   TECH_LEF SC_LEF ADDITIONAL_LEFS KLAYOUT_TECH GDS_FILES GDS_ALLOW_EMPTY SPARE_GROUPS_PLANNED))
@@ -238,7 +238,7 @@ TRIAL_OUT = $(BUILD_DIR)/signoff/$(REV2)_trial
 .PHONY: rev2-trial rev2-trial-signoff
 rev2-trial: $(TRIAL_GDS)
 
-$(eval $(call stamp,$(TRIAL_DIR)/trial.sum,$(REV2_FINAL_DB) $(SDC_FILE) flow/load_corners.tcl flow/rev2_trial.tcl flow/merge_gds.py,\
+$(eval $(call stamp,$(TRIAL_DIR)/trial.sum,$(REV2_FINAL_DB) $(SDC_FILE) flow/load_corners.tcl flow/rev2_trial.tcl flow/eco_lib.tcl flow/merge_gds.py,\
   $(LAYOUT_SETTINGS) FAST_LIB_FILES MIN_ROUTING_LAYER MAX_ROUTING_LAYER TRIAL_GROUP TRIAL_SLACK TRIAL_REACH THREADS \
   KLAYOUT_TECH GDS_FILES GDS_ALLOW_EMPTY))
 

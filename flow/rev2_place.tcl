@@ -13,21 +13,12 @@ source flow/clock_leaf.tcl
 set block [ord::get_db_block]
 file mkdir $::env(REPORTS_DIR)
 source $::env(ECO_EDITS)
+source flow/eco_lib.tcl
+set ::eco_stage "Rev2 placement"
 
 # ECO ENDPOINTS
-# The rewired pins of release cells and the D pins of the new flops, where
-# every path that revision 2 added or touched ends.
-set eco_endpoint_pins {}
-foreach rewire $eco_rewires {
-  lassign $rewire kind target pin
-  set inst [$block findInst [string map {[ \\[ ] \\]} $target]]
-  if {$kind eq "pin" && $inst ne "NULL" && ![[$inst getMaster] isBlock]} {
-    lappend eco_endpoint_pins "[$inst getName]/$pin"
-  }
-}
-foreach flop $eco_flops {
-  lappend eco_endpoint_pins "[string map {[ \\[ ] \\]} [lindex $flop 0]]/D"
-}
+# Where every path that revision 2 added or touched ends (eco_endpoint_pins).
+set eco_endpoint_pins [eco_endpoint_pins $eco_rewires $eco_flops]
 
 proc report_eco_slack {stage} {
   set slack 1e9
@@ -60,13 +51,6 @@ proc report_eco_slack {stage} {
     $stage $slack [worst_slack -corner slow -max]]
 }
 
-proc read_names {path} {
-  set file [open $path]
-  set names [split [string trim [read $file]] \n]
-  close $file
-  return $names
-}
-
 proc write_names {path names} {
   set file [open $path w]
   puts $file [join [lsort $names] \n]
@@ -94,22 +78,6 @@ proc net_names {insts} {
   dict keys $names
 }
 
-# Only the free cells may move. Every other cell is locked from the
-# placement to the end, since the repairs legalize their buffers too, and is
-# given back its status before the database is written.
-proc lock_others {free} {
-  set held {}
-  foreach inst [$::block getInsts] {
-    if {[dict exists $free [$inst getName]]} continue
-    set status [$inst getPlacementStatus]
-    if {$status in {PLACED FIRM}} {
-      lappend held $inst $status
-      $inst setPlacementStatus LOCKED
-    }
-  }
-  return $held
-}
-
 # ECO 1'S CELLS
 # The ECO's gates and flops stay, its repair buffers and leaf buffers go, and
 # every net that touched them is routed again.
@@ -117,7 +85,7 @@ estimate_parasitics -placement
 report_eco_slack "ECO 1"
 remove_fillers
 set eco_cells {}
-foreach name [read_names $::env(ECO_CELLS)] {
+foreach name [eco_read_names $::env(ECO_CELLS)] {
   set inst [$block findInst $name]
   if {$inst ne "NULL"} {
     lappend eco_cells $inst
@@ -190,7 +158,10 @@ foreach name $names {
     dict set free $name 1
   }
 }
-set locked [lock_others $free]
+# Only the free cells may move. Every other cell is locked from the
+# placement to the end, since the repairs legalize their buffers too, and is
+# given back its status before the database is written.
+set locked [eco_lock_placed $free]
 global_placement -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
 detailed_placement
 
@@ -218,10 +189,7 @@ foreach move $clock_leaf::moved {
 }
 
 # SPARE CELLS
-set before_spares [dict create]
-foreach inst [$block getInsts] {
-  dict set before_spares [$inst getName] 1
-}
+set before_spares [eco_cell_names]
 set crowded_before [llength $clock_leaf::crowded]
 set far_before [llength $clock_leaf::far]
 source flow/spare_cells.tcl
@@ -254,18 +222,7 @@ proc hold_others {free} {
       }
     }
   }
-  set held {}
-  foreach net [$::block getNets] {
-    if {[dict exists $nets $net] || [$net isDoNotTouch] || [$net isSpecial]} continue
-    $net setDoNotTouch 1
-    lappend held $net
-  }
-  foreach inst [$::block getInsts] {
-    if {[dict exists $free [$inst getName]] || [$inst isDoNotTouch]} continue
-    $inst setDoNotTouch 1
-    lappend held $inst
-  }
-  return $held
+  eco_hold_others $nets $free
 }
 
 proc new_cells {before} {
@@ -280,10 +237,7 @@ proc new_cells {before} {
 
 estimate_parasitics -placement
 report_eco_slack placed
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] 1
-}
+set before [eco_cell_names]
 set held [hold_others $free]
 repair_design
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap
@@ -291,9 +245,7 @@ set timing_cells [llength [new_cells $before]]
 report_eco_slack repaired
 repair_design -max_wire_length $::env(REV2_MAX_WIRE_LENGTH)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap
-foreach object $held {
-  $object setDoNotTouch 0
-}
+eco_release $held
 set repair [new_cells $before]
 foreach name $repair {
   dict set free $name 1
@@ -304,9 +256,7 @@ estimate_parasitics -placement
 report_eco_slack cut
 
 # FILL AND OUTPUTS
-foreach {inst status} $locked {
-  $inst setPlacementStatus $status
-}
+eco_restore_status $locked
 filler_placement $::env(FILL_CELLS)
 check_placement -verbose -report_file_name $::env(REPORTS_DIR)/place_faults.txt
 global_connect

@@ -12,6 +12,8 @@ source flow/load_corners.tcl
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 file mkdir $::env(REPORTS_DIR)
+source flow/eco_lib.tcl
+set ::eco_stage "Reroute"
 
 set names {}
 set keepouts {}
@@ -25,8 +27,7 @@ foreach line [split [read $file] "\n"] {
     lassign $line name layer_name x y
     set layer [[ord::get_db_tech] findLayer $layer_name]
     if {$layer eq "NULL"} {
-      puts "Reroute failed: no layer $layer_name"
-      exit 1
+      eco_fail "no layer $layer_name"
     }
     set x [expr {round($x * $dbu)}]
     set y [expr {round($y * $dbu)}]
@@ -34,8 +35,7 @@ foreach line [split [read $file] "\n"] {
     lappend keepouts [odb::dbObstruction_create $block $layer \
       [expr {$x - $half}] [expr {$y - $half}] [expr {$x + $half}] [expr {$y + $half}]]
   } elseif {[llength $line] != 1} {
-    puts "Reroute failed: cannot read the line '$line'"
-    exit 1
+    eco_fail "cannot read the line '$line'"
   }
 }
 close $file
@@ -55,42 +55,20 @@ proc wire_text {net} {
   return $text
 }
 
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4 0.1
-set_global_routing_layer_adjustment Metal5 0.15
+# Its pins are joined again in the reverse order, so that the router builds
+# its tree from the other end (eco_route_nets -reverse).
+set nets {}
 set before [dict create]
-global_route -start_incremental
 foreach name $names {
   set net [$block findNet $name]
   if {$net eq "NULL"} {
-    puts "Reroute failed: net $name is not in the layout"
-    exit 1
+    eco_fail "net $name is not in the layout"
   }
   dict set before $name [wire_text $net]
-  odb::dbWire_destroy [$net getWire]
-  # Its pins are joined again in the reverse order, so that the router
-  # builds its tree from the other end. A dont_touch cell, such as a spare
-  # gate, is freed for the moment only.
-  set iterms [$net getITerms]
-  foreach iterm $iterms {
-    set inst [$iterm getInst]
-    set kept [$inst isDoNotTouch]
-    $inst setDoNotTouch 0
-    $iterm disconnect
-    $inst setDoNotTouch $kept
-  }
-  foreach iterm [lreverse $iterms] {
-    set inst [$iterm getInst]
-    set kept [$inst isDoNotTouch]
-    $inst setDoNotTouch 0
-    $iterm connect $net
-    $inst setDoNotTouch $kept
-  }
+  lappend nets $net
 }
-global_route -end_incremental -allow_congestion -verbose \
-  -congestion_report_file $::env(REPORTS_DIR)/reroute_congestion.rpt
-detailed_route -output_drc $::env(REPORTS_DIR)/reroute_drc.rpt -verbose 1
+eco_route_nets $nets -reverse -congestion $::env(REPORTS_DIR)/reroute_congestion.rpt \
+  -drc $::env(REPORTS_DIR)/reroute_drc.rpt
 foreach keepout $keepouts {
   odb::dbObstruction_destroy $keepout
 }
@@ -107,22 +85,12 @@ foreach name $names {
     puts "Rerouted $name"
   }
 }
-set violations 0
-if {[file exists $::env(REPORTS_DIR)/reroute_drc.rpt]} {
-  set violations [regexp -all -line {^\s*violation type} [exec cat $::env(REPORTS_DIR)/reroute_drc.rpt]]
-}
+set violations [eco_drc_violations $::env(REPORTS_DIR)/reroute_drc.rpt]
 if {$violations > 0} {
   lappend faults "$violations router DRC violations"
 }
-write_db $::env(DB_OUT)
-write_def $::env(DEF_OUT)
-write_verilog $::env(NETLIST_OUT)
+eco_write_outputs
 if {[llength $faults]} {
-  foreach name {DB_OUT DEF_OUT NETLIST_OUT} {
-    set path $::env($name)
-    file rename -force $path "[file rootname $path]_failed[file extension $path]"
-  }
-  puts "Reroute failed: [join $faults {, }]"
-  exit 1
+  eco_fail_outputs $faults
 }
 puts "Reroute: [llength $names] nets, router DRC violations $violations"

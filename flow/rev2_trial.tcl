@@ -16,15 +16,12 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set group $::env(SPARE_GROUP)
 file mkdir $::env(REPORTS_DIR)
-
-proc fail {message} {
-  puts "Trial failed: $message"
-  exit 1
-}
+source flow/eco_lib.tcl
+set ::eco_stage "Trial"
 proc spare {kind} {
   set inst [$::block findInst "${::group}_$kind"]
   if {$inst eq "NULL"} {
-    fail "no ${::group}_$kind"
+    eco_fail "no ${::group}_$kind"
   }
   return $inst
 }
@@ -60,7 +57,7 @@ foreach inst [$block getInsts] {
   }
 }
 if {[llength $candidates] == 0} {
-  fail "no net with $::env(TRIAL_SLACK) ns of slack within $::env(TRIAL_REACH) um of $group"
+  eco_fail "no net with $::env(TRIAL_SLACK) ns of slack within $::env(TRIAL_REACH) um of $group"
 }
 lassign [lindex [lsort -index 1 [lsort -real -index 0 $candidates]] 0] distance driver net_name load slack
 set net [$block findNet $net_name]
@@ -96,36 +93,10 @@ dict set changed [$out getName] 1
 puts "Trial: $load now on ${group}_inv_0 and ${group}_inv_1; ${group}_dff_0/D on $net_name"
 
 # ROUTE OF THE CHANGED NETS ALONE
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4 0.1
-set_global_routing_layer_adjustment Metal5 0.15
-global_route -start_incremental
-foreach name [dict keys $changed] {
-  set changed_net [$block findNet $name]
-  set wire [$changed_net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-  foreach iterm [$changed_net getITerms] {
-    set inst [$iterm getInst]
-    set kept [$inst isDoNotTouch]
-    $inst setDoNotTouch 0
-    $iterm disconnect
-    $iterm connect $changed_net
-    $inst setDoNotTouch $kept
-  }
-}
-global_route -end_incremental -allow_congestion -verbose
-detailed_route -output_drc $::env(REPORTS_DIR)/trial_drc.rpt -verbose 1
-set violations 0
-if {[file exists $::env(REPORTS_DIR)/trial_drc.rpt]} {
-  set violations [regexp -all -line {^\s*violation type} [exec cat $::env(REPORTS_DIR)/trial_drc.rpt]]
-}
+eco_route_nets [lmap name [dict keys $changed] {$block findNet $name}] -drc $::env(REPORTS_DIR)/trial_drc.rpt
+set violations [eco_drc_violations $::env(REPORTS_DIR)/trial_drc.rpt]
 puts "Trial: [dict size $changed] nets routed again: [lsort [dict keys $changed]], router DRC violations $violations"
-write_db $::env(DB_OUT)
-write_def $::env(DEF_OUT)
-write_verilog $::env(NETLIST_OUT)
+eco_write_outputs
 if {$violations > 0} {
-  fail "$violations router DRC violations"
+  eco_fail "$violations router DRC violations"
 }

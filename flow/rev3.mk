@@ -74,23 +74,6 @@ check-release-1-3: $(REV2_FINAL_NETLIST) $(REV2_FINAL_DEF)
 	@[ $$(wc -l < $(BUILD_DIR)/release_1_3.sha256) -eq 2 ] || { echo "check-release-1-3: no hashes for $(LEVEL)"; exit 1; }
 	sha256sum -c $(BUILD_DIR)/release_1_3.sha256
 
-# The self-test of the held files takes releases 1.3 and 1.4 too.
-check-release-selftest: $(REV2_FINAL_NETLIST) $(REV2_FINAL_DEF) $(REV3_NETLIST) $(REV3_FINAL_NETLIST) $(REV3_FINAL_DEF)
-
-# RELEASE 1.4 REBUILT
-# The rev3 stage must still give release 1.4's synthesized and routed
-# netlists and routed DEF byte for byte, so that a later change of the
-# scripts shows at once if it moves a cell or a wire of the release. The
-# hashes are those of CI run 70 (commit aad8bad, whose rev3 inputs are
-# release 1.4's); the working build that runs 62 to 64 read gave the same.
-RELEASE_1_4_HASHES = eco/release_1_4.sha256
-
-.PHONY: check-release-1-4
-check-release-1-4: $(REV3_NETLIST) $(REV3_FINAL_NETLIST) $(REV3_FINAL_DEF)
-	grep -F -e ' $(REV3_NETLIST)' -e ' $(REV3_FINAL_NETLIST)' -e ' $(REV3_FINAL_DEF)' $(RELEASE_1_4_HASHES) > $(BUILD_DIR)/release_1_4.sha256
-	@[ $$(wc -l < $(BUILD_DIR)/release_1_4.sha256) -eq 3 ] || { echo "check-release-1-4: no hashes for $(LEVEL)"; exit 1; }
-	sha256sum -c $(BUILD_DIR)/release_1_4.sha256
-
 # METAL-ONLY EDIT
 # The spare cells taken are the nearest free ones of each gate's function
 # with every pin of the gate within the reach that the spare check measured
@@ -114,7 +97,7 @@ REV3_TAP_WIRE = 100
 .PHONY: rev3-edit
 rev3-edit: $(REV3_EDIT_DB)
 
-$(eval $(call stamp,$(REV3_FLOW_DIR)/1_edit.sum,$(REV3_START_DB) $(REV3_EDITS) $(SDC_FILE) flow/load_corners.tcl flow/rev3_edit.tcl,\
+$(eval $(call stamp,$(REV3_FLOW_DIR)/1_edit.sum,$(REV3_START_DB) $(REV3_EDITS) $(SDC_FILE) flow/load_corners.tcl flow/rev3_edit.tcl flow/eco_lib.tcl,\
   $(LAYOUT_SETTINGS) FAST_LIB_FILES MIN_ROUTING_LAYER MAX_ROUTING_LAYER RCX_RULES EXTRACT_TOOL_OPTIONS REV3_SPARE_REACH REV3_TAP_WIRE THREADS))
 
 $(REV3_EDIT_DB): $(REV3_FLOW_DIR)/1_edit.sum
@@ -139,7 +122,7 @@ REV3_FIX_SPARES = $(REV3_FLOW_DIR)/fix_spares.txt
 .PHONY: rev3-fixes
 rev3-fixes: $(REV3_FIXES_DB)
 
-$(eval $(call stamp,$(REV3_FLOW_DIR)/2_fixes.sum,$(REV3_EDIT_DB) $(REV3_FIXES) $(SDC_FILE) flow/load_corners.tcl flow/rev3_fixes.tcl,\
+$(eval $(call stamp,$(REV3_FLOW_DIR)/2_fixes.sum,$(REV3_EDIT_DB) $(REV3_FIXES) $(SDC_FILE) flow/load_corners.tcl flow/rev3_fixes.tcl flow/eco_lib.tcl,\
   $(LAYOUT_SETTINGS) FAST_LIB_FILES MIN_ROUTING_LAYER MAX_ROUTING_LAYER RCX_RULES EXTRACT_TOOL_OPTIONS THREADS))
 
 $(REV3_FIXES_DB): $(REV3_FLOW_DIR)/2_fixes.sum
@@ -188,6 +171,23 @@ $(REV3_FINAL_GDS): $(REV3_FLOW_DIR)/3_final.sum
 
 $(REV3_FINAL_DB) $(REV3_FINAL_DEF) $(REV3_FINAL_NETLIST) $(REV3_FIGURES) $(REV3_SPARE_TABLE) \
   $(REV3_USED_SPARES): $(REV3_FINAL_GDS) ;
+
+# The self-test of the held files takes releases 1.3 and 1.4 too.
+check-release-selftest: $(REV2_FINAL_NETLIST) $(REV2_FINAL_DEF) $(REV3_NETLIST) $(REV3_FINAL_NETLIST) $(REV3_FINAL_DEF)
+
+# RELEASE 1.4 REBUILT
+# The rev3 stage must still give release 1.4's synthesized and routed
+# netlists and routed DEF byte for byte, so that a later change of the
+# scripts shows at once if it moves a cell or a wire of the release. The
+# hashes are those of CI run 70 (commit aad8bad, whose rev3 inputs are
+# release 1.4's); the working build that runs 62 to 64 read gave the same.
+RELEASE_1_4_HASHES = eco/release_1_4.sha256
+
+.PHONY: check-release-1-4
+check-release-1-4: $(REV3_NETLIST) $(REV3_FINAL_NETLIST) $(REV3_FINAL_DEF)
+	grep -F -e ' $(REV3_NETLIST)' -e ' $(REV3_FINAL_NETLIST)' -e ' $(REV3_FINAL_DEF)' $(RELEASE_1_4_HASHES) > $(BUILD_DIR)/release_1_4.sha256
+	@[ $$(wc -l < $(BUILD_DIR)/release_1_4.sha256) -eq 3 ] || { echo "check-release-1-4: no hashes for $(LEVEL)"; exit 1; }
+	sha256sum -c $(BUILD_DIR)/release_1_4.sha256
 
 # HAND-OFF VIEWS, SCAN AND SIGN-OFF FILES
 # As for rev2: the frozen flow's steps run on the rev3 layout with its files

@@ -13,22 +13,16 @@ set dbu [$block getDbUnitsPerMicron]
 set reach [expr {$::env(SPARE_REACH) * $dbu}]
 file mkdir $::env(REPORTS_DIR)
 
-proc fail {message} {
-  puts "Metal-only edit failed: $message"
-  exit 1
-}
-
-proc odb_name {name} {
-  string map {[ \\[ ] \\]} $name
-}
+source flow/eco_lib.tcl
+set ::eco_stage "Metal-only edit"
 
 proc find_inst {name} {
-  set inst [$::block findInst [odb_name $name]]
+  set inst [$::block findInst [eco_odb_name $name]]
   if {$inst eq "NULL"} {
     set inst [$::block findInst $name]
   }
   if {$inst eq "NULL"} {
-    fail "no instance $name in the routed database"
+    eco_fail "no instance $name in the routed database"
   }
   return $inst
 }
@@ -38,13 +32,8 @@ proc cell_function {master} {
   return $function
 }
 
-proc centre {inst} {
-  set box [$inst getBBox]
-  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
-
 if {[llength $eco_flops] || [llength $eco_removed_flops]} {
-  fail "the edit adds or removes registers, which a spare-gate edit does not cover"
+  eco_fail "the edit adds or removes registers, which a spare-gate edit does not cover"
 }
 
 # FREE SPARES
@@ -76,25 +65,25 @@ proc reference_net {reference} {
   switch $kind {
     net {
       if {![dict exists $::new_nets $name]} {
-        dict set ::new_nets $name [odb::dbNet_create $::block [odb_name $name]]
+        dict set ::new_nets $name [odb::dbNet_create $::block [eco_odb_name $name]]
       }
       return [dict get $::new_nets $name]
     }
     pin - endpoint {
       set iterm [[find_inst $name] findITerm $pin]
       if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-        fail "$name/$pin has no net"
+        eco_fail "$name/$pin has no net"
       }
       return [$iterm getNet]
     }
   }
-  fail "reference $reference is of no kind that spare gates take"
+  eco_fail "reference $reference is of no kind that spare gates take"
 }
 
 # What a spare must reach: each input net at its nearest pin, where the new
 # wire can join it, and each load that the output takes.
 proc net_points {net} {
-  lmap iterm [$net getITerms] {centre [$iterm getInst]}
+  lmap iterm [$net getITerms] {eco_centre [$iterm getInst]}
 }
 
 # An input of the edit may offer several nets of the same function.
@@ -115,7 +104,7 @@ proc gate_targets {gate} {
     if {[lindex $reference 0] eq "endpoint"} {
       set driver [driver_of [reference_net $reference]]
       if {$driver ne "NULL"} {
-        lappend critical [centre [$driver getInst]]
+        lappend critical [eco_centre [$driver getInst]]
       }
     } elseif {[lindex $reference 0] in {pin any}} {
       lappend sources [lmap net [reference_options $reference] {net_points $net}]
@@ -126,7 +115,7 @@ proc gate_targets {gate} {
     foreach rewire $::eco_rewires {
       lassign $rewire kind target target_pin reference
       if {$reference eq [list net $net_name]} {
-        lappend loads [centre [find_inst $target]]
+        lappend loads [eco_centre [find_inst $target]]
       }
     }
   }
@@ -161,37 +150,23 @@ proc nearest {x y points} {
 set tap_pins [dict create]
 set changed [dict create]
 set used_spares {}
-set locked {}
-proc rewire {iterm net} {
-  set inst [$iterm getInst]
-  set kept [$inst isDoNotTouch]
-  $inst setDoNotTouch 0
-  set old [$iterm getNet]
-  if {$old ne "NULL"} {
-    dict set ::changed [$old getName] $old
-    $iterm disconnect
-  }
-  $iterm connect $net
-  dict set ::changed [$net getName] $net
-  $inst setDoNotTouch $kept
-}
 
 foreach gate $eco_gates {
   lassign $gate name master inputs outputs
   set function [cell_function $master]
   if {![dict exists $free $function] || [llength [dict get $free $function]] == 0} {
-    fail "no free spare for $name ($master)"
+    eco_fail "no free spare for $name ($master)"
   }
   lassign [gate_targets $gate] critical sources loads
   if {[llength $loads] == 0} {
-    fail "$name drives no load in the layout"
+    eco_fail "$name drives no load in the layout"
   }
 
   # The spare that adds the least wire to the critical path comes first,
   # then the one nearest the taps.
   set best {}
   foreach spare [dict get $free $function] {
-    lassign [centre $spare] x y
+    lassign [eco_centre $spare] x y
     set far 0
     foreach point $loads {
       set far [expr {max($far, [distance $x $y $point])}]
@@ -212,7 +187,7 @@ foreach gate $eco_gates {
     }
   }
   if {$best eq {}} {
-    fail "no free $function within $::env(SPARE_REACH) um of the loads of $name"
+    eco_fail "no free $function within $::env(SPARE_REACH) um of the loads of $name"
   }
   lassign $best cost far spare
   lassign $cost detour taps
@@ -220,11 +195,11 @@ foreach gate $eco_gates {
   regexp {^(spare_[0-9]+)_} [$spare getName] -> group
 
   set spare_master [$spare getMaster]
-  lassign [centre $spare] x y
+  lassign [eco_centre $spare] x y
   foreach {pin reference} $inputs {
     set iterm [$spare findITerm $pin]
     if {$iterm eq "NULL"} {
-      fail "[$spare getName] has no pin $pin"
+      eco_fail "[$spare getName] has no pin $pin"
     }
     set chosen {}
     foreach net [reference_options $reference] {
@@ -237,14 +212,14 @@ foreach gate $eco_gates {
     if {[lindex $reference 0] in {pin any}} {
       dict lappend tap_pins [$net getName] [list $iterm $distance]
     }
-    rewire $iterm $net
+    eco_rewire $iterm $net
   }
   foreach {pin net_name} $outputs {
     set iterm [$spare findITerm $pin]
     if {$iterm eq "NULL"} {
-      fail "[$spare getName] has no pin $pin"
+      eco_fail "[$spare getName] has no pin $pin"
     }
-    rewire $iterm [reference_net [list net $net_name]]
+    eco_rewire $iterm [reference_net [list net $net_name]]
   }
   lappend used_spares [list [$spare getName] $group [string map {sg13g2_ {}} $function] $name \
     [format %.1f [expr {$far / double($dbu)}]] $detour]
@@ -264,28 +239,28 @@ foreach net_name [dict keys $tap_pins] {
   set net [$block findNet $net_name]
   set driver [driver_of $net]
   if {$driver eq "NULL"} {
-    fail "tap net $net_name has no driver"
+    eco_fail "tap net $net_name has no driver"
   }
-  lassign [centre [$driver getInst]] x y
+  lassign [eco_centre [$driver getInst]] x y
   set best {}
   foreach spare [dict get $free sg13g2_buf] {
-    set distance [distance $x $y [centre $spare]]
+    set distance [distance $x $y [eco_centre $spare]]
     if {$best eq {} || $distance < [lindex $best 0]} {
       set best [list $distance $spare]
     }
   }
   if {$best eq {}} {
-    fail "no free spare buffer for the taps of $net_name"
+    eco_fail "no free spare buffer for the taps of $net_name"
   }
   lassign $best distance spare
   dict set free sg13g2_buf [lsearch -all -inline -not -exact [dict get $free sg13g2_buf] $spare]
   regexp {^(spare_[0-9]+)_} [$spare getName] -> group
   set tap_net [odb::dbNet_create $block "[$spare getName]_tap"]
   foreach entry [dict get $tap_pins $net_name] {
-    rewire [lindex $entry 0] $tap_net
+    eco_rewire [lindex $entry 0] $tap_net
   }
-  rewire [$spare findITerm A] $net
-  rewire [$spare findITerm X] $tap_net
+  eco_rewire [$spare findITerm A] $net
+  eco_rewire [$spare findITerm X] $tap_net
   lappend used_spares [list [$spare getName] $group buf "tap_[string map {/ _ . _} $net_name]" \
     [format %.1f [expr {$distance / double($dbu)}]] 0]
   puts [format "Spare %s (%s) buffers the taps of %s (%.1f um of new wire), %.1f um from its driver" \
@@ -295,45 +270,20 @@ foreach net_name [dict keys $tap_pins] {
 foreach rewire $eco_rewires {
   lassign $rewire kind target pin reference
   if {$kind ne "pin"} {
-    fail "rewire of $kind $target: only cell pins are rewired here"
+    eco_fail "rewire of $kind $target: only cell pins are rewired here"
   }
   set iterm [[find_inst $target] findITerm $pin]
-  rewire $iterm [reference_net $reference]
+  eco_rewire $iterm [reference_net $reference]
   puts "Rewired $target/$pin to [[$iterm getNet] getName]"
 }
 
 # ROUTE
 # Every cell is locked while the changed nets are routed, and given back its
 # own status before the database is written.
-foreach inst [$block getInsts] {
-  lappend locked $inst [$inst getPlacementStatus]
-  $inst setPlacementStatus LOCKED
-}
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4 0.1
-set_global_routing_layer_adjustment Metal5 0.15
-global_route -start_incremental
-foreach net [dict values $changed] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    set kept [$inst isDoNotTouch]
-    $inst setDoNotTouch 0
-    $iterm disconnect
-    $iterm connect $net
-    $inst setDoNotTouch $kept
-  }
-}
-global_route -end_incremental -allow_congestion -verbose \
-  -congestion_report_file $::env(REPORTS_DIR)/edit_congestion.rpt
-detailed_route -output_drc $::env(REPORTS_DIR)/edit_drc.rpt -verbose 1
-foreach {inst status} $locked {
-  $inst setPlacementStatus $status
-}
+set locked [eco_lock_all]
+eco_route_nets [dict values $changed] -congestion $::env(REPORTS_DIR)/edit_congestion.rpt \
+  -drc $::env(REPORTS_DIR)/edit_drc.rpt
+eco_restore_status $locked
 global_connect
 
 # ROUTED LENGTHS
@@ -362,31 +312,7 @@ proc wire_length {net} {
 }
 
 # CHECKS
-set faults {}
-set violations 0
-if {[file exists $::env(REPORTS_DIR)/edit_drc.rpt]} {
-  set violations [regexp -all -line {^\s*violation type} [exec cat $::env(REPORTS_DIR)/edit_drc.rpt]]
-}
-if {$violations > 0} {
-  lappend faults "$violations router DRC violations"
-}
-foreach net [dict values $changed] {
-  if {[$net getWire] eq "NULL" && [llength [$net getITerms]] > 1} {
-    lappend faults "[$net getName] is unrouted"
-  }
-}
-check_antennas -report_file $::env(REPORTS_DIR)/edit_antennas.txt
-set antenna_faults {}
-if {[file exists $::env(REPORTS_DIR)/edit_antennas.txt]} {
-  foreach line [split [exec cat $::env(REPORTS_DIR)/edit_antennas.txt] "\n"] {
-    if {[regexp {^\s*Net:?\s+(\S+)} $line -> net_name] && [dict exists $changed $net_name]} {
-      lappend antenna_faults $net_name
-    }
-  }
-}
-if {[llength $antenna_faults]} {
-  lappend faults "antenna ratio broken on [join [lsort -unique $antenna_faults] {, }]"
-}
+set faults [eco_route_faults $changed $::env(REPORTS_DIR)/edit_drc.rpt $::env(REPORTS_DIR)/edit_antennas.txt]
 
 # TIMING THROUGH THE USED SPARES
 extract_parasitics {*}$::env(EXTRACT_TOOL_OPTIONS) -ext_model_file $::env(RCX_RULES)
@@ -415,24 +341,10 @@ foreach entry $used_spares {
 close $table
 exec cat $::env(USED_SPARES) >@ stdout
 
-foreach corner {slow fast} {
-  foreach {check kind} {-max setup -min hold} {
-    set slack [worst_slack -corner $corner $check]
-    puts [format "Worst %s slack at the %s corner %.3f ns" $kind $corner $slack]
-    if {$slack < 0} {
-      lappend faults [format "%s %s worst slack %.3f ns" $corner $kind $slack]
-    }
-  }
-}
+lappend faults {*}[eco_slack_faults]
 
-write_db $::env(DB_OUT)
-write_def $::env(DEF_OUT)
-write_verilog $::env(NETLIST_OUT)
+eco_write_outputs
 if {[llength $faults]} {
-  foreach name {DB_OUT DEF_OUT NETLIST_OUT} {
-    set path $::env($name)
-    file rename -force $path "[file rootname $path]_failed[file extension $path]"
-  }
-  fail [join $faults {, }]
+  eco_fail_outputs $faults
 }
 puts "Metal-only edit: [llength $used_spares] spares used, [dict size $changed] nets routed again, router DRC violations 0"

@@ -751,27 +751,13 @@ while {1} {
   place_group {*}$worst_sample fill
 }
 
-proc lock_others {moving} {
-  set held {}
-  foreach inst [$::block getInsts] {
-    if {[dict exists $moving [$inst getName]]} continue
-    set status [$inst getPlacementStatus]
-    if {$status in {PLACED FIRM}} {
-      lappend held $inst $status
-      $inst setPlacementStatus LOCKED
-    }
-  }
-  return $held
-}
-
 # Every cell but the ones given is locked around the detailed placement and
-# then given back its status, so that no other cell moves.
+# then given back its status, so that no other cell moves (flow/eco_lib.tcl,
+# which flow/rev2_place.tcl sources first).
 proc legalize {moving} {
-  set held [lock_others $moving]
+  set held [eco_lock_placed $moving]
   detailed_placement
-  foreach {inst status} $held {
-    $inst setPlacementStatus $status
-  }
+  eco_restore_status $held
 }
 
 # The slots are legal already. The legalizer confirms them and mends any
