@@ -9,6 +9,12 @@ the ECO stage applies the result to each level's release 1.1 routed database.
 ``make check-release`` holds its synthesized and routed netlists and its
 routed DEF to the hashes in ``release_1_1.sha256``.
 
+The ECO, rev2 and rev3 stages share one set of procedures,
+``flow/eco_lib.tcl``: the incremental route of changed nets, the readers of
+the router's DRC and antenna reports, the locking and holding of cells, the
+ECO endpoints and the failure handling, which renames a failed stage's
+outputs.
+
 The patch changes these files.
 
 ========================================  ==================================================
@@ -74,6 +80,9 @@ Target                        What it does
 ``check-release-selftest``    each of the eleven held netlists and DEFs of
                               releases 1.1 to 1.4, one character changed, must
                               fail its hash
+``eco-lib-selftest``          the report readers of ``flow/eco_lib.tcl`` on the
+                              cases in ``tests/cases/eco_lib``, and a missing
+                              report must stop the stage
 ``signoff-eco1``              the start database, the ECO and the sign-off of
                               ``signoff/LEVEL_eco1.toml`` with views, own checks
                               and hand-off folder (release 1.2)

@@ -37,7 +37,11 @@ with their runs.
   other.
 * Run 69 is CI from a clean clone of f9883cf (the release's documents),
   timed alone, after a CI run of that commit had stopped in synthesis.
-* Run 70 is CI from a clean clone of the commit that adds CI's disk check.
+* Run 70 is CI from a clean clone of aad8bad, which adds CI's disk check.
+* Run 71 rebuilds the ECO, rev2 and rev3 stages of both levels with the
+  shared ECO procedures, in run 70's build folder, against the held hashes.
+* Run 72 is CI from a clean clone of e65d347, which brings the shared
+  procedures, the DEF hashes and release 1.4's hash check.
 
 The patch and the bench
 -----------------------
@@ -401,6 +405,49 @@ and the spare check counted 3 used and 3,358 and 4,308 free cells, reach
 about 25 GB of the machine (release 1.3's derivative run 55 was killed for
 memory beside the other level and a CI run).
 
+After the release: held layouts and shared ECO procedures
+---------------------------------------------------------
+
+The DEFs are rebuilt byte for byte: CI run 70's rebuild of the base, ECO,
+rev2 and rev3 stages gave the same DEF hashes as the working build at both
+levels. ``make check-release``, ``check-release-1-2`` and
+``check-release-1-3`` now hold each release's routed DEF beside its
+netlists, since a metal-only release is judged by its wires, and the new
+``make check-release-1-4`` holds release 1.4's synthesized and routed
+netlists and routed DEF. All DEF and release 1.4 hashes are those of run
+70 (commit aad8bad, whose inputs to these stages are release 1.4's). CI runs
+the release 1.4 check after the rev3 stage, and the self-test changes one
+character of each of the eleven held files of a level and sees each fail.
+
+Alone, ``check-release-1-2`` and ``check-release-1-4`` had rebuilt nothing,
+since their rules named files before the makefiles that set those names
+were read; within CI the stages ran first, so CI's checks were not
+affected. Their prerequisites now follow the names.
+
+The ECO, rev2 and rev3 scripts had carried their own copies of the
+incremental route, the router DRC and antenna readers, the locking and
+holding of cells, the ECO endpoints, the route stages' end and the failure
+handling (``duplicates`` listed 11 pairs). They now source one set of
+procedures, ``flow/eco_lib.tcl``: 972 lines of the scripts gave way to 199
+and the library. Two stages read a missing router report as no violation;
+every stage now stops on a missing router or antenna report.
+``make eco-lib-selftest`` (in CI) counts the written report cases in
+``tests/cases/eco_lib`` and sees a missing report stop the stage; with the
+DRC reader changed to read a missing report as zero it fails.
+
+Run 71 rebuilt the ECO place and route, rev2 place, route and reroute, and
+rev3 edit and fixes stages of both levels with the shared procedures. Every
+held netlist and DEF of releases 1.2 to 1.4 came out byte for byte at both
+levels, and the rev2 trial (``make rev2-trial``) gave the DEF and netlist of
+the working build's trial.
+
+Run 72, CI from a clean clone of e65d347 with nothing else on the machine,
+passed in 21 min 49 s: legs 1,309 s and 1,079 s, largest processes 2.9 and
+3.2 GB, machine memory peak 7.5 GB and disk peak 14.4 GB above the start.
+Both legs held every release's files to their hashes and ran the new
+self-test. Run 70 (aad8bad) had taken 24 min 30 s, with the disk peak at
+13.8 GB.
+
 What failed or was not checked
 ------------------------------
 
@@ -413,8 +460,6 @@ What failed or was not checked
 * The offsets of the initialisation segment are exact only at the bench's
   clock periods (6.45 ns and 20 ns), since a ``FILTER_INIT`` write reaches
   the filter 11 to 14 cycles after its slot by the phase of ``hclk``.
-* The rev3 edit and fix scripts repeat the incremental route, the DRC and
-  antenna checks and the failure handling of each other and of the rev2
-  scripts (``duplicates`` lists 11 such pairs against release 1.3's
-  tree). They were left as released rather than merged after the release
-  runs.
+* The ECO stages' scripts still open alike (reading the database, the
+  edits and the new cells); ``duplicates`` lists those preambles and a few
+  pairs of like shape, which were left.

@@ -81,6 +81,18 @@ release 1.4"):
   removed or moved, the base layers kept (runs 62, 67 and 68).
 - CI took 22 min 58 s alone (run 66), within the aim of 30 minutes.
 
+Since release 1.4, with its layouts unchanged (run record, "After the
+release"):
+
+- Release 1.4's netlists and every release's routed DEF are held to their
+  hashes in CI (`make check-release-1-4`; DEF hashes of run 70).
+- The ECO, rev2 and rev3 stages share one set of procedures
+  (`flow/eco_lib.tcl`) and stop on a missing router or antenna report;
+  rebuilt with them, they gave every held file of releases 1.2 to 1.4 byte
+  for byte (run 71).
+- CI checks for 20 GB of free disk before it starts and prints its summary
+  first. It took 21 min 49 s alone, with a disk peak of 14.4 GB (run 72).
+
 `signoff/pending` is empty. Open or not checked, each with its reason in
 the specification's open items and the run records:
 
