@@ -273,6 +273,7 @@ include tests/tracking/tracking.mk
 include flow/spares.mk
 include tools/eco_equiv.mk
 include tools/bench_sim.mk
+include tests/lanes/lanes.mk
 include eco/weight_faults.mk
 
 # PARTIAL SIGN-OFF RUNS
@@ -403,7 +404,7 @@ CI_SELFTESTS_combining_core = check-route-selftest floorplan-selftest scan-stitc
   checks-selftest check-spares-selftest check-spares-used-selftest eco-lib-selftest
 CI_SELFTESTS_combining_core_a12 = floorplan-selftest
 CI_ECO_TESTS_combining_core = eco-synth-selftest check-release-selftest tracking tracking-selftest
-CI_ECO_TESTS_combining_core_a12 =
+CI_ECO_TESTS_combining_core_a12 = bench-lanes
 # The layout part's steps run one at a time, whatever job count the leg has.
 LEG_MAKE = $(MAKE) -j1
 

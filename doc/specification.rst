@@ -2324,7 +2324,11 @@ Open items
   bus latency of the bench and lands 9 cycles into a window of 2 to 14.
 * The shift simulation runs without delays and does not simulate capture. No
   test patterns have been generated.
-* Simulation at 6 and 8 lanes has not run (the RTL elaborates at 6).
+* At 6 and 8 lanes only the RTL bench has run (``make bench-lanes``, run
+  74): every output is bit-exact against the model at both counts, but the
+  ``doppler`` run's phase bound on a lane's dump register (80/1024, set at
+  10 lanes) fails at 6 lanes, at 108/1024, and passes at 8 (74/1024). No
+  netlist, layout or sign-off exists at those counts.
 * The hand-off timing models, of the functional and the shift mode, leave
   out the path exceptions that end on a clock (the bounds of the clock
   crossings), so they can be tighter than the block on those paths. The own

@@ -42,6 +42,11 @@ with their runs.
   shared ECO procedures, in run 70's build folder, against the held hashes.
 * Run 72 is CI from a clean clone of e65d347, which brings the shared
   procedures, the DEF hashes and release 1.4's hash check.
+* Run 73 is revision 3's bench at 6 and 8 lanes as first generated, run 74
+  is ``make bench-lanes``, and run 75 is the ``doppler`` run of revision 3 at
+  10 and 12 lanes for comparison.
+* Run 76 is CI from a clean clone of the commit that adds ``bench-lanes``
+  to the twelve-antenna leg.
 
 The patch and the bench
 -----------------------
@@ -448,6 +453,69 @@ Both legs held every release's files to their hashes and ran the new
 self-test. Run 70 (aad8bad) had taken 24 min 30 s, with the disk peak at
 13.8 GB.
 
+Bench at six and eight lanes
+----------------------------
+
+The specification accepts 6 to 12 antennas, and until now only 10 and 12
+had been simulated. Revision 3's RTL elaborates with ``ANTENNAS`` at 6 and
+8, and its model writes vectors at any count, but the bench knew only 10
+and 12. ``tests/lanes/lanes.patch``, on a copy of the twice-patched sources,
+adds a ``TB_ANTENNAS`` branch to the bench; ``make bench-lanes`` writes the
+vectors at 6 and 8 lanes and runs the level's twelve bench runs and the
+memory-test run at each.
+
+Run 73, with the schedules as the model first wrote them, passed every run
+at 8 lanes and failed two at 6: ``ahb``, whose schedule writes NCO_RATE of
+lane 6 and DELAY of lane 7, which the RTL answers with ERROR below 7 and 8
+lanes as the interface specifies; and ``doppler``. The memory-test run
+first ran without the SRAM fault models that it needs, and passed at both
+counts with them. The patch bounds the two lane indices of the ``ahb``
+schedule to the last lane, which leaves 10 and 12 lanes unchanged.
+
+Run 74 (``make bench-lanes``, 2 min 55 s) passed 25 of 26 runs. No output
+sample or register read differed from the model at either count. The miss
+is the ``doppler`` run at 6 lanes, whose check that lane 4's dump register
+lies within atan(80/1024) of the reference fails:
+
+.. list-table:: Lane 4's dump register after the third update of ``doppler`` (runs 74 and 75)
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - lanes
+     - I
+     - Q
+     - abs(Q)/I, in 1/1024
+   * - 6
+     - 91,004,564
+     - -9,602,580
+     - 108 (bound 80: missed)
+   * - 8
+     - 132,029,836
+     - -9,602,767
+     - 74
+   * - 10
+     - 172,975,227
+     - -9,470,793
+     - 56
+   * - 12
+     - 213,858,896
+     - -9,349,180
+     - 45
+
+Q stays near -9.5e6 at every count while I grows with the lanes in the
+reference, so the angle shrinks with the count and the bound, set at 10
+lanes, holds from 8 up. The RTL and the model agree bit for bit at 6 lanes
+too: the residual is the filter's, not an error of the implementation.
+Whether it is acceptable at 6 lanes was not judged.
+``tests/lanes/expected.txt`` lists this run as a miss, and the target fails if any run's
+outcome changes, the miss's included (seen once with the list changed to a
+pass). CI runs ``bench-lanes`` at the end of the twelve-antenna leg.
+
+Run 75 is the ``doppler`` run of revision 3's bench at 10 and 12 lanes with
+the sign-off vectors (``$(BENCH_SIM) $(REV3_RTL_FILES) $(REV3_BENCH)
++test=doppler +period_ns=6.45`` at each level); both passed. No netlist,
+layout or sign-off exists at 6 or 8 lanes.
+
 What failed or was not checked
 ------------------------------
 
@@ -460,6 +528,8 @@ What failed or was not checked
 * The offsets of the initialisation segment are exact only at the bench's
   clock periods (6.45 ns and 20 ns), since a ``FILTER_INIT`` write reaches
   the filter 11 to 14 cycles after its slot by the phase of ``hclk``.
+* At 6 lanes the ``doppler`` run's phase bound is missed (108/1024 against
+  80/1024, run 74); the bench has run at 6 and 8 lanes on the RTL only.
 * The ECO stages' scripts still open alike (reading the database, the
   edits and the new cells); ``duplicates`` lists those preambles and a few
   pairs of like shape, which were left.

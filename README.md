@@ -124,7 +124,9 @@ the specification's open items and the run records:
 - The bridge synchronizer's missing-reset mutant is caught only by a reset
   pulse below the minimum, and the `P0_RATE` check depends on bus latency.
 - The timing models leave out the clock-crossing bounds, and the hand-off
-  SDC were read only in OpenSTA. Simulation at 6 and 8 lanes has not run.
+  SDC were read only in OpenSTA. At 6 and 8 lanes only the RTL bench has
+  run (`make bench-lanes`, run 74): bit-exact at both, with the `doppler`
+  run's phase bound missed at 6 lanes (108/1024 against 80/1024).
 - The own clock check's skew limits, the 64% utilization limit and the pin
   bit order are the project's own choices.
 
