@@ -45,7 +45,7 @@ with their runs.
 * Run 73 is revision 3's bench at 6 and 8 lanes as first generated, run 74
   is ``make bench-lanes``, and run 75 is the ``doppler`` run of revision 3 at
   10 and 12 lanes for comparison.
-* Run 76 is CI from a clean clone of the commit that adds ``bench-lanes``
+* Run 76 is CI from a clean clone of ef924c1, which adds ``bench-lanes``
   to the twelve-antenna leg.
 
 The patch and the bench
@@ -515,6 +515,11 @@ Run 75 is the ``doppler`` run of revision 3's bench at 10 and 12 lanes with
 the sign-off vectors (``$(BENCH_SIM) $(REV3_RTL_FILES) $(REV3_BENCH)
 +test=doppler +period_ns=6.45`` at each level); both passed. No netlist,
 layout or sign-off exists at 6 or 8 lanes.
+
+Run 76, CI from a clean clone of ef924c1 with nothing else on the machine,
+passed in 19 min 41 s: legs 1,181 s and 1,119 s (the twelve-antenna leg
+with ``bench-lanes``, outcomes as listed), largest processes 2.9 and 3.3 GB,
+machine memory peak 7.9 GB and disk peak 14.4 GB.
 
 What failed or was not checked
 ------------------------------

@@ -91,7 +91,8 @@ release"):
   rebuilt with them, they gave every held file of releases 1.2 to 1.4 byte
   for byte (run 71).
 - CI checks for 20 GB of free disk before it starts and prints its summary
-  first. It took 21 min 49 s alone, with a disk peak of 14.4 GB (run 72).
+  first. It took 19 min 41 s alone, with the bench at 6 and 8 lanes and a
+  disk peak of 14.4 GB (run 76).
 
 `signoff/pending` is empty. Open or not checked, each with its reason in
 the specification's open items and the run records:
@@ -143,9 +144,11 @@ The test command, which CI runs through `.ci/run`, is
 It runs one leg for each level, side by side where the machine has at least
 12 cores and 32 GB free, else one after the other. It needs 20 GB of free
 disk under `build/` (both legs wrote 14 GB in run 69) and stops before the
-legs with less. Each leg holds the rebuilt
-releases 1.1 to 1.4 to their netlist and DEF hashes, runs the rev3 stage and checks
-the rev3 layout, with sign-off's function checks beside it. Sign-off runs outside CI:
+legs with less. Each leg holds the rebuilt releases 1.1 to 1.4 to their
+netlist and DEF hashes, runs the rev3 stage and checks the rev3 layout, with
+sign-off's function checks beside it; the twelve-antenna leg then runs the
+bench at 6 and 8 lanes (`make bench-lanes`, [tests/lanes](tests/lanes/README.rst)).
+Sign-off runs outside CI:
 
     make signoff
     make signoff LEVEL=combining_core_a12
