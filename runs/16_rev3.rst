@@ -350,7 +350,7 @@ views and hand-off steps (about 8 minutes a leg) and their function checks
 its equivalence and the release 1.3 hash check.
 
 A CI run of f9883cf, whose changes from fd8d6ce are documents and pictures
-only, stopped after 277 s: gatesyn ended without its netlist at the first
+only, stopped after 277 s: synthesis ended without its netlist at the first
 leg, and the printed log was cut before the legs' summary. The disk then had
 about 14 GB free, after the release runs' clean checkouts, and both legs
 together write 14 GB under ``build/`` (run 69, sampled every five seconds).
@@ -361,7 +361,7 @@ than 20 GB free under ``build/``, prints its summary and the end of each
 failed leg's log ahead of the whole logs, and samples the disk beside the
 memory. The disk check stopped a run that asked for 100,000 GB before any
 leg began. The cause of the stop rests on the free space seen afterwards,
-since the cut log does not show gatesyn's last message.
+since the cut log does not show the synthesis tool's last message.
 
 Release 1.4 is commit fd8d6ce. From a clean checkout of it, ``make signoff
 SIGNOFF_ARGS=--release`` ran for each level, one after the other, with the
