@@ -71,14 +71,13 @@ set_max_delay 6.45 -ignore_clock_latency -from [get_ports bist_start]
 set_false_path -hold -from [get_ports bist_start]
 
 # CLOCK CROSSINGS
-# No chain crosses between clk and hclk, and the bridge's crossings are
-# asynchronous by design. Its paths between registers keep the functional bound
-# of one compute period and no hold check. They start at registers only,
-# because scan_en's path to the hclk flops is a tester port path, timed by its
-# budget against clk.
+# No chain crosses between clk and hclk, but the tester pulses both clocks at
+# the same point of its cycle, capture included, so the bridge's paths between
+# registers are same-edge paths here, not asynchronous ones. They keep the
+# functional bound of one compute period for setup and take the normal hold
+# check. They start at registers only, because scan_en's path to the hclk
+# flops is a tester port path, timed by its budget against clk.
 set clk_registers [all_registers -clock clk]
 set hclk_registers [all_registers -clock hclk]
 set_max_delay 6.45 -ignore_clock_latency -from $hclk_registers -to [get_clocks clk]
-set_false_path -hold -from $hclk_registers -to [get_clocks clk]
 set_max_delay 6.45 -ignore_clock_latency -from $clk_registers -to [get_clocks hclk]
-set_false_path -hold -from $clk_registers -to [get_clocks hclk]
