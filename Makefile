@@ -269,6 +269,7 @@ include eco/eco.mk
 include flow/eco.mk
 include flow/rev2.mk
 include flow/rev3.mk
+include flow/rev4.mk
 include tests/tracking/tracking.mk
 include flow/spares.mk
 include tools/eco_equiv.mk
@@ -349,48 +350,66 @@ signoff-eco1: $(FINAL_GDS) $(ECO_FINAL_FILES) $(ECO_VECTORS)/.written
 signoff-rev2: $(FINAL_GDS) $(ECO_FINAL_FILES) $(REV2_FINAL_FILES) $(REV2_VIEWS_FRESH) $(ECO_VECTORS)/.written
 	$(MAKE) signoff-layout $(REV2_SIGNOFF_FILES) OWN_CHECKS="$(OWN_CHECKS) $(SPARE_CHECKS)"
 
-# Revision 3, the level that make signoff signs off: ECO 2 made in metal on
-# release 1.3's layout (the rev3 stage names the rev2 database by full path,
-# so the rev2 files are prerequisites here), and every step above on the rev3
-# layout, with the spare checks counting the used spares. Then the self-tests
-# of the view and hand-off SDC checks on the views just written, and the
-# tracking test (ten antennas) or the proofs of the mutants that the 12-lane
-# bench leaves, after the sign-off, so that the two never share the
-# machine's memory.
-EXTRA_CHECKS_combining_core = tracking tracking-selftest
-EXTRA_CHECKS_combining_core_a12 = prove-survivors-rev3
+# Revisions 3 and 4 (releases 1.4 and 1.5): every step above on the
+# revision's layout, with the spare checks counting the used spares. Then the
+# self-tests of the view and hand-off SDC checks on the views just written,
+# and the tracking test (ten antennas) or the proofs of the mutants that the
+# 12-lane bench leaves, after the sign-off, so that the two never share the
+# machine's memory. A revision's stage names the layouts before it by full
+# path, so their files are prerequisites here.
 VIEW_SELFTESTS = check-views-selftest check-handoff-sdc-selftest
+define revision_signoff
+	@mkdir -p $($(1)_SIGNOFF_DIR)
+	@rm -f $($(1)_SIGNOFF_DIR)/layout.status $($(1)_SIGNOFF_DIR)/view_selftests.status $($(1)_SIGNOFF_DIR)/extra_checks.status
+	-$(MAKE) signoff-layout $($(1)_SIGNOFF_FILES) OWN_CHECKS="$(OWN_CHECKS) $(SPARE_CHECKS)"; \
+	  echo $$$$? > $($(1)_SIGNOFF_DIR)/layout.status
+	-$(MAKE) -k $(VIEW_SELFTESTS) $($(1)_SIGNOFF_FILES) $($(1)_OWN_CHECK_FILES) > $($(1)_SIGNOFF_DIR)/view_selftests.log 2>&1; \
+	  echo $$$$? > $($(1)_SIGNOFF_DIR)/view_selftests.status
+	@tail -3 $($(1)_SIGNOFF_DIR)/view_selftests.log
+	-start=$$$$(date +%s); $(MAKE) -k $(2) > $($(1)_SIGNOFF_DIR)/extra_checks.log 2>&1; \
+	  echo $$$$? > $($(1)_SIGNOFF_DIR)/extra_checks.status; \
+	  echo "$(2) took $$$$(( $$$$(date +%s) - start )) s" >> $($(1)_SIGNOFF_DIR)/extra_checks.log
+	@tail -3 $($(1)_SIGNOFF_DIR)/extra_checks.log
+	@echo "$($(1)) sign-off steps exit $$$$(cat $($(1)_SIGNOFF_DIR)/layout.status)," \
+	  "$(VIEW_SELFTESTS) exit $$$$(cat $($(1)_SIGNOFF_DIR)/view_selftests.status)," \
+	  "$(2) exit $$$$(cat $($(1)_SIGNOFF_DIR)/extra_checks.status)"
+	@for step in layout view_selftests extra_checks; do [ "$$$$(cat $($(1)_SIGNOFF_DIR)/$$$$step.status)" = 0 ] || exit 1; done
+endef
 
-signoff: $(FINAL_GDS) $(ECO_FINAL_FILES) $(REV2_FINAL_FILES) $(REV3_FINAL_FILES) $(REV3_VIEWS_FRESH) $(REV3_VECTORS)/.written
-	@mkdir -p $(REV3_SIGNOFF_DIR)
-	@rm -f $(REV3_SIGNOFF_DIR)/layout.status $(REV3_SIGNOFF_DIR)/view_selftests.status $(REV3_SIGNOFF_DIR)/extra_checks.status
-	-$(MAKE) signoff-layout $(REV3_SIGNOFF_FILES) OWN_CHECKS="$(OWN_CHECKS) $(SPARE_CHECKS)"; \
-	  echo $$? > $(REV3_SIGNOFF_DIR)/layout.status
-	-$(MAKE) -k $(VIEW_SELFTESTS) $(REV3_SIGNOFF_FILES) $(REV3_OWN_CHECK_FILES) > $(REV3_SIGNOFF_DIR)/view_selftests.log 2>&1; \
-	  echo $$? > $(REV3_SIGNOFF_DIR)/view_selftests.status
-	@tail -3 $(REV3_SIGNOFF_DIR)/view_selftests.log
-	-start=$$(date +%s); $(MAKE) -k $(EXTRA_CHECKS_$(LEVEL)) > $(REV3_SIGNOFF_DIR)/extra_checks.log 2>&1; \
-	  echo $$? > $(REV3_SIGNOFF_DIR)/extra_checks.status; \
-	  echo "$(EXTRA_CHECKS_$(LEVEL)) took $$(( $$(date +%s) - start )) s" >> $(REV3_SIGNOFF_DIR)/extra_checks.log
-	@tail -3 $(REV3_SIGNOFF_DIR)/extra_checks.log
-	@echo "$(REV3) sign-off steps exit $$(cat $(REV3_SIGNOFF_DIR)/layout.status)," \
-	  "$(VIEW_SELFTESTS) exit $$(cat $(REV3_SIGNOFF_DIR)/view_selftests.status)," \
-	  "$(EXTRA_CHECKS_$(LEVEL)) exit $$(cat $(REV3_SIGNOFF_DIR)/extra_checks.status)"
-	@for step in layout view_selftests extra_checks; do [ "$$(cat $(REV3_SIGNOFF_DIR)/$$step.status)" = 0 ] || exit 1; done
+# Revision 4, the level that make signoff signs off: ECO 3 and the shift
+# mode's delay cells on release 1.4's layout.
+EXTRA_CHECKS_combining_core = tracking tracking-selftest
+EXTRA_CHECKS_combining_core_a12 = prove-survivors-rev4
+
+.PHONY: signoff-rev3
+signoff: $(FINAL_GDS) $(ECO_FINAL_FILES) $(REV2_FINAL_FILES) $(REV3_FINAL_FILES) $(REV4_FINAL_FILES) $(REV4_VIEWS_FRESH) \
+  $(REV4_VECTORS)/.written
+	$(call revision_signoff,REV4,$(EXTRA_CHECKS_$(LEVEL)))
+
+# Revision 3, release 1.4: ECO 2 made in metal on release 1.3's layout, with
+# the tracking test on revision 3's model.
+EXTRA_CHECKS_REV3_combining_core = tracking TRACKING_SRC=$(REV3_SRC)
+EXTRA_CHECKS_REV3_combining_core_a12 = prove-survivors-rev3
+
+signoff-rev3: $(FINAL_GDS) $(ECO_FINAL_FILES) $(REV2_FINAL_FILES) $(REV3_FINAL_FILES) $(REV3_VIEWS_FRESH) $(REV3_VECTORS)/.written
+	$(call revision_signoff,REV3,$(EXTRA_CHECKS_REV3_$(LEVEL)))
 
 # CONTINUOUS INTEGRATION
 # Each level's leg runs two parts side by side. The layout part runs the
 # frozen flow to GDS with the check that it gives release 1.1's netlists byte
 # for byte, the layout checks and the early run on the placed layout, then
 # the ECO stage held to release 1.2's netlist hashes, the rev2 stage held to
-# release 1.3's, and the rev3 stage, and on the rev3 layout the equivalence
-# of its netlist with the twice-patched RTL, the shift and reset simulations,
-# the spare checks and the own checks' self-tests. The function part runs
-# sign-off's function checks of revision 3 on the twice-patched copy, which
-# need no layout. The ten-antenna leg also runs the tracking test, the ECO
-# stage's empty-patch check, the hash check's and the spare check's
-# self-tests. The views, the hand-off folder with its SDC check, their
-# self-tests and the proofs of the equivalent mutants run in make signoff.
+# release 1.3's, the rev3 stage held to release 1.4's, and the rev4 stage,
+# and on the rev4 layout the equivalence of its netlist with the
+# thrice-patched RTL, the shift and reset simulations, the spare checks and
+# the own checks' self-tests. The function part runs sign-off's function
+# checks of revision 4 on the thrice-patched copy, which need no layout. Each
+# leg runs the bench segments of revision 4's faults on revisions 3 and 4.
+# The ten-antenna leg also runs the tracking test, the ECO stage's empty-patch
+# check, the hash check's and the spare check's self-tests, and the
+# twelve-antenna leg the bench at 6 and 8 lanes. The views, the hand-off
+# folder with its SDC check, their self-tests and the proofs of the
+# equivalent mutants run in make signoff.
 # Both legs run side by side when the machine holds their thread counts
 # (eight and four) and memory, else one after the other.
 CI_JOBS ?= 6
@@ -399,28 +418,28 @@ CI_LEVELS = combining_core combining_core_a12
 CI_PARALLEL_CORES = 12
 CI_PARALLEL_MEMORY_GB = 32
 CI_DISK_GB = 20
-CI_REV3_CONFIG = signoff/$(DESIGN_NAME)_$(REV3).toml
+CI_REV4_CONFIG = signoff/$(DESIGN_NAME)_$(REV4).toml
 CI_SELFTESTS_combining_core = check-route-selftest floorplan-selftest scan-stitch-selftest scan-shift-selftest \
   checks-selftest check-spares-selftest check-spares-used-selftest eco-lib-selftest
 CI_SELFTESTS_combining_core_a12 = floorplan-selftest
-CI_ECO_TESTS_combining_core = eco-synth-selftest check-release-selftest tracking tracking-selftest
-CI_ECO_TESTS_combining_core_a12 = bench-lanes
+CI_ECO_TESTS_combining_core = rev4-faults-check eco-synth-selftest check-release-selftest tracking tracking-selftest
+CI_ECO_TESTS_combining_core_a12 = rev4-faults-check bench-lanes
 # The layout part's steps run one at a time, whatever job count the leg has.
 LEG_MAKE = $(MAKE) -j1
 
 # The legs share the patched sources, so the copies are made once ahead of
 # them.
 ci:
-	$(MAKE) eco-src rev3-src
+	$(MAKE) eco-src rev3-src rev4-src
 	bash .ci/legs.sh $(CI_DIR) $(CI_PARALLEL_CORES) $(CI_PARALLEL_MEMORY_GB) $(CI_DISK_GB) $(CI_LEVELS)
 
 .PHONY: ci-function ci-layout
 ci-leg:
-	$(MAKE) rev3-vectors
+	$(MAKE) rev4-vectors
 	$(MAKE) -j2 --output-sync=recurse ci-function ci-layout
 
 ci-function:
-	$(call signoff_partial,--only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants -j $(CI_JOBS),ci_function,$(CI_REV3_CONFIG))
+	$(call signoff_partial,--only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants -j $(CI_JOBS),ci_function,$(CI_REV4_CONFIG))
 
 ci-layout:
 	$(LEG_MAKE) gds
@@ -434,8 +453,9 @@ ci-layout:
 	$(LEG_MAKE) check-release-1-3
 	$(LEG_MAKE) rev3-gds
 	$(LEG_MAKE) check-release-1-4
-	$(LEG_MAKE) rev3-equiv
-	$(LEG_MAKE) scan-shift check-reset $(REV3_SIGNOFF_FILES) $(REV3_OWN_CHECK_FILES)
-	$(LEG_MAKE) check-spares $(REV3_SIGNOFF_FILES)
-	$(LEG_MAKE) $(CI_SELFTESTS_$(LEVEL)) $(REV3_SIGNOFF_FILES) $(REV3_OWN_CHECK_FILES)
+	$(LEG_MAKE) rev4-gds
+	$(LEG_MAKE) rev4-equiv
+	$(LEG_MAKE) scan-shift check-reset $(REV4_SIGNOFF_FILES) $(REV4_OWN_CHECK_FILES)
+	$(LEG_MAKE) check-spares $(REV4_SIGNOFF_FILES)
+	$(LEG_MAKE) $(CI_SELFTESTS_$(LEVEL)) $(REV4_SIGNOFF_FILES) $(REV4_OWN_CHECK_FILES)
 	$(LEG_MAKE) $(CI_ECO_TESTS_$(LEVEL))

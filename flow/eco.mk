@@ -44,6 +44,18 @@ RELEASE_DB = $(CURDIR)/$(FINAL_DB)
 RELEASE_DEF = $(CURDIR)/$(FINAL_DEF)
 RELEASE_ROUTED_NETLIST = $(CURDIR)/$(FINAL_NETLIST)
 RELEASE_SCAN_CHAINS = $(CURDIR)/$(SCAN_CHAINS)
+# A start layout whose earlier revision took spare cells names, by full path,
+# the ties that those cells had before it, so that the transfer can give back
+# a spare that the ECO leaves without loads.
+ECO_SPARE_TIES ?=
+ECO_RETURNED_SPARES = $(ECO_FLOW_DIR)/returned_spares.txt
+# Set, the placement and route stages lock the start cells during their
+# repairs (flow/eco_place.tcl).
+ECO_LOCK_START ?=
+# Options of the cone comparison. ECO 3 copies every changed cone
+# (--no-fold), because two of the folds that the patterns of its first
+# layout found were disproved by the equivalence check.
+ECO_CONES_OPTIONS ?=
 
 .PHONY: eco-synth eco-synth-selftest eco-cones eco-transfer eco-place eco-route eco-gds \
   eco-views eco-views-commit eco-scan-shift eco-signoff-try
@@ -58,16 +70,16 @@ eco-gds: $(ECO_FINAL_GDS)
 $(eval $(call stamp,$(ECO_SYNTH_DIR)/synth.sum,$(ECO_RTL_FILES) tools/synth.tcl $(SDC_FILE),\
   SYNTHESIS_VERSION DESIGN_TOP LIB_FILES TECH_LEF))
 $(eval $(call stamp,$(ECO_CONES_DIR)/cones.sum,$(RELEASE_NETLIST) $(ECO_NETLIST) $(RELEASE_ROUTED_NETLIST) flow/eco_cones.py,\
-  LEF_FILES LIB_FILES))
-$(eval $(call stamp,$(ECO_FLOW_DIR)/1_transfer.sum,$(RELEASE_DB) $(ECO_EDITS) $(RELEASE_SCAN_CHAINS) $(LAYOUT_SCRIPTS) \
+  LEF_FILES LIB_FILES ECO_CONES_OPTIONS))
+$(eval $(call stamp,$(ECO_FLOW_DIR)/1_transfer.sum,$(RELEASE_DB) $(ECO_EDITS) $(RELEASE_SCAN_CHAINS) $(ECO_SPARE_TIES) $(LAYOUT_SCRIPTS) \
   flow/eco_transfer.tcl flow/eco_report.tcl flow/scan_cells.tcl flow/load_corners.tcl,$(LAYOUT_SETTINGS) FAST_LIB_FILES CTS_CLUSTER_SIZE \
   DIODE_CELL RCX_RULES EXTRACT_TOOL_OPTIONS MIN_ROUTING_LAYER MAX_ROUTING_LAYER))
 $(eval $(call stamp,$(ECO_FLOW_DIR)/2_place.sum,$(ECO_TRANSFER_DB) $(ECO_NEW_CELLS) $(LAYOUT_SCRIPTS) flow/eco_place.tcl flow/eco_lib.tcl,\
-  $(LAYOUT_SETTINGS) FILL_CELLS ECO_MAX_WIRE_LENGTH))
+  $(LAYOUT_SETTINGS) FILL_CELLS ECO_MAX_WIRE_LENGTH ECO_LOCK_START))
 $(eval $(call stamp,$(ECO_FLOW_DIR)/3_route.sum,$(ECO_PLACE_DB) $(ECO_EDITS) $(ECO_PLACED_CELLS) $(ECO_TOUCHED_NETS) $(SDC_FILE) flow/load_corners.tcl \
   flow/eco_route.tcl flow/eco_report.tcl flow/eco_lib.tcl,\
   $(LAYOUT_SETTINGS) FAST_LIB_FILES MIN_ROUTING_LAYER MAX_ROUTING_LAYER DIODE_CELL FILL_CELLS RCX_RULES \
-  EXTRACT_TOOL_OPTIONS HOLD_SLACK_MARGIN ECO_SETUP_MARGIN THREADS))
+  EXTRACT_TOOL_OPTIONS HOLD_SLACK_MARGIN ECO_SETUP_MARGIN ECO_LOCK_START THREADS))
 $(eval $(call stamp,$(ECO_FLOW_DIR)/4_final.sum,$(ECO_ROUTE_DB) $(RELEASE_DEF) flow/merge_gds.py flow/eco_frozen.py,\
   TECH_LEF SC_LEF ADDITIONAL_LEFS KLAYOUT_TECH GDS_FILES GDS_ALLOW_EMPTY))
 
@@ -103,7 +115,7 @@ eco-synth-selftest: $(RELEASE_NETLIST) $(ECO_COPIED)
 # CONE COMPARISON
 $(ECO_EDITS): $(ECO_CONES_DIR)/cones.sum
 	python3 flow/eco_cones.py --release $(RELEASE_NETLIST) --patched $(ECO_NETLIST) --lef "$(LEF_FILES)" \
-	  --liberty "$(LIB_FILES)" --layout $(RELEASE_ROUTED_NETLIST) --prefix $(ECO)_ --out $(ECO_CONES_DIR) \
+	  --liberty "$(LIB_FILES)" --layout $(RELEASE_ROUTED_NETLIST) --prefix $(ECO)_ $(ECO_CONES_OPTIONS) --out $(ECO_CONES_DIR) \
 	  > $(ECO_CONES_DIR)/cones.log 2>&1 || { tail -20 $(ECO_CONES_DIR)/cones.log; exit 1; }
 	@head -8 $(ECO_CONES_DIR)/summary.txt
 
@@ -111,6 +123,7 @@ $(ECO_EDITS): $(ECO_CONES_DIR)/cones.sum
 $(ECO_TRANSFER_DB): $(ECO_FLOW_DIR)/1_transfer.sum
 	DB_IN=$(RELEASE_DB) DB_OUT=$@ ECO_EDITS=$(ECO_EDITS) SCAN_CHAINS_IN=$(RELEASE_SCAN_CHAINS) SCAN_CHAINS_OUT=$(ECO_SCAN_CHAINS) \
 	  ECO_TOUCHED_NETS=$(ECO_TOUCHED_NETS) ECO_NEW_CELLS=$(ECO_NEW_CELLS) ECO_REMOVED_CELLS=$(ECO_REMOVED_CELLS) \
+	  $(if $(ECO_SPARE_TIES),ECO_SPARE_TIES=$(ECO_SPARE_TIES) ECO_RETURNED_SPARES=$(ECO_RETURNED_SPARES)) \
 	  REPORTS_DIR=$(ECO_REPORTS_DIR) $(LAYOUT) flow/eco_transfer.tcl > $(@:.odb=.log) 2>&1 \
 	  || { tail -20 $(@:.odb=.log); exit 1; }
 	@cat $(ECO_REPORTS_DIR)/transfer_summary.txt
@@ -120,6 +133,7 @@ $(ECO_SCAN_CHAINS) $(ECO_TOUCHED_NETS) $(ECO_NEW_CELLS) $(ECO_REMOVED_CELLS): $(
 # PLACEMENT OF THE NEW CELLS
 $(ECO_PLACE_DB): $(ECO_FLOW_DIR)/2_place.sum
 	DB_IN=$(ECO_TRANSFER_DB) DB_OUT=$@ ECO_NEW_CELLS=$(ECO_NEW_CELLS) ECO_PLACED_CELLS=$(ECO_PLACED_CELLS) \
+	  $(if $(ECO_LOCK_START),ECO_LOCK_START=1) \
 	  ECO_MAX_WIRE_LENGTH=$(ECO_MAX_WIRE_LENGTH) REPORTS_DIR=$(ECO_REPORTS_DIR) \
 	  $(LAYOUT) flow/eco_place.tcl > $(@:.odb=.log) 2>&1 || { tail -20 $(@:.odb=.log); exit 1; }
 	@grep '^ECO placement' $(@:.odb=.log)
@@ -133,6 +147,7 @@ $(ECO_ROUTE_DB): $(ECO_FLOW_DIR)/3_route.sum
 	cp $(ECO_PLACED_CELLS) $(ECO_ROUTED_CELLS)
 	DB_IN=$(ECO_PLACE_DB) DB_OUT=$@ DEF_OUT=$(ECO_ROUTE_DEF) NETLIST_OUT=$(ECO_ROUTE_NETLIST) ECO_EDITS=$(ECO_EDITS) \
 	  ECO_NEW_CELLS=$(ECO_ROUTED_CELLS) ECO_TOUCHED_NETS=$(ECO_TOUCHED_NETS) REPORTS_DIR=$(ECO_REPORTS_DIR) \
+	  $(if $(ECO_LOCK_START),ECO_LOCK_START=1) \
 	  $(LAYOUT) flow/eco_route.tcl > $(@:.odb=.log) 2>&1 || { tail -20 $(@:.odb=.log); exit 1; }
 	@cat $(ECO_REPORTS_DIR)/release_summary.txt $(ECO_REPORTS_DIR)/route_summary.txt
 

@@ -455,6 +455,7 @@ def main():
     parser.add_argument("--prefix", default="eco1_")
     parser.add_argument("--out", required=True)
     parser.add_argument("--cover", action="store_true")
+    parser.add_argument("--no-fold", action="store_true")
     args = parser.parse_args()
 
     masters = read_lef(args.lef.split())
@@ -826,7 +827,7 @@ def main():
             rewires.append(("pin", target, pin, carrier))
             direct += 1
             continue
-        found = difference(key) if key[0] != "port" and pin != "CLK" else None
+        found = difference(key) if key[0] != "port" and pin != "CLK" and not args.no_fold else None
         if found is None:
             rewires.append(("port" if key[0] == "port" else "pin", target, pin, reference(net)))
             copied.add(key)

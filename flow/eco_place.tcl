@@ -27,9 +27,14 @@ foreach name [dict keys $new_cells] {
     }
   }
 }
+# With ECO_LOCK_START the start cells are locked as well as held, because
+# the repair shifts a held cell aside to make room for a buffer (ECO 3 at
+# twelve antennas). ECO 1 keeps its released layouts, made without the lock.
 set held [eco_hold_others $touched $new_cells]
+set locked [expr {[info exists ::env(ECO_LOCK_START)] ? [eco_lock_placed $new_cells] : {}}]
 set before [eco_cell_names]
 repair_design -max_wire_length $::env(ECO_MAX_WIRE_LENGTH)
+eco_restore_status $locked
 eco_release $held
 set buffers 0
 foreach inst [$block getInsts] {

@@ -43,9 +43,11 @@ for {set round 1} {$round <= $rounds} {incr round} {
   # Hold buffers need free sites, which the fillers of the last round took.
   remove_fillers
   set held [eco_hold_all_but_touched]
+  set locked [expr {[info exists ::env(ECO_LOCK_START)] ? [eco_lock_placed $::new_cells] : {}}]
   repair_design
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+  eco_restore_status $locked
   eco_release $held
   incr repairs [eco_take_new_cells $before]
   eco_place_new_cells_filled

@@ -668,7 +668,64 @@ foreach name $eco_removed_flops {
 # DEAD START GATES
 # A start gate, repair buffer or tie cell that drives nothing any more goes,
 # with the antenna diodes of its output, until none is left. Nets are only
-# destroyed at the end, once no list holds them.
+# destroyed at the end, once no list holds them. A spare cell that an earlier
+# metal-only revision took is held, so it stays where it is and goes back to
+# the tie nets that it had before that revision (ECO_SPARE_TIES: cell, pin,
+# net), with its output open.
+set spare_ties [dict create]
+if {[info exists ::env(ECO_SPARE_TIES)]} {
+  set file [open $::env(ECO_SPARE_TIES)]
+  foreach line [split [read $file] \n] {
+    if {[llength $line] == 3 && ![string match "#*" $line]} {
+      lassign $line cell pin net
+      dict set spare_ties $cell $pin $net
+    }
+  }
+  close $file
+}
+set returned_spares {}
+
+proc remove_diodes {net} {
+  foreach load [$net getITerms] {
+    if {[is_diode [$load getInst]]} {
+      lappend ::removed_cells [verilog_name [[$load getInst] getName]]
+      odb::dbInst_destroy [$load getInst]
+    }
+  }
+}
+
+proc return_spare {inst} {
+  set name [verilog_name [$inst getName]]
+  if {![dict exists $::spare_ties $name]} {
+    error "ECO: $name drives nothing any more, but it is held and no spare ties are given for it"
+  }
+  $inst setDoNotTouch 0
+  foreach iterm [$inst getITerms] {
+    set pin_net [$iterm getNet]
+    if {$pin_net eq "NULL" || [$pin_net isSpecial]} continue
+    set pin [[$iterm getMTerm] getName]
+    $iterm disconnect
+    lappend ::touched_nets [$pin_net getName]
+    if {[$iterm isInputSignal]} {
+      if {![dict exists $::spare_ties $name $pin]} {
+        error "ECO: no spare tie for $name $pin"
+      }
+      set tie [$::block findNet [dict get $::spare_ties $name $pin]]
+      if {$tie eq "NULL"} {
+        error "ECO: the tie net [dict get $::spare_ties $name $pin] of $name $pin is missing"
+      }
+      $iterm connect $tie
+      lappend ::touched_nets [$tie getName]
+      lappend ::front $pin_net
+    } else {
+      lappend ::dead_nets [$pin_net getName]
+      remove_diodes $pin_net
+    }
+  }
+  $inst setDoNotTouch 1
+  lappend ::returned_spares $name
+}
+
 set new_names [dict create]
 foreach inst $new_cells {
   dict set new_names [$inst getName] 1
@@ -692,6 +749,10 @@ while {[llength $front]} {
     }
   }
   if {$used} continue
+  if {[$inst isDoNotTouch]} {
+    return_spare $inst
+    continue
+  }
   set inputs {}
   foreach iterm [$inst getITerms] {
     set pin_net [$iterm getNet]
@@ -700,12 +761,7 @@ while {[llength $front]} {
       lappend inputs $pin_net
     } else {
       lappend dead_nets [$pin_net getName]
-      foreach load [$pin_net getITerms] {
-        if {[is_diode [$load getInst]]} {
-          lappend removed_cells [verilog_name [[$load getInst] getName]]
-          odb::dbInst_destroy [$load getInst]
-        }
-      }
+      remove_diodes $pin_net
     }
   }
   lappend removed_cells [verilog_name [$inst getName]]
@@ -749,11 +805,22 @@ close $file
 set file [open $::env(ECO_REMOVED_CELLS) w]
 puts $file [join [lsort $removed_cells] \n]
 close $file
+if {[info exists ::env(ECO_RETURNED_SPARES)]} {
+  set file [open $::env(ECO_RETURNED_SPARES) w]
+  puts $file "# Written by flow/eco_transfer.tcl: spare cells that the ECO gave back to their ties."
+  foreach name [lsort $returned_spares] {
+    puts $file $name
+  }
+  close $file
+}
 
 set summary [open $::env(REPORTS_DIR)/transfer_summary.txt w]
 puts $summary "cells added [llength $new_cells] ([llength $eco_gates] gates, [llength $new_flops] flops, $constant_count tie cells, $clock_buffers clock buffers)"
 puts $summary "cells removed [llength $removed_cells]"
 puts $summary "endpoints rewired [llength $eco_rewires]"
+if {[llength $returned_spares]} {
+  puts $summary "spare cells returned [llength $returned_spares]: [join [lsort $returned_spares] {, }]"
+}
 puts $summary "nets touched [dict size $names]"
 foreach line $stitched {
   puts $summary "stitched $line"

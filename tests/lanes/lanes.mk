@@ -1,11 +1,11 @@
 # BENCH AT SIX AND EIGHT LANES
 # The accepted antenna counts run from 6 to 12, and the levels are built at
-# 10 and 12. This target runs the bench of revision 3 on the parameterised
-# top at 6 and 8 lanes: a copy of the twice-patched sources takes
+# 10 and 12. This target runs the bench of revision 4 on the parameterised
+# top at 6 and 8 lanes: a copy of the thrice-patched sources takes
 # tests/lanes/lanes.patch (a TB_ANTENNAS branch in the bench, and two lane
 # indices of the ahb run's schedule bounded to the lane count), the model
 # writes the vectors at each count, and each of the level's bench runs and
-# the memory-test run are simulated as in make rev3-inits-check. The
+# the memory-test run are simulated as in make rev4-faults-check. The
 # outcomes must equal tests/lanes/expected.txt, which lists the known misses.
 LANES_DIR = build/lanes
 LANES_SRC = $(LANES_DIR)/src
@@ -18,10 +18,10 @@ LANES_FAULT_BENCH = $(addprefix $(LANES_SRC)/tb/,ahb_master.sv output_scoreboard
 lanes_plusargs_resets = +seed=1
 LANES_JOBS ?= 6
 
-$(LANES_SRC)/.applied: $(REV3_SRC)/.applied tests/lanes/lanes.patch
+$(LANES_SRC)/.applied: $(REV4_SRC)/.applied tests/lanes/lanes.patch
 	rm -rf $(LANES_SRC)
 	mkdir -p $(LANES_DIR)
-	cp -r $(REV3_SRC) $(LANES_SRC)
+	cp -r $(REV4_SRC) $(LANES_SRC)
 	rm -rf $(LANES_SRC)/tests/cases/bench* $(LANES_SRC)/.applied
 	patch -p1 --forward --no-backup-if-mismatch -d $(LANES_SRC) < tests/lanes/lanes.patch
 	@touch $@

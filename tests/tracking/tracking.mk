@@ -1,5 +1,6 @@
 # CLOSED-LOOP TRACKING
-# The test runs on the model of revision 3 and must pass, in steady tracking,
+# The test runs on the model of revision 4 (TRACKING_SRC names another
+# revision's copy) and must pass, in steady tracking,
 # in acquisition and after an initialisation mid-run. Its self-test runs three
 # models that must fail by the script's clear factor: release 1.1's, on the
 # Doppler estimate in steady tracking and in acquisition, revision 2's with
@@ -15,8 +16,10 @@ TRACKING_ENV = OMP_NUM_THREADS=1 OPENBLAS_NUM_THREADS=1
 
 .PHONY: tracking tracking-selftest tracking-study
 
-tracking: $(REV3_SRC)/.applied
-	$(TRACKING_ENV) python3 $(TRACKING) --model $(REV3_SRC)/model
+TRACKING_SRC ?= $(REV4_SRC)
+
+tracking: $(TRACKING_SRC)/.applied
+	$(TRACKING_ENV) python3 $(TRACKING) --model $(TRACKING_SRC)/model
 
 tracking-selftest: $(ECO_SRC)/.applied
 	$(TRACKING_ENV) python3 $(TRACKING) --model $(TRACKING_RELEASE_MODEL) --runs steady acquisition \
