@@ -35,3 +35,16 @@ rev3-equiv: $(REV3_NETLIST) $(REV3_FINAL_NETLIST)
 	$(MAKE) equiv RTL_FILES="$(REV3_RTL_FILES)" NETLIST=$(CURDIR)/$(REV3_NETLIST) \
 	  EQUIV_NETLIST=$(CURDIR)/$(REV3_FINAL_NETLIST) EQUIV_STAGES=$(REV3_SYNTH_DIR)/stages EQUIV_DIR=$(REV3_EQUIV_DIR) \
 	  -o $(CURDIR)/$(REV3_NETLIST) -o $(CURDIR)/$(REV3_FINAL_NETLIST)
+
+# The rev4 layout's netlist against a reference that gatesyn writes from the
+# thrice-patched RTL, guided by the inner stages of its synthesis, which the
+# ECO stage ran in the ECO 3 folder. The delay cells of the shift mode are
+# buffers, so they take part in the proof like any other.
+REV4_EQUIV_DIR = $(REV4_DIR)/equiv
+
+.PHONY: rev4-equiv
+rev4-equiv: $(REV4_NETLIST) $(REV4_FINAL_NETLIST)
+	@mkdir -p $(REV4_EQUIV_DIR)/in
+	$(MAKE) equiv RTL_FILES="$(REV4_RTL_FILES)" NETLIST=$(REV4_NETLIST) \
+	  EQUIV_NETLIST=$(CURDIR)/$(REV4_FINAL_NETLIST) EQUIV_STAGES=$(REV4_ECO_DIR)/synth/stages EQUIV_DIR=$(REV4_EQUIV_DIR) \
+	  -o $(REV4_NETLIST) -o $(CURDIR)/$(REV4_FINAL_NETLIST)
