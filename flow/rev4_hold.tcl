@@ -12,19 +12,24 @@ close [open $::env(ECO_NEW_CELLS) w]
 # CROSSING ENDPOINTS
 # The stage runs under the shift mode's constraints, where the tester pulses
 # clk and hclk at the same point of its cycle. The registers that one clock
-# captures from the other's are the endpoints to repair, and the nets into
-# them are the only ones that the repair may buffer.
+# captures from the other's are the endpoints to repair.
 extract_parasitics {*}$::env(EXTRACT_TOOL_OPTIONS) -ext_model_file $::env(RCX_RULES)
 set hclk_registers [all_registers -clock hclk]
 set clk_registers [all_registers -clock clk]
 
+proc crossing_paths {} {
+  set paths {}
+  foreach {from to} [list $::hclk_registers clk $::clk_registers hclk] {
+    lappend paths {*}[find_timing_paths -from $from -to [get_clocks $to] -path_delay min -corner fast \
+      -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint]
+  }
+  return $paths
+}
+
 proc crossing_endpoints {} {
   set pins [dict create]
-  foreach {from to} [list $::hclk_registers clk $::clk_registers hclk] {
-    foreach path [find_timing_paths -from $from -to [get_clocks $to] -path_delay min -corner fast \
-      -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
-      dict set pins [get_full_name [get_property $path endpoint]] [get_property $path slack]
-    }
+  foreach path [crossing_paths] {
+    dict set pins [get_full_name [get_property $path endpoint]] [get_property $path slack]
   }
   return $pins
 }
@@ -48,14 +53,27 @@ report_checks -path_delay min -corner fast -from $hclk_registers -to [get_clocks
   -format full_clock_expanded > $::env(REPORTS_DIR)/hold_before.rpt
 
 # REPAIR
-# Only the nets into the crossing endpoints are free, and every cell stays
-# where it is. The delay cells go in the free rows, placed like ECO cells.
+# Only the output nets of the registers that launch a failing path are free,
+# so the delay goes in front of the bridge's multiplexers and synchronizer.
+# On the nets into the clk flops it also delayed the functional paths from
+# the synchronized request to the same flops, by 0.5 ns more than their slack
+# at twelve antennas. Every cell stays where it is, and the delay cells go in
+# the free rows, placed like ECO cells.
 set free_nets [dict create]
-foreach pin [dict keys $endpoints] {
-  foreach net [get_nets -quiet -of_objects [get_pins $pin]] {
-    dict set free_nets [$block findNet [get_full_name $net]] 1
+foreach path [crossing_paths] {
+  if {[get_property $path slack] >= $::env(HOLD_SLACK_MARGIN)} continue
+  set name [get_full_name [get_cells -of_objects [get_property $path startpoint]]]
+  set launch [$block findInst [eco_odb_name $name]]
+  if {$launch eq "NULL"} {
+    eco_fail "no launch register $name in the database"
+  }
+  foreach iterm [$launch getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      dict set free_nets [$iterm getNet] 1
+    }
   }
 }
+puts "Shift hold: [dict size $free_nets] launch nets free for the repair"
 remove_fillers
 set held [eco_hold_others $free_nets [dict create]]
 set locked [eco_lock_placed [dict create]]
