@@ -52,9 +52,7 @@ ECO_RETURNED_SPARES = $(ECO_FLOW_DIR)/returned_spares.txt
 # Set, the placement and route stages lock the start cells during their
 # repairs (flow/eco_place.tcl).
 ECO_LOCK_START ?=
-# Options of the cone comparison. ECO 3 copies every changed cone
-# (--no-fold), because two of the folds that the patterns of its first
-# layout found were disproved by the equivalence check.
+# Options of the cone comparison (flow/rev4.mk gives ECO 3's).
 ECO_CONES_OPTIONS ?=
 
 .PHONY: eco-synth eco-synth-selftest eco-cones eco-transfer eco-place eco-route eco-gds \

@@ -455,7 +455,7 @@ def main():
     parser.add_argument("--prefix", default="eco1_")
     parser.add_argument("--out", required=True)
     parser.add_argument("--cover", action="store_true")
-    parser.add_argument("--no-fold", action="store_true")
+    parser.add_argument("--copy", default="", help="registers, comma-separated, whose cones are copied, never folded")
     args = parser.parse_args()
 
     masters = read_lef(args.lef.split())
@@ -810,6 +810,11 @@ def main():
                 return release_reference(candidate)
         return None
 
+    copy_names = [name for name in args.copy.split(",") if name]
+
+    def copied_register(key):
+        return key[0] == "register" and any(key[1] == name or key[1].endswith("." + name) for name in copy_names)
+
     rewires = []
     folded = 0
     direct = 0
@@ -827,7 +832,9 @@ def main():
             rewires.append(("pin", target, pin, carrier))
             direct += 1
             continue
-        found = difference(key) if key[0] != "port" and pin != "CLK" and not args.no_fold else None
+        found = None
+        if key[0] != "port" and pin != "CLK" and not copied_register(key):
+            found = difference(key)
         if found is None:
             rewires.append(("port" if key[0] == "port" else "pin", target, pin, reference(net)))
             copied.add(key)

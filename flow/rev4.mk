@@ -29,10 +29,18 @@ rev4-src: $(REV4_SRC)/.applied
 # Release 1.4's files, named by full path so that the ECO call never remakes
 # them. Its scan chains are ECO 1's, as in releases 1.3 and 1.4.
 REV4_SPARE_TIES = $(CURDIR)/$(REV4_DIR)/spare_ties.txt
-REV4_ECO_FILES = ECO=$(ECO3) ECO_PATCH="$(REV4_PATCHES)" ECO_SPARE_TIES=$(REV4_SPARE_TIES) ECO_LOCK_START=1 ECO_CONES_OPTIONS=--no-fold \
+REV4_ECO_FILES = ECO=$(ECO3) ECO_PATCH="$(REV4_PATCHES)" ECO_SPARE_TIES=$(REV4_SPARE_TIES) ECO_LOCK_START=1 ECO_CONES_OPTIONS="$(REV4_CONES_OPTIONS)" \
   RELEASE_NETLIST=$(CURDIR)/$(REV3_NETLIST) RELEASE_DB=$(CURDIR)/$(REV3_FINAL_DB) \
   RELEASE_DEF=$(CURDIR)/$(REV3_FINAL_DEF) RELEASE_ROUTED_NETLIST=$(CURDIR)/$(REV3_FINAL_NETLIST) \
   RELEASE_SCAN_CHAINS=$(CURDIR)/$(REV3_SCAN_CHAINS)
+# The cones of filter.broken and filter.refused_pending are copied, never
+# folded. The folds that the comparison's patterns found for them were
+# disproved by sign-off's equivalence groups, because their new accept term
+# matters only with the load timer at zero. Copying every cone instead cost
+# the ID bits of the read register their folds, and bus_rdata[10] came within
+# 16 ps of its setup at ten antennas.
+REV4_CONES_OPTIONS = --copy filter.broken,filter.refused_pending
+
 # The ECO call's outputs are named by full path as well, and each is remade
 # by that call alone.
 REV4_NETLIST = $(CURDIR)/$(REV4_ECO_DIR)/synth/$(DESIGN_NAME).v
