@@ -330,8 +330,10 @@ Memory test
 -----------
 
 A rising edge on ``bist_start`` starts the test only while ``CONTROL.RUN`` and
-``CONTROL.FILTER_EN`` are both 0 and no test is running. Otherwise the edge is
-ignored. ``bist_done`` and ``bist_fail`` are registered on ``clk``. While the
+``CONTROL.FILTER_EN`` are both 0, ``STATUS.UPDATE_BUSY`` and
+``STATUS.INIT_BUSY`` are both 0 and no test is running. Otherwise the edge is
+ignored. While the test runs the filter accepts no dump and starts no
+initialisation, and a ``COV`` read waits for the end of the test. ``bist_done`` and ``bist_fail`` are registered on ``clk``. While the
 test runs ``STATUS.BIST_BUSY`` is 1, for 3,592 cycles from start to
 ``bist_done``, and ``dm_valid`` is low. At its end ``bist_done`` rises,
 ``bist_fail`` shows whether any compare failed, ``STATUS`` holds a fail bit for
@@ -427,8 +429,8 @@ Read and write rules
 * A read of a register returns the value of the ``clk`` side at the cycle in
   which the ``clk`` side executes the read.
 * A read of ``STATE[i]`` or ``COV[w]`` waits (with ``hreadyout`` low) while an
-  update or an initialisation of the filter runs, at most as long as the
-  table below gives.
+  update or an initialisation of the filter runs, and a ``COV`` read also
+  while a memory test runs, at most as long as the table below gives.
 * A ``COV`` read on an idle filter returns its data four ``clk`` cycles after
   the register file has passed it on.
 * A write takes effect in the ``clk`` domain at one edge, before the OKAY.
@@ -446,6 +448,9 @@ Read and write rules
    * - initialisation, W + 4 busy cycles
      - 82 cycles
      - 109 cycles
+   * - memory test, ``COV`` reads only
+     - 3,592 cycles
+     - 3,592 cycles
 
 
 Register map
@@ -464,8 +469,8 @@ Byte addresses, word access only. Reset values are those after ``rst_n``.
    * - 0x000
      - ``ID``
      - RO
-     - 0x43430300 + N (0x4343030A at N = 10, 0x4343030C at N = 12), 0x43430200 + N in revision 2,
-       0x43430100 + N in revision 1
+     - 0x43430400 + N (0x4343040A at N = 10, 0x4343040C at N = 12), 0x43430300 + N in revision 3,
+       0x43430200 + N in revision 2, 0x43430100 + N in revision 1
    * - 0x004
      - ``CONTROL``
      - RW
@@ -566,7 +571,8 @@ Byte addresses, word access only. Reset values are those after ``rst_n``.
    * - 0x200 + 16k
      - ``CORR_I_LO[k]``
      - RO
-     - bits 31:0 of lane k's dumped I accumulation [0]
+     - bits 31:0 of lane k's dumped I accumulation, which a dump during an
+       update leaves [0]
    * - 0x204 + 16k
      - ``CORR_I_HI[k]``
      - RO
@@ -582,7 +588,8 @@ Byte addresses, word access only. Reset values are those after ``rst_n``.
    * - 0x300
      - ``SUM_I_LO``
      - RO
-     - bits 31:0 of the dumped I sum accumulation [0]
+     - bits 31:0 of the dumped I sum accumulation, which a dump during an
+       update leaves [0]
    * - 0x304
      - ``SUM_I_HI``
      - RO
@@ -878,7 +885,8 @@ Requests that meet
        0x43430200 + N) the first update after an initialisation measured as
        usual, with part of the old correction in its interval.
    * - dump while ``FILTER_EN`` is 0, while an initialisation is pending or
-       running, or within 8,191 cycles of the last accepted dump
+       running, while the memory test runs, or within 8,191 cycles of the last
+       accepted dump
      - ignored by the filter. If a load with a non-empty mask was pending
        (its 8,192 cycles not yet over, or its load in that cycle), the next
        accepted dump measures nothing: ``MEAS_MASK`` reads 0, no NCO loads,
@@ -892,6 +900,12 @@ Requests that meet
        load pending at that dump.
    * - ``FILTER_EN`` cleared during an update
      - the update and its load complete
+   * - dump during an update, such as the first dump after ``RUN`` is cleared
+       and set
+     - refused by the filter as above. The accumulators restart, but the dump
+       registers keep the data of the running update's dump, so ``CORR_*`` and
+       ``SUM_*`` read during an update return that dump and the update uses it
+       to its end.
    * - commit against a filter load at the same edge
      - a lane that the commit enables loads its initial values, and its staged
        correction is cleared and lost. Lanes that stay enabled take the
@@ -908,6 +922,18 @@ Requests that meet
        by a later commit
    * - memory test requested during traffic (``RUN`` or ``FILTER_EN`` set)
      - the request is ignored, traffic is not disturbed
+   * - memory test requested while an update runs or an initialisation is
+       pending or running (``UPDATE_BUSY`` or ``INIT_BUSY`` set), also after
+       ``FILTER_EN`` was cleared
+     - the request is ignored, and the update or initialisation completes on
+       its own data. Software waits for both flags to read 0 first.
+   * - ``FILTER_INIT`` written while the memory test runs
+     - ``INIT_BUSY`` reads 1, and the initialisation starts when the test has
+       ended. ``INIT_NEEDED``, set by the end of the test, clears when the
+       initialisation ends, and every covariance word then holds its initial
+       value.
+   * - ``COV`` read while the memory test runs
+     - waits for the end of the test
    * - ``RUN`` or ``FILTER_EN`` written while the memory test runs
      - stored as usual. The test runs to its end.
    * - ``bist_start`` edge while a test runs, or with ``test_mode`` high

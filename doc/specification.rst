@@ -667,10 +667,17 @@ starts with the output of edge n-3. The dump is a cut in time, not a marker
 that travels with a sample. The sum accumulator is dumped at the same edge over
 the same outputs.
 
-The dump registers hold from cycle c+1 until the next dump edge, at least
-16,384 cycles later. The filter reads them during that time, and AHB reads
-them as ``CORR_*`` and ``SUM_*``. A lane whose clock is stopped at a dump keeps
-its old dump register, and it is not qualified.
+The dump registers take the accumulators only at a dump edge at which no
+filter update runs. A dump that comes while an update runs, from the cycle
+after the update's accepted dump to its last busy cycle, restarts the
+accumulators and latches the qualified bits like any other, but leaves the
+dump registers, because the update reads them until it ends. The registers
+of an accepted dump c therefore hold from cycle c+1 to the first dump edge
+after its update, at least 16,384 cycles later between regular dumps and at
+least to the end of the update when ``RUN`` is cleared and set again. AHB
+reads them as ``CORR_*`` and ``SUM_*``, so a read during an update returns the
+data of that update's dump. A lane whose clock is stopped at a dump keeps its
+old dump register, and it is not qualified.
 
 A correction loaded at edge c+8192 reaches the accumulators at edge c+8203
 (see `NCO and sin/cos table`_). An interval that starts with dump c therefore
@@ -806,14 +813,16 @@ Accepted dumps
 --------------
 
 Let the dump strobe be high in cycle c. The filter accepts the dump when
-``FILTER_EN`` is 1, no initialisation is pending or running, and no accepted
-dump lies in the 8,191 cycles before it. At the edge that ends cycle c+1 it
+``FILTER_EN`` is 1, no initialisation is pending or running, no memory test
+runs, and no accepted dump lies in the 8,191 cycles before it. At the edge that ends cycle c+1 it
 samples the lane mask (the correlators' qualified bits), the sum's qualified
 bit, the five noise terms and L = ``DUMP_LOG2``, because the dump registers are
 only promised from cycle c+1 on. The same edge sets ``MEAS_MASK`` and the load
 mask.
 
-A dump that is not accepted changes only two flags. The first marks the next
+In the filter, a dump that is not accepted changes only two flags, and the
+dump registers keep the data of a running update (see `Dump timing`_). The
+first flag marks the next
 interval as broken. The second records whether a load with corrections was
 pending at the ignored dump, that is whether the load timer of the last
 accepted dump was still running or its load strobe was high in that cycle,
@@ -1225,8 +1234,9 @@ Initialisation
 
 A ``FILTER_INIT`` request in cycle r raises the initialisation's busy flag in
 cycle r+1. The initialisation starts in the first cycle g from r+1 on in which
-no update runs, which is r+1 on an idle filter and otherwise the cycle after
-the last busy cycle of the running update. At the edge that ends cycle g+1 it
+neither an update nor a memory test runs, which is r+1 on an idle filter,
+the cycle after the last busy cycle of a running update, and the first cycle
+in which ``bist_done`` reads 1 after a running test. At the edge that ends cycle g+1 it
 clears the state, every correction (c[k], cd and cd') and the valid bit of the
 previous sum phase, and samples ``P0_DOPPLER``, ``P0_RATE`` and ``P0_PHASE``.
 Word w is written in cycle g+4+w with the diagonal value or zero, and the busy
@@ -1295,6 +1305,11 @@ c+8203 (see `Dump timing`_).
      - the update runs to its end first, and the initialisation starts in
        the cycle after its last busy cycle. The mark falls in that update's
        interval, where its load will fall.
+   * - request during a memory test, or in the cycle that starts one
+     - the busy flag rises and the initialisation waits for the end of the
+       test. ``INIT_NEEDED``, set by the test's end, clears when the
+       initialisation ends, so every covariance word then holds its initial
+       value.
    * - second request in cycles r+1 to g+2+W
      - merged with the pending or running initialisation. Nothing starts
        again, P0 is not sampled again, and the first mark stands.
@@ -1657,7 +1672,8 @@ Readback during an update
 An AHB read of a state word waits while an update or an initialisation runs,
 and then reads the flops. A covariance read is passed to the filter as a
 request with its word address. It is granted in the first cycle g after the
-request in which neither an update nor an initialisation runs, the read is on
+request in which neither an update, an initialisation nor a memory test runs
+(for a test, the first cycle in which ``bist_done`` reads 1), the read is on
 the SRAM pins in cycle g+1, and the data returns in cycle g+3 (four cycles
 after the request when the filter is idle). A request that is still waiting at
 the end of an update also waits for a pending initialisation. So no single word
@@ -1710,8 +1726,10 @@ Memory test
 ``mbist`` tests every SRAM through the macros' test ports at ``clk`` and
 compares the read data beside each macro, in its wrapper. A rising edge of
 ``bist_start`` (after a two-flop synchronizer on ``clk``) starts it, but only
-while no test runs, ``RUN`` and ``FILTER_EN`` are both low and ``test_mode`` is
-low. A rising edge at any other time is ignored and not remembered. The
+while no test runs, ``RUN`` and ``FILTER_EN`` are both low, no filter update
+runs, no initialisation is pending or running (``UPDATE_BUSY`` and
+``INIT_BUSY`` low) and ``test_mode`` is low. A rising edge at any other time
+is ignored and not remembered. The
 synchronizer and the edge detector behind it both reset high, so a level held
 high through ``rst_n`` starts no test. The pin must fall and rise again.
 ``RUN`` and ``FILTER_EN`` written while the test runs are stored as usual, and
@@ -1797,9 +1815,16 @@ zero, and ``dm_valid`` is forced low from the cycle after the test became
 active. With the test last active in cycle L, the first good words start at
 sample L and the run count starts at sample L+1. ``bist_restart`` comes after
 the functional enables are free, so the fill counters count only real writes.
-The test starts only with ``RUN`` and ``FILTER_EN`` low, so no dump or update
-meets it. ``INIT_NEEDED`` is set at its end, because the covariance memory
-reads zero until an initialisation.
+The test and the filter never share the covariance SRAM. The test starts only
+with the filter idle, and while the test's sequencer is not idle, from the
+cycle after the start to the cycle before ``bist_done`` reads 1, the filter
+accepts no dump and starts no initialisation. A dump in that time is refused
+like any other, and an initialisation requested in it waits for the end of
+the test (see `Initialisation`_). ``FILTER_EN`` going low during an update
+therefore delays a test that software starts until the update has ended, and
+an edge of ``bist_start`` before that is ignored. ``INIT_NEEDED`` is set at the
+end of a test, because the covariance memory reads zero until an
+initialisation.
 
 For a test read that the macro takes at edge e, the wrapper registers the
 compare flag, port and expected word at edge e, registers the 32 bit
@@ -2324,11 +2349,11 @@ Open items
   bus latency of the bench and lands 9 cycles into a window of 2 to 14.
 * The shift simulation runs without delays and does not simulate capture. No
   test patterns have been generated.
-* At 6 and 8 lanes only the RTL bench has run (``make bench-lanes``, run
-  74): every output is bit-exact against the model at both counts, but the
-  ``doppler`` run's phase bound on a lane's dump register (80/1024, set at
-  10 lanes) fails at 6 lanes, at 108/1024, and passes at 8 (74/1024). No
-  netlist, layout or sign-off exists at those counts.
+* At 6 and 8 lanes only the RTL bench has run (``make bench-lanes``, runs
+  74 and 77): every output is bit-exact against the model at both counts,
+  but the ``doppler`` run's phase bound on a lane's dump register (80/1024,
+  set at 10 lanes) fails at 6 lanes, at 108/1024, and passes at 8
+  (74/1024). No netlist, layout or sign-off exists at those counts.
 * The hand-off timing models, of the functional and the shift mode, leave
   out the path exceptions that end on a clock (the bounds of the clock
   crossings), so they can be tighter than the block on those paths. The own
@@ -2349,3 +2374,14 @@ Open items
   at twelve.
 * The spare cells have been used only in one trial change; a fix that uses
   a spare flop must also move its reset and decide its scan.
+* The model samples ``P0_DOPPLER``, ``P0_RATE`` and ``P0_PHASE`` at the
+  ``FILTER_INIT`` request, the RTL at the initialisation's start (cycle
+  g+1). The two differ only for a P0 write while an initialisation waits
+  for an update or a memory test, which no bench run makes. A ``COV`` read
+  already waiting when an initialisation is requested returns the
+  initialisation's value in the RTL and the value at the read's slot in the
+  model, as for updates.
+* No bench segment reads ``COV`` during a memory test. The rule that such a
+  read waits for the end of the test holds in the model and the RTL alike,
+  and was compared edge by edge with the RTL only in a directed simulation
+  outside the project.
