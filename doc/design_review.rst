@@ -843,3 +843,80 @@ runs of the run record "Revision 3, a metal-only ECO, and release 1.4".
      - one CI run timed alone, with each leg's time and peak memory
      - passed: CI from a clean clone of fd8d6ce alone took 22 min 58 s, legs 1,375 s and 1,104 s side by side, largest processes 2.9 and 3.2 GB, machine peak 7.8 GB (run 66)
 
+
+Functional ECO 3 (revision 4)
+=============================
+
+A reading of release 1.4 against the specification's rules on accepted
+dumps, the memory test and scan gave three faults (J1 to J3), and the mend
+of J2 showed a fourth place where the test and the filter meet (J4). Results
+are from the runs of the run record "Revision 4, functional ECO 3 on release
+1.4's layout".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 20 10
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - result
+   * - J1
+     - A refused dump overwrites the data of a running update. The lane
+       jobs read the dump registers up to 2,300 cycles after the dump at
+       N = 10 (3,400 at 12), and the registers load at every strobe. After
+       ``RUN`` is cleared and set, the new run's first dump, refused as
+       specified, comes inside the update, so the lanes converted after it
+       and the sum are measured from the refused dump's data, and the words
+       staged for the load are wrong.
+     - high
+     - The dump registers load only at a dump that comes while no update
+       runs (``dump_load``). The accumulators restart and the qualified bits
+       latch at every dump as before.
+     - the last segment of the bench run ``restart``, on revisions 4 and 3
+       (``make rev4-faults-check``)
+     - passed: revision 4 BENCH PASS and revision 3 BENCH FAIL at 6, 8, 10
+       and 12 lanes, revision 3 first at ``SUM_I_LO`` read during the update
+       (0xfffc679f where 0xff89a4a6 is due at N = 10), then at ``STATE[1]``
+       and ``NCO_RATE_ACTIVE`` (run 77)
+   * - J2
+     - The memory test and the filter share the covariance SRAM with
+       nothing to keep them apart. A test started after ``FILTER_EN`` is
+       cleared during an update runs against it, and the load then carries
+       words that no update computed. An initialisation written before the
+       end of a test runs partly inside it and loses its first writes,
+       while ``INIT_NEEDED`` reads 0.
+     - high
+     - The test starts only with ``UPDATE_BUSY`` and ``INIT_BUSY`` low, and
+       while its sequencer is not idle the filter accepts no dump and starts
+       no initialisation. An initialisation requested during a test starts
+       when the test has ended.
+     - the last two segments of the bench run ``mbist``, on revisions 4 and
+       3 (``make rev4-faults-check``)
+     - passed: revision 4 BENCH PASS and revision 3 BENCH FAIL at 6, 8, 10
+       and 12 lanes, revision 3 at ``STATUS`` (``BIST_BUSY`` set during the
+       update) and at ``COV[0]`` (0 where 0x3C23D70A is due) (run 77)
+   * - J3
+     - The shift constraints set false hold paths between the registers of
+       ``clk`` and ``hclk``, but the tester pulses both clocks on one edge in
+       capture. On release 1.4's layouts 44 ``clk`` flops of the bridge miss
+       hold at the fast corner, by up to 0.396 ns (N = 10) and 0.442 ns
+       (N = 12), and no report measured them.
+     - high
+     - The false hold paths are removed. The rev4 stage puts delay cells on
+       the output nets of the ``hclk`` registers that launch the failing
+       paths, so the functional paths from the synchronized request into
+       the same flops keep their slack.
+     - sign-off's timing of the ``shift`` mode at the fast corner, and the
+       hold stage's own report of the 78 crossing endpoints
+     - see the run record (runs 80 and 81)
+   * - J4
+     - A ``COV`` read during a memory test is granted by the filter and
+       returns the test's data, since the test holds the SRAM.
+     - low
+     - The covariance read waits for the end of the test, as for an update.
+     - the model, which matches the RTL on this rule, and the interface
+       specification's wait table
+     - not covered by a bench segment of its own
