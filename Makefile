@@ -438,8 +438,16 @@ ci-leg:
 	$(MAKE) rev4-vectors
 	$(MAKE) -j2 --output-sync=recurse ci-function ci-layout
 
+# The function groups need no layout, and run before the rev4 stage has
+# written the frozen list that the configuration includes, so they read a
+# copy without it.
+CI_FUNCTION_CONFIG = $(BUILD_DIR)/ci_function.toml
+
 ci-function:
-	$(call signoff_partial,--only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants -j $(CI_JOBS),ci_function,$(CI_REV4_CONFIG))
+	@mkdir -p $(BUILD_DIR)
+	sed 's#, "$(REV4_DIR)/frozen_except.toml"##' $(CI_REV4_CONFIG) > $(CI_FUNCTION_CONFIG)
+	@! grep -q frozen_except $(CI_FUNCTION_CONFIG) || { echo "ci-function: the copy still includes the frozen list"; exit 1; }
+	$(call signoff_partial,--only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants -j $(CI_JOBS),ci_function,$(CI_FUNCTION_CONFIG))
 
 ci-layout:
 	$(LEG_MAKE) gds
