@@ -18,14 +18,18 @@ that follows N is given for both configurations (see `Antenna count`_).
 Physical figures (cells, area, timing, clock trees, scan bands) are those of
 release 1.0 and its runs, unless they are marked otherwise.
 
-The block has three revisions, which ``ID`` tells apart. Revision 1 is the RTL
+The block has four revisions, which ``ID`` tells apart. Revision 1 is the RTL
 of releases 1.0 and 1.1. Revision 2 is revision 1 with functional ECO 1, which
 corrects the filter's predicted measurements (see `Predicted measurement`_ and
 `Accepted dumps`_) and is built as an ECO on each level's release 1.1 layout.
 Revision 3 is revision 2 with functional ECO 2, which makes every
 initialisation mark its interval as broken with a load pending (see
-`Initialisation`_). This document describes revision 3 and says where the
-earlier revisions differ.
+`Initialisation`_). Revision 4 is revision 3 with functional ECO 3, which
+keeps an update's dump registers through the dumps that come while it runs
+and keeps the memory test and the filter apart on the covariance SRAM (see
+`Dump timing`_ and `Memory test`_), built as an ECO with added cells on each
+level's release 1.4 layout. This document describes revision 4 and says where
+the earlier revisions differ.
 
 Two clocks run the block. The compute clock ``clk`` (6.45 ns, 155 MHz) runs
 everything except the AHB slave, which runs on the fabric clock ``hclk``
@@ -2233,7 +2237,11 @@ times it as a tester input against ``clk``, with 40% of the period (16 ns)
 for the tester, at every flop and clock gate of both clocks, because the
 tester pulses both clocks at the same point of its cycle. The shift paths and
 the capture after the last shift are therefore timed at 40 ns, and
-``scan_en`` may change in any tester cycle between two clock pulses.
+``scan_en`` may change in any tester cycle between two clock pulses. For the
+same reason the bridge's register paths between ``clk`` and ``hclk`` are
+same-edge paths in capture. They keep the setup bound of one compute period
+and take the normal hold check, which delay cells on the output nets of the
+launching ``hclk`` registers meet.
 
 With ``test_mode`` high, ``rst_n`` reaches the ``clk`` flops without its
 synchronizer, so they leave reset two edges earlier and ``TIMEBASE`` reads 2
