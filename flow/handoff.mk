@@ -213,12 +213,12 @@ VIEW_CHECKS_DIR = $(CHECKS_DIR)/views
 VIEW_SELFTEST_DIR = $(VIEW_CHECKS_DIR)/selftest
 
 # In the wrapper, all_registers finds the model's own instance, so the shift
-# mode's exceptions between the register groups of clk and hclk would cover
+# mode's setup bounds between the register groups of clk and hclk would cover
 # every arc of the model. They bound paths inside the block only, and the
 # wrapper's copy of the SDC leaves them out.
 $(VIEWS_DIR)/views_shift_model.sdc: $(VIEWS_DIR)/views_shift.sdc
 	grep -v -e '-from \$$clk_registers' -e '-from \$$hclk_registers' $< > $@
-	@[ $$(($$(wc -l < $<) - $$(wc -l < $@))) -eq 4 ] || { echo "$@: not the four exceptions left out"; rm -f $@; exit 1; }
+	@[ $$(($$(wc -l < $<) - $$(wc -l < $@))) -eq 2 ] || { echo "$@: not the two bounds left out"; rm -f $@; exit 1; }
 
 shift_wrapper_sdc = $(VIEWS_DIR)/views_shift_model.sdc
 
