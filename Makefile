@@ -362,18 +362,18 @@ define revision_signoff
 	@mkdir -p $($(1)_SIGNOFF_DIR)
 	@rm -f $($(1)_SIGNOFF_DIR)/layout.status $($(1)_SIGNOFF_DIR)/view_selftests.status $($(1)_SIGNOFF_DIR)/extra_checks.status
 	-$(MAKE) signoff-layout $($(1)_SIGNOFF_FILES) OWN_CHECKS="$(OWN_CHECKS) $(SPARE_CHECKS)"; \
-	  echo $$$$? > $($(1)_SIGNOFF_DIR)/layout.status
+	  echo $$? > $($(1)_SIGNOFF_DIR)/layout.status
 	-$(MAKE) -k $(VIEW_SELFTESTS) $($(1)_SIGNOFF_FILES) $($(1)_OWN_CHECK_FILES) > $($(1)_SIGNOFF_DIR)/view_selftests.log 2>&1; \
-	  echo $$$$? > $($(1)_SIGNOFF_DIR)/view_selftests.status
+	  echo $$? > $($(1)_SIGNOFF_DIR)/view_selftests.status
 	@tail -3 $($(1)_SIGNOFF_DIR)/view_selftests.log
-	-start=$$$$(date +%s); $(MAKE) -k $(2) > $($(1)_SIGNOFF_DIR)/extra_checks.log 2>&1; \
-	  echo $$$$? > $($(1)_SIGNOFF_DIR)/extra_checks.status; \
-	  echo "$(2) took $$$$(( $$$$(date +%s) - start )) s" >> $($(1)_SIGNOFF_DIR)/extra_checks.log
+	-start=$$(date +%s); $(MAKE) -k $(2) > $($(1)_SIGNOFF_DIR)/extra_checks.log 2>&1; \
+	  echo $$? > $($(1)_SIGNOFF_DIR)/extra_checks.status; \
+	  echo "$(2) took $$(( $$(date +%s) - start )) s" >> $($(1)_SIGNOFF_DIR)/extra_checks.log
 	@tail -3 $($(1)_SIGNOFF_DIR)/extra_checks.log
-	@echo "$($(1)) sign-off steps exit $$$$(cat $($(1)_SIGNOFF_DIR)/layout.status)," \
-	  "$(VIEW_SELFTESTS) exit $$$$(cat $($(1)_SIGNOFF_DIR)/view_selftests.status)," \
-	  "$(2) exit $$$$(cat $($(1)_SIGNOFF_DIR)/extra_checks.status)"
-	@for step in layout view_selftests extra_checks; do [ "$$$$(cat $($(1)_SIGNOFF_DIR)/$$$$step.status)" = 0 ] || exit 1; done
+	@echo "$($(1)) sign-off steps exit $$(cat $($(1)_SIGNOFF_DIR)/layout.status)," \
+	  "$(VIEW_SELFTESTS) exit $$(cat $($(1)_SIGNOFF_DIR)/view_selftests.status)," \
+	  "$(2) exit $$(cat $($(1)_SIGNOFF_DIR)/extra_checks.status)"
+	@for step in layout view_selftests extra_checks; do [ "$$(cat $($(1)_SIGNOFF_DIR)/$$step.status)" = 0 ] || exit 1; done
 endef
 
 # Revision 4, the level that make signoff signs off: ECO 3 and the shift
