@@ -19,7 +19,10 @@ Release 1.3 is revision 2 of both levels for the mask set, with ECO 1's
 cells placed again and spare cells for later metal-only fixes (`Release
 1.3`_ and `Spare cells`_). Release 1.4 is revision 3, functional ECO 2 made in
 the metal and via layers of release 1.3's layout with three spare cells at
-each level (`Release 1.4`_).
+each level (`Release 1.4`_). Revision 4, functional ECO 3 with cells added in
+free sites of release 1.4's layout, which also meets hold between the clocks
+in the shift mode, is built for release 1.5 but not yet released
+(`Revision 4`_).
 
 Outline
 =======
@@ -408,10 +411,15 @@ The memory test runs March C- over all six SRAMs on ``clk`` and is controlled
 from the pins:
 
 #. Keep ``test_mode`` at 0 and ``CONTROL.RUN`` and ``CONTROL.FILTER_EN`` at 0,
-   with ``rst_n`` released.
+   with ``rst_n`` released, and wait until ``STATUS.UPDATE_BUSY`` and
+   ``STATUS.INIT_BUSY`` both read 0. An update that was running when
+   ``FILTER_EN`` was cleared runs to its end, at most 3,571 ``clk`` cycles
+   (23.0 us at N = 12).
 #. Take ``bist_start`` low and then high, each level for at least two ``clk``
    cycles (12.9 ns), because it passes a two-flop synchronizer. A level held
-   high through ``rst_n`` starts nothing, so the pin must fall first.
+   high through ``rst_n`` starts nothing, so the pin must fall first. An edge
+   while the filter is busy is ignored, so ``STATUS.BIST_BUSY`` reading 1
+   shows that the test started.
 #. ``bist_done`` and ``bist_fail`` clear at the start, and ``dm_valid`` stays
    low during the test. The test takes 3,592 ``clk`` cycles (23.2 us) from
    ``STATUS.BIST_BUSY`` to ``bist_done``.
@@ -419,7 +427,8 @@ from the pins:
    failed), and both hold until the next test or ``rst_n``. ``STATUS`` shows
    a fail bit for each SRAM.
 #. The test sets ``INIT_NEEDED``, so software runs ``FILTER_INIT`` before it
-   enables the filter.
+   enables the filter. A ``FILTER_INIT`` written during the test waits for its
+   end, and a ``COV`` read during the test waits too.
 
 ``rst_n`` aborts a running test at once, and a rising ``test_mode`` during a
 test makes every memory report a failure. Both outputs are flops on ``clk``,
@@ -471,7 +480,11 @@ shifts (38.56 us). A session runs as follows:
    cycle. Its port buffer and tree inside the block take about 6 ns at the
    slow corner. The ``shift`` constraints time both the shift paths and the
    capture after the last shift at the tester's period, so ``scan_en`` may
-   change in any cycle between two clock pulses.
+   change in any cycle between two clock pulses. Capture pulses ``clk`` and
+   ``hclk`` at the same point of the cycle as well. The bridge's register
+   paths between the two clocks are then same-edge paths, and the ``shift``
+   constraints time their hold like any other, so the patterns may capture
+   both clocks in one tester cycle.
 #. To leave, take ``rst_n`` low, set ``test_mode`` to 0 and reset the block
    as in `Resets`_.
 
@@ -1055,6 +1068,42 @@ worst paths: at ten antennas a repair buffer reads the load strobe's
 inverted value from an eight-fold inverter instead of the two-fold one on the
 strobe's worst path, and at twelve antennas the spare clock net and one tie
 net are routed away from the worst path's data nets.
+
+Revision 4
+==========
+
+Revision 4 of both levels, planned as release 1.5, is functional ECO 3,
+with which a dump during an update leaves the update's dump registers, the
+memory test and the filter never meet on the covariance SRAM, and the shift
+mode's hold between ``clk`` and ``hclk`` is timed and met (specification,
+Dump timing, Accepted dumps and Memory test; interface specification, the
+requests that meet). ECO 3 adds cells in free sites of release 1.4's routed layout, with no
+release cell moved, and delay cells on the bridge's crossings for the shift
+mode. It is a new layout of every mask layer. For the chip:
+
+* Ports, pins, the pin order table, the outline and the LEF are release
+  1.1's, byte for byte, as in releases 1.2 to 1.4.
+* The timing models are renewed: ``views/LEVEL_rev4_slow.lib``,
+  ``_fast.lib``, ``_shift_slow.lib`` and ``_shift_fast.lib``, with the
+  typical models, the SPEF and the self-contained SDC in the rev4 hand-off
+  folder (``build/rev4/handoff`` or ``build/combining_core_a12/rev4/handoff``).
+  Clocks, port budgets, resets and the scan chains are release 1.4's.
+* The memory test starts only with the filter idle: after ``RUN`` and
+  ``FILTER_EN`` are cleared, software waits for ``UPDATE_BUSY`` and
+  ``INIT_BUSY`` to read 0 before it raises ``bist_start`` (`Memory test`_).
+* In capture, the tester may pulse ``clk`` and ``hclk`` in the same cycle, as
+  in shift. The ``shift`` constraints time hold between the two clocks'
+  registers, and the layout meets it.
+* Software reads ``ID`` = 0x4343040A or 0x4343040C.
+* The three spare cells that revision 3 used are free again, tied as release
+  1.3 left them, and the spare table marks none as used.
+
+Until its release runs are made, the figures of revision 4 are those of the
+README's targets table, from the ten-antenna release run of commit
+``36e4b70`` (run 86) and from sign-off's timing, equivalence and frozen
+groups at twelve antennas (run 82). The worst setup slack is +0.191 ns and
++0.228 ns, and the worst hold slack +0.120 ns and +0.056 ns, the latter on a
+path between the clocks in the shift mode.
 
 Spare cells
 ===========

@@ -168,5 +168,75 @@ Target                        What it does
                               (``eco/release_1_4.sha256``, CI run 70)
 ============================  ======================================================
 
-From release 1.4, ``make signoff`` signs off the rev3 layout (the run record
+``make signoff-rev3`` signs off the rev3 layout (release 1.4, the run record
 "Revision 3, a metal-only ECO, and release 1.4").
+
+ECO 3
+=====
+
+ECO 3 makes revision 4 from release 1.4, with cells added in free sites of
+its routed layout. ``eco3.patch`` is applied after ``eco1.patch`` and
+``eco2.patch`` to a copy in ``build/eco3/src`` (``make rev4-src``), which
+both levels read. The frozen sources and the two earlier patches stay as
+they are.
+
+========================================  ==================================================
+File                                      Change
+========================================  ==================================================
+``rtl/correlator.sv``,                    dump registers loaded by ``dump_load``, a dump
+``rtl/combiner.sv``                       with no update running
+``rtl/combining_core.sv``                 ``dump_load``, the filter's busy flags to the
+                                          memory test, ``bist_active`` to the filter
+``rtl/mbist.sv``                          start only with the filter idle, and
+                                          ``bist_active`` while the sequencer is not idle
+``rtl/filter_engine.sv``                  no accepted dump, initialisation start or
+                                          covariance grant while ``bist_active``
+``rtl/control_regs.sv``                   ``ID`` 0x43430400 + N
+``model/combining_core.py``,              the same, bit for bit, and two readback details
+``model/filter.py``,                      (``CONTROL.FILTER_INIT`` in its request's cycle,
+``model/datapath.py``                     every scheduled clear of ``INIT_NEEDED``)
+``model/gen_vectors.py``                  a last segment of ``restart`` and two of
+                                          ``mbist``, with the model's ``bist_start``
+                                          driven inside a segment
+``tb/combining_core_tb.sv``,              vectors from ``build/eco3/src``, and the new
+``tb/README.rst``                         segments
+========================================  ==================================================
+
+The rev4 stage (``flow/rev4.mk``) runs the ECO stage above in a make call of
+its own with release 1.4's files as the start and the rev3 synthesis as the
+start netlist, then the shift mode's hold repair between the clocks
+(``flow/rev4_hold.tcl``). The ECO call sets three options that ECO 1 leaves
+unset: the spares that revision 3 used and ECO 3 leaves without loads go
+back to their release 1.3 ties (``ECO_SPARE_TIES``), the start cells are
+locked during the repairs (``ECO_LOCK_START``), and the cones of
+``filter.broken`` and ``filter.refused_pending`` are copied rather than
+folded (``eco_cones.py --copy``). Its targets take
+``LEVEL=combining_core_a12``, with the folders
+``build/combining_core_a12/eco3`` and ``build/combining_core_a12/rev4``.
+
+============================  ======================================================
+Target                        What it does
+============================  ======================================================
+``rev4-eco``                  the ECO stage on release 1.4's layout, up to its
+                              incremental route (``build/eco3``)
+``rev4-hold``                 delay cells on the launch nets of the failing
+                              crossing paths, under the shift constraints
+``rev4-gds``                  final files, the frozen comparison with release 1.4,
+                              the spare table, GDS
+``rev4-equiv``                the rev4 netlist against the thrice-patched RTL
+``rev4-vectors``              the level's bench vectors from the thrice-patched model
+``rev4-faults-check``         the runs ``restart`` and ``mbist`` on revision 4's RTL
+                              (must pass) and on revision 3's (must fail at the
+                              reads of ``SUM_I_LO``, ``STATUS`` and ``COV[0]``)
+``rev4-views-commit``         views of the rev4 layout, models copied to ``views/``
+``rev4-picture``              ``runs/LEVEL_rev4.png`` with the added cells marked
+``rev4-signoff-try``          sign-off's frozen, equivalence, RTL and timing groups
+``prove-survivors-rev4``      the proofs of the two surviving mutants on the
+                              thrice-patched copy
+============================  ======================================================
+
+``make signoff`` signs off the rev4 layout, planned as release 1.5 (the run record
+"Revision 4, functional ECO 3 on release 1.4's layout"). The rev4 layout is
+built on release 1.4's, so every earlier stage and patch is still in the
+build and in CI. Of the rev3 targets only ``rev3-equiv`` left CI, and it
+still runs by hand, as ``make signoff-rev3`` does.

@@ -9,99 +9,123 @@ the compute clock `clk` at 155 MHz and the fabric clock `hclk` at 50 MHz.
 The same RTL is built at two levels, `combining_core` for ten antennas
 (`ANTENNAS` = 10) and `combining_core_a12` for twelve.
 
-<img src="runs/combining_core_rev3.png" width="480" alt="layout of release 1.4, ten lanes, 2,523.15 x 1,682.10 um, with the spare groups in cyan and the spare cells that revision 3 uses in magenta">
+<img src="runs/combining_core_rev4.png" width="480" alt="layout of revision 4, ten lanes, 2,523.15 x 1,682.10 um, with the cells that revision 4 added in red">
 
 ## Status
 
-Release 1.4 is revision 3 of both levels, functional ECO 2 made in metal
-only with the spare cells of release 1.3's routed layout, so every cell, fill
-included, stays where release 1.3 placed it. ECO 2 makes every
-initialisation mark its interval as broken with a load pending
-(specification, Initialisation). Release 1.4 is commit `fd8d6ce`, which CI
-passed from a clean clone in 22 min 58 s (run 66), signed off with
-`--release` by run 67 at ten antennas and run 68 at twelve, one after the
-other. Releases 1.0 to 1.3, with
-their commits, runs, targets tables and open items, are in
-[Releases](runs/releases.rst).
+Revision 4 of both levels is functional ECO 3 on release 1.4's routed
+layout. A dump during a filter update no longer overwrites the update's
+dump registers, the memory test and the filter never meet on the covariance
+SRAM, and the shift mode times and meets hold between the registers of `clk`
+and `hclk`, which the tester captures on one edge (specification, Dump
+timing and Memory test; design review, cases J1 to J4). ECO 3 adds cells in
+free sites and moves no cell of release 1.4, and delay cells on the bridge's
+crossings repair the shift mode's hold.
+
+Revision 4 is built and checked but not yet released, so release 1.4 (commit
+`fd8d6ce`) is still the current release. At ten antennas the release run of
+commit `36e4b70` (run 86) passed every check of the sign-off command but the
+record, because this change moves three recorded figures: the shift
+constraints' two false hold paths are gone (exceptions 19 to 17, excepted
+endpoints 24,878 to 24,800), and ECO 3's cells add 3.9% of wire. Run 88
+renewed those figures from the same layout at ten antennas, and run 89 at
+twelve. The twelve-antenna level has passed sign-off's frozen, equivalence,
+RTL and timing groups (run 82) and CI's function groups and checks (run
+85); its release run has not been made. CI passed from a clean clone of
+`4e05055` (run 85). Releases 1.0 to 1.4, with their commits, runs, targets
+tables and open items, are in [Releases](runs/releases.rst).
 
 ## Targets and results
 
-Each figure names the run that gave it. Runs 67 and 68 are the release runs
-of release 1.4 at ten and twelve antennas; the own checks, the hand-off
-folder, the view self-tests, the survivor proofs and the tracking test ran
-after them in the same `make signoff`. The figures of earlier releases are in
-[Releases](runs/releases.rst), and the rev3 stage's own figures in the run
-record "Revision 3, a metal-only ECO, and release 1.4"
-([run record](runs/16_rev3.rst)).
+Each figure names the run that gave it. The ten-antenna column is from run
+86, the release run of commit `36e4b70`, with the own checks, view
+self-tests and tracking test of run 88 on the same layout. The twelve-antenna
+level's release run has not been made; its column gives sign-off's frozen,
+equivalence, RTL and timing groups (run 82) and CI's function groups and own
+checks (run 85), and "not run" elsewhere. Release 1.4's figures and those of
+earlier releases are in [Releases](runs/releases.rst), and the rev4 stage's
+own figures in the run record "Revision 4, functional ECO 3 on release 1.4's
+layout" ([run record](runs/17_rev4.rst)).
 
 | target | limit | `combining_core`, 10 antennas | `combining_core_a12`, 12 antennas |
 |---|---|---|---|
-| throughput, `workload` | 1 sample per cycle | 47,222 outputs in 47,222 cycles (run 67) | 48,142 outputs in 48,142 cycles (run 68) |
-| input-to-output latency beyond the delay | 11 cycles on every lane | 11 on each of the 10 lanes (run 67) | 11 on each of the 12 lanes (run 68) |
-| dump to NCO load, every update and lane | exactly 8,192 cycles | 8,192 on each lane (run 67) | 8,192 on each lane (run 68) |
+| throughput, `workload` | 1 sample per cycle | 47,222 outputs in 47,222 cycles (run 86) | 48,142 outputs in 48,142 cycles (bench, CI run 85) |
+| input-to-output latency beyond the delay | 11 cycles on every lane | 11 on each of the 10 lanes (run 86) | 11 on each of the 12 lanes (bench, CI run 85) |
+| dump to NCO load, every update and lane | exactly 8,192 cycles | 8,192 on each lane (run 86) | 8,192 on each lane (bench, CI run 85) |
 | filter update, worst case | below 8,192 cycles | 2,409 cycles (model schedule, an estimate) | 3,571 cycles (model schedule, an estimate) |
-| filter tracking, closed loop on the model | mean innovations and biases within 5 sigma | worst 0.79 of its bound (after an initialisation, L = 21), Doppler bias 0.11 and 0.11 at L = 14 and 21, acquisition 0.60 (`make tracking`, run 67, an estimate on a simulated carrier) | Doppler bias 0.10 and 0.06 of its bound (same run) |
-| synthesized cells | planned about 110,000 | 106,992 (run 67; 106,961 in release 1.3) | 123,575 (run 68; 123,744 in release 1.3) |
-| die | 3:2, locked area goal | 4,244,190.6 um2 (run 67) | 4,917,517.2 um2 (run 68) |
-| utilization | 56% at the floorplan | 56.05% at the floorplan (release 1.1's layout), 60.03% routed (run 67) | 55.98% at the floorplan (release 1.1's layout), 60.30% routed (run 68) |
-| revision 3: frozen ports, pins, pin order, outline, placement, clock tree and base layers of release 1.3 | unchanged | passed; 0 cells added, removed, resized or moved, 15 nets rerouted (run 67) | passed; 0 cells added, removed, resized or moved, 13 nets rerouted (run 68) |
-| spare cells | groups near 90 and 105, about 2% of the cells, reach 200 um | 132 groups, 3,361 cells, 3 used by revision 3, reach 186 um (run 67) | 169 groups, 4,311 cells, 3 used by revision 3, reach 192 um (run 68) |
-| setup, every mode and corner | no negative slack, and no path worse than release 1.3's worst | +0.277 ns `func` slow (release 1.3 +0.266), +1.389 ns `shift` slow (run 67) | +0.327 ns `func` slow (release 1.3 +0.321), +1.423 ns `shift` slow (run 68) |
-| hold, every mode and corner | no negative slack | +0.120 ns, fast (run 67) | +0.122 ns, fast (run 68) |
-| fanout, slew and capacitance, both modes | within the cells' limits | none over (run 67) | none over (run 68) |
-| clock latency and skew, sign-off | reported | 1.798 ns, 0.261 ns (run 67) | 1.973 ns, 0.407 ns (run 68) |
-| clock slew at the registers, typical corner | at most 150 ps | 65.3 ps (run 67) | 63.3 ps (run 68) |
-| power, `workload` at the typical corner | reported | 223.2 mW (run 67) | 261.5 mW (run 68) |
-| static IR drop | within 3% per rail | 0.120%, 1.45 mV (run 67) | 0.128%, 1.53 mV (run 68) |
-| DRC (kit deck, extra rules left out), LVS, router | clean | 0, 0, 0 (run 67) | 0, 0, 0 (run 68) |
-| coverage of lines and branches | at least 90% each | 100% and 100% (run 67) | 100% and 100% (run 68) |
-| Doppler weight table, each item one ulp up and down | every change caught | 32 of 32 (`make weight-faults`, release 1.3; revision 3 leaves the table as it is) | 32 of 32 (same) |
-| mutants caught by the bench | at least 85% of 30 and 70% of 20 | 30 of 30, 20 of 20 (run 67) | 29 of 30, 19 of 20 (run 68), the two others proved equivalent by `make prove-survivors-rev3` in 19 s |
-| gate-level runs of the bench | all pass | 24 of 24 (run 67) | 24 of 24 (run 68) |
-| rev3 netlist equal to the synthesized twice-patched copy | proved | 6 of 6 (run 67) | 6 of 6 (run 68) |
-| rev3 netlist equal to the twice-patched RTL | proved | 69 of 69 outputs; 13,470 of 14,631 register next states proved, the rest over 64 random runs of 20,000 cycles (run 67) | 69 of 69 outputs; 15,469 of 16,830 proved, the rest over random runs (run 68) |
-| scan shift through 16 chains of the rev3 netlist, own check | every bit in order | 14,575 flops, 264 spare flops left out by name (run 67) | 16,774 flops, 338 spare flops left out (run 68) |
-| no unknown output after reset, four-state, own check | none | none (run 67) | none (run 68) |
-| hand-off models against the rev3 layout, own check | within 20 ps | worst -8.1 ps (`haddr[3]` setup, slow, as in release 1.3) (run 67) | worst -3.4 ps (`haddr[3]` setup, fast) (run 68) |
-| hand-off SDC read alone by OpenSTA | slacks of the sign-off SDC | 36 of 36 equal (run 67) | 36 of 36 equal (run 68) |
-| LEF and pin table against release 1.1 | byte for byte | equal (run 67) | equal (run 68) |
+| an update reads its own dump, the memory test and the filter never share the SRAM | revision 3's faults caught, revision 4 passes | `restart` and `mbist` pass on revision 4 and fail on revision 3 at their fault reads (run 77, and CI run 85) | the same (run 77, CI run 85) |
+| filter tracking, closed loop on the model | mean innovations and biases within 5 sigma | worst 0.79 of its bound (after an initialisation, L = 21), Doppler bias 0.11 and 0.11 at L = 14 and 21, acquisition 0.60 (`make tracking` on revision 4's model, run 88, an estimate on a simulated carrier) | Doppler bias 0.10 and 0.06 of its bound (same run) |
+| synthesized cells | planned about 110,000 | 106,928 (run 86; 106,992 in release 1.4) | 123,694 by the synthesis log (run 82); sign-off's count not run |
+| die | 3:2, locked area goal | 4,244,190.6 um2 (run 86) | 4,917,517.2 um2, release 1.4's outline held (run 82) |
+| utilization | 56% at the floorplan | 56.05% at the floorplan (release 1.1's layout), 60.51% routed (run 86) | 55.98% at the floorplan (release 1.1's layout), routed not run |
+| revision 4: frozen ports, pins, pin order, outline, placement and clock tree of release 1.4 | unchanged, no release cell moved | passed; 4,474 cells added, 1,986 removed, 0 resized or moved, 10,150 nets rerouted (run 86) | passed; 5,545 cells added, 2,342 removed, 0 moved (run 82) |
+| spare cells | groups near 90 and 105, about 2% of the cells, reach 200 um | 132 groups, 3,361 cells, none used (revision 3's three returned), reach 186 um (run 86) | 169 groups, 4,311 cells, none used (revision 3's three returned), reach 192 um (CI run 85) |
+| setup, every mode and corner | no negative slack | +0.191 ns `func` slow (release 1.4 +0.277), +1.268 ns `shift` slow (run 86) | +0.228 ns `func` slow (release 1.4 +0.327), +1.321 ns `shift` slow (run 82) |
+| hold, every mode and corner, the shift mode's paths between the clocks included | no negative slack | +0.120 ns, fast, both modes; the 78 paths between the clocks at +0.247 ns or more in the hold stage (runs 86 and 82) | +0.056 ns, `shift` fast, a path between the clocks; +0.122 ns `func` fast (run 82) |
+| fanout, slew and capacitance, both modes | within the cells' limits | none over (run 86) | none over (run 82) |
+| clock latency and skew, sign-off | reported | 1.807 ns, 0.265 ns (run 86) | 1.977 ns, 0.446 ns (run 82) |
+| clock slew at the registers, typical corner | at most 150 ps | 67.6 ps (run 86) | 64.8 ps (run 82) |
+| power, `workload` at the typical corner | reported | 223.9 mW (run 86) | not run |
+| static IR drop | within 3% per rail | 0.133%, 1.60 mV (run 86) | not run |
+| DRC (kit deck, extra rules left out), LVS, router | clean | 0, 0, 0 (run 86) | not run |
+| coverage of lines and branches | at least 90% each | 100% and 100% (run 86) | 100% and 100% (CI run 85) |
+| Doppler weight table, each item one ulp up and down | every change caught | 32 of 32 (`make weight-faults`, release 1.3; revisions 3 and 4 leave the table as it is) | 32 of 32 (same) |
+| mutants caught by the bench | at least 85% of 30 and 70% of 20 | 30 of 30, 20 of 20 (run 86) | passed (CI run 85); counts of the release run not made |
+| gate-level runs of the bench | all pass | 24 of 24 (run 86) | not run |
+| rev4 netlist equal to the synthesized thrice-patched copy | proved | 6 of 6 (run 86) | 6 of 6 (run 82) |
+| rev4 netlist equal to the thrice-patched RTL | proved | passed; 1,158 of 45,422 compare points rest on 20,000 random cycles, the rest proved (run 86) | passed (run 82) |
+| scan shift through 16 chains of the rev4 netlist, own check | every bit in order | 14,575 flops, 264 spare flops left out by name (run 86) | 16,774 flops, 338 spare flops left out (CI run 85) |
+| no unknown output after reset, four-state, own check | none | none (run 86) | none (CI run 85) |
+| hand-off models against the rev4 layout, own check | within 20 ps | worst -7.8 ps (`haddr[3]` setup, slow) (run 88) | not run |
+| hand-off SDC read alone by OpenSTA | slacks of the sign-off SDC | 36 of 36 equal (run 86) | not run |
+| LEF and pin table against release 1.1 | byte for byte | equal (run 86) | not run |
 
 ## Closed and open
 
-Closed for release 1.4 (run record "Revision 3, a metal-only ECO, and
-release 1.4"):
+Closed by revision 4 (run record "Revision 4, functional ECO 3 on release
+1.4's layout"; design review, cases J1 to J4):
 
-- The design review's case F11: an initialisation cleared c[k], cd and cd'
-  but did not cancel a pending load. Revision 3 marks every initialisation's
-  interval as broken with a load pending. The run `restart` passes on
-  revision 3 and fails on revision 2 at both lane counts (run 60), and the
-  tracking test's initialisations pass on revision 3 and fail on revision 2
-  at L = 14 (run 61).
-- A metal-only change with spare cells: three at each level, 0 cells added,
-  removed or moved, the base layers kept (runs 62, 67 and 68).
-- CI took 22 min 58 s alone (run 66), within the aim of 30 minutes.
-
-Since release 1.4, with its layouts unchanged (run record, "After the
-release"):
-
-- Release 1.4's netlists and every release's routed DEF are held to their
-  hashes in CI (`make check-release-1-4`; DEF hashes of run 70).
-- The ECO, rev2 and rev3 stages share one set of procedures
-  (`flow/eco_lib.tcl`) and stop on a missing router or antenna report;
-  rebuilt with them, they gave every held file of releases 1.2 to 1.4 byte
-  for byte (run 71).
-- CI checks for 20 GB of free disk before it starts and prints its summary
-  first. It took 19 min 41 s alone, with the bench at 6 and 8 lanes and a
-  disk peak of 14.4 GB (run 76).
+- A dump during an update no longer overwrites the update's dump registers.
+  The last segment of the bench run `restart` passes on revision 4 and fails
+  on revision 3 at 6, 8, 10 and 12 lanes, at the first `SUM_I_LO` read
+  during the update (run 77; in CI from run 85).
+- The memory test starts only with the filter idle, and while it runs the
+  filter accepts no dump, starts no initialisation and grants no `COV`
+  read. The last two segments of `mbist` pass on revision 4 and fail on
+  revision 3 at `STATUS` and `COV[0]` (run 77).
+- The shift constraints time hold on the register paths between `clk` and
+  `hclk`. The 44 failing paths of release 1.4 (worst -0.393 and -0.445 ns at
+  the fast corner) meet it with 130 and 137 delay cells (run 82), and
+  sign-off's hold figure now holds them (runs 82 and 86).
+- ECO 3 moved no cell of release 1.4, and the three spare cells that
+  revision 3 took are free again at each level.
+- CI passed from a clean clone of `4e05055` alone (run 85).
 
 `signoff/pending` is empty. Open or not checked, each with its reason in
 the specification's open items and the run records:
 
-- The aim that no setup path be worse than release 1.1's worst (+0.291 and
-  +0.337 ns) is missed by 13.7 and 10.3 ps. Revision 3 is no worse than
-  release 1.3 (+0.266 and +0.321 ns), and its two traced fixes gained 11.4
-  and 6.1 ps (run 63). The derivative's tie net `spare_004_low_5` still runs
-  0.8 um beside `_096394_` where it reaches its pin.
+- CI took 32 min 51 s alone (run 85), above the aim of 30 minutes. The rev4
+  stage, its equivalence proof and the fault segments added 13 minutes to
+  run 76's 19 min 41 s, and the legs wrote 18.3 GB.
+- Release 1.5 is not made, and revision 4 has no SIGNOFF PASS yet. A
+  release run of each level against the renewed record remains to be made.
+- The worst setup paths are ECO 3's own, from the memory test's state or the
+  dump strobe to `filter.refused_pending` (+0.191 and +0.228 ns, runs 86 and
+  82). They miss the aim of
+  no path worse than release 1.3's worst (+0.266 and +0.321 ns), which
+  release 1.4 also missed against release 1.1's. The derivative's tie net
+  `spare_004_low_5` still runs 0.8 um beside `_096394_` where it reaches its
+  pin.
+- The releases before 1.5 were signed off without the shift mode's hold
+  check between the clocks, which their layouts miss; `make signoff-rev3`
+  and the older sign-off targets now report it.
+- No bench segment reads `COV` during a memory test. The model samples P0
+  at the `FILTER_INIT` request where the RTL samples it at the start, which
+  differs only for a P0 write while an initialisation waits.
+- `design_eco3.json` declares the bench at 26 s, revision 3's figure. The
+  revision 4 bench's runs took 47.8 s together in sign-off's bench group at
+  ten antennas with other jobs on the machine (run 83), above the 40 s that
+  the sign-off command asks for all runs together.
 - Revision 2 passes the tracking test's initialisations at L = 21, where the
   correction it leaves out is within the noise, so that self-test runs at
   L = 14 alone. The bench's initialisation offsets are exact only at its
@@ -114,8 +138,8 @@ the specification's open items and the run records:
 - The kit's extra DRC rules and density are not run, as at a release of a
   block of over 10,000 cells, and the SRAMs are black boxes in DRC and LVS.
 - IR drop is static with ideal supplies, and power has no glitch component.
-- Some registers' next states rest on random simulation (1,160 and 1,361 in
-  runs 54 and 57), and equivalence holds only with `scan_en` at 0.
+- Some compare points rest on random simulation (1,158 of 45,422 in run
+  86), and equivalence holds only with `scan_en` at 0.
 - The shift simulation has no delays and capture is not simulated. No test
   patterns have been generated.
 - Two mutants survive the derivative's bench. The project's own proofs show
@@ -126,8 +150,8 @@ the specification's open items and the run records:
   pulse below the minimum, and the `P0_RATE` check depends on bus latency.
 - The timing models leave out the clock-crossing bounds, and the hand-off
   SDC were read only in OpenSTA. At 6 and 8 lanes only the RTL bench has
-  run (`make bench-lanes`, run 74): bit-exact at both, with the `doppler`
-  run's phase bound missed at 6 lanes (108/1024 against 80/1024).
+  run (`make bench-lanes`, runs 74 and 77): bit-exact at both, with the
+  `doppler` run's phase bound missed at 6 lanes (108/1024 against 80/1024).
 - The own clock check's skew limits, the 64% utilization limit and the pin
   bit order are the project's own choices.
 
@@ -145,18 +169,25 @@ It runs one leg for each level, side by side where the machine has at least
 12 cores and 32 GB free, else one after the other. It needs 20 GB of free
 disk under `build/` (both legs wrote 14 GB in run 69) and stops before the
 legs with less. Each leg holds the rebuilt releases 1.1 to 1.4 to their
-netlist and DEF hashes, runs the rev3 stage and checks the rev3 layout, with
-sign-off's function checks beside it; the twelve-antenna leg then runs the
-bench at 6 and 8 lanes (`make bench-lanes`, [tests/lanes](tests/lanes/README.rst)).
+netlist and DEF hashes, runs the rev4 stage and checks the rev4 layout, with
+sign-off's function checks beside it, and runs the bench segments of
+revision 4's faults on revisions 3 and 4 (`make rev4-faults-check`); the
+twelve-antenna leg then runs the bench at 6 and 8 lanes (`make bench-lanes`,
+[tests/lanes](tests/lanes/README.rst)).
 Sign-off runs outside CI:
 
     make signoff
     make signoff LEVEL=combining_core_a12
 
 A release run adds `SIGNOFF_ARGS=--release` and starts from a clean
-checkout. It takes up to about 26 GB of the machine (runs 67 and 68), so the
-two levels' release runs go one after the other. `make signoff-rev2`, `make signoff-eco1` and
-`make signoff-start` sign off the layouts of releases 1.3, 1.2 and 1.1.
+checkout. It took up to about 26 GB of the machine at release 1.4 (runs 67
+and 68), so the two levels' release runs go one after the other. A change
+that moves the recorded figures renews them first in a run of its own with
+`--record` (runs 88 and 89).
+`make signoff-rev3`, `make signoff-rev2`, `make signoff-eco1` and
+`make signoff-start` sign off the layouts of releases 1.4, 1.3, 1.2 and 1.1;
+their sign-off now also times the shift mode's hold between the clocks,
+which those layouts miss (design review, case J3).
 
 The specification, interface, design review and integration notes are in
 `doc/`, the ECO patches in `eco/`, the committed views in `views/`, and the
