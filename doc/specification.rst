@@ -1145,9 +1145,9 @@ Release 1.1 tracks with a d bias of about half the rate, 5.0e-3 turn per
 interval at L = 14 and 2.0e-3 at L = 21, while its innovations stay near zero
 mean, because the rate state absorbs the error. The one-weight form is caught
 only at L = 14, since w0 is 0.031 at L = 15 and 0.0078 at L = 16. The steady
-and acquisition runs never refuse a dump, and in revision 3 only their first
-update, after the start-up initialisation, measures nothing. Their ratios on
-revision 3's model stay at or below 0.60. The pending flag after a refused dump
+and acquisition runs never refuse a dump, and since revision 3 only their
+first update, after the start-up initialisation, measures nothing. Their
+ratios on revision 4's model stay at or below 0.60. The pending flag after a refused dump
 and cd' after a broken interval are covered by the bench.
 
 The initialisation runs start like acquisition, from a Doppler of 0.1 turn per
@@ -1194,7 +1194,7 @@ update meets that remainder with P near R, and offsets of 0.1 turn already gave
    :widths: 40 30 30
 
    * - check
-     - revision 3
+     - revisions 3 and 4
      - revision 2
    * - lane error, L = 14 and 21
      - 0.62, 0.79
@@ -1203,8 +1203,8 @@ update meets that remainder with P near R, and offsets of 0.1 turn already gave
      - 0.51, 0.44
      - 2.84, 0.58
 
-The figures are from ``make tracking`` on revision 3's model and from
-``tracking.py --runs init`` on revision 2's. The initialisation runs add about
+The figures are from ``make tracking`` on revision 4's model, which gives
+revision 3's figures, and from ``tracking.py --runs init`` on revision 2's. The initialisation runs add about
 9 s to the test, which took 53 s in all on this machine.
 
 NCO words and corrections

@@ -125,7 +125,8 @@ copies with the ``TB_ANTENNAS`` branch at 6 and 8):
 
 Revision 3 fails the ``ID`` read too, which every run makes after reset; the
 target names the three fault reads above, and each appears in revision 3's
-log at every lane count. The last segment of ``mbist`` shows its fault only
+log at every lane count. Given revision 4's RTL in place of revision 3's,
+the target fails, on both runs' outcomes and on all three reads. The last segment of ``mbist`` shows its fault only
 when ``FILTER_INIT`` lands shortly before the end of the test, where
 revision 3's initialisation overlaps the test. On revision 4 any landing
 inside the test gives the same outcome. A ``COV`` read during a test (J4)
