@@ -28,8 +28,8 @@ combining_core,bench_window_cycles,47222
 combining_core,cell_area_um2,1.94883e+06
 combining_core,core_area_um2,4.13076e+06
 combining_core,die_area_um2,4.24419e+06
-combining_core,excepted_endpoints,24878
-combining_core,exceptions,19
+combining_core,excepted_endpoints,24800
+combining_core,exceptions,17
 combining_core,hold_slack_ns,0.120383
 combining_core,max_delays_ns,6.45
 combining_core,period_ns,6.45
@@ -40,7 +40,7 @@ combining_core,spare_groups,132
 combining_core,synth_cells,106961
 combining_core,throughput_samples_per_cycle,1
 combining_core,timed_endpoints,98367
-combining_core,wire_length_um,6.50581e+06
+combining_core,wire_length_um,6.75849e+06
 combining_core_a12,bench_latency_lane0_cycles,11
 combining_core_a12,bench_latency_lane10_cycles,11
 combining_core_a12,bench_latency_lane11_cycles,11
@@ -74,8 +74,8 @@ combining_core_a12,bench_window_cycles,48142
 combining_core_a12,cell_area_um2,2.26428e+06
 combining_core_a12,core_area_um2,4.79483e+06
 combining_core_a12,die_area_um2,4.91752e+06
-combining_core_a12,excepted_endpoints,28890
-combining_core_a12,exceptions,19
+combining_core_a12,excepted_endpoints,28812
+combining_core_a12,exceptions,17
 combining_core_a12,hold_slack_ns,0.122158
 combining_core_a12,max_delays_ns,6.45
 combining_core_a12,period_ns,6.45
@@ -86,4 +86,4 @@ combining_core_a12,spare_groups,169
 combining_core_a12,synth_cells,123744
 combining_core_a12,throughput_samples_per_cycle,1
 combining_core_a12,timed_endpoints,113519
-combining_core_a12,wire_length_um,7.48221e+06
+combining_core_a12,wire_length_um,7.82324e+06
