@@ -430,8 +430,7 @@ from the pins:
    enables the filter. A ``FILTER_INIT`` written during the test waits for its
    end, and a ``COV`` read during the test waits too.
 
-``rst_n`` aborts a running test at once, and a rising ``test_mode`` during a
-test makes every memory report a failure. Both outputs are flops on ``clk``,
+``rst_n`` aborts a running test at once. Both outputs are flops on ``clk``,
 and a chip reading them on another clock synchronizes them. The register side
 is in the interface specification (Combining core interface, section Memory
 test).

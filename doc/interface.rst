@@ -284,10 +284,13 @@ is m = t-10, and ``dm_valid`` is high when all of these hold:
 * those samples were all taken after the last restart of a pair and after the
   last memory test,
 * the output is not one of the two spoiled by a commit (see `Epoch switch`_),
-* no memory test is active.
+* the output is not loaded at or after edge x+8 of a memory test whose
+  ``BIST_BUSY`` rose at edge x (the samples after the test restart the run,
+  see `Memory test`_).
 
 ``dm_sample`` is deterministic also while ``dm_valid`` is low, and the model
-reproduces it.
+reproduces it, except at the two outputs spoiled by a commit that restarts a
+pair, whose ``dm_sample`` is not defined.
 
 Epoch switch
 ------------
@@ -333,9 +336,17 @@ A rising edge on ``bist_start`` starts the test only while ``CONTROL.RUN`` and
 ``CONTROL.FILTER_EN`` are both 0, ``STATUS.UPDATE_BUSY`` and
 ``STATUS.INIT_BUSY`` are both 0 and no test is running. Otherwise the edge is
 ignored. While the test runs the filter accepts no dump and starts no
-initialisation, and a ``COV`` read waits for the end of the test. ``bist_done`` and ``bist_fail`` are registered on ``clk``. While the
-test runs ``STATUS.BIST_BUSY`` is 1, for 3,592 cycles from start to
-``bist_done``, and ``dm_valid`` is low. At its end ``bist_done`` rises,
+initialisation, and a ``COV`` read waits for the end of the test.
+``bist_done`` and ``bist_fail`` are registered on ``clk``.
+
+``STATUS.BIST_BUSY`` rises at edge x, the third edge after the first edge at
+which the synchronizer's first flop takes the high level of ``bist_start``,
+and the start conditions are those of cycle x-1. A rising edge is ignored
+while ``BIST_BUSY`` is high. While the test runs ``BIST_BUSY`` is 1, for 3,592
+cycles from start to ``bist_done``, and ``dm_valid`` is low from edge x+8.
+``bist_done`` rises at edge x+3,592, and the test is last active in cycle
+x+3,596, the fourth cycle after that edge. So the first good words start at
+sample x+3,596, and the run count starts at sample x+3,597. At its end
 ``bist_fail`` shows whether any compare failed, ``STATUS`` holds a fail bit for
 each SRAM (six at N = 10, seven at N = 12, see `STATUS`_), and
 ``INIT_NEEDED`` is set. The synchronizer of ``bist_start`` resets high, so a
@@ -384,8 +395,8 @@ bridge, so the data phase is extended by wait states. With both clocks running
 freely a read has 4 ``hclk`` wait states and a write 5. A transfer that follows
 at once waits about 3 more cycles for the four-phase return of the one before.
 The count depends on the phase of the two clocks, so the testbench must not
-assume a fixed number. ``hrdata`` keeps the last read data until the next read
-completes, and ``hresetn`` sets it to 0.
+assume a fixed number. ``hrdata`` changes only when a transfer ends with OKAY:
+a read loads its data and a write loads 0. ``hresetn`` sets it to 0.
 
 .. list-table:: Slave states
    :header-rows: 1

@@ -349,8 +349,8 @@ taken before the restart, and the first counted write is at edge r+2.
 A read at edge e returns zero unless the fill count in cycle e is at least
 2 floor(D/2) + 1, the age of the word in edges. So after a fill restart in
 cycle r a sample reads as zero unless the first sample of its word is r or
-later. An old word never reaches a lane, and in simulation no unknown value
-reaches the sum.
+later. An old word never reaches an output with ``dm_valid`` high, and in
+simulation no unknown value reaches the sum.
 
 A pair restart (the first edge of a pair clock after it was stopped) and the
 memory test give a fill restart.
@@ -390,8 +390,9 @@ The rule has these consequences, which the testbench checks:
   spoiled ones, for every lane.
 
 ``dm_sample`` is deterministic also while ``dm_valid`` is low, and the model
-reproduces it. The correlators and the sum accumulator take only outputs with
-``dm_valid`` high.
+reproduces it, except at the two outputs spoiled by a commit that restarts a
+pair, whose ``dm_sample`` is not defined. The correlators and the sum
+accumulator take only outputs with ``dm_valid`` high.
 
 
 Configuration epochs
@@ -1047,7 +1048,8 @@ lanes. ``make tracking-selftest`` runs it on release 1.1's model, on revision
 2's model with one Doppler weight and on revision 2's own model, and passes
 only when those fail by at least twice their bounds. The figures rest on the
 simulated carrier, so they are estimates of the block's behavior, not
-measurements.
+measurements. The block is bit-exact with the model and sets no closed-loop
+bound of its own.
 
 All lanes carry one carrier with equal amplitude (64 rotator LSBs per output)
 and a phase offset each, at an SNR of -10 dB per lane and output. The signal
@@ -1815,10 +1817,12 @@ adds one flop on ``BIST_EN``. With x the edge at which the bundle's
 The test is active from ``bist_busy`` until three cycles after both
 ``bist_busy`` and ``bist_restart`` have fallen. While it is active every pair
 clock runs, every pair is held in fill restart, the run counter is held at
-zero, and ``dm_valid`` is forced low from the cycle after the test became
-active. With the test last active in cycle L, the first good words start at
-sample L and the run count starts at sample L+1. ``bist_restart`` comes after
-the functional enables are free, so the fill counters count only real writes.
+zero, and every decision from the cycle after the test became active is
+spoiled, so ``dm_valid`` is low from edge x+8. The test is last active in
+cycle x+3,596, the fourth cycle after the edge x+3,592 at which ``bist_done``
+rises, so the first good words start at sample x+3,596 and the run count
+starts at sample x+3,597. ``bist_restart`` comes after the functional
+enables are free, so the fill counters count only real writes.
 The test and the filter never share the covariance SRAM. The test starts only
 with the filter idle, and while the test's sequencer is not idle, from the
 cycle after the start to the cycle before ``bist_done`` reads 1, the filter
@@ -1960,10 +1964,11 @@ is asserted. The longest chains are these.
      - 85.8 ns
 
 The ``clk`` side itself clears at once. Every datapath register, data
-registers included, has an asynchronous reset, and the few registers without
-one (the bridge's held fields and the memory-test compare registers) are only
-read under a flag that has. The one real hazard of a short ``hresetn`` is a
-low pulse of the request shorter than about two ``clk`` cycles. The bridge
+registers included, has an asynchronous reset, and the registers without one
+(the held fields of the bridge, the memory-test compare registers, and the
+working registers of the filter engine and the CORDIC) are only read under a
+flag that has. The one real hazard of a short ``hresetn`` is a low pulse of
+the request shorter than about two ``clk`` cycles. The bridge
 might never see it, and would then give the acknowledge of a withdrawn read to
 the next transfer.
 
@@ -2246,8 +2251,7 @@ launching ``hclk`` registers meet.
 With ``test_mode`` high, ``rst_n`` reaches the ``clk`` flops without its
 synchronizer, so they leave reset two edges earlier and ``TIMEBASE`` reads 2
 more than with the synchronizer. ``test_mode`` also blocks the memory test:
-``bist_start`` is ignored while it is high, and if it rises during a test
-every memory reports a failure.
+``bist_start`` is ignored while it is high.
 
 
 Size
