@@ -43,6 +43,12 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 figure = "cells_moved"
 max = 0
 
+# No setup path in func at the slow corner is worse than release 1.4's
+# worst, +0.2773 ns at ten antennas (quoted as +0.277 ns).
+[[goal]]
+figure = "setup_slack_func_slow_1p08V_125C_ns"
+min = 0.2773
+
 # The spare groups and cells of release 1.3 stay, with the three that
 # revision 3 uses, within the plan's bounds of release 1.3.
 [[goal]]
