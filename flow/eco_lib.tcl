@@ -33,6 +33,67 @@ proc eco_fail_outputs {faults} {
   eco_fail [join $faults {, }]
 }
 
+# PARASITICS
+# eco_extract extracts the routed layout for the timer. Where
+# ECO_CAPACITANCE_SCALES lists corners and factors ("slow 1.12 fast 0.88"),
+# each corner is timed as sign-off times it: the via cuts keep the
+# resistance that the technology LEF gives them, where setRC.tcl sets a
+# tenth of it for estimates, and the capacitance of the kit's nominal rules
+# is scaled by the corner's factor (flow/handoff.mk scales the hand-off
+# parasitics alike). Without it, the extraction is handed to the timer as
+# the frozen flow hands it.
+proc eco_lef_cut_resistances {} {
+  set resistances [dict create]
+  set file [open $::env(TECH_LEF)]
+  set layer ""
+  set cut 0
+  foreach line [split [read $file] \n] {
+    set words [regexp -all -inline {\S+} $line]
+    if {[llength $words] == 0 || [string index [lindex $words 0] 0] eq "#"} continue
+    switch -- [lindex $words 0] {
+      LAYER { set layer [lindex $words 1]; set cut 0 }
+      TYPE { set cut [expr {$layer ne "" && [lindex $words 1] eq "CUT"}] }
+      RESISTANCE { if {$cut} { dict set resistances $layer [lindex $words 1] } }
+      END { if {[lindex $words 1] eq $layer} { set layer ""; set cut 0 } }
+    }
+  }
+  close $file
+  if {[dict size $resistances] == 0} {
+    eco_fail "no cut resistance in $::env(TECH_LEF)"
+  }
+  return $resistances
+}
+
+proc eco_extract {} {
+  if {![info exists ::env(ECO_CAPACITANCE_SCALES)] || $::env(ECO_CAPACITANCE_SCALES) eq ""} {
+    extract_parasitics {*}$::env(EXTRACT_TOOL_OPTIONS) -ext_model_file $::env(RCX_RULES)
+    return
+  }
+  set tech [ord::get_db_tech]
+  set kept [dict create]
+  dict for {name ohms} [eco_lef_cut_resistances] {
+    set layer [$tech findLayer $name]
+    dict set kept $name [$layer getResistance]
+    $layer setResistance $ohms
+  }
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  dict for {name ohms} $kept {
+    [$tech findLayer $name] setResistance $ohms
+  }
+  set nominal $::env(REPORTS_DIR)/nominal.spef
+  write_spef $nominal
+  foreach {corner scale} $::env(ECO_CAPACITANCE_SCALES) {
+    set scaled $::env(REPORTS_DIR)/$corner.spef
+    exec sed "0,/^\\*C_UNIT 1 PF\$/s//*C_UNIT $scale PF/" $nominal > $scaled
+    if {[catch {exec grep -c -m1 "^\\*C_UNIT $scale PF\$" $scaled}]} {
+      eco_fail "$scaled: no capacitance unit of $scale PF"
+    }
+    read_spef -corner $corner $scaled
+    file delete $scaled
+  }
+  file delete $nominal
+}
+
 # NAMES AND PLACES
 proc eco_read_names {path} {
   set file [open $path]
@@ -446,7 +507,7 @@ proc eco_route_finish {round rerouted repairs extra} {
   eco_write_outputs
 
   check_antennas -report_file $::env(REPORTS_DIR)/route_antennas.txt
-  extract_parasitics {*}$::env(EXTRACT_TOOL_OPTIONS) -ext_model_file $::env(RCX_RULES)
+  eco_extract
   uplevel #0 {
     set stage route
     source flow/eco_report.tcl

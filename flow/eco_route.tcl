@@ -22,15 +22,16 @@ set eco_endpoint_pins [eco_endpoint_pins $eco_rewires $eco_flops]
 # flow's margin. Otherwise the new cells and touched nets alone are repaired,
 # every other net and cell being held, and the cells that the repair adds are
 # placed like the new cells. Release 1.1 has no violation of its own, so only
-# the ECO's paths can fail.
+# the ECO's paths can fail. ECO_ROUNDS, 3 unless given, bounds the rounds,
+# and the extraction is timed as eco_extract says (flow/eco_lib.tcl).
 set rerouted [dict create]
 set repairs 0
-set rounds 3
+set rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 3}]
 for {set round 1} {$round <= $rounds} {incr round} {
   foreach net [eco_route_touched [eco_touched_nets] $round] {
     dict set rerouted [$net getName] 1
   }
-  extract_parasitics {*}$::env(EXTRACT_TOOL_OPTIONS) -ext_model_file $::env(RCX_RULES)
+  eco_extract
   set setup_slack [tcl::mathfunc::min [worst_slack -corner slow -max] [worst_slack -corner fast -max]]
   set hold_slack [tcl::mathfunc::min [worst_slack -corner slow -min] [worst_slack -corner fast -min]]
   set eco_slack [eco_setup_slack]

@@ -1,5 +1,6 @@
 # TRACED FIXES
-# Metal-only changes of release 1.3's own costs, listed per level in
+# Metal-only changes of a layout's own costs (release 1.3's in the rev3 stage,
+# revision 4's in the rev4 stage), listed per level in
 # FIXES with their reasons:
 #  reread PIN SOURCE FUNCTION  PIN leaves its net for the output of the
 #                              nearest free spare of FUNCTION, whose input

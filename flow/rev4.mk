@@ -30,6 +30,8 @@ rev4-src: $(REV4_SRC)/.applied
 # them. Its scan chains are ECO 1's, as in releases 1.3 and 1.4.
 REV4_SPARE_TIES = $(CURDIR)/$(REV4_DIR)/spare_ties.txt
 REV4_ECO_FILES = ECO=$(ECO3) ECO_PATCH="$(REV4_PATCHES)" ECO_SPARE_TIES=$(REV4_SPARE_TIES) ECO_LOCK_START=1 ECO_CONES_OPTIONS="$(REV4_CONES_OPTIONS)" \
+  ECO_CAPACITANCE_SCALES="slow $(CAPACITANCE_SCALE_slow) fast $(CAPACITANCE_SCALE_fast)" ECO_SETUP_MARGIN=$(REV4_SETUP_MARGIN) \
+  ECO_ROUNDS=$(REV4_ECO_ROUNDS) \
   RELEASE_NETLIST=$(CURDIR)/$(REV3_NETLIST) RELEASE_DB=$(CURDIR)/$(REV3_FINAL_DB) \
   RELEASE_DEF=$(CURDIR)/$(REV3_FINAL_DEF) RELEASE_ROUTED_NETLIST=$(CURDIR)/$(REV3_FINAL_NETLIST) \
   RELEASE_SCAN_CHAINS=$(CURDIR)/$(REV3_SCAN_CHAINS)
@@ -40,6 +42,15 @@ REV4_ECO_FILES = ECO=$(ECO3) ECO_PATCH="$(REV4_PATCHES)" ECO_SPARE_TIES=$(REV4_S
 # the ID bits of the read register their folds, and bus_rdata[10] came within
 # 16 ps of its setup at ten antennas.
 REV4_CONES_OPTIONS = --copy filter.broken,filter.refused_pending
+# The route stage times its rounds as sign-off times the layout (the kit's
+# via resistance, capacitance scaled by corner; eco_extract in
+# flow/eco_lib.tcl). With the frozen flow's extraction, the stage read the
+# copied cones' paths about 0.3 ns faster than sign-off and stopped
+# repairing them at +0.19 and +0.23 ns by sign-off's reading. Its margin is
+# release 1.4's worst setup slack at twelve antennas, +0.327 ns, with 73 ps
+# for the two extractors' differences, which reached 40 ps on these paths.
+REV4_SETUP_MARGIN = 0.40
+REV4_ECO_ROUNDS = 6
 
 # The ECO call's outputs are named by full path as well, and each is remade
 # by that call alone.
@@ -59,6 +70,37 @@ $(REV4_SPARE_TIES): $(REV3_USED_SPARES) $(REV2_FINAL_NETLIST) flow/spare_ties.py
 
 $(REV4_ECO_ROUTE_DB) $(REV4_ECO_CELLS) $(REV4_NETLIST) $(REV4_SCAN_CHAINS) $(REV4_RETURNED_SPARES): rev4-eco ;
 
+# TRACED FIXES
+# Metal-only changes of the ECO's layout (flow/rev3_fixes.tcl), listed per
+# level with their reasons. A level without a list goes from the ECO's
+# layout straight to the hold stage. The fixes take no spare cell.
+REV4_FIXES_combining_core = flow/rev4_fixes.txt
+REV4_FIXES = $(REV4_FIXES_$(DESIGN_NAME))
+REV4_FIXES_DIR = $(REV4_DIR)/flow
+REV4_FIXES_DB = $(REV4_FIXES_DIR)/0_fixes.odb
+REV4_FIXES_DEF = $(REV4_FIXES_DIR)/0_fixes.def
+REV4_FIXES_NETLIST = $(REV4_FIXES_DIR)/0_fixes.v
+REV4_FIX_SPARES = $(REV4_FIXES_DIR)/fix_spares.txt
+REV4_HOLD_IN = $(if $(REV4_FIXES),$(REV4_FIXES_DB),$(REV4_ECO_ROUTE_DB))
+
+.PHONY: rev4-fixes
+rev4-fixes: $(REV4_HOLD_IN)
+
+ifneq ($(REV4_FIXES),)
+$(eval $(call stamp,$(REV4_FIXES_DIR)/0_fixes.sum,$(REV4_ECO_ROUTE_DB) $(REV4_FIXES) $(SDC_FILE) flow/load_corners.tcl \
+  flow/rev3_fixes.tcl flow/eco_lib.tcl,$(LAYOUT_SETTINGS) FAST_LIB_FILES MIN_ROUTING_LAYER MAX_ROUTING_LAYER RCX_RULES \
+  EXTRACT_TOOL_OPTIONS THREADS))
+
+$(REV4_FIXES_DB): $(REV4_FIXES_DIR)/0_fixes.sum
+	DB_IN=$(REV4_ECO_ROUTE_DB) DB_OUT=$@ DEF_OUT=$(REV4_FIXES_DEF) NETLIST_OUT=$(REV4_FIXES_NETLIST) FIXES=$(REV4_FIXES) \
+	  FIX_SPARES=$(REV4_FIX_SPARES) REPORTS_DIR=$(REV4_FIXES_DIR)/reports \
+	  $(LAYOUT) flow/rev3_fixes.tcl > $(@:.odb=.log) 2>&1 || { tail -20 $(@:.odb=.log); exit 1; }
+	@grep -E '^(Fix|Worst|Traced)' $(@:.odb=.log)
+	@if grep -qv '^#' $(REV4_FIX_SPARES); then echo "$(REV4_FIX_SPARES): a fix of revision 4 took a spare"; exit 1; fi
+
+$(REV4_FIXES_DEF) $(REV4_FIXES_NETLIST) $(REV4_FIX_SPARES): $(REV4_FIXES_DB) ;
+endif
+
 # HOLD BETWEEN THE CLOCKS
 # Under the shift mode's constraints, the nets into the registers that one
 # clock captures from the other take delay cells until hold meets the frozen
@@ -76,12 +118,12 @@ REV4_HOLD_SDC = constraints/shift.sdc
 .PHONY: rev4-hold rev4-gds
 rev4-hold: $(REV4_HOLD_DB)
 
-$(eval $(call stamp,$(REV4_FLOW_DIR)/1_hold.sum,$(REV4_ECO_ROUTE_DB) $(REV4_HOLD_SDC) flow/load_corners.tcl \
+$(eval $(call stamp,$(REV4_FLOW_DIR)/1_hold.sum,$(REV4_HOLD_IN) $(REV4_HOLD_SDC) flow/load_corners.tcl \
   flow/rev4_hold.tcl flow/eco_lib.tcl flow/eco_report.tcl,$(LAYOUT_SETTINGS) FAST_LIB_FILES MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
   DIODE_CELL FILL_CELLS RCX_RULES EXTRACT_TOOL_OPTIONS HOLD_SLACK_MARGIN THREADS))
 
 $(REV4_HOLD_DB): $(REV4_FLOW_DIR)/1_hold.sum
-	DB_IN=$(REV4_ECO_ROUTE_DB) DB_OUT=$@ DEF_OUT=$(REV4_HOLD_DEF) NETLIST_OUT=$(REV4_HOLD_NETLIST) SDC_FILE=$(REV4_HOLD_SDC) \
+	DB_IN=$(REV4_HOLD_IN) DB_OUT=$@ DEF_OUT=$(REV4_HOLD_DEF) NETLIST_OUT=$(REV4_HOLD_NETLIST) SDC_FILE=$(REV4_HOLD_SDC) \
 	  ECO_NEW_CELLS=$(REV4_HOLD_CELLS) ECO_TOUCHED_NETS=$(REV4_HOLD_NETS) REPORTS_DIR=$(REV4_REPORTS_DIR) \
 	  $(LAYOUT) flow/rev4_hold.tcl > $(@:.odb=.log) 2>&1 || { tail -20 $(@:.odb=.log); exit 1; }
 	@grep -E '^Shift hold' $(@:.odb=.log)
