@@ -43,6 +43,13 @@ then delay cells for the shift mode's hold between the clocks. ``ID`` reads
   attempt at twelve, and runs 88 and 89 renew the recorded figures at ten
   and twelve antennas, with the own checks, view self-tests and tracking
   test of run 86 made again at ten.
+* Runs 91 and 92 are sign-off's frozen, timing and goals groups on the run
+  82 layouts with the new goal on the worst setup slack (below, Setup
+  against release 1.4). Runs 93 and 94 are the same groups on the layouts
+  whose ECO stage times its repair as sign-off does, and run 95 on the
+  ten-antenna one with its traced fix: the layouts that are released.
+* Runs 96 and 97 renew the recorded figures of those layouts at ten and
+  twelve antennas.
 
 The patch and the bench
 -----------------------
@@ -172,7 +179,7 @@ equivalence and RTL groups pass at both levels. With the three options, the
 held netlists and DEFs of releases 1.1 to 1.4 still come out byte for byte
 at both levels (run 82).
 
-.. list-table:: ECO 3 at each level (run 82)
+.. list-table:: ECO 3 at each level (runs 93 and 94)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -192,15 +199,93 @@ at both levels (run 82).
      - 4,223 (2,319)
      - 5,090 (2,917)
    * - route rounds, repair cells
-     - 3, 121
-     - 3, 318
-   * - setup at the ECO's endpoints, router extraction, by round
-     - +0.188, +0.379, +0.427 ns
-     - -0.915, +0.484, +0.506 ns
+     - 6, 177
+     - 6, 481
+   * - setup at the ECO's endpoints by round, timed as sign-off times
+     - -0.131, +0.303, +0.285, +0.251, +0.372, +0.336 ns
+     - -1.410, +0.322, +0.318, +0.342, +0.355, +0.368 ns
 
-The ECO's endpoints stay below the stage's aim of 0.55 ns at the router's
-extraction at both levels after three rounds. The stage fails only below
-zero, and sign-off's slack group reads them (below).
+The route stage keeps the last round. Its aim at the ECO's endpoints,
++0.40 ns, is not reached at either level after six rounds; the stage fails
+only below zero, and sign-off's slack group reads the result (below).
+
+Setup against release 1.4
+-------------------------
+
+Release 1.4's worst setup paths were +0.2773 ns at ten antennas and +0.3268
+ns at twelve (runs 67 and 68). The first rev4 layouts (run 82) were 86 and
+99 ps worse, both on ECO 3's own paths into ``filter.refused_pending``:
+from ``memory_test.state[0]`` through the new term of the accept condition
+at ten antennas, and from the dump strobe through the copied cone at
+twelve. Next came the new dump-load term into the dump registers and the
+test's start term (``filter.update_busy`` to ``lanes[2].correlate.dump_i[9]``
+at +0.206 ns and to ``memory_test.wait_count[2]`` at +0.219 ns, ten
+antennas). Each revision 4 configuration now holds the worst ``func``
+setup slack at the slow corner to release 1.4's figure with a goal.
+
+All of these paths run on long wires between the copied cones, the memory
+test, the register file and the lanes. The ECO's route stage repairs its
+endpoints in rounds, but it timed them with the router's extraction: nominal
+capacitance, and the via cuts at the tenth of the technology LEF's
+resistance that the platform's ``setRC.tcl`` sets for estimates. Sign-off
+keeps the LEF's cuts and scales the capacitance by 1.12 at the slow corner.
+On these paths the stage read about 0.3 ns more slack than sign-off
+(``filter.refused_pending`` +0.51 ns against +0.19 ns), so it stopped at
++0.43 ns by its own reading, below its aim of 0.55 ns, and left the paths
+as they were.
+
+The rev4 ECO call now sets ``ECO_CAPACITANCE_SCALES``: each round extracts
+with the LEF's cut resistances, writes the nominal SPEF and reads it back
+per corner with the capacitance scaled as sign-off scales it
+(``eco_extract`` in ``flow/eco_lib.tcl``). On the run 82 layout that
+timing came within 40 ps of sign-off's on the four paths above, either
+way. The stage repairs to +0.40 ns in up to six rounds. ECO 1 and the
+other stages leave the option unset, and the held netlists and DEFs of
+releases 1.2 to 1.4 come out byte for byte at ten antennas after the
+change.
+
+With that alone (runs 93 and 94) ECO 3's paths are at +0.350 ns or more at
+ten antennas and +0.393 ns or more at twelve. The worst path at ten
+antennas is then release 1.4's own, ``filter.nco_load`` to
+``lanes[1].oscillator.phase[31]``, 1.4 ps below release 1.4: ECO 3's new
+wires cross the clock trunk that launches the strobe, and its first two
+buffers take 4.2 and 3.2 fF more. A traced fix of the rev4 stage
+(``flow/rev4_fixes.txt``, by the rev3 stage's ``flow/rev3_fixes.tcl``)
+moves the path's load ``_127841_/A`` from the one-fold buffer
+``fanout20655`` to ``net18742``, which that buffer repeats (run 95). At
+twelve antennas the worst path is release 1.4's own as well,
+``core.pairs[5].align.sample_b[2]`` to ``core.lanes[11].rotate.q_cos[17]``.
+
+.. list-table:: Worst ``func`` setup slack, slow corner, and the goal (sign-off's frozen, timing and goals groups)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - layout
+     - ``combining_core``, goal +0.2773 ns
+     - ``combining_core_a12``, goal +0.3268 ns
+   * - run 82 layouts (runs 91 and 92)
+     - +0.1913 ns, goal fails
+     - +0.2280 ns, goal fails
+   * - repair timed as sign-off (runs 93 and 94)
+     - +0.2759 ns, goal fails
+     - +0.3269 ns, goal passes
+   * - with the traced fix (run 95)
+     - +0.3293 ns, goal passes
+     - (no fix)
+
+Other timing figures of the same runs against run 82's layouts:
+
+* ``shift`` slow setup, the recovery of the reset tree from ``rst_n``:
+  +1.268 to +1.221 ns at ten antennas, +1.321 to +1.326 ns at twelve. At
+  ten antennas ECO 3's rerouted dump-register nets and new repair nets now
+  run beside the reset tree's buffer nets on that path (52 um of
+  ``lanes[2].correlate.dump_q[14]`` beside ``net15309``, 4.6 to 5.7 fF more
+  on it).
+* Hold, both modes: +0.120 ns at ten antennas as before, +0.0556 to
+  +0.0565 ns at twelve.
+* Clock latency and skew: 1.807 and 0.265 ns at ten antennas as before;
+  1.977 ns and 0.446 to 0.440 ns at twelve. Clock slew at the registers,
+  typical corner: 67.6 to 67.7 ps at ten, 64.8 to 66.4 ps at twelve.
 
 Hold between the clocks
 -----------------------
@@ -240,7 +325,7 @@ on the functional paths from the synchronized request, and sign-off read
 The layout
 ----------
 
-.. list-table:: Frozen comparison with release 1.4 (run 82)
+.. list-table:: Frozen comparison with release 1.4 (runs 95 and 94)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -248,14 +333,14 @@ The layout
      - ``combining_core``
      - ``combining_core_a12``
    * - logic cells added, removed, moved
-     - 4,474, 1,986, 0
-     - 5,545, 2,342, 0
+     - 4,530, 1,986, 0
+     - 5,708, 2,342, 0
    * - fillers removed or moved
-     - 8,938
-     - 10,001
-   * - nets rerouted (stage's count)
-     - 3,701
-     - 4,211
+     - 8,989
+     - 10,216
+   * - nets rerouted (stage's count; sign-off's)
+     - 3,847; 10,354
+     - 4,342; 12,385
 
 .. list-table:: Sign-off's timing of the rev4 layouts (``make rev4-signoff-try``)
    :header-rows: 1
@@ -289,13 +374,19 @@ The layout
      - +0.228 ns
      - +0.056 ns (``shift`` fast)
      - pass
+   * - run 95, ten antennas
+     - +0.329 ns
+     - +0.120 ns
+     - not run
+   * - run 94, twelve antennas
+     - +0.327 ns
+     - +0.056 ns (``shift`` fast)
+     - not run
 
-Revision 4 misses the aim that no path be worse than release 1.3's worst
-(+0.266 and +0.321 ns) by 75 and 93 ps. The worst paths are ECO 3's own:
-at ten antennas ``memory_test.state[0]`` to ``filter.refused_pending``, the
-new term of the accept condition, and at twelve ``core.registers.dump`` to
-``core.filter.refused_pending``. The signed-off figures are the release
-runs' (README).
+No setup path of revision 4 is worse than release 1.4's worst (+0.2773 and
++0.3268 ns), nor than release 1.1's at ten antennas (+0.291 ns). At twelve
+antennas the worst path, release 1.4's own, stays 10.2 ps below release
+1.1's +0.337 ns. The signed-off figures are the release runs' (README).
 
 CI and the release runs
 -----------------------
