@@ -852,3 +852,40 @@ index 00afb1f..6e1bfcd 100644
    localparam string GENERATOR_OPTIONS = "";
  `endif
    localparam int SCHEDULE_WORDS = 1 << 17;
+diff --git a/tests/formal/start_sync_miter.sv b/tests/formal/start_sync_miter.sv
+--- a/tests/formal/start_sync_miter.sv
++++ b/tests/formal/start_sync_miter.sv
+@@ -8,6 +8,7 @@
+   input logic                bist_start,
+   input logic                run,
+   input logic                filter_en,
++  input logic                filter_busy,
+   input logic [ANTENNAS/2:0] sram_fail
+ );
+ 
+@@ -68,6 +69,7 @@
+     logic        done;
+     logic        fail;
+     logic        restart;
++    logic        active;
+   } outputs_t;
+ 
+   outputs_t design_out;
+@@ -82,6 +84,8 @@
+     .bist_start_sync(start_design),
+     .run(run),
+     .filter_en(filter_en),
++    .filter_busy(filter_busy),
++    .bist_active(design_out.active),
+     .bist_en(design_out.en),
+     .bist_men(design_out.men),
+     .bist_wen(design_out.wen),
+@@ -108,6 +112,8 @@
+     .bist_start_sync(start_mutant),
+     .run(run),
+     .filter_en(filter_en),
++    .filter_busy(filter_busy),
++    .bist_active(mutant_out.active),
+     .bist_en(mutant_out.en),
+     .bist_men(mutant_out.men),
+     .bist_wen(mutant_out.wen),
