@@ -849,7 +849,9 @@ Functional ECO 3 (revision 4)
 
 A reading of release 1.4 against the specification's rules on accepted
 dumps, the memory test and scan gave three faults (J1 to J3), and the mend
-of J2 showed a fourth place where the test and the filter meet (J4). Results
+of J2 showed a fourth place where the test and the filter meet (J4). The
+first layouts of revision 4 then made the worst setup path worse than
+release 1.4's (J5). Results
 are from the runs of the run record "Revision 4, functional ECO 3 on release
 1.4's layout".
 
@@ -911,7 +913,8 @@ are from the runs of the run record "Revision 4, functional ECO 3 on release
        the same flops keep their slack.
      - sign-off's timing of the ``shift`` mode at the fast corner, and the
        hold stage's own report of the 78 crossing endpoints
-     - see the run record (runs 80 and 81)
+     - passed: worst hold +0.120 ns (N = 10) and +0.056 ns (N = 12, on a
+       path between the clocks) in the release runs 98 and 100
    * - J4
      - A ``COV`` read during a memory test is granted by the filter and
        returns the test's data, since the test holds the SRAM.
@@ -920,3 +923,21 @@ are from the runs of the run record "Revision 4, functional ECO 3 on release
      - the model, which matches the RTL on this rule, and the interface
        specification's wait table
      - not covered by a bench segment of its own
+   * - J5
+     - The worst ``func`` setup path at the slow corner of the first rev4
+       layouts is ECO 3's own, into ``filter.refused_pending``, 86 ps
+       (N = 10) and 99 ps (N = 12) below release 1.4's worst. The ECO's
+       route stage timed its repair with the router's extraction, which
+       read these long paths about 0.3 ns faster than sign-off.
+     - medium
+     - The rev4 ECO stage times its repair rounds as sign-off times the
+       layout (the technology LEF's via resistance, capacitance scaled by
+       corner) and repairs to +0.40 ns in up to six rounds; at N = 10 one
+       traced metal fix takes back 1.4 ps that ECO 3's wires took from
+       release 1.4's own worst path.
+     - a goal of each level's revision 4 sign-off configuration: the worst
+       ``func`` setup slack at the slow corner at least release 1.4's,
+       +0.2773 and +0.3268 ns
+     - passed: the goal fails on the first layouts (+0.1913 and +0.2280 ns,
+       runs 91 and 92) and passes on the released ones (+0.3293 and
+       +0.3269 ns, runs 98 and 100)

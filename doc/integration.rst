@@ -19,10 +19,10 @@ Release 1.3 is revision 2 of both levels for the mask set, with ECO 1's
 cells placed again and spare cells for later metal-only fixes (`Release
 1.3`_ and `Spare cells`_). Release 1.4 is revision 3, functional ECO 2 made in
 the metal and via layers of release 1.3's layout with three spare cells at
-each level (`Release 1.4`_). Revision 4, functional ECO 3 with cells added in
-free sites of release 1.4's layout, which also meets hold between the clocks
-in the shift mode, is built for release 1.5 but not yet released
-(`Revision 4`_).
+each level (`Release 1.4`_). Release 1.5 (commit 00b3204) is revision 4,
+functional ECO 3 with cells added in free sites of release 1.4's layout,
+which also meets hold between the clocks in the shift mode (`Release
+1.5`_).
 
 Outline
 =======
@@ -1068,11 +1068,10 @@ inverted value from an eight-fold inverter instead of the two-fold one on the
 strobe's worst path, and at twelve antennas the spare clock net and one tie
 net are routed away from the worst path's data nets.
 
-Revision 4
-==========
+Release 1.5
+===========
 
-Revision 4 of both levels, planned as release 1.5, is functional ECO 3,
-with which a dump during an update leaves the update's dump registers, the
+Release 1.5 is revision 4 of both levels, functional ECO 3, with which a dump during an update leaves the update's dump registers, the
 memory test and the filter never meet on the covariance SRAM, and the shift
 mode's hold between ``clk`` and ``hclk`` is timed and met (specification,
 Dump timing, Accepted dumps and Memory test; interface specification, the
@@ -1097,12 +1096,33 @@ mode. It is a new layout of every mask layer. For the chip:
 * The three spare cells that revision 3 used are free again, tied as release
   1.3 left them, and the spare table marks none as used.
 
-Until its release runs are made, the figures of revision 4 are those of the
-README's targets table, from the ten-antenna release run of commit
-``36e4b70`` (run 86) and from sign-off's timing, equivalence and frozen
-groups at twelve antennas (run 82). The worst setup slack is +0.191 ns and
-+0.228 ns, and the worst hold slack +0.120 ns and +0.056 ns, the latter on a
-path between the clocks in the shift mode.
+.. list-table:: Figures of release 1.5 (release runs 98 at ten antennas and 100 at twelve)
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - figure
+     - ``combining_core``
+     - ``combining_core_a12``
+   * - worst setup and hold slack
+     - +0.329 ns, +0.120 ns
+     - +0.327 ns, +0.056 ns (``shift`` fast, a path between the clocks)
+   * - power, ``workload`` bench, typical corner
+     - 223.9 mW
+     - 262.6 mW
+   * - static IR drop, worst rail
+     - 0.132%
+     - 0.128%
+   * - clock latency and skew (sign-off)
+     - 1.807 ns, 0.265 ns
+     - 1.977 ns, 0.440 ns
+   * - hand-off models against the layout, worst
+     - -7.8 ps (``haddr[3]`` setup, slow)
+     - -3.5 ps (``haddr[3]`` setup, fast)
+
+No ``func`` setup path at the slow corner is worse than release 1.4's worst
+(+0.277 and +0.327 ns). At ten antennas one metal change of the layout
+moves a load of the load strobe's tree from a one-fold buffer to the net
+that the buffer repeats; it changes no function.
 
 Spare cells
 ===========

@@ -50,6 +50,10 @@ then delay cells for the shift mode's hold between the clocks. ``ID`` reads
   ten-antenna one with its traced fix: the layouts that are released.
 * Runs 96 and 97 renew the recorded figures of those layouts at ten and
   twelve antennas.
+* Run 98 is the release run of ``00b3204`` at ten antennas, run 99 CI from
+  a clean clone of the same commit, run 100 the release run at twelve
+  antennas, and run 101 the survivor proofs of revision 4 with their
+  harness mended.
 
 The patch and the bench
 -----------------------
@@ -241,7 +245,7 @@ per corner with the capacitance scaled as sign-off scales it
 timing came within 40 ps of sign-off's on the four paths above, either
 way. The stage repairs to +0.40 ns in up to six rounds. ECO 1 and the
 other stages leave the option unset, and the held netlists and DEFs of
-releases 1.2 to 1.4 come out byte for byte at ten antennas after the
+releases 1.2 to 1.4 come out byte for byte at both levels after the
 change.
 
 With that alone (runs 93 and 94) ECO 3's paths are at +0.350 ns or more at
@@ -438,6 +442,43 @@ Run 87 asked for the release run at twelve antennas together with
    SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
 
 Runs 88 and 89 renewed the record in runs of their own
-(``--only exceptions,constrained,routing,parasitics --record``). Release
-runs of both levels against the renewed record have not been made, so
-revision 4 has no SIGNOFF PASS yet.
+(``--only exceptions,constrained,routing,parasitics --record``) on those
+layouts, which the layouts of section Setup against release 1.4 replaced
+before any release run.
+
+Release 1.5
+-----------
+
+Runs 96 and 97 renewed the recorded wire length of the layouts of
+``9d7be98`` (6.75849e6 to 6.75821e6 um and 7.82324e6 to 7.82402e6 um) in
+runs of their own. Run 99, CI from a clean clone of ``00b3204``, passed in
+29 min 38 s beside release run 98, with legs of 1,775 s and 1,750 s.
+
+Release runs 98 and 100 made ``make signoff SIGNOFF_ARGS=--release`` from
+clean checkouts of ``00b3204``, one after the other, in 62 and 70 minutes
+with largest processes of 12.9 and 15.9 GB. The sign-off command passed at
+both levels:
+
+.. code-block:: text
+
+   PASS  goals        13 of 13 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       44 of 44 items passed, 0 s
+   SIGNOFF PASS combining_core: 31 passed; not applicable: lock, levels, faults
+
+   PASS  goals        13 of 13 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       48 of 48 items passed, 0 s
+   SIGNOFF PASS combining_core_a12: 31 passed; not applicable: lock, levels, faults
+
+Run 98's view self-tests, own checks, hand-off folder and tracking test
+exit 0. Run 100's view self-tests, own checks and hand-off folder exit 0,
+and its survivor proofs (``make prove-survivors-rev4``) exit 2: ECO 3 gave
+``mbist`` the input ``filter_busy`` and the output ``bist_active``, but the
+patch left the start synchronizer's miter as it was, so each of its two
+``mbist`` instances had ``filter_busy`` undriven and free on its own, and
+the proof failed at once. ``a70a4dc`` adds the shared input and compares
+``bist_active`` in the revision 4 patch, which changes no RTL, model or
+bench file. Run 101, the same proofs there, passes at both levels, and the
+three self-tests fail as they must.
+

@@ -62,3 +62,14 @@ run,stage,cells,core_area_um2,utilization_pct,wns_ns,tns_ns,hold_ns,overflow,drc
 66,ci rev3 release commit alone,,,,,,,,,16_rev3.rst
 67,rev3 release,124218,4130761,60.03,0.277,0.0,0.120,,0,16_rev3.rst
 68,a12 rev3 release,144642,4794826,60.3,0.327,0.0,0.122,,0,16_rev3.rst
+91,rev4 frozen timing goals (10) on the run 82 layout,,,,0.191,0.0,0.120,,,17_rev4.rst
+92,a12 rev4 frozen timing goals on the run 82 layout,,,,0.228,0.0,0.056,,,17_rev4.rst
+93,rev4 frozen timing goals (10) repair timed as sign-off,,,,0.276,0.0,0.120,,,17_rev4.rst
+94,a12 rev4 frozen timing goals repair timed as sign-off,,,,0.327,0.0,0.056,,,17_rev4.rst
+95,rev4 frozen timing goals (10) with the traced fix,,,,0.329,0.0,0.120,,,17_rev4.rst
+96,rev4 record (10),,,,,,,,,17_rev4.rst
+97,a12 rev4 record,,,,,,,,,17_rev4.rst
+98,rev4 release,126762,4130761,60.52,0.329,0.0,0.120,,0,17_rev4.rst
+99,ci rev4 release commit beside run 98,,,,,,,,,17_rev4.rst
+100,a12 rev4 release,148008,4794826,60.88,0.327,0.0,0.056,,0,17_rev4.rst
+101,rev4 survivor proofs with the mended harness,,,,,,,,,17_rev4.rst
