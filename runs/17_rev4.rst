@@ -53,7 +53,7 @@ then delay cells for the shift mode's hold between the clocks. ``ID`` reads
 * Run 98 is the release run of ``00b3204`` at ten antennas, run 99 CI from
   a clean clone of the same commit, run 100 the release run at twelve
   antennas, and run 101 the survivor proofs of revision 4 with their
-  harness mended.
+  harness mended. Run 102 is CI from a clean clone of ``f92cfce``.
 
 The patch and the bench
 -----------------------
@@ -481,4 +481,8 @@ the proof failed at once. ``a70a4dc`` adds the shared input and compares
 ``bist_active`` in the revision 4 patch, which changes no RTL, model or
 bench file. Run 101, the same proofs there, passes at both levels, and the
 three self-tests fail as they must.
+
+Run 102, CI from a clean clone of ``f92cfce`` alone, passed in 27 min 55 s,
+with legs of 1,662 s and 1,671 s side by side, a machine peak of 7.7 GB and
+a disk peak of 19.6 GB.
 

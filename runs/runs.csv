@@ -73,3 +73,4 @@ run,stage,cells,core_area_um2,utilization_pct,wns_ns,tns_ns,hold_ns,overflow,drc
 99,ci rev4 release commit beside run 98,,,,,,,,,17_rev4.rst
 100,a12 rev4 release,148008,4794826,60.88,0.327,0.0,0.056,,0,17_rev4.rst
 101,rev4 survivor proofs with the mended harness,,,,,,,,,17_rev4.rst
+102,ci f92cfce alone,,,,,,,,,17_rev4.rst

@@ -31,7 +31,7 @@ view self-tests and own checks exit 0, but its survivor proofs failed at
 once: the proof harness of the start synchronizer still lacked the memory
 test's new ports. The harness is mended in the revision 4 patch at commit
 `a70a4dc`, which changes no RTL, and there the proofs pass (run 101). CI
-passed from a clean clone of `00b3204` (run 99). Releases 1.0 to 1.4, with
+passed from clean clones of `00b3204` (run 99) and of `f92cfce` (run 102). Releases 1.0 to 1.4, with
 their commits, runs, targets tables and open items, are in
 [Releases](runs/releases.rst).
 
@@ -123,9 +123,10 @@ the specification's open items and the run records:
   lacked the memory test's new ports at `00b3204`; the proofs pass at
   `a70a4dc` (run 101), which changes the revision 4 patch in its proof
   harness alone.
-- CI took 29 min 38 s from a clean clone of `00b3204` beside release run 98
-  (run 99); run 90 took 27 min 03 s alone on the same steps before the
-  ECO stage's six repair rounds.
+- CI takes close to the aim of 30 minutes: 27 min 55 s alone from a clean
+  clone of `f92cfce` (run 102, legs of 1,662 s and 1,671 s side by side,
+  machine peak 7.7 GB, disk peak 19.6 GB), and 29 min 38 s from `00b3204`
+  beside release run 98 (run 99).
 - The releases before 1.5 were signed off without the shift mode's hold
   check between the clocks, which their layouts miss; `make signoff-rev3`
   and the older sign-off targets now report it.
