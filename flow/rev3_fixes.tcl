@@ -10,6 +10,10 @@
 #  reroute NET [LAYER X0 Y0 X1 Y1]...
 #                              NET loses its wires and is routed again, with
 #                              each box in um kept out of its layer meanwhile
+#  guard NET                   while the changed nets are routed, the track on
+#                              each side of every wire of NET above Metal1 is
+#                              kept out of their reach, so that none of them
+#                              runs beside NET
 # Every cell is locked while the changed nets are routed.
 set ::clock_tree_built 1
 source flow/load_corners.tcl
@@ -44,16 +48,156 @@ foreach line [split [read $file] "\n"] {
   set line [string trim [lindex [split $line "#"] 0]]
   if {$line eq ""} continue
   if {!(([lindex $line 0] eq "reread" && [llength $line] == 4) || ([lindex $line 0] eq "move" && [llength $line] == 3) ||
-        ([lindex $line 0] eq "reroute" && [llength $line] >= 2 && ([llength $line] - 2) % 5 == 0))} {
+        ([lindex $line 0] eq "reroute" && [llength $line] >= 2 && ([llength $line] - 2) % 5 == 0) ||
+        ([lindex $line 0] eq "guard" && [llength $line] == 2))} {
     eco_fail "cannot read the line '$line'"
   }
   lappend fixes $line
 }
 close $file
 
+# The box on each side of a wire of the layer's direction starts beyond the
+# spacing from the wire and its vias and ends before the spacing to the second
+# track, so that it blocks the first track alone. Where another shape of NET
+# on that layer, a jog or a via, comes within the spacing of a box, the box
+# is cut there. Pieces under 1 um are left out.
+proc guard_boxes {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    eco_fail "no wires on the guarded net [$net getName]"
+  }
+  set shapes {}
+  set it [odb::dbWireShapeItr]
+  $it begin $wire
+  set shape [odb::dbShape]
+  while {[$it next $shape]} {
+    if {[$shape isVia]} {
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} {
+        set via [$shape getVia]
+      }
+      lassign [$shape getViaXY] via_x via_y
+      foreach box [$via getBoxes] {
+        set layer [$box getTechLayer]
+        if {$layer ne "NULL" && [$layer getType] eq "ROUTING"} {
+          lappend shapes [list $layer [expr {$via_x + [$box xMin]}] [expr {$via_y + [$box yMin]}] \
+            [expr {$via_x + [$box xMax]}] [expr {$via_y + [$box yMax]}] via]
+        }
+      }
+    } else {
+      lappend shapes [list [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] wire]
+    }
+  }
+  set boxes {}
+  set index 0
+  foreach entry $shapes {
+    lassign $entry layer x0 y0 x1 y1 kind
+    set own $index
+    incr index
+    if {$kind ne "wire" || [$layer getRoutingLevel] < 2} continue
+    set horizontal [expr {[$layer getDirection] eq "HORIZONTAL"}]
+    if {$horizontal ? ($x1 - $x0 <= $y1 - $y0) : ($y1 - $y0 <= $x1 - $x0)} continue
+    set grid [$::block findTrackGrid $layer]
+    if {$grid eq "NULL"} {
+      eco_fail "no tracks on [$layer getName]"
+    }
+    set half [expr {[$layer getWidth] / 2}]
+    set spacing [$layer getSpacing]
+    set near [expr {$half + $spacing + round(0.04 * $::dbu)}]
+    if {$horizontal} {
+      set pitch [lindex [$grid getGridPatternY 0] 2]
+      set centre [expr {($y0 + $y1) / 2}]
+      set start $x0
+      set end $x1
+    } else {
+      set pitch [lindex [$grid getGridPatternX 0] 2]
+      set centre [expr {($x0 + $x1) / 2}]
+      set start $y0
+      set end $y1
+    }
+    set far [expr {min($pitch + $half + round(0.01 * $::dbu), 2 * $pitch - $near)}]
+    foreach side [list [list [expr {$centre + $near}] [expr {$centre + $far}]] \
+                       [list [expr {$centre - $far}] [expr {$centre - $near}]]] {
+      lassign $side low high
+      set spans [list [list $start $end]]
+      set other 0
+      foreach entry2 $shapes {
+        lassign $entry2 layer2 u0 v0 u1 v1
+        if {$other == $own || $layer2 ne $layer} {
+          incr other
+          continue
+        }
+        incr other
+        if {!$horizontal} {
+          lassign [list $v0 $u0 $v1 $u1] u0 v0 u1 v1
+        }
+        if {$v1 + $spacing <= $low || $v0 - $spacing >= $high} continue
+        set cut_low [expr {$u0 - $spacing}]
+        set cut_high [expr {$u1 + $spacing}]
+        set kept {}
+        foreach span $spans {
+          lassign $span a b
+          if {$cut_high <= $a || $cut_low >= $b} {
+            lappend kept $span
+            continue
+          }
+          if {$cut_low > $a} { lappend kept [list $a $cut_low] }
+          if {$cut_high < $b} { lappend kept [list $cut_high $b] }
+        }
+        set spans $kept
+      }
+      foreach span $spans {
+        lassign $span a b
+        if {$b - $a < round(1.0 * $::dbu)} continue
+        if {$horizontal} {
+          lappend boxes [list $layer $a $low $b $high]
+        } else {
+          lappend boxes [list $layer $low $a $high $b]
+        }
+      }
+    }
+  }
+  return $boxes
+}
+
+# The guard boxes that a router violation names against an obstruction: an
+# existing wire of another net on the guarded track. They are dropped and the
+# changed nets routed again, at most twice.
+proc guard_hits {path keepouts} {
+  set text [exec cat $path]
+  set hits {}
+  foreach {all sources x0 y0 x1 y1 layer_name} [regexp -all -inline \
+      {srcs: ([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $text] {
+    if {[string first "obstruction" $sources] < 0} continue
+    set reach [expr {round(0.22 * $::dbu)}]
+    lassign [lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $::dbu)}}] x0 y0 x1 y1
+    foreach keepout $keepouts {
+      set box [$keepout getBBox]
+      if {[[$box getTechLayer] getName] ne $layer_name} continue
+      if {[$box xMin] > $x1 + $reach || [$box xMax] < $x0 - $reach || [$box yMin] > $y1 + $reach || [$box yMax] < $y0 - $reach} continue
+      if {[lsearch -exact $hits $keepout] < 0} {
+        lappend hits $keepout
+      }
+    }
+  }
+  return $hits
+}
+
 set used_spares {}
 set keepouts {}
 foreach fix $fixes {
+  if {[lindex $fix 0] eq "guard"} {
+    set net [$block findNet [eco_odb_name [lindex $fix 1]]]
+    if {$net eq "NULL"} {
+      eco_fail "no net [lindex $fix 1]"
+    }
+    set boxes [guard_boxes $net]
+    foreach box $boxes {
+      lappend keepouts [odb::dbObstruction_create $block {*}$box]
+    }
+    puts "Fix: [lindex $fix 1] guarded by [llength $boxes] boxes"
+    continue
+  }
   if {[lindex $fix 0] eq "reroute"} {
     set net [$block findNet [eco_odb_name [lindex $fix 1]]]
     if {$net eq "NULL"} {
@@ -129,10 +273,24 @@ foreach fix $fixes {
 
 # ROUTE
 # The pins of each changed net join again in the reverse order, so that the
-# router builds the tree from the other end (eco_route_nets -reverse).
+# router builds the tree from the other end (eco_route_nets -reverse). Guard
+# boxes that met wires already there are dropped and the changed nets routed
+# again; a violation against a box that is left after the third route is a
+# fault like any other.
 set locked [eco_lock_all]
 eco_route_nets [dict values $changed] -reverse -congestion $::env(REPORTS_DIR)/fixes_congestion.rpt \
   -drc $::env(REPORTS_DIR)/fixes_drc.rpt
+foreach attempt {2 3} {
+  set hits [guard_hits $::env(REPORTS_DIR)/fixes_drc.rpt $keepouts]
+  if {![llength $hits]} break
+  foreach keepout $hits {
+    set keepouts [lsearch -all -inline -not -exact $keepouts $keepout]
+    odb::dbObstruction_destroy $keepout
+  }
+  puts "Fix: [llength $hits] guard boxes met wires already there; route $attempt"
+  eco_route_nets [dict values $changed] -congestion $::env(REPORTS_DIR)/fixes_congestion.rpt \
+    -drc $::env(REPORTS_DIR)/fixes_drc.rpt
+}
 foreach keepout $keepouts {
   odb::dbObstruction_destroy $keepout
 }

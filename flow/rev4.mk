@@ -75,6 +75,7 @@ $(REV4_ECO_ROUTE_DB) $(REV4_ECO_CELLS) $(REV4_NETLIST) $(REV4_SCAN_CHAINS) $(REV
 # level with their reasons. A level without a list goes from the ECO's
 # layout straight to the hold stage. The fixes take no spare cell.
 REV4_FIXES_combining_core = flow/rev4_fixes.txt
+REV4_FIXES_combining_core_a12 = flow/rev4_fixes_a12.txt
 REV4_FIXES = $(REV4_FIXES_$(DESIGN_NAME))
 REV4_FIXES_DIR = $(REV4_DIR)/flow
 REV4_FIXES_DB = $(REV4_FIXES_DIR)/0_fixes.odb
