@@ -204,8 +204,9 @@ File                                      Change
 
 The rev4 stage (``flow/rev4.mk``) runs the ECO stage above in a make call of
 its own with release 1.4's files as the start and the rev3 synthesis as the
-start netlist, then the shift mode's hold repair between the clocks
-(``flow/rev4_hold.tcl``). The ECO call sets three options that ECO 1 leaves
+start netlist, then the traced fixes of each level (``flow/rev4_fixes.txt``,
+``flow/rev4_fixes_a12.txt``, by ``flow/rev3_fixes.tcl``) and the shift
+mode's hold repair between the clocks (``flow/rev4_hold.tcl``). The ECO call sets three options that ECO 1 leaves
 unset: the spares that revision 3 used and ECO 3 leaves without loads go
 back to their release 1.3 ties (``ECO_SPARE_TIES``), the start cells are
 locked during the repairs (``ECO_LOCK_START``), and the cones of
@@ -219,6 +220,8 @@ Target                        What it does
 ============================  ======================================================
 ``rev4-eco``                  the ECO stage on release 1.4's layout, up to its
                               incremental route (``build/eco3``)
+``rev4-fixes``                the level's traced fixes: a moved load, and guarded
+                              tracks beside the reset tree and two clock leaves
 ``rev4-hold``                 delay cells on the launch nets of the failing
                               crossing paths, under the shift constraints
 ``rev4-gds``                  final files, the frozen comparison with release 1.4,
@@ -235,8 +238,9 @@ Target                        What it does
                               thrice-patched copy
 ============================  ======================================================
 
-``make signoff`` signs off the rev4 layout, planned as release 1.5 (the run record
-"Revision 4, functional ECO 3 on release 1.4's layout"). The rev4 layout is
+``make signoff`` signs off the rev4 layout, release 1.6 (the run record
+"Revision 4, functional ECO 3 on release 1.4's layout"). Release 1.5, the
+same revision without the guarded tracks, builds at commit ``00b3204``. The rev4 layout is
 built on release 1.4's, so every earlier stage and patch is still in the
 build and in CI. Of the rev3 targets only ``rev3-equiv`` left CI, and it
 still runs by hand, as ``make signoff-rev3`` does.

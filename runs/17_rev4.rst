@@ -54,6 +54,10 @@ then delay cells for the shift mode's hold between the clocks. ``ID`` reads
   a clean clone of the same commit, run 100 the release run at twelve
   antennas, and run 101 the survivor proofs of revision 4 with their
   harness mended. Run 102 is CI from a clean clone of ``f92cfce``.
+* Runs 103 and 104 are sign-off's frozen, timing and goals groups on the
+  guarded layouts of ``c257d5a`` (below, Guarded tracks), and run 105 its
+  timing group on release 1.4's layout at twelve antennas. Runs 106 and
+  107 renew the recorded figures of the guarded layouts.
 
 The patch and the bench
 -----------------------
@@ -290,6 +294,111 @@ Other timing figures of the same runs against run 82's layouts:
 * Clock latency and skew: 1.807 and 0.265 ns at ten antennas as before;
   1.977 ns and 0.446 to 0.440 ns at twelve. Clock slew at the registers,
   typical corner: 67.6 to 67.7 ps at ten, 64.8 to 66.4 ps at twelve.
+
+Release 1.5 carried these layouts. Section Guarded tracks takes back the
+``shift`` slow setup and the clock slew in metal.
+
+Guarded tracks
+--------------
+
+The repair of section Setup against release 1.4 took back ECO 3's own
+paths, but its rounds laid many nets anew, and three figures of the targets
+table moved the wrong way against the run 82 layouts: the ``shift`` slow
+setup slack at ten antennas and the clock slew at the registers at both
+levels (list above).
+
+Traced stage by stage against run 91, the recovery path of the reset tree
+from ``rst_n`` (``load_slew20176`` to ``rebuffer15730``, 18 nets, to the
+``RESET_B`` pins of ``lanes[2].correlate.dump_q[34..38]``) lost 51.8 ps of
+arrival: 41.5 ps at ``rebuffer15309`` and ``rebuffer15281``, whose net
+``net15309`` took 5.7 fF more from 52.3 um of
+``lanes[2].correlate.dump_q[14]`` and 23.5 um of
+``lanes[6].correlate.dump_i[4]`` beside it, and 16 ps at ``net13170``,
+``net14338`` and ``net14513``, beside ``net28986``, ``net29133`` and
+``net29388`` (``flow/wire_neighbours.py`` on the final DEFs). The worst
+clock slew at the registers is set by the leaf ``clknet_leaf_2__000419_``
+at ten antennas, with ``net26817`` now 49 um beside it, and by
+``clknet_leaf_88__000482_`` at twelve, which the ECO stage's router laid
+anew (20 segments in place of 14) with 17 new neighbours of 3 um or more.
+
+The traced fixes of the rev3 stage gained the kind ``guard NET``
+(``flow/rev3_fixes.tcl``): while the changed nets are routed, the first
+track on each side of NET's wires above Metal1 is kept out of their reach.
+The boxes stop short of NET's own jogs and vias; where the router finds a
+box on a wire that is already there, the box is dropped and the changed
+nets are routed again, three routes at most. Releases 1.2 to 1.4, whose
+fix lists have no guard, come out byte for byte as before
+(``check-release-1-4`` at both levels).
+
+* ``flow/rev4_fixes.txt`` (ten antennas) guards the 18 nets of the reset
+  path and the clock leaf, and routes again the 28 nets that run 3 um or
+  more beside them and did not in release 1.4, and ``net26817``. The first
+  route met 18 boxes on wires already there; the second was clean (30 nets
+  routed again, 0 router violations).
+* ``flow/rev4_fixes_a12.txt`` (twelve antennas, a new list) guards
+  ``clknet_leaf_88__000482_`` and routes again its 17 new neighbours (one
+  box dropped, 0 router violations).
+
+.. list-table:: Sign-off's frozen, timing and goals groups on the guarded layouts (runs 103 and 104) against the first released ones (runs 98 and 100) and the run 82 layouts (runs 91 and 92)
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - figure
+     - run 82 layout
+     - release 1.5
+     - guarded
+   * - ``shift`` slow setup, ten antennas
+     - +1.268 ns
+     - +1.221 ns
+     - +1.406 ns
+   * - ``shift`` slow setup, twelve antennas
+     - +1.321 ns
+     - +1.326 ns
+     - +1.326 ns
+   * - clock slew at the registers, typical, ten antennas
+     - 67.6 ps
+     - 67.7 ps
+     - 65.6 ps
+   * - clock slew at the registers, typical, twelve antennas
+     - 64.8 ps
+     - 66.4 ps
+     - 63.3 ps
+   * - ``func`` slow setup, ten and twelve antennas
+     - +0.191, +0.228 ns
+     - +0.3293, +0.32687 ns
+     - +0.3293, +0.32687 ns
+   * - hold, ten and twelve antennas
+     - +0.120, +0.056 ns
+     - +0.120, +0.056 ns
+     - +0.120, +0.056 ns
+   * - clock latency and skew, ten antennas
+     - 1.807, 0.265 ns
+     - 1.807, 0.265 ns
+     - 1.807, 0.265 ns
+   * - clock latency and skew, twelve antennas
+     - 1.977, 0.446 ns
+     - 1.977, 0.440 ns
+     - 1.977, 0.440 ns
+   * - cells added, ten and twelve antennas
+     - 4,474, 5,545
+     - 4,530, 5,708
+     - 4,530, 5,708
+
+The ``shift`` slow setup at ten antennas is now above release 1.4's own
++1.389 ns. The worst ``func`` path at twelve antennas,
+``core.pairs[5].align.sample_b[2]`` to ``core.lanes[11].rotate.q_cos[17]``,
+is release 1.4's own: sign-off's timing group on release 1.4's layout (run
+105) reads it at +0.326807 ns, and the guarded layout at +0.326867 ns, so
+the issue's +0.327 ns is that figure rounded. The cells that the repair of
+section Setup against release 1.4 added stay (4,530 and 5,708 against 4,474
+and 5,545 on the run 82 layouts), and with them 0.01 point of routed
+utilization at ten antennas: they are the buffers of that repair's rounds.
+The guards add, remove and move no cell.
+
+Runs 106 and 107 renewed the recorded wire length in runs of their own
+(``--only exceptions,constrained,routing,parasitics --record``): 6.75821e6
+to 6.75839e6 um at ten antennas and 7.82402e6 to 7.82415e6 um at twelve;
+exceptions, excepted and timed endpoints and the period bound unchanged.
 
 Hold between the clocks
 -----------------------

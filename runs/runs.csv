@@ -74,3 +74,8 @@ run,stage,cells,core_area_um2,utilization_pct,wns_ns,tns_ns,hold_ns,overflow,drc
 100,a12 rev4 release,148008,4794826,60.88,0.327,0.0,0.056,,0,17_rev4.rst
 101,rev4 survivor proofs with the mended harness,,,,,,,,,17_rev4.rst
 102,ci f92cfce alone,,,,,,,,,17_rev4.rst
+103,rev4 frozen timing goals (10) on the guarded layout,,,,0.329,0.0,0.120,,,17_rev4.rst
+104,a12 rev4 frozen timing goals on the guarded layout,,,,0.327,0.0,0.056,,,17_rev4.rst
+105,a12 release 1.4 layout timing group,,,,0.327,0.0,-0.521,,,17_rev4.rst
+106,rev4 record (10) guarded,,,,,,,,,17_rev4.rst
+107,a12 rev4 record guarded,,,,,,,,,17_rev4.rst

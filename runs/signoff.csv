@@ -40,7 +40,7 @@ combining_core,spare_groups,132
 combining_core,synth_cells,106961
 combining_core,throughput_samples_per_cycle,1
 combining_core,timed_endpoints,98367
-combining_core,wire_length_um,6.75821e+06
+combining_core,wire_length_um,6.75839e+06
 combining_core_a12,bench_latency_lane0_cycles,11
 combining_core_a12,bench_latency_lane10_cycles,11
 combining_core_a12,bench_latency_lane11_cycles,11
@@ -86,4 +86,4 @@ combining_core_a12,spare_groups,169
 combining_core_a12,synth_cells,123744
 combining_core_a12,throughput_samples_per_cycle,1
 combining_core_a12,timed_endpoints,113519
-combining_core_a12,wire_length_um,7.82402e+06
+combining_core_a12,wire_length_um,7.82415e+06
