@@ -914,7 +914,7 @@ are from the runs of the run record "Revision 4, functional ECO 3 on release
      - sign-off's timing of the ``shift`` mode at the fast corner, and the
        hold stage's own report of the 78 crossing endpoints
      - passed: worst hold +0.120 ns (N = 10) and +0.056 ns (N = 12, on a
-       path between the clocks) in the release runs 98 and 100
+       path between the clocks) in the release runs 108 and 110
    * - J4
      - A ``COV`` read during a memory test is granted by the filter and
        returns the test's data, since the test holds the SRAM.
@@ -934,10 +934,16 @@ are from the runs of the run record "Revision 4, functional ECO 3 on release
        layout (the technology LEF's via resistance, capacitance scaled by
        corner) and repairs to +0.40 ns in up to six rounds; at N = 10 one
        traced metal fix takes back 1.4 ps that ECO 3's wires took from
-       release 1.4's own worst path.
+       release 1.4's own worst path. The nets that the repair lays anew
+       beside the reset tree's recovery path from ``rst_n`` (N = 10) and
+       beside the clock leaves with the worst slew (both levels) are routed
+       again with those tracks guarded, so that no other timing figure is
+       worse than on the first layouts.
      - a goal of each level's revision 4 sign-off configuration: the worst
        ``func`` setup slack at the slow corner at least release 1.4's,
        +0.2773 and +0.3268 ns
      - passed: the goal fails on the first layouts (+0.1913 and +0.2280 ns,
        runs 91 and 92) and passes on the released ones (+0.3293 and
-       +0.3269 ns, runs 98 and 100)
+       +0.32687 ns, runs 108 and 110); ``shift`` slow setup +1.406 ns
+       (N = 10, +1.268 ns on the first layout) and clock slew 65.6 and
+       63.3 ps (67.6 and 64.8 ps), runs 108 and 110

@@ -19,10 +19,11 @@ Release 1.3 is revision 2 of both levels for the mask set, with ECO 1's
 cells placed again and spare cells for later metal-only fixes (`Release
 1.3`_ and `Spare cells`_). Release 1.4 is revision 3, functional ECO 2 made in
 the metal and via layers of release 1.3's layout with three spare cells at
-each level (`Release 1.4`_). Release 1.5 (commit 00b3204) is revision 4,
-functional ECO 3 with cells added in free sites of release 1.4's layout,
-which also meets hold between the clocks in the shift mode (`Release
-1.5`_).
+each level (`Release 1.4`_). Releases 1.5 (commit 00b3204) and 1.6
+(commit 52a9f80) are revision 4, functional ECO 3 with cells added in free
+sites of release 1.4's layout, which also meets hold between the clocks in
+the shift mode; release 1.6 changes only wires of release 1.5 and replaces
+it (`Release 1.6`_).
 
 Outline
 =======
@@ -1068,16 +1069,19 @@ inverted value from an eight-fold inverter instead of the two-fold one on the
 strobe's worst path, and at twelve antennas the spare clock net and one tie
 net are routed away from the worst path's data nets.
 
-Release 1.5
+Release 1.6
 ===========
 
-Release 1.5 is revision 4 of both levels, functional ECO 3, with which a dump during an update leaves the update's dump registers, the
+Release 1.6 is revision 4 of both levels, functional ECO 3, with which a dump during an update leaves the update's dump registers, the
 memory test and the filter never meet on the covariance SRAM, and the shift
 mode's hold between ``clk`` and ``hclk`` is timed and met (specification,
 Dump timing, Accepted dumps and Memory test; interface specification, the
 requests that meet). ECO 3 adds cells in free sites of release 1.4's routed layout, with no
 release cell moved, and delay cells on the bridge's crossings for the shift
-mode. It is a new layout of every mask layer. For the chip:
+mode. It is a new layout of every mask layer. Release 1.5 was the same
+revision with the same cells, netlist and pins; release 1.6 routes again
+the nets that ECO 3's repair had laid beside the reset tree's buffer nets
+and beside two clock leaves, and its timing models are new. For the chip:
 
 * Ports, pins, the pin order table, the outline and the LEF are release
   1.1's, byte for byte, as in releases 1.2 to 1.4.
@@ -1096,7 +1100,7 @@ mode. It is a new layout of every mask layer. For the chip:
 * The three spare cells that revision 3 used are free again, tied as release
   1.3 left them, and the spare table marks none as used.
 
-.. list-table:: Figures of release 1.5 (release runs 98 at ten antennas and 100 at twelve)
+.. list-table:: Figures of release 1.6 (release runs 108 at ten antennas and 110 at twelve)
    :header-rows: 1
    :widths: 34 33 33
 
@@ -1116,13 +1120,16 @@ mode. It is a new layout of every mask layer. For the chip:
      - 1.807 ns, 0.265 ns
      - 1.977 ns, 0.440 ns
    * - hand-off models against the layout, worst
-     - -7.8 ps (``haddr[3]`` setup, slow)
+     - -7.9 ps (``haddr[3]`` setup, slow)
      - -3.5 ps (``haddr[3]`` setup, fast)
 
 No ``func`` setup path at the slow corner is worse than release 1.4's worst
 (+0.277 and +0.327 ns). At ten antennas one metal change of the layout
 moves a load of the load strobe's tree from a one-fold buffer to the net
-that the buffer repeats; it changes no function.
+that the buffer repeats; it changes no function. The reset tree's recovery
+from ``rst_n`` meets the 6.45 ns bound of the ``shift`` constraints with
++1.406 ns at ten antennas and +1.326 ns at twelve, and the clock slew at the
+registers is 65.6 and 63.3 ps at the typical corner.
 
 Spare cells
 ===========

@@ -47,7 +47,7 @@ then delay cells for the shift mode's hold between the clocks. ``ID`` reads
   82 layouts with the new goal on the worst setup slack (below, Setup
   against release 1.4). Runs 93 and 94 are the same groups on the layouts
   whose ECO stage times its repair as sign-off does, and run 95 on the
-  ten-antenna one with its traced fix: the layouts that are released.
+  ten-antenna one with its traced fix: the layouts that release 1.5 carried.
 * Runs 96 and 97 renew the recorded figures of those layouts at ten and
   twelve antennas.
 * Run 98 is the release run of ``00b3204`` at ten antennas, run 99 CI from
@@ -58,6 +58,9 @@ then delay cells for the shift mode's hold between the clocks. ``ID`` reads
   guarded layouts of ``c257d5a`` (below, Guarded tracks), and run 105 its
   timing group on release 1.4's layout at twelve antennas. Runs 106 and
   107 renew the recorded figures of the guarded layouts.
+* Run 108 is the release run of ``52a9f80`` at ten antennas, run 109 CI
+  from a clean clone of the same commit beside it, and run 110 the release
+  run at twelve antennas.
 
 The patch and the bench
 -----------------------
@@ -595,3 +598,35 @@ Run 102, CI from a clean clone of ``f92cfce`` alone, passed in 27 min 55 s,
 with legs of 1,662 s and 1,671 s side by side, a machine peak of 7.7 GB and
 a disk peak of 19.6 GB.
 
+
+Release 1.6
+-----------
+
+Release 1.6 carries the guarded layouts of section Guarded tracks. Release
+runs 108 and 110 made ``make signoff SIGNOFF_ARGS=--release`` from clean
+checkouts of ``52a9f80``, one after the other, in 69 and 90 minutes with
+largest processes of 14.0 and 15.7 GB. The sign-off command passed at both
+levels:
+
+.. code-block:: text
+
+   PASS  goals        13 of 13 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       44 of 44 items passed, 0 s
+   SIGNOFF PASS combining_core: 31 passed; not applicable: lock, levels, faults
+
+   PASS  goals        13 of 13 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       48 of 48 items passed, 0 s
+   SIGNOFF PASS combining_core_a12: 31 passed; not applicable: lock, levels, faults
+
+Run 108's views, own checks, hand-off folder, view self-tests and tracking
+test exit 0 (tracking worst 0.79 of its bound, on the unchanged model); run
+110's views, own checks, hand-off folder, view self-tests and survivor
+proofs exit 0 (``make prove-survivors-rev4``, 25 s). The view check's worst
+difference is -7.9 ps (``haddr[3]`` setup, slow) at ten antennas and -3.5 ps
+(``haddr[3]`` setup, fast) at twelve.
+
+Run 109, CI from a clean clone of ``52a9f80`` beside release run 108,
+passed in 30 min 28 s, with legs of 1,824 s and 1,795 s side by side; its
+machine peaks, 19.3 GB and 29.9 GB of disk, include the release run.

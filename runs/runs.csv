@@ -79,3 +79,6 @@ run,stage,cells,core_area_um2,utilization_pct,wns_ns,tns_ns,hold_ns,overflow,drc
 105,a12 release 1.4 layout timing group,,,,0.327,0.0,-0.521,,,17_rev4.rst
 106,rev4 record (10) guarded,,,,,,,,,17_rev4.rst
 107,a12 rev4 record guarded,,,,,,,,,17_rev4.rst
+108,rev4 release guarded,126762,4130761,60.52,0.329,0.0,0.120,,0,17_rev4.rst
+109,ci rev4 release commit 52a9f80 beside run 108,,,,,,,,,17_rev4.rst
+110,a12 rev4 release guarded,148008,4794826,60.88,0.327,0.0,0.056,,0,17_rev4.rst
