@@ -60,7 +60,8 @@ then delay cells for the shift mode's hold between the clocks. ``ID`` reads
   107 renew the recorded figures of the guarded layouts.
 * Run 108 is the release run of ``52a9f80`` at ten antennas, run 109 CI
   from a clean clone of the same commit beside it, and run 110 the release
-  run at twelve antennas.
+  run at twelve antennas. Run 111 is CI from a clean clone of
+  ``e622028``.
 
 The patch and the bench
 -----------------------
@@ -630,3 +631,8 @@ difference is -7.9 ps (``haddr[3]`` setup, slow) at ten antennas and -3.5 ps
 Run 109, CI from a clean clone of ``52a9f80`` beside release run 108,
 passed in 30 min 28 s, with legs of 1,824 s and 1,795 s side by side; its
 machine peaks, 19.3 GB and 29.9 GB of disk, include the release run.
+
+Run 111, CI from a clean clone of ``e622028`` alone, passed in 35 min
+17 s, with legs of 2,113 s and 2,070 s side by side, a machine peak of
+7.2 GB and a disk peak of 19.1 GB: above the aim of 30 minutes and 7 min
+22 s longer than run 102. The extra time was not traced step by step.

@@ -82,3 +82,4 @@ run,stage,cells,core_area_um2,utilization_pct,wns_ns,tns_ns,hold_ns,overflow,drc
 108,rev4 release guarded,126762,4130761,60.52,0.329,0.0,0.120,,0,17_rev4.rst
 109,ci rev4 release commit 52a9f80 beside run 108,,,,,,,,,17_rev4.rst
 110,a12 rev4 release guarded,148008,4794826,60.88,0.327,0.0,0.056,,0,17_rev4.rst
+111,ci e622028 alone,,,,,,,,,17_rev4.rst

@@ -133,10 +133,12 @@ the specification's open items and the run records:
   20 ps of the own check.
 - At twelve antennas the worst setup path, release 1.4's own and untouched
   by ECO 3, stays 10.2 ps below release 1.1's +0.337 ns.
-- CI takes close to the aim of 30 minutes: 30 min 28 s from a clean clone
-  of `52a9f80` beside release run 108 (run 109, legs of 1,824 s and
-  1,795 s side by side), and 27 min 55 s alone from a clean clone of
-  `f92cfce` (run 102, machine peak 7.7 GB, disk peak 19.6 GB).
+- CI takes more than the aim of 30 minutes: 35 min 17 s alone from a
+  clean clone of `e622028` (run 111, legs of 2,113 s and 2,070 s side by
+  side, machine peak 7.2 GB, disk peak 19.1 GB), and 30 min 28 s from
+  `52a9f80` beside release run 108 (run 109), against 27 min 55 s alone at
+  `f92cfce` (run 102). The steps that took the extra minutes were not
+  timed one by one.
 - The releases before 1.5 were signed off without the shift mode's hold
   check between the clocks, which their layouts miss; `make signoff-rev3`
   and the older sign-off targets now report it.
