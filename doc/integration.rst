@@ -421,9 +421,10 @@ from the pins:
    high through ``rst_n`` starts nothing, so the pin must fall first. An edge
    while the filter is busy is ignored, so ``STATUS.BIST_BUSY`` reading 1
    shows that the test started.
-#. ``bist_done`` and ``bist_fail`` clear at the start, and ``dm_valid`` stays
-   low during the test. The test takes 3,592 ``clk`` cycles (23.2 us) from
-   ``STATUS.BIST_BUSY`` to ``bist_done``.
+#. ``bist_done`` and ``bist_fail`` clear at the start, and ``dm_valid`` is
+   low from the eighth edge after ``STATUS.BIST_BUSY`` rises (interface
+   specification, Memory test). The test takes 3,592 ``clk`` cycles (23.2 us)
+   from ``STATUS.BIST_BUSY`` to ``bist_done``.
 #. ``bist_done`` rises together with a valid ``bist_fail`` (1 if any compare
    failed), and both hold until the next test or ``rst_n``. ``STATUS`` shows
    a fail bit for each SRAM.
