@@ -402,12 +402,14 @@ signoff-rev3: $(FINAL_GDS) $(ECO_FINAL_FILES) $(REV2_FINAL_FILES) $(REV3_FINAL_F
 # release 1.3's, the rev3 stage held to release 1.4's, and the rev4 stage,
 # and on the rev4 layout the equivalence of its netlist with the
 # thrice-patched RTL, the shift and reset simulations, the spare checks and
-# the own checks' self-tests. The function part runs sign-off's function
-# checks of revision 4 on the thrice-patched copy, which need no layout. Each
-# leg runs the bench segments of revision 4's faults on revisions 3 and 4.
-# The ten-antenna leg also runs the tracking test, the ECO stage's empty-patch
-# check, the hash check's and the spare check's self-tests, and the
-# twelve-antenna leg the bench at 6 and 8 lanes. The views, the hand-off
+# the own checks' self-tests, and at ten antennas the ECO stage's empty-patch
+# check and the hash check's self-test. The function part needs no layout: it
+# runs sign-off's function checks of revision 4 on the thrice-patched copy,
+# then the bench segments of revision 4's faults on revisions 3 and 4, and
+# at ten antennas the tracking test and its self-test, at twelve the bench
+# at 6 and 8 lanes. These tests used to run after the layout part's last
+# step, about 4 minutes at the end of each leg while the function part was
+# idle (CI run 112). The views, the hand-off
 # folder with its SDC check, their self-tests and the proofs of the
 # equivalent mutants run in make signoff.
 # Both legs run side by side when the machine holds their thread counts
@@ -422,8 +424,10 @@ CI_REV4_CONFIG = signoff/$(DESIGN_NAME)_$(REV4).toml
 CI_SELFTESTS_combining_core = check-route-selftest floorplan-selftest scan-stitch-selftest scan-shift-selftest \
   checks-selftest check-spares-selftest check-spares-used-selftest eco-lib-selftest
 CI_SELFTESTS_combining_core_a12 = floorplan-selftest
-CI_ECO_TESTS_combining_core = rev4-faults-check eco-synth-selftest check-release-selftest tracking tracking-selftest
-CI_ECO_TESTS_combining_core_a12 = rev4-faults-check bench-lanes
+CI_ECO_TESTS_combining_core = eco-synth-selftest check-release-selftest
+CI_ECO_TESTS_combining_core_a12 =
+CI_SOURCE_TESTS_combining_core = rev4-faults-check tracking tracking-selftest
+CI_SOURCE_TESTS_combining_core_a12 = rev4-faults-check bench-lanes
 # The layout part's steps run one at a time, whatever job count the leg has.
 LEG_MAKE = $(MAKE) -j1
 
@@ -440,7 +444,7 @@ ci-leg:
 
 # The function groups need no layout, and run before the rev4 stage has
 # written the frozen list that the configuration includes, so they read a
-# copy without it.
+# copy without it. The tests that read only the patched sources follow them.
 CI_FUNCTION_CONFIG = $(BUILD_DIR)/ci_function.toml
 
 ci-function:
@@ -448,6 +452,7 @@ ci-function:
 	sed 's#, "$(REV4_DIR)/frozen_except.toml"##' $(CI_REV4_CONFIG) > $(CI_FUNCTION_CONFIG)
 	@! grep -q frozen_except $(CI_FUNCTION_CONFIG) || { echo "ci-function: the copy still includes the frozen list"; exit 1; }
 	$(call signoff_partial,--only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants -j $(CI_JOBS),ci_function,$(CI_FUNCTION_CONFIG))
+	$(LEG_MAKE) $(CI_SOURCE_TESTS_$(LEVEL))
 
 ci-layout:
 	$(LEG_MAKE) gds
@@ -466,4 +471,4 @@ ci-layout:
 	$(LEG_MAKE) scan-shift check-reset $(REV4_SIGNOFF_FILES) $(REV4_OWN_CHECK_FILES)
 	$(LEG_MAKE) check-spares $(REV4_SIGNOFF_FILES)
 	$(LEG_MAKE) $(CI_SELFTESTS_$(LEVEL)) $(REV4_SIGNOFF_FILES) $(REV4_OWN_CHECK_FILES)
-	$(LEG_MAKE) $(CI_ECO_TESTS_$(LEVEL))
+	$(if $(CI_ECO_TESTS_$(LEVEL)),$(LEG_MAKE) $(CI_ECO_TESTS_$(LEVEL)))
