@@ -62,6 +62,8 @@ then delay cells for the shift mode's hold between the clocks. ``ID`` reads
   from a clean clone of the same commit beside it, and run 110 the release
   run at twelve antennas. Run 111 is CI from a clean clone of
   ``e622028``.
+* Runs 112 and 113 are CI from clean clones of ``52f1d7f`` and
+  ``aa14dd0`` alone (below, CI time).
 
 The patch and the bench
 -----------------------
@@ -636,3 +638,32 @@ Run 111, CI from a clean clone of ``e622028`` alone, passed in 35 min
 17 s, with legs of 2,113 s and 2,070 s side by side, a machine peak of
 7.2 GB and a disk peak of 19.1 GB: above the aim of 30 minutes and 7 min
 22 s longer than run 102. The extra time was not traced step by step.
+
+CI time
+-------
+
+Run 112, CI from a clean clone of ``52f1d7f`` alone, passed in 32 min
+54 s, with legs of 1,947 s and 1,974 s. The times at which each leg wrote
+its files show where the legs' ends went. The function part, sign-off's
+function checks, ended at 660 s at ten antennas and at 1,046 s at twelve,
+and stayed idle after that. The layout part wrote the rev4 layouts at
+1,211 s and 1,583 s and their equivalence results at 1,334 s and 1,693 s.
+It then ran its checks and self-tests, and last the tests that read only
+the patched sources, mixed at ten antennas with two that read the
+netlists: there the faults' bench segments, the ECO stage's empty-patch
+check, the hash check's self-test, and the tracking test and its
+self-test ran from about 1,700 s to 1,952 s, and at twelve the faults'
+bench segments and the bench at 6 and 8 lanes, whose vectors and 26
+simulations took from about 1,740 s to 1,978 s.
+
+Commit ``aa14dd0`` moves those tests into the function part, after
+sign-off's function checks. The layout part keeps the ECO stage's
+empty-patch check and the hash check's self-test, which read the
+netlists. Run 113, CI from a clean clone of ``aa14dd0`` alone, passed in
+27 min 27 s, with legs of 1,647 s and 1,580 s side by side, largest
+processes 2.9 and 3.2 GB, a machine peak of 7.1 GB and a disk peak of
+18.8 GB. Its log shows the moved tests with the same outcomes as run 112:
+revision 4 passes ``restart`` and ``mbist`` with no mismatch and revision
+3 fails them at the three listed reads, the tracking test and its
+self-test print the same 60 outcome lines and exit 0, and the bench at 6
+and 8 lanes gives its listed outcomes with the one listed miss.

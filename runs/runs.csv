@@ -83,3 +83,5 @@ run,stage,cells,core_area_um2,utilization_pct,wns_ns,tns_ns,hold_ns,overflow,drc
 109,ci rev4 release commit 52a9f80 beside run 108,,,,,,,,,17_rev4.rst
 110,a12 rev4 release guarded,148008,4794826,60.88,0.327,0.0,0.056,,0,17_rev4.rst
 111,ci e622028 alone,,,,,,,,,17_rev4.rst
+112,ci 52f1d7f alone,,,,,,,,,17_rev4.rst
+113,ci aa14dd0 alone,,,,,,,,,17_rev4.rst

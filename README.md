@@ -35,7 +35,8 @@ are the same, the wires and timing models are new.
 
 Run 108's own checks, view self-tests and tracking test exit 0, and so do
 run 110's own checks, view self-tests, hand-off folder and survivor proofs.
-CI passed from a clean clone of `52a9f80` beside run 108 (run 109).
+CI passed from a clean clone of `52a9f80` beside run 108 (run 109), and
+from a clean clone of `aa14dd0` alone in 27 min 27 s (run 113).
 Releases 1.0 to 1.5, with their commits, runs, targets tables and open
 items, are in [Releases](runs/releases.rst).
 
@@ -133,12 +134,6 @@ the specification's open items and the run records:
   20 ps of the own check.
 - At twelve antennas the worst setup path, release 1.4's own and untouched
   by ECO 3, stays 10.2 ps below release 1.1's +0.337 ns.
-- CI takes more than the aim of 30 minutes: 35 min 17 s alone from a
-  clean clone of `e622028` (run 111, legs of 2,113 s and 2,070 s side by
-  side, machine peak 7.2 GB, disk peak 19.1 GB), and 30 min 28 s from
-  `52a9f80` beside release run 108 (run 109), against 27 min 55 s alone at
-  `f92cfce` (run 102). The steps that took the extra minutes were not
-  timed one by one.
 - The releases before 1.5 were signed off without the shift mode's hold
   check between the clocks, which their layouts miss; `make signoff-rev3`
   and the older sign-off targets now report it.
@@ -193,11 +188,15 @@ It runs one leg for each level, side by side where the machine has at least
 12 cores and 32 GB free, else one after the other. It needs 20 GB of free
 disk under `build/` (both legs wrote 14 GB in run 69) and stops before the
 legs with less. Each leg holds the rebuilt releases 1.1 to 1.4 to their
-netlist and DEF hashes, runs the rev4 stage and checks the rev4 layout, with
-sign-off's function checks beside it, and runs the bench segments of
-revision 4's faults on revisions 3 and 4 (`make rev4-faults-check`); the
-twelve-antenna leg then runs the bench at 6 and 8 lanes (`make bench-lanes`,
-[tests/lanes](tests/lanes/README.rst)).
+netlist and DEF hashes, runs the rev4 stage and checks the rev4 layout.
+Beside that layout part, a function part runs sign-off's function checks
+and then the tests that read only the patched sources: the bench segments
+of revision 4's faults on revisions 3 and 4 (`make rev4-faults-check`), at
+ten antennas the tracking test and its self-test, and at twelve the bench
+at 6 and 8 lanes (`make bench-lanes`,
+[tests/lanes](tests/lanes/README.rst)). CI from a clean clone of `aa14dd0`
+alone took 27 min 27 s, with legs of 1,647 s and 1,580 s, a machine peak
+of 7.1 GB and a disk peak of 18.8 GB (run 113).
 Sign-off runs outside CI:
 
     make signoff
