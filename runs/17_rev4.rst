@@ -62,8 +62,8 @@ then delay cells for the shift mode's hold between the clocks. ``ID`` reads
   from a clean clone of the same commit beside it, and run 110 the release
   run at twelve antennas. Run 111 is CI from a clean clone of
   ``e622028``.
-* Runs 112 and 113 are CI from clean clones of ``52f1d7f`` and
-  ``aa14dd0`` alone (below, CI time).
+* Runs 112, 113 and 114 are CI from clean clones of ``52f1d7f``,
+  ``aa14dd0`` and ``b8283db`` alone (below, CI time).
 
 The patch and the bench
 -----------------------
@@ -666,4 +666,8 @@ processes 2.9 and 3.2 GB, a machine peak of 7.1 GB and a disk peak of
 revision 4 passes ``restart`` and ``mbist`` with no mismatch and revision
 3 fails them at the three listed reads, the tracking test and its
 self-test print the same 60 outcome lines and exit 0, and the bench at 6
-and 8 lanes gives its listed outcomes with the one listed miss.
+and 8 lanes gives its listed outcomes with the one listed miss. Run 114,
+CI from a clean clone of ``b8283db`` alone, which after ``aa14dd0``
+changes only the README, the run record and runs.csv, passed in 26 min
+25 s, with legs of 1,585 s and 1,515 s, a machine peak of 7.4 GB and a
+disk peak of 19.0 GB.

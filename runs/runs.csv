@@ -85,3 +85,4 @@ run,stage,cells,core_area_um2,utilization_pct,wns_ns,tns_ns,hold_ns,overflow,drc
 111,ci e622028 alone,,,,,,,,,17_rev4.rst
 112,ci 52f1d7f alone,,,,,,,,,17_rev4.rst
 113,ci aa14dd0 alone,,,,,,,,,17_rev4.rst
+114,ci b8283db alone,,,,,,,,,17_rev4.rst
